@@ -1,0 +1,33 @@
+# ------------------------------------------------------------
+# rdc_pair.limits.toml   read-channel pair partition limits
+# ------------------------------------------------------------
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 33000                  # twice the planned 16,500 cells
+
+[limits]
+ir_drop_pct = 1.5              # partition share of the 3% rail budget
+
+[routing]
+top_layer = "Metal4"
+
+# functional clocks
+[[timing.clock]]
+name           = "clk_smp"
+modes          = ["func"]
+period_ns      = 7.35
+uncertainty_ns = [0.05, 0.221]
+
+[[timing.clock]]
+name           = "clk_ring"
+modes          = ["func"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# scan shift, every clock port on the test clock
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
