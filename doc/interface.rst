@@ -1,0 +1,424 @@
+==========================================
+Holbeach-RDC Interface Specification
+==========================================
+
+--------------
+1  Interfaces
+--------------
+
+Holbeach-RDC has five interfaces. The AFE delivers samples and clocks on the
+west edge and receives the clock-stop levels. The formatter reads words and
+requests stops on the east edge. The register ring enters and leaves on the
+east edge. The formatter's write-data bus passes from the south edge to the
+north edge. The test and reset ports complete the set. Budgets count from the
+mean clock arrival at the registers. An input budget is the delay allowed
+outside the block before the pin, and an output budget is the delay required
+outside the block after the pin.
+
+---------------
+2  Top ports
+---------------
+
+The ports of ``holbeach_rdc`` are listed below by interface. Index k runs over
+the pairs 0 to 3.
+
+==========================  =====  ======  ==========  =============  ===============================================================
+Name                        Dir    Width   Clock       Budget (ns)    Description
+==========================  =====  ======  ==========  =============  ===============================================================
+``clk_smp0``..``clk_smp3``  in     1       clock       insertion 4.6  sample clock of pair k, 7.35 ns, west edge, may stop
+``afe_sample0``..``3``      in     12      clk_smp k   in 3.3         west edge, [5:0] track 2k, [11:6] track 2k+1, 6-bit signed
+``afe_clk_stop``            out    4       none        max delay      west edge, level launched on ``clk_fmt``, bit k lets the AFE stop ``clk_smp`` k
+``clk_fmt``                 in     1       clock       insertion 2.7  formatter clock, 7.518 ns, east edge
+``fmt_ready``               in     1       clk_fmt     in 3.0         the formatter takes the word offered
+``fmt_stop_req``            in     4       clk_fmt     in 3.0         level, bit k requests a stop of pair k
+``fmt_valid``               out    1       clk_fmt     out 3.4        registered, a word is offered
+``fmt_data``                out    32      clk_fmt     out 3.4        registered, [15:0] bits with bit 0 earliest, [31:16] erasure flags
+``fmt_track``               out    3       clk_fmt     out 3.4        registered, track (0 to 7) of ``fmt_data``
+``fmt_pair_parked``         out    4       clk_fmt     out 3.4        registered, bit k is 1 while pair k is parked
+``clk_ring``                in     1       clock       insertion 4.6  ring clock, 40 ns, east edge
+``ring_in``                 in     9       clk_ring    in 16          east edge, [8] frame bit, [7:0] data
+``ring_out``                out    9       clk_ring    out 16         east edge, registered, ``ring_in`` after 5 cycles
+``wbus_in``                 in     144     clk_fmt     in 4.1         south edge, formatter write-data bus
+``wbus_out``                out    144     clk_fmt     out 4.1        north edge, ``wbus_in`` after two ``clk_fmt`` registers
+``rst_n``                   in     1       none        max delay      active low, asynchronous, resets all domains
+``scan_en``                 in     1       test        shift SDC      1 in shift, opens the clock gates, 0 in functional mode
+``test_mode``               in     1       test        shift SDC      1 in shift, holds all resets inactive, 0 in functional mode
+``scan_in``                 in     6       test        shift SDC      chains 0 to 3 on ``clk_smp`` k, 4 on ``clk_fmt``, 5 on ``clk_ring``
+``scan_out``                out    6       test        shift SDC      tied low in the RTL, the chains are stitched in the layout flow
+==========================  =====  ======  ==========  =============  ===============================================================
+
+The maximum delays of ``rst_n`` and ``afe_clk_stop`` are set in the functional
+constraints without a hold check, because both are asynchronous levels.
+
+---------------------
+3  Partition ports
+---------------------
+
+The ports of ``rdc_pair`` (instances ``u_pair0`` to ``u_pair3``) are listed
+below. Partition budgets share each boundary path between the partition and
+the top. An AFE sample reaches the partition pin after 3.3 ns outside the chip
+and up to 1.5 ns in the west band and on Metal5, so the partition input budget
+is 4.8 ns. Outputs on ``clk_smp`` leave the top 4.4 ns for up to about 2,000 um
+of Metal5 to the buffer column, and the partition keeps 2.7 ns. Ring paths get
+half of the 40 ns period on each side.
+
+=====================================  =====  ======  ==========  =============  ============================================================
+Name                                   Dir    Width   Clock       Budget (ns)    Description
+=====================================  =====  ======  ==========  =============  ============================================================
+``clk_smp``                            in     1       clock       timing model   sample clock of the pair
+``clk_ring``                           in     1       clock       timing model   ring clock
+``rst_smp_n``                          in     1       clk_smp     in 3.5         from the top's ``clk_smp`` k synchronizer
+``rst_ring_n``                         in     1       clk_ring    in 20          from the top's ``clk_ring`` synchronizer
+``afe_sample``                         in     12      clk_smp     in 4.8         registered on entry, [5:0] track 0, [11:6] track 1
+``quiesce``                            in     1       none        max delay      level from the stop controller, synchronized inside (2 stages)
+``quiesce_done``                       out    1       clk_smp     out 4.4        registered, both tracks stopped at a word boundary
+``trk0_word``, ``trk1_word``           out    32      clk_smp     out 4.4        registered, [15:0] bits with bit 0 earliest, [31:16] flags
+``trk0_word_valid``                    out    1       clk_smp     out 4.4        registered one-cycle strobe of ``trk0_word``
+``trk1_word_valid``                    out    1       clk_smp     out 4.4        registered one-cycle strobe of ``trk1_word``
+``ring_in``                            in     9       clk_ring    in 20          ring symbols from the previous element
+``ring_out``                           out    9       clk_ring    out 20         registered, ``ring_in`` one cycle later
+``scan_en``                            in     1       test        shift SDC      shift enable, test enable of both clock gates
+``test_mode``                          in     1       test        shift SDC      test mode
+``scan_in``                            in     5       test        shift SDC      chains 0 to 3 on ``clk_smp``, 4 on ``clk_ring``
+``scan_out``                           out    5       test        shift SDC      tied low in the RTL
+=====================================  =====  ======  ==========  =============  ============================================================
+
+In the top RTL the partitions' ``scan_in`` are tied to 0 and their
+``scan_out`` are left open. The chains are stitched in the layout flow.
+
+------------------
+4  Formatter port
+------------------
+
+A word transfers on a rising edge of ``clk_fmt`` at which ``fmt_valid`` and
+``fmt_ready`` are both 1. While ``fmt_valid`` is 1 and ``fmt_ready`` is 0,
+``fmt_valid``, ``fmt_data`` and ``fmt_track`` hold their values. The outputs are
+registered and no output depends combinationally on ``fmt_ready``. After reset
+the outputs are 0 and they are never unknown. ``fmt_data`` and ``fmt_track``
+carry meaning only while ``fmt_valid`` is 1.
+
+The words of one track leave in the order in which they were written. The port
+serves the tracks that hold words in round-robin order, one read per cycle, so
+the interleaving of tracks depends on the clock phases and is not fixed. The
+reference model is compared per track. While ``fmt_ready`` is high and any
+buffer holds a word, one word transfers per cycle once the first read has
+completed its round trip of 6 cycles.
+
+After a track starts, its first word holds the decisions for outputs -30 to
+-15, which come from the reset state of the Viterbi path registers.
+
+``fmt_stop_req[k]`` is a level sampled in each ``clk_fmt`` cycle, and a single
+cycle at 1 starts a full stop sequence. ``fmt_pair_parked[k]`` rises once the last
+word of pair k read before the stop has been accepted at the port, and falls
+when the pair restarts. No word of tracks 2k and 2k+1 is offered while
+``fmt_pair_parked[k]`` is 1.
+
+---------------
+5  AFE
+---------------
+
+``afe_sample`` k is registered on ``clk_smp`` k. The sample rate lies between
+the bit rate and 1% above it. A sample counts only while the
+track's clock gate is open. The first sample counted after a reset or a
+restart is sample 0 of the track, and it comes after the reset release and
+the first load, whose latency varies with the clock phases. The testbench finds
+it by matching against the model.
+
+``afe_clk_stop[k]`` rises when pair k enters its reset step and falls when the
+pair restarts. The AFE must stop ``clk_smp`` k within 56 ``clk_fmt`` cycles
+(421 ns) of the rise, and may restart it once the level falls. The block holds
+the level high for at least 64 ``clk_fmt`` cycles. While ``afe_clk_stop[k]`` is
+0 the AFE keeps ``clk_smp`` k running, because the stop sequence and the reset
+release both need running clock cycles. ``afe_clk_stop`` is 0 while ``rst_n``
+is low and stays 0 after the release until a stop.
+
+-------------------
+6  Register ring
+-------------------
+
+6.1  Symbols and frames
+-----------------------
+
+The ring carries 9-bit symbols, {frame, data[7:0]}, one per ``clk_ring``
+cycle. A frame is three symbols on consecutive cycles, as shown below. The
+idle symbol is 9'h000, and frames may follow each other with no idle symbol
+between them.
+
+==========  =========  ==================================================
+Symbol      Frame bit  data[7:0]
+==========  =========  ==================================================
+S0 header   1          {cmd[1:0], ack, err, hop[3:0]}
+S1 address  0          register address
+S2 data     0          write data, or read data on return
+==========  =========  ==================================================
+
+The command codes are 01 read and 10 write. The codes 00 and 11 carry no
+access, and such frames pass all elements unchanged. The host sends S0 with
+ack = 0 and err = 0, and sends S1 and S2 directly after it. A symbol with the
+frame bit set in place of S1 or S2 is not allowed.
+
+6.2  Routing
+------------
+
+The elements in ring order are the ring controller (hop 0) and the stations of
+``u_pair0`` to ``u_pair3`` (hops 1 to 4). Each element registers each symbol
+once, so ``ring_out`` follows ``ring_in`` by 5 cycles. An element handles a
+read or write frame as follows.
+
+- S0 with ack = 1 passes unchanged, together with its S1 and S2.
+- S0 with ack = 0 and hop not 0 is forwarded with hop - 1.
+- S0 with ack = 0 and hop = 0 makes the element the owner. It forwards S0 with
+  ack = 1 and err as below, performs a write when S2 arrives, and for a read
+  replaces the data of S2 with the register value at that cycle.
+
+An owned frame returns with ack = 1 and hop = 0. A frame sent with hop 5 or
+more returns with ack = 0 and its hop reduced by 5. A read returns its data in
+S2 at ``ring_out`` 5 cycles after S2 entered ``ring_in``, 7 cycles after S0.
+
+6.3  Errors
+-----------
+
+A read of an unmapped address returns 0 with err = 0. A write to a read-only
+or unmapped address is ignored with err = 0. err = 1 marks only a write to a
+track's held values (0x00 to 0x0D) refused because a load of that track is
+pending. The owner decides err from the pending state when S0 passes. A write
+refused at S0 stays refused even if the load ends before S2. A write accepted
+at S0 is performed at S2 and is included in a load that begins in between,
+because the station takes a load request only after such a write has landed.
+
+-----------------------------------
+7  Ring controller registers
+-----------------------------------
+
+The ring controller (hop 0, ``rdc_ring_ctrl``) holds the registers below. All
+are reset by ``rst_n`` only. Bits not listed read 0 and ignore writes.
+
+===========  ===============  ======  =======  ====================================================================
+Address      Name             Access  Reset    Bits
+===========  ===============  ======  =======  ====================================================================
+0x00         STOP_REQ         RW      0x00     [3:0] ring stop request of pair k
+0x01         PARKED           RO      0x00     [3:0] ``fmt_pair_parked``, synchronized to ``clk_ring``
+0x02         OVERFLOW         RW1C    0x00     [7:0] sticky, bit t set when a word of track t was dropped, 1 clears
+0x04..0x07   DISCARD0..3      RW      0x00     [7:0] words of pair k discarded at the drain bound, saturating at 255, any write clears
+0x08         ID               RO      0x4B     [7:0] constant
+===========  ===============  ======  =======  ====================================================================
+
+STOP_REQ crosses to ``clk_fmt`` through a two-stage synchronizer. Each bit is
+ORed with ``fmt_stop_req[k]`` into the stop request of pair k. An overflow
+reaches OVERFLOW a few ``clk_ring`` cycles after the word was dropped. At each
+drain bound the count of discarded words is added to DISCARDk.
+
+-----------------------------
+8  Station registers
+-----------------------------
+
+The station of ``u_pair`` k (hop k+1, ``rdc_ring_station``) holds the registers
+of track 2k at base 0x00 and of track 2k+1 at base 0x20. The offsets are listed
+below. All registers are reset by ``rst_n`` only, so a pair stop leaves them as
+they are. Bits not listed read 0 and ignore writes, and addresses not listed
+are unmapped.
+
+=============  =================  ======  ===============  ==================================================================
+Offset         Name               Access  Reset            Bits
+=============  =================  ======  ===============  ==================================================================
+0x00..0x09     COEF0..COEF9       RW      0x40, then 0x00  [7:0] signed FIR tap i, 64 = 1.0, taps at or above ``FIR_TAPS`` read 0 and ignore writes
+0x0A           LOOP_KP            RW      0x07             [3:0] proportional shift kp, at most 8 in operation
+0x0B           LOOP_KI            RW      0x05             [3:0] integral shift ki
+0x0C           GAIN_STEP          RW      0x05             [3:0] gain loop shift
+0x0D           TA_THRESH          RW      0x08             [7:0] asperity threshold, unsigned
+0x10           LOAD_WORD_L        RO      0x00             [7:0] word index of the marked bit, low byte
+0x11           LOAD_WORD_H        RO      0x00             [7:0] word index of the marked bit, high byte
+0x12           LOAD_BIT           RO      0x00             [3:0] position of the marked bit in that word
+0x13           LOAD_SAMPLE_L      RO      0x00             [7:0] index of the marked sample, low byte
+0x14           LOAD_SAMPLE_H      RO      0x00             [7:0] index of the marked sample, high byte
+0x15           STATUS             RO      0x00             [0] configured, [1] load pending, [2] mark in flight
+0x16           COMMIT             W       none             [0] 1 requests a load of the track's held values, reads 0
+=============  =================  ======  ===============  ==================================================================
+
+The registers 0x00 to 0x0D are the held values of the track. They become
+active in the datapath only through a load (section 9). STATUS[0] is 1 once a
+load has completed since the last pair reset. STATUS[1] is 1 while the station
+has frozen the held values for a load. STATUS[2] is 1 from the marking of a
+sample until the marked bit has reached the packer. STATUS[0] and STATUS[2] are
+synchronized levels from ``clk_smp``. The word and sample indexes are 16-bit
+counts from the start of the track, modulo 65,536. The LOAD registers change
+only when a mark completes, so a read of the two bytes of one index needs no
+locking once STATUS[2] reads 0.
+
+-------------------------
+9  Configuration loads
+-------------------------
+
+A load copies the held values of a track into its ``clk_smp`` shadow registers
+through a four-phase handshake. While the station holds a load open, STATUS[1]
+is 1 and writes to that track's held values are refused with err = 1. Writes
+to the other track and to COMMIT are not affected.
+
+The first load follows each reset release of the pair, after ``rst_n`` and
+after each restart. The loaded values become active in all stages at once,
+STATUS[0] rises, the clock gate opens and the track starts from sample 0.
+Values written before the first load are therefore in force from the start.
+
+A COMMIT write with bit 0 = 1 requests a further load. It is taken when no
+mark is in flight and no earlier request is open. After the copy, the next
+input sample is marked and each stage switches to the new settings on the item
+that carries the mark. STATUS[2] stays 1 for at least 45 valid outputs, until
+the marked bit reaches the packer. LOAD_WORD, LOAD_BIT and LOAD_SAMPLE are then
+updated and STATUS[2] falls. A testbench that reads STATUS back to back after
+a COMMIT sees STATUS[2] rise and fall, and LOAD registers read in a later frame
+are current.
+
+-----------
+10  Resets
+-----------
+
+10.1  Chip reset
+----------------
+
+``rst_n`` asserts the reset of all domains asynchronously and without a
+clock. While it is low the outputs take the values below.
+
+=======================  ===========================
+Output                   Value during reset
+=======================  ===========================
+``fmt_valid``            0
+``fmt_data``             0
+``fmt_track``            0
+``fmt_pair_parked``      0
+``afe_clk_stop``         0
+``ring_out``             9'h000 (idle)
+``wbus_out``             0
+``scan_out``             0
+=======================  ===========================
+
+Each domain leaves reset through the synchronizer of its clock, which needs its clock
+running. The ``clk_fmt`` and ``clk_ring`` logic acts on its inputs from the
+third rising edge of its clock after ``rst_n`` rises. Inputs sampled on the
+first two edges are ignored. The ``clk_smp`` k logic leaves reset after 16
+running cycles, and each track then loads and starts. If ``rst_n`` rises
+within a synchronizer's setup window, release may come one cycle later.
+
+10.2  Reset of one domain
+-------------------------
+
+There is no reset input per domain. ``rst_n`` resets all domains together. The
+only reset of one domain alone is the pair reset of ``clk_smp`` k, asserted by
+the stop controller in the RESET and PARKED states of pair k. It resets
+partition k's ``clk_smp`` logic and the write sides of tracks 2k and 2k+1. The
+read sides of those tracks are cleared synchronously in ``clk_fmt`` instead,
+and the ring station of the partition keeps running on ``rst_ring_n``. The
+other pairs, the formatter port, the ring and the write-data bus are not
+affected.
+
+During the pair reset no port takes a transfer on behalf of the logic in reset.
+``afe_sample`` k is ignored and no read of tracks 2k and 2k+1 is launched. The
+ring stays fully usable, because the logic behind it is not in reset. A pair
+stop does not set OVERFLOW and does not change the LOAD registers.
+
+10.3  First access after a reset
+--------------------------------
+
+The outcome of an access in the first cycle after each reset ends is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Access
+     - Outcome
+   * - Ring frame whose S0 is sampled on the third ``clk_ring`` edge after
+       ``rst_n`` rises
+     - Handled normally. A write to held values lands and is carried by the
+       first load if it is accepted before the station freezes the values for
+       that load. A write that meets the open first load is refused with
+       err = 1 and is repeated by the host.
+   * - ``fmt_ready`` on the third ``clk_fmt`` edge
+     - Accepted. No word is offered until a track has produced one.
+   * - ``fmt_stop_req[k]`` high on the third ``clk_fmt`` edge
+     - Pair k enters QUIESCE at once. Its tracks may stop before or after the
+       first load, and the pair parks without a word delivered.
+   * - ``wbus_in`` on the third ``clk_fmt`` edge
+     - Captured by rank 1 and seen on ``wbus_out`` after the fourth edge.
+       ``wbus_out`` is 0 until then.
+   * - ``afe_sample`` after the ``clk_smp`` k release
+     - Ignored until the first load opens the clock gate. The next sample is
+       sample 0.
+   * - ``afe_sample`` k after a pair restart
+     - As after ``rst_n``. The track starts from sample 0 with the held values.
+   * - Ring access in the first cycle after a pair restart
+     - Handled normally, as at any time during the stop.
+
+-------------------------------------
+11  Requests that meet
+-------------------------------------
+
+The outcome wherever two requests meet on one register or resource is given
+below. Where no outcome is listed the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Ring and formatter stop requests for one pair together
+     - One stop sequence. The pair leaves PARKED only when both are 0.
+   * - Stop request withdrawn during QUIESCE, DRAIN or RESET
+     - The sequence completes and the pair parks, with ``fmt_pair_parked[k]``
+       high for at least one cycle. It restarts at least 64 cycles after
+       RESET entry, once both write pointers read 0.
+   * - Stop request raised again while parked
+     - The pair stays parked.
+   * - Stop requests for several pairs
+     - Each pair steps through a separate sequence. Their drains share the port
+       in round robin, and the order in which they park is free.
+   * - Word arriving at a full buffer
+     - The word is dropped, OVERFLOW[t] is set and later words are written
+       as space frees. Which word is dropped depends on the read pointer as
+       seen through its synchronizer, so the testbench finds the gap by
+       matching.
+   * - OVERFLOW clear and a new overflow in the same ``clk_ring`` cycle
+     - The bit stays 1.
+   * - DISCARDk write and a new discard count in the same cycle
+     - The write clears first, and DISCARDk then holds the new count.
+   * - ``fmt_ready`` low during a drain
+     - Reads of the pair stop when the credits are used. After 2,048 cycles in
+       DRAIN the pair enters RESET. The words left in its buffers are
+       discarded and added to DISCARDk, and ``afe_clk_stop[k]`` rises. Words
+       already launched stay in the port, and ``fmt_pair_parked[k]`` rises only
+       after they have been accepted.
+   * - Ring access while a pair is stopping or parked
+     - Handled normally. Writes to held values land and are carried by the
+       load at restart. STATUS[0] reads 0 from the pair reset until that load.
+       The LOAD registers keep their values.
+   * - COMMIT while the pair is in RESET or PARKED, or before the first load
+       after ``rst_n``
+     - No separate load and no mark. The first load after the reset release
+       carries the held values, and the LOAD registers are unchanged.
+   * - COMMIT during QUIESCE or DRAIN
+     - Either no load is made or its mark is lost in the stop, because a
+       stopped track takes no mark and a running one stops within 16 outputs.
+       The LOAD registers are unchanged and the held values are in force from
+       sample 0 after the restart.
+   * - Write to held values while that track's load is pending
+     - Refused with err = 1, value unchanged. The host repeats it once
+       STATUS[1] reads 0.
+   * - COMMIT while a load is pending
+     - A second load follows the first, with its own mark.
+   * - COMMIT while a mark is in flight
+     - The load waits until the mark has reached the packer. The LOAD
+       registers then describe the first mark and are updated again for the
+       second.
+   * - Stop while a mark is in flight
+     - The mark is lost, STATUS[2] falls with the pair reset and the LOAD
+       registers keep their values. The words between the load and the stop
+       follow the new settings from a sample that is not reported, which the
+       testbench finds by matching. After the restart the held values are in
+       force from sample 0.
+   * - Read of a register in the cycle in which it changes
+     - The value at the cycle in which S2 passes the owner.
+   * - ``rst_n`` during a stop
+     - All domains reset, the stop controller returns to RUN, STOP_REQ
+       clears and ``afe_clk_stop`` falls. A ``fmt_stop_req`` still high starts
+       a new sequence after the release.

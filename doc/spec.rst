@@ -1,0 +1,809 @@
+==========================================
+Holbeach-RDC Read Channel Specification
+==========================================
+
+----------
+1  Design
+----------
+
+Holbeach-RDC is the eight-track PR4 read channel of a linear tape drive
+controller, built in IHP SG13G2. Four identical partitions (``rdc_pair``,
+instances ``u_pair0`` to ``u_pair3``) each detect two tracks on their own
+sample clock. Partition k carries tracks 2k and 2k+1. The top
+(``holbeach_rdc``) holds eight elastic buffers, the formatter read port, the
+register-ring controller, the reset and clock-stop controller and a registered
+pass-through of the formatter's write-data bus. Samples enter on the west
+edge, flow east through the partition row into a column of eight two-port
+SRAMs and leave on the east edge as 32-bit words.
+
+Each track equalizes 6-bit ADC samples to the PR4 (1 - D^2) target, recovers
+timing with a 32-phase interpolator driven by a Mueller-Muller detector and a
+second-order loop, corrects the gain, decides the bits with two interleaved
+two-state Viterbi detectors and flags bits hit by a thermal asperity as
+erasures. Sixteen decided bits and their sixteen flags form one word. The
+timing loop follows "Robustness of Per-Survivor Iterative Timing Recovery
+against Thermal Asperity in Perpendicular Recording Channels", section 2. The
+asperity detector follows "A Thermal Asperity Detection and Correction
+Algorithm for Perpendicular Magnetic Recording Channels", section 5.
+
+The main figures of the block are listed below.
+
+==============================  =========================================
+Item                            Value
+==============================  =========================================
+Tracks                          8, two per partition
+Sample clocks                   4, 136 MHz (7.35 ns), one per partition
+Formatter clock                 133 MHz (7.518 ns)
+Ring clock                      25 MHz (40 ns)
+Sample format                   6-bit two's complement, one per cycle
+Word format                     [15:0] bits, bit 0 earliest, [31:16] flags
+Buffer per track                256 x 32 two-port SRAM
+Formatter port rate             one word per ``clk_fmt`` cycle
+Cells                           about 76,000 (4 x 16,500 + 10,000)
+Outline, first estimate         2,500 um x 1,560 um
+==============================  =========================================
+
+Ports, ring protocol and registers are given in the Holbeach-RDC Interface
+Specification.
+
+------------------
+2  Track datapath
+------------------
+
+2.1  Pipeline and timing loop
+-----------------------------
+
+Each track is one ``rdc_track``. The FIR and the interpolator take one sample
+per cycle, so throughput does not depend on ``FIR_TAPS``. The sample clock runs
+free of the tape's bit rate and is at least as fast as it, because the AFE
+oversamples by up to 1%. The interpolator therefore produces one output per
+cycle except at a forward phase wrap, where one output is marked invalid, and
+the stages after it advance on a valid bit. The units are listed below.
+
+================  ===========  ======================================================
+Unit              Cycles       Function
+================  ===========  ======================================================
+``rdc_fir``       3            ``FIR_TAPS``-tap equalizer, coefficients from the ring
+``rdc_interp``    3            4-tap, 32-phase cubic interpolator
+``rdc_gain``      2            decision-directed gain
+``rdc_timing``    2 + 1 + 1    slicer and Mueller-Muller detector, loop filter, phase
+``rdc_viterbi``   fixed        two interleaved two-state detectors, 16-bit paths
+``rdc_asperity``  fixed        residual average over 32 outputs, erasure flags
+``rdc_packer``    fixed        16 bits and 16 flags into one word
+================  ===========  ======================================================
+
+The timing loop, from the registered sample to the phase that selects the
+interpolator coefficients, is budgeted at 12 cycles of 7.35 ns. Stages outside
+the loop are pipelined as needed, with a fixed latency. The loop budget is
+given below, for a sample registered in cycle n.
+
+=========================================  =======  ========================
+Stage                                      Cycles   Result present in cycle
+=========================================  =======  ========================
+FIR                                        3        n+3
+Interpolator                               3        n+6
+Gain                                       2        n+8
+Slicer and Mueller-Muller detector         2        n+10
+Loop filter (delta register)               1        n+11
+Phase accumulator to phase select          1        n+12
+Total                                      12
+=========================================  =======  ========================
+
+Seen from the phase register, the phase of cycle m shapes the interpolator
+output of cycle m+3, the gain output of m+5, the detector output of m+7 and the
+delta register of m+8, which updates the phase used in cycle m+9.
+
+2.2  Arithmetic conventions and FIR
+-----------------------------------
+
+All arithmetic is two's complement. The functions below are used throughout.
+``sat(v, n)`` clamps v to the n-bit signed range, ``a >>> s`` is an arithmetic
+shift right (floor), and ``rnd(v, s) = (v + 2^(s-1)) >>> s``. The registers
+update on each cycle of the gated track clock, and cycle n is the n-th cycle
+of that clock. The sample x(n) is this track's 6-bit field of ``afe_sample``,
+registered inside the track.
+
+The FIR output is computed from the samples registered up to cycle n and
+appears at the FIR output register in cycle n+3::
+
+    f(n+3) = sat( rnd( sum[i=0..T-1] c(i) * x(n-i), 6 ), 8 )      T = FIR_TAPS
+
+The coefficients c(i) are 8-bit signed with 64 standing for 1.0, and are the
+settings active for sample n. The delay line starts at 0. ``FIR_TAPS`` is 8
+by default and may be set from 6 to 10 after the first synthesis.
+
+2.3  Interpolator
+-----------------
+
+The interpolator keeps the last five FIR outputs, w0 = f(m) down to
+w4 = f(m-4). The phase register tau is 17 bits unsigned in units of 2^-16
+sample and covers [0, 2.0). Its integer bit is I = tau[16] and the phase index
+is p = tau[15:11] (0 to 31). The taps are chosen as follows::
+
+    I = 1:  (a, b, c, d) = (w3, w2, w1, w0)
+    I = 0:  (a, b, c, d) = (w4, w3, w2, w1)
+
+The point lies between b and c at the fraction p/32. The coefficients are the
+Catmull-Rom cubic at scale 64, computed at elaboration for m = p::
+
+    h0(m) = rdiv( -m^3 +  64 m^2 - 1024 m,          1024 )
+    h1(m) = rdiv( 3 m^3 - 160 m^2          + 65536, 1024 )
+    h2(m) = rdiv( -3 m^3 + 128 m^2 + 1024 m,        1024 )
+    h3(m) = rdiv(  m^3 -  32 m^2,                   1024 )
+    rdiv(v, 1024) = (v + 512) >>> 10
+
+    z = sat( rnd( h0 a + h1 b + h2 c + h3 d, 6 ), 8 )
+
+The output z and its valid bit zv of cycle m appear at the interpolator output
+in cycle m+3. zv is the phase accumulator's valid flag of cycle m
+(section 2.6).
+
+2.4  Gain loop
+--------------
+
+The gain accumulator G is 18 bits unsigned, with 65536 standing for 1.0, and
+resets to 65536. For the interpolator output z of cycle m and the accumulator
+of the same cycle, the gain output y and its valid bit yv appear in cycle
+m+2::
+
+    y = sat( rnd( z * (G >> 8), 8 ), 8 )
+
+In a cycle where a valid y is at the gain output, G is updated with the
+slicer decision d = slice(y)::
+
+    e_g    = (32 d - y) d
+    G_next = clamp( G + (e_g << gain_step), 0, 2^18 - 1 )
+
+    slice(y) = +1 if y > 16,  -1 if y < -16,  else 0
+
+The G used in cycle m+3 therefore includes the update from the y presented in
+cycle m+2.
+
+2.5  Slicer and timing detector
+-------------------------------
+
+For consecutive valid gain outputs y(k), where k counts valid outputs, the
+Mueller-Muller detector forms a 10-bit signed error::
+
+    d(k) = slice(y(k))
+    e(k) = y(k) d(k-1) - y(k-1) d(k)          y(-1) = d(-1) = 0 after reset
+
+e(k) and its valid bit appear two cycles after y(k) is at the gain output.
+
+2.6  Loop filter and phase accumulator
+--------------------------------------
+
+The frequency register F is 24 bits signed in units of 2^-24 sample and resets
+to 0. In a cycle where a valid e is at the detector output, F and the delta
+register are updated. Otherwise F holds and the delta register is marked
+invalid (Dv = 0)::
+
+    F_next = sat( F + (e << ki), 24 )
+    D      = (F_next >>> 8) + (e << kp)        units of 2^-16 sample, Dv = 1
+
+The phase register and its valid flag are updated in each cycle with the
+delta register of that cycle::
+
+    acc = tau + (Dv ? D : 0)
+    valid = 0          : tau_next = clamp(acc, 0, 131071),  valid_next = 1
+    acc >= 131072      : tau_next = acc - 65536,            valid_next = 0
+    acc < 0            : tau_next = 0,                      valid_next = 1
+    otherwise          : tau_next = acc,                    valid_next = 1
+
+tau resets to 65536 (1.0) and valid resets to 1. The valid flag of cycle m is
+the validity of the interpolator output computed in cycle m. A phase that
+reaches 2.0 wraps forward by one sample, and the output computed in the next
+cycle is skipped because it would repeat the previous point. Backward moves
+never wrap. They stop at 0, which lies one sample behind the starting phase.
+A backward wrap would need two outputs in one cycle, which the pipeline cannot
+produce, so a bit would be lost and the even and odd detectors would swap.
+
+The defaults are kp = 7, ki = 5 and gain_step = 5. LOOP_KP must not exceed 8.
+Above 8 a single step can move the phase by a whole sample (section 10.6),
+which the wrap rule does not cover.
+
+2.7  Viterbi detectors
+----------------------
+
+The k-th valid gain output goes to detector k mod 2. The parity toggles per
+valid output and is 0 after reset. Each detector is a dicode (1 - D) trellis
+with two states, + for bit 1 and - for bit 0. The metrics Mp and Mm are 11 bits
+unsigned and the path registers Pp and Pm are 16 bits, all reset to 0. With
+r = y(k) and signed intermediates::
+
+    cand_pp = Mp          cand_mp = Mm + 32 - 2 r      (rising, - to +)
+    cand_mm = Mm          cand_pm = Mp + 32 + 2 r      (falling, + to -)
+
+    new Mp = min(cand_pp, cand_mp)      tie: cand_pp, predecessor +
+    new Mm = min(cand_mm, cand_pm)      tie: cand_mm, predecessor -
+    subtract min(new Mp, new Mm) from both, then clamp each to 2047
+    Pp_new = { P_pred(+)[14:0], 1 }
+    Pm_new = { P_pred(-)[14:0], 0 }
+    bit    = (new Mp <= new Mm) ? Pp_new[15] : Pm_new[15]
+
+Each valid y(k) yields one decided bit, taken from the detector it updated.
+Bits leave in the order of the valid outputs, and once the loop is locked the
+bit decided at output k is the written bit of output k - 30. The latency in
+cycles is fixed by the implementation and the bits carry a valid strobe.
+
+2.8  Asperity detector
+----------------------
+
+The bit emitted at valid output k is the decision bhat(j) for output
+j = k - 30. The first 30 emitted bits (j = -30 to -1) come from the reset
+path registers. The residual compares the gain output with the target rebuilt
+from decisions j and j-2::
+
+    s(j)      = 2 bhat(j) - 1                   history of s resets to -1
+    target(j) = 16 (s(j) - s(j-2))              in {-32, 0, 32}
+    q(j)      = y(j) - target(j)                y(j) from a 30-output delay line, reset 0
+    S(j)      = sum[i=j-16..j+15] q(i)
+    avg(j)    = S(j) >>> 5
+    flag(j)   = |avg(j)| > TA_THRESH            TA_THRESH unsigned
+
+Terms before the first residual count as 0. The window is centred on j, so
+bhat(j) and flag(j) leave together, with a valid strobe, once q(j+15) is known.
+The residual is taken after timing recovery and gain because a residual taken
+at the equalizer output would be dominated by phase error.
+
+2.9  Packer
+-----------
+
+The packer collects the pairs (bhat(j), flag(j)) in order from j = -30. Bit i
+of a word (i = 0 first) is placed in [i] and its flag in [16+i]. The word
+leaves with a one-cycle valid once 16 pairs are in. The word index counts words
+since the track started, from 0. ``at_boundary`` is 1 while no partial word is
+held.
+
+2.10  Settings, first load and the configuration mark
+------------------------------------------------------
+
+The settings of a track are its FIR coefficients, kp, ki, gain_step and the
+asperity threshold. The ring writes them into held registers in
+``clk_ring``. A handshake copies the held values into shadow registers in
+``clk_smp``, and from there they become active in the stages.
+
+The whole track, sample register included, runs on the output of its
+``rdc_clock_gate``, enabled by ``configured & ~stopped``. After a pair reset
+the gate stays closed until the first load has completed. The loaded values
+are then active in every stage at once, and the first sample registered with
+the gate open is sample 0 of the 16-bit sample counter. The track thus starts
+from its reset state with its programmed settings.
+
+A later load, requested by COMMIT, marks the next input sample. The mark
+travels with the data through the stages, and each stage changes from its old
+to its new setting on the item that carries the mark:
+
+- The FIR uses the new coefficients for the output of the marked sample.
+- The interpolator passes the mark to the first valid output computed in or
+  after the cycle in which the marked sample's FIR output enters it.
+- kp and ki change when the detector error carrying the mark is applied.
+- gain_step changes when the gain output carrying the mark updates G.
+- The Viterbi detectors carry the mark along with the gain output, so the
+  marked bit is bhat(j) of the marked output j.
+- The threshold changes for the flag of the marked bit.
+
+The packer records the index of the word that holds the marked bit and the
+bit's position in it, and the sample counter gives the index of the marked
+sample. These appear in LOAD_WORD, LOAD_BIT and LOAD_SAMPLE. The reference
+model applies a load at the sample given by LOAD_SAMPLE, and LOAD_WORD and
+LOAD_BIT confirm the alignment. A fixed handshake latency could not serve,
+because the crossing takes a varying number of cycles.
+
+2.11  Quiesce
+-------------
+
+When the synchronized ``quiesce`` is 1 and the packer holds no partial word,
+including the cycle right after a word was emitted, the track sets ``stopped``
+and its clock gate closes. The datapath freezes while the loader and the ring
+station stay clocked. ``quiesce_done`` is the registered AND of both tracks'
+``stopped``. Only the pair reset clears ``stopped``. Data left in the pipeline
+at a stop is discarded by the reset, and the track restarts from sample 0.
+
+--------------------
+3  Clocks and modes
+--------------------
+
+Six clocks enter the block. They are mutually asynchronous in functional mode,
+and the sample clocks may each stop. Their targets are listed below.
+
+=====================  =========  ===============  ================  ======================================================
+Clock                  Period     Setup uncert.    Insertion limit   Domain
+=====================  =========  ===============  ================  ======================================================
+``clk_smp0``..``3``    7.35 ns    0.221 ns         4.6 ns            partition k, write side of tracks 2k and 2k+1
+``clk_fmt``            7.518 ns   0.226 ns         2.7 ns            read sides, formatter port, stop controller, bus ranks
+``clk_ring``           40.0 ns    1.2 ns           4.6 ns            ring controller, ring stations
+=====================  =========  ===============  ================  ======================================================
+
+Hold uncertainty is 50 ps on all clocks, and skew is at most 0.7 ns within a
+domain. Timing is closed at the slow corner (1.08 V, 125 C) and, for hold,
+also at the fast corner, with 5% OCV.
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` the chip drives
+the 25 MHz test clock onto all six clock ports, and the shift constraints
+create one 40 ns clock on them with 1.2 ns of setup uncertainty. ``scan_en`` is
+1, which opens the clock gates through their test enable, and ``test_mode``
+holds all resets inactive. The top has six chains (0 to 3 on ``clk_smp`` k,
+4 on ``clk_fmt``, 5 on ``clk_ring``) and each partition has five (0 to 3 on
+``clk_smp``, 4 on ``clk_ring``). No chain mixes functional domains, and the
+block has no clock multiplexers.
+
+-------------------------
+4  Reset and clock stop
+-------------------------
+
+4.1  Reset synchronizers
+------------------------
+
+``rst_n`` asserts the reset of all domains asynchronously. ``rdc_reset_ctrl`` in the top
+holds six ``rdc_reset_sync`` instances, one per clock. Each is a chain of
+flops that is cleared asynchronously by its raw reset and shifts in a 1, so
+release is synchronous to its own clock. The raw resets and chain lengths are
+given below.
+
+==================  ====================================  =======  ==================
+Output              Raw reset                             Stages   Release
+==================  ====================================  =======  ==================
+``rst_smp_n[k]``    ``rst_n & ~pair_reset[k]``            16       16 running cycles
+``rst_fmt_n``       ``rst_n``                             2        2 cycles
+``rst_ring_n``      ``rst_n``                             2        2 cycles
+==================  ====================================  =======  ==================
+
+In test mode the raw input and the output of each synchronizer are both held
+inactive. Holding only the output is not enough, because the pair-reset flop
+sits on a ``clk_fmt`` chain and each 1 shifted through it would clear a
+``clk_smp`` synchronizer whose flops are on another chain.
+
+Every other flop has an asynchronous reset pin driven by exactly one
+synchronizer output of its own clock, and resets to 0 unless stated. The
+``clk_smp`` k output is the only reset of partition k's ``clk_smp`` flops and of
+the write side of tracks 2k and 2k+1. The ring stations inside the partitions
+use ``rst_ring_n``, so a pair reset leaves the ring and the programmed values
+untouched. There is no other reset input. The only reset of one domain alone
+is the pair reset of ``clk_smp`` k, which the stop controller asserts.
+
+4.2  Stop controller
+--------------------
+
+A stop of pair k is requested by ``fmt_stop_req[k]`` or by STOP_REQ[k] in the
+ring controller, and the two are ORed into one request r(k). The controller
+runs in ``clk_fmt`` with one state machine per pair, whose states are listed
+below.
+
+===========  ==============================================  ==========================================================================
+State        Outputs                                         Next state
+===========  ==============================================  ==========================================================================
+RUN          quiesce 0                                       QUIESCE when r(k) = 1
+QUIESCE      quiesce 1                                       DRAIN when both write sides of the pair report closed
+DRAIN        quiesce 1, reads continue                       RESET when both buffers are empty and no read is in flight
+                                                             RESET after 2,048 cycles in DRAIN, with the remaining words discarded
+RESET        pair reset, read-side clear, ``afe_clk_stop``   PARKED when ``pair_words(k)`` = 0
+PARKED       as RESET, and ``fmt_pair_parked``               RUN when r(k) = 0, 64 cycles have elapsed since RESET entry and both
+                                                             write pointers read 0
+===========  ==============================================  ==========================================================================
+
+In QUIESCE each track finishes its current word and stops (section 2.11). The
+write side of each buffer reports ``closed`` two ``clk_smp`` cycles after the
+later of ``quiesce_done`` and its last pointer change, so the closed signal
+cannot reach ``clk_fmt`` ahead of the final write pointer. In DRAIN the read
+sides deliver the words already written. The drain ends when both buffers read
+empty against their final write pointers and no read of the pair has been
+launched without reaching the skid buffer. If 2,048 cycles pass first, the words
+left are counted as discarded and the read sides are cleared without another
+read. A word already launched to the SRAM is always delivered.
+
+In RESET the pair reset is asserted, both read sides are cleared synchronously
+and ``afe_clk_stop[k]`` tells the AFE that it may stop the clock. The pair
+moves to PARKED, and ``fmt_pair_parked[k]`` rises, only after the last launched
+word of the pair has been accepted at the formatter port. The pair restarts
+only from PARKED, once the request is withdrawn, the hold time is over and
+both write pointers, reset by the pair reset, read 0 in ``clk_fmt``.
+``afe_clk_stop[k]``, the pair reset, the read-side clear and
+``fmt_pair_parked[k]`` then fall together.
+
+A request that is withdrawn during QUIESCE, DRAIN or RESET does not abort the
+sequence. The pair parks and restarts at once from PARKED after the hold time.
+A ring request and a formatter request each keep the pair parked until both are
+withdrawn.
+
+4.3  AFE clock stop and restart
+-------------------------------
+
+The AFE must stop the converter clock within 56 ``clk_fmt`` cycles (421 ns) of
+``afe_clk_stop[k]`` rising, and may restart it once ``afe_clk_stop[k]`` falls.
+The block keeps ``afe_clk_stop[k]`` and the pair reset asserted for at least 64
+``clk_fmt`` cycles from RESET entry, even when the request has been withdrawn
+(section 10.9). After the restart the ``clk_smp`` k synchronizer holds the
+partition in reset for 16 running cycles. The ``clk_smp`` side of the station
+then loads the held values, the gate opens and the track starts from sample 0. Both buffer
+pointers read empty on both sides, because the write side was reset and the
+read side was cleared.
+
+-------------------------------------------
+5  Elastic buffers and formatter port
+-------------------------------------------
+
+5.1  Buffers
+------------
+
+Each track has one ``rdc_buffer``, made of a write side ``rdc_buffer_wr`` on
+``clk_smp`` k, a read side ``rdc_buffer_rd`` on ``clk_fmt`` and the SRAM wrapper
+``rdc_buffer_ram`` around ``RM_IHPSG13_2P_256x32_c2_bm_bist``. Port A writes on
+``clk_smp``, port B reads on ``clk_fmt``. The bit masks are all ones, ``A_DLY``
+and ``B_DLY`` are tied to 1 and the BIST inputs are held at 0.
+
+The pointers are 9 bits (8 address bits and a wrap bit) and cross as Gray code
+through two-flop synchronizers. On each ``word_valid`` the write side writes at
+``wr_ptr[7:0]`` and advances, unless the buffer is full
+(``wr_ptr - rd_ptr_sync = 256``). A word that arrives while the buffer is full
+is dropped and toggles ``ovf_toggle``, which sets the track's sticky OVERFLOW
+bit in the ring controller. Because the read pointer reaches the write side two
+or three cycles late, the buffer can report full for a few cycles after space
+has been freed.
+
+5.2  Read path
+--------------
+
+The arbiter's grant is registered into ``B_MEN``, ``B_REN`` and ``B_ADDR``. The
+SRAM output goes straight into a capture register (``capture_q``) placed at
+the SRAM pin edge, in the cycle after the SRAM's clock edge. The read side
+clear holds ``rd_ptr`` at 0 while the pair is in RESET or PARKED and blocks
+any read.
+
+5.3  Formatter port
+-------------------
+
+``rdc_fmt_port`` has an 8-entry skid buffer of {track[2:0], data[31:0]} ahead of
+the output registers ``fmt_valid``, ``fmt_data`` and ``fmt_track``. A word
+transfers on a ``clk_fmt`` edge with ``fmt_valid`` and ``fmt_ready`` both high.
+Reads are launched against credits. A read may start only while the words in
+flight, in the skid buffer and in the output register number fewer than 8.
+The round trip from the launch to the return of the credit is at most 6 cycles
+(section 10.2), so with ``fmt_ready`` high the port returns one word per
+cycle while any buffer holds one.
+
+The arbiter serves, in round-robin order, the tracks that hold words
+(``rd_ptr != wr_ptr_sync``) and are not cleared. The search starts after the
+last granted track and at most one read starts per cycle. Per pair, the port
+counts the words launched and not yet accepted (``pair_words``), which the stop
+controller uses.
+
+---------------------
+6  Register ring
+---------------------
+
+The ring is a 9-bit daisy chain on ``clk_ring``. It enters at ``ring_in`` on
+the east edge, passes the ring controller (hop 0) and the stations of
+``u_pair0`` to ``u_pair3`` (hops 1 to 4), and returns at ``ring_out``. Each
+element registers each symbol once, so the ring latency is 5 cycles. A frame
+of three symbols addresses its element by a hop count that each element
+decrements, so the four placements of the partition need no strap pins. The
+ring controller holds the stop requests, the parked, overflow and discard
+status and an ID. Each station holds the settings and load status of its two
+tracks. The frame rules and the register map are given in the Interface
+Specification, sections 6 to 9.
+
+Overflow and discard events cross to ``clk_ring`` as toggles through
+``rdc_sync``. The stop controller keeps, per pair, the count of words discarded
+at the last bound and a toggle. The ring controller adds the count to
+DISCARDk on each change of the synchronized toggle. The count is stable for
+many cycles after its toggle changes.
+
+----------------------
+7  Write-data bus
+----------------------
+
+The formatter's 144-bit write-data bus enters on the south edge at
+``wbus_in`` and leaves on the north edge at ``wbus_out``, registered exactly
+twice on ``clk_fmt`` and reset by ``rst_fmt_n``. The bus is split into four
+36-bit slices, and slice c (bits [36c+35:36c]) crosses the partition row in
+the channel east of ``u_pair`` c. The rank-1 registers ``u_wbus_rank1_c0`` to
+``_c3`` sit at the south mouth of each channel and the rank-2 registers
+``u_wbus_rank2_c0`` to ``_c3`` at its north mouth, next to the pins. Both are
+instances of ``rdc_wbus_rank`` with ``WIDTH = 36``.
+
+---------------------------
+8  Floorplan and clocking
+---------------------------
+
+8.1  Outline and regions
+------------------------
+
+The outline is a rectangle 1.6 times as wide as it is tall. It is fixed at RTL
+freeze from measured cell areas, scan flops included (``sg13g2_sdfrbpq_1`` is
+63.5 um2). The first estimate is 2,500 um by 1,560 um (ratio 1.60). The height
+is the partition height of 1,480 um plus a 40 um band along the south and north
+edges. The regions from west to east are listed below.
+
+===================  ============  ==============================================================================
+Region               Width (um)    Contents
+===================  ============  ==============================================================================
+West band            40            input buffers and repeaters of the west-edge ports
+Partition row        1,640         ``u_pair0`` to ``u_pair3``, each about 370 x 1,480, with a 40 um channel east of each
+Buffer column        703 + 17      four pair blocks of two SRAMs and a logic channel, then a gap of at most 40 um
+East strip           100           formatter arbiter and skid buffer, ring controller, reset and stop controller, pins
+Total                2,500
+===================  ============  ==============================================================================
+
+8.2  Partition
+--------------
+
+``rdc_pair`` is hardened once and placed four times. It is about 370 um by
+1,480 um and starts at 58% utilization. Track 0 fills the south half and
+track 1 the north half. Samples, ``clk_smp`` and ``ring_in`` enter on the west
+edge. Words, ``quiesce_done`` and ``ring_out`` leave on the east edge, so the
+ring passes from each partition to the next across one channel. The partition
+routes on Metal1 to Metal4.
+
+8.3  Buffer column
+------------------
+
+The buffer column holds four pair blocks stacked from south (pair 0) to north
+(pair 3). Each SRAM is 702.83 um wide and 136.97 um tall. Each block holds
+SRAM 2k mirrored so that its pins face up, a logic
+channel of about 100 um, and SRAM 2k+1 with its pins facing down. Both pin
+edges thus face the channel, which holds the write sides, read sides and
+capture registers of the two tracks. A block is 2 x 136.97 + 100 = 374 um tall
+and the stack is 1,496 um, which leaves about 32 um at each end.
+
+8.4  Top routing
+----------------
+
+Metal5 runs east-west in SG13G2 and the partitions own Metal1 to Metal4, so no
+north-south wire can pass over a partition. The samples of partitions 1 to 3
+and the words of partitions 0 to 2 run east-west on Metal5 over the partitions,
+with repeaters in the channels. The write-data bus crosses the row
+north-south in the four channels, 36 bits in each, on Metal2 and Metal4, and
+its pins are grouped at the channel mouths.
+
+8.5  Clock distribution
+-----------------------
+
+``clk_smp`` k enters on the west edge and feeds partition k and the write
+sides in pair block k of the buffer column. The top tree to the buffer column
+is balanced against the tree inside the partition, whose latency comes from
+the partition timing model, to hold the 0.7 ns skew. ``clk_fmt`` enters on the
+east edge and feeds the east strip, the read sides and the bus ranks at the
+channel mouths. The run to the channel east of ``u_pair0`` is the longest and
+the hardest to fit within the 2.7 ns insertion limit. The capture registers of one SRAM hang on one
+subtree with its ``B_CLK`` pin, and their skew is held to 0.3 ns. With a
+fanout limit of 8 the 32 capture flops need at least five leaf nets, so they
+cannot share a single leaf with ``B_CLK``. ``clk_ring`` enters on the east edge
+and feeds the ring controller and the four stations. The SRAM inputs need up to
+1 ns of hold at the slow corner, which is met with delay cells.
+
+---------------
+9  Power grid
+---------------
+
+The partitions use Metal1 rails and Metal4 straps, with their supply pins on
+the Metal4 straps. The top adds Metal5 straps east-west over the partitions and
+over the SRAMs, where they connect to the SRAM pins ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` on Metal4, TopMetal1 straps north-south and TopMetal2 straps
+east-west. The 3% static IR-drop limit is split between the levels, because
+their drops add. A partition may drop 1.5% (18 mV at 1.2 V) inside itself, and
+the top may drop 1.5% from its pins to the partition and SRAM pins.
+
+------------------------------
+10  Sizes and margins
+------------------------------
+
+10.1  SRAM read budget
+----------------------
+
+The SRAM read path leaves little margin, so the capture register sits at the
+SRAM. The budget at the slow corner is worked out below.
+
+===========================================================  ==========
+Item                                                         ns
+===========================================================  ==========
+``clk_fmt`` period                                           7.518
+``B_CLK`` to ``B_DOUT``, 5.3 ns with 5% OCV                  -5.565
+Capture flop setup (``sg13g2_sdfrbpq_1``)                    -0.34
+Setup uncertainty                                            -0.226
+Left for wire and skew                                       1.39
+===========================================================  ==========
+
+10.2  Credits and skid depth
+----------------------------
+
+The credit round trip is counted in ``clk_fmt`` cycles from the grant below.
+
+=======  ==========================================================
+Cycle    Event
+=======  ==========================================================
+0        grant, credit taken
+1        ``B_MEN``, ``B_REN``, ``B_ADDR`` registered
+2        SRAM clock edge
+3        ``capture_q`` loaded
+4        skid buffer entry written
+5        output register loaded, word transfers with ``fmt_ready``
+6        credit available for a new grant
+=======  ==========================================================
+
+A port with C credits and a round trip of R cycles returns min(1, C/R) words
+per cycle. With R = 6 it needs 6 credits and 6 skid entries. Eight are
+provided, which leaves two cycles for a registered ``fmt_ready`` or one more
+read stage. A two-entry skid buffer would have returned about 500 words per
+1,000 cycles.
+
+The offered load is well below the port rate. A track produces one word per 16
+valid outputs, so the eight tracks offer at most 8/16 word per ``clk_smp``
+cycle, which is 0.51 word per ``clk_fmt`` cycle. A buffer of 256 words holds
+4,096 bits, about 30 us of output per track while the formatter is stalled.
+
+10.3  Ring latency
+------------------
+
+Five elements each register a symbol once, so ``ring_out`` follows ``ring_in``
+by 5 cycles (200 ns). A read returns its data in S2 at ``ring_out`` 7 cycles
+after S0 entered. Frames can follow each other without a gap, so the ring
+carries at most one access per 3 cycles (8.3 million per second).
+
+10.4  Drain bound
+-----------------
+
+A pair holds at most 2 x 256 = 512 words. When all eight tracks hold words,
+round robin gives the pair two grants in eight cycles, so its buffers
+empty at a quarter of the port rate and 512 words take 2,048 cycles
+(15.4 us). The drain bound is set to this value. With ``fmt_ready`` high a
+drain normally ends long before the bound, because the buffers hold few words,
+and only the extreme case of all eight buffers full at the stop comes near it.
+Words are discarded in practice only when the formatter holds ``fmt_ready`` low
+for a large part of the drain.
+
+10.5  Loop filter range
+-----------------------
+
+F spans plus or minus 2^23 units of 2^-24 sample, which is 0.5 sample per
+cycle. An oversampling of 1% needs the phase to advance by 0.01 sample per
+cycle, or 167,772 units of F, which is 2.0% of its range. F >>> 8 then adds
+655 units of 2^-16 sample to the phase in each cycle. At 1% the phase wraps
+once in about 100 outputs, and at 0.1% once in about 1,000.
+
+10.6  Phase accumulator
+-----------------------
+
+The phase carries 16 fraction bits (2^-16 = 1.5 x 10^-5 sample) and one
+integer bit. At an offset of 0.1% the frequency term adds 65.5 LSB per cycle,
+which a 5-bit fraction would truncate to zero. The top 5 fraction bits select
+the phase, in steps of 1/32 sample.
+
+The wrap rule assumes that D stays within plus or minus 65,535, so that a
+forward wrap lands below 2.0. Because slice() returns 0 for magnitudes up to
+16, the detector error e lies within plus or minus 111. F >>> 8 lies within
+plus or minus 32,768, so kp = 8 keeps D within 61,184, while kp = 9 would allow
+89,600. LOOP_KP is therefore limited to 8, and the default of 7 keeps D within
+46,976.
+
+The range of two samples with a start at 1.0 leaves one sample of room for
+backward moves during acquisition, where the phase is clamped at 0. Forward
+drift from oversampling is taken by the wrap.
+
+10.7  Gain range
+----------------
+
+The gain is G >> 8 in units of 1/256, from 0 to 1023, or 0 to 4.0. PR4 levels
+of plus or minus 18 ADC codes reach the slicer target of 32 at a gain of about
+1.8.
+
+10.8  Reset release
+-------------------
+
+A ``clk_smp`` synchronizer releases 16 running cycles (118 ns) after its raw
+reset ends. The ``clk_fmt`` and ``clk_ring`` synchronizers release after 2
+cycles.
+
+10.9  Stop hold and AFE response
+--------------------------------
+
+The AFE may take up to 56 ``clk_fmt`` cycles (421 ns) to stop the clock after
+``afe_clk_stop`` rises. The block holds ``afe_clk_stop`` and the pair reset for
+at least 64 cycles (481 ns). The clock is therefore stopped at least 8 cycles
+(60 ns) before the pair can leave reset, which covers the output delay of
+``afe_clk_stop``. Without the hold a short request could release the pair
+reset first, and the AFE would then stop the clock of a running partition.
+
+10.10  Channels and Metal5
+--------------------------
+
+A 40 um channel holds 83 tracks on Metal2 and 83 on Metal4 at a pitch of
+0.48 um. The 36 bits of one bus slice use 22% of them, which leaves room for
+repeaters and the wires that cross the channel on Metal5. Over ``u_pair3`` the
+top runs the words of three partitions (201 nets) and about 20 control and ring
+nets on Metal5, against about 3,500 tracks at a pitch of 0.42 um over the
+partition height, less the power straps.
+
+10.11  Partition area
+---------------------
+
+A partition of 370 um x 1,480 um at 58% holds 317,600 um2 of cells, an average
+of 19.2 um2 over 16,500 cells. Measured areas replace this estimate at the first
+synthesis, and the outline is solved from them at RTL freeze.
+
+----------------
+11  Cell budget
+----------------
+
+The planned cell counts are about 16,500 per partition and 10,000 in the top's
+own logic, which with four partitions gives about 76,000. The partition plan
+assumes 8,000 cells per track and 500 for the ring station. ``FIR_TAPS`` is
+then set within 6 to 10 to bring the partition nearest 16,500. Measured counts
+follow at the first synthesis and go into the table below.
+
+============================  ==========  ============  ==============
+Unit                          Instances   Plan (each)   Measured
+============================  ==========  ============  ==============
+``rdc_fir``                   8           2,400         to be measured
+``rdc_interp``                8           1,800         to be measured
+``rdc_gain``                  8           650           to be measured
+``rdc_timing``                8           850           to be measured
+``rdc_viterbi``               8           800           to be measured
+``rdc_asperity``              8           1,300         to be measured
+``rdc_packer``                8           200           to be measured
+``rdc_ring_station``          4           500           to be measured
+``rdc_pair`` total            4           16,500        to be measured
+``rdc_buffer`` (logic)        8           part of top   to be measured
+``rdc_fmt_port``              1           part of top   to be measured
+``rdc_stop_ctrl``             1           part of top   to be measured
+``rdc_ring_ctrl``             1           part of top   to be measured
+``rdc_reset_ctrl``            1           part of top   to be measured
+``rdc_wbus_rank``             8           36 flops      to be measured
+Top own logic total           1           10,000        to be measured
+============================  ==========  ============  ==============
+
+-----------------
+12  Verification
+-----------------
+
+The reference model is written in SystemVerilog and is bit-exact at the
+formatter port, per track. The self-checking testbench drives the top level. An
+AFE model produces PR4 samples of plus or minus 18 codes with 0.7 code rms
+noise, at a chosen bit-rate offset and phase, and stops its clock at a random
+delay of at most 56 ``clk_fmt`` cycles after ``afe_clk_stop`` rises. A ring host
+sends frames, and a formatter model drives ``fmt_ready`` and
+``fmt_stop_req``. Words are compared per track in order. The start of each
+track after a reset, and a marked sample lost in a stop, are found by matching.
+
+The planned runs are listed below. Their results will be recorded under
+``runs/``.
+
+======================  ================================================================  =====================================================================
+Run                     Stimulus                                                          Checks
+======================  ================================================================  =====================================================================
+``workload``            all tracks running, ``fmt_ready`` raised once every buffer        ``FIGURE fmt_words_per_kcycle N`` over the first 1,000 cycles
+                        holds at least 128 words                                          (target 1,000), all words against the model, activity for power
+``reset_midtraffic``    ``rst_n`` asserted in mid-traffic                                 an access in the first cycle after each domain's reset ends,
+                                                                                          output values during reset, all tracks after the restart
+``stop_restart``        each pair stopped and restarted four times in random order        other six tracks bit for bit, no unknown on the formatter port,
+                        under sustained load, requests from ring and formatter            no word of a pair while it is parked, OVERFLOW and LOAD registers
+                                                                                          unchanged by a stop
+``overflow``            ``fmt_ready`` held low until buffers fill                         OVERFLOW bits, one gap per dropped word, the words around it
+``ring_access``         every register of the controller and the four stations            reset values, access types, refused writes, unmapped addresses,
+                                                                                          hop beyond 4
+``dr1_offsets``         offsets of 0.1% and 1%, at least 50,000 bits                      decisions against the written bits and the model
+``dr2_skid``            ``fmt_ready`` raised with the skid buffer full                    a transfer on each of the next 1,000 edges
+``dr3_half_phase``      fixed half-sample offset, no asperity                             no erasures
+``dr3_asperity``        injected asperity                                                 its bits flagged
+``dr4_live_config``     every datapath register written and committed under load,         LOAD_WORD, LOAD_BIT, LOAD_SAMPLE and the words against the model
+                        several seeds
+``dr5_drain``           stops with ``fmt_ready`` high during the drain                    credits plus words held equal the skid depth, no port stall
+``dr6_restart_config``  non-default settings, stop and restart, writes while parked       both tracks against the model after the restart
+``r21_phase_steps``     backward and forward phase steps in the AFE signal                no lost bit, no swap of the detectors
+``r24_short_stop``      stop request withdrawn in the first cycle of QUIESCE              ``afe_clk_stop`` high for at least 64 cycles, clean restart
+======================  ================================================================  =====================================================================
+
+Project scripts cover the rest: a scan shift simulation through all chains
+with a pattern that passes 1 and 0 through each pair-reset flop, a short
+four-state simulation in which no control output is unknown after reset, the
+reset-domain report, flat timing across both levels, and the floorplan check.
+
+-------------
+13  Status
+-------------
+
+13.1  RTL freeze
+----------------
+
+RTL freeze has not been declared. The outline and the cell counts above are
+first estimates until then.
