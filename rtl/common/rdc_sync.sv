@@ -1,0 +1,33 @@
+// ------------------------------------------------------------
+// rdc_sync.sv   multi-flop synchronizer of independent bits
+// ------------------------------------------------------------
+
+module rdc_sync #(
+  parameter int               WIDTH       = 1,
+  parameter int               STAGES      = 2,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage_q [STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STAGES; s++) begin
+        stage_q[s] <= RESET_VALUE;
+      end
+    end else begin
+      stage_q[0] <= d;
+      for (int s = 1; s < STAGES; s++) begin
+        stage_q[s] <= stage_q[s-1];
+      end
+    end
+  end
+
+  assign q = stage_q[STAGES-1];
+
+endmodule
