@@ -2,9 +2,7 @@
 // holbeach_rdc.sv   eight-track PR4 read channel, top level
 // ------------------------------------------------------------
 
-module holbeach_rdc #(
-  parameter int FIR_TAPS = 8
-) (
+module holbeach_rdc (
   input  logic         clk_smp0,
   input  logic         clk_smp1,
   input  logic         clk_smp2,
@@ -81,7 +79,7 @@ module holbeach_rdc #(
 
   assign afe_sample = {afe_sample3, afe_sample2, afe_sample1, afe_sample0};
 
-  rdc_pair #(.FIR_TAPS(FIR_TAPS)) u_pair0 (
+  rdc_pair u_pair0 (
     .clk_smp         (clk_smp0),
     .clk_ring        (clk_ring),
     .rst_smp_n       (rst_smp_n[0]),
@@ -101,7 +99,7 @@ module holbeach_rdc #(
     .scan_out        ()
   );
 
-  rdc_pair #(.FIR_TAPS(FIR_TAPS)) u_pair1 (
+  rdc_pair u_pair1 (
     .clk_smp         (clk_smp1),
     .clk_ring        (clk_ring),
     .rst_smp_n       (rst_smp_n[1]),
@@ -121,7 +119,7 @@ module holbeach_rdc #(
     .scan_out        ()
   );
 
-  rdc_pair #(.FIR_TAPS(FIR_TAPS)) u_pair2 (
+  rdc_pair u_pair2 (
     .clk_smp         (clk_smp2),
     .clk_ring        (clk_ring),
     .rst_smp_n       (rst_smp_n[2]),
@@ -141,7 +139,7 @@ module holbeach_rdc #(
     .scan_out        ()
   );
 
-  rdc_pair #(.FIR_TAPS(FIR_TAPS)) u_pair3 (
+  rdc_pair u_pair3 (
     .clk_smp         (clk_smp3),
     .clk_ring        (clk_ring),
     .rst_smp_n       (rst_smp_n[3]),
