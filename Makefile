@@ -1,0 +1,81 @@
+# ------------------------------------------------------------
+# Makefile   Holbeach-RDC build and check targets
+# ------------------------------------------------------------
+
+SHELL := /bin/bash
+BUILD := build
+
+.PHONY: all synth-pair synth-top lint sim equiv-pair equiv-top early-pair early-top clean
+all: synth-pair synth-top
+
+# ------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+PAIR_RTL   := $(sort $(wildcard rtl/pair/*.sv))
+TOP_RTL    := $(sort $(wildcard rtl/top/*.sv))
+RTL_FILES  := $(COMMON_RTL) $(PAIR_RTL) $(TOP_RTL)
+
+PAIR_SDC   := constraints/rdc_pair.func.sdc
+TOP_SDC    := constraints/holbeach_rdc.func.sdc
+
+include tools/commands.mk
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+PAIR_SYNTH := $(BUILD)/rdc_pair/synth
+TOP_SYNTH  := $(BUILD)/holbeach_rdc/synth
+
+# The top takes the partition's placed slow view once layout has written it
+PAIR_LIB   ?= $(wildcard $(BUILD)/rdc_pair/views/rdc_pair_slow.lib)
+
+synth-pair: $(PAIR_SYNTH)/rdc_pair.v
+synth-top:  $(TOP_SYNTH)/holbeach_rdc.v
+
+$(PAIR_SYNTH)/rdc_pair.v: $(COMMON_RTL) $(PAIR_RTL) $(PAIR_SDC) tools/synth.tcl
+	$(call synthesize,rdc_pair,$(PAIR_SYNTH),$(PAIR_SDC),$(COMMON_RTL) $(PAIR_RTL))
+
+$(TOP_SYNTH)/holbeach_rdc.v: $(COMMON_RTL) rtl/pair/rdc_pair.sv $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PAIR_LIB)
+	$(call synthesize,holbeach_rdc,$(TOP_SYNTH),$(TOP_SDC),$(COMMON_RTL) rtl/pair/rdc_pair.sv $(TOP_RTL))
+
+# ------------------------------------------------------------
+# Lint and simulation
+# ------------------------------------------------------------
+# The testbench's file list names the RTL, models and kit cells it needs
+TB_FILES  ?= tb/holbeach_rdc_tb.f
+TB_TOP    ?= holbeach_rdc_tb
+SIM_SEED  ?= 1
+SIM_ARGS  ?=
+
+lint: $(LINT_INPUTS)
+	$(call lint,holbeach_rdc,$(RTL_FILES))
+
+sim:
+	$(call simulate,$(TB_FILES),$(TB_TOP),$(SIM_SEED),$(SIM_ARGS))
+
+# ------------------------------------------------------------
+# Equivalence of the synthesized netlists
+# ------------------------------------------------------------
+equiv-pair: $(PAIR_SYNTH)/rdc_pair.v
+	$(call equivalence,rdc_pair,$(PAIR_SYNTH),$(BUILD)/rdc_pair/equiv,$(COMMON_RTL) $(PAIR_RTL),clk_smp clk_ring,)
+
+equiv-top: $(TOP_SYNTH)/holbeach_rdc.v
+	$(call equivalence,holbeach_rdc,$(TOP_SYNTH),$(BUILD)/holbeach_rdc/equiv,$(COMMON_RTL) rtl/pair/rdc_pair.sv $(TOP_RTL),clk_smp0 clk_smp1 clk_smp2 clk_smp3 clk_fmt clk_ring,rdc_pair)
+
+# ------------------------------------------------------------
+# Early sign-off of the constraints on each synthesized netlist
+# ------------------------------------------------------------
+early-pair: $(PAIR_SYNTH)/rdc_pair.v
+	signoff run signoff/rdc_pair.toml --early $< --out $(BUILD)/signoff_early_rdc_pair
+
+early-top: $(TOP_SYNTH)/holbeach_rdc.v
+	signoff run signoff/holbeach_rdc.toml --early $< --out $(BUILD)/signoff_early_holbeach_rdc
+
+# ------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/rdc_pair $(BUILD)/holbeach_rdc
