@@ -60,10 +60,12 @@ whose sections are given. The runs named are planned and have not been made.
        The closed signal could also reach ``clk_fmt`` ahead of the final
        write pointer.
      - major
-     - The write side reports closed two ``clk_smp`` cycles after the later of
-       ``quiesce_done`` and its last pointer change. The drain ends only with
-       both buffers empty against the final pointers and no read in flight,
-       and a launched read is always delivered (RCS 4.2).
+     - The write side reports closed exactly two ``clk_smp`` cycles after the
+       later of ``quiesce_done`` and its last published pointer change, and
+       publishes each pointer on the edge that writes its word to the SRAM.
+       The drain ends only with both buffers empty against the final
+       pointers and no read in flight, and a launched read is always
+       delivered (RCS 4.2, 5.1).
      - runs ``stop_restart`` and ``dr5_drain`` (planned), with an assertion
        that credits plus words held equal the skid depth
    * - DR-6
@@ -138,8 +140,8 @@ whose sections are given. The runs named are planned and have not been made.
        had seen the pair parked.
      - major
      - ``fmt_pair_parked`` rises only when the pair's last launched word has
-       been accepted (``pair_words`` = 0), and the pair restarts only from
-       PARKED (RCS 4.2, IS 4).
+       been accepted (``pair_words`` = 0 and no read in flight), and the pair
+       restarts only from PARKED (RCS 4.2, IS 4).
      - run ``stop_restart`` (planned), with an assertion that no word of a
        parked pair is offered, and run ``dr5_drain``
    * - R2-3

@@ -153,9 +153,10 @@ S2 data     0          write data, or read data on return
 ==========  =========  ==================================================
 
 The command codes are 01 read and 10 write. The codes 00 and 11 carry no
-access, and such frames pass all elements unchanged. The host sends S0 with
-ack = 0 and err = 0, and sends S1 and S2 directly after it. A symbol with the
-frame bit set in place of S1 or S2 is not allowed.
+access. The host sends S0 with ack = 0 and err = 0, and sends S1 and S2 on the
+two cycles directly after it. A symbol with the frame bit set always starts a
+new frame, so a frame cut short by one performs no write and returns no read
+data.
 
 6.2  Routing
 ------------
@@ -163,28 +164,37 @@ frame bit set in place of S1 or S2 is not allowed.
 The elements in ring order are the ring controller (hop 0) and the stations of
 ``u_pair0`` to ``u_pair3`` (hops 1 to 4). Each element registers each symbol
 once, so ``ring_out`` follows ``ring_in`` by 5 cycles. An element handles a
-read or write frame as follows.
+frame as follows.
 
 - S0 with ack = 1 passes unchanged, together with its S1 and S2.
-- S0 with ack = 0 and hop not 0 is forwarded with hop - 1.
-- S0 with ack = 0 and hop = 0 makes the element the owner. It forwards S0 with
-  ack = 1 and err as below, performs a write when S2 arrives, and for a read
-  replaces the data of S2 with the register value at that cycle.
+- S0 with ack = 0 and hop not 0 is forwarded with hop - 1, whatever its
+  command.
+- S0 with ack = 0, hop = 0 and command 00 or 11 passes unchanged and is never
+  acknowledged.
+- S0 with ack = 0, hop = 0 and a read or write command makes the element the
+  owner. It forwards S0 with ack = 1 and err as below, performs a write when
+  S2 arrives, and for a read replaces the data of S2 with the register value
+  at that cycle.
 
-An owned frame returns with ack = 1 and hop = 0. A frame sent with hop 5 or
-more returns with ack = 0 and its hop reduced by 5. A read returns its data in
+An owned frame returns with ack = 1 and hop = 0. Any other frame returns with
+ack = 0 and its hop reduced by 5, but not below 0. A read returns its data in
 S2 at ``ring_out`` 5 cycles after S2 entered ``ring_in``, 7 cycles after S0.
 
 6.3  Errors
 -----------
 
-A read of an unmapped address returns 0 with err = 0. A write to a read-only
-or unmapped address is ignored with err = 0. err = 1 marks only a write to a
-track's held values (0x00 to 0x0D) refused because a load of that track is
-pending. The owner decides err from the pending state when S0 passes. A write
-refused at S0 stays refused even if the load ends before S2. A write accepted
-at S0 is performed at S2 and is included in a load that begins in between,
-because the station takes a load request only after such a write has landed.
+A read of an unmapped address returns 0 with err = 0. Only a station sets
+err. The address is not known when S0 passes, so a station refuses every write
+it owns, with err = 1, if a load of either of its tracks is pending at that
+moment. The whole write is dropped, including a write to COMMIT or to the other
+track's registers. err = 1 means exactly that the write was not done. Apart
+from this, a write to a read-only or unmapped address is ignored with err = 0.
+
+A write refused at S0 stays refused even if the load ends before S2. A write
+accepted at S0 always lands at S2. A load freezes the held values only when no
+accepted write lies between its S0 and S2. The freeze may share the edge on
+which the write lands, so the write is included in the load and a stream of
+writes cannot hold a load off.
 
 -----------------------------------
 7  Ring controller registers
@@ -238,35 +248,45 @@ Offset         Name               Access  Reset            Bits
 The registers 0x00 to 0x0D are the held values of the track. They become
 active in the datapath only through a load (section 9). STATUS[0] is 1 once a
 load has completed since the last pair reset. STATUS[1] is 1 while the station
-has frozen the held values for a load. STATUS[2] is 1 from the marking of a
-sample until the marked bit has reached the packer. STATUS[0] and STATUS[2] are
-synchronized levels from ``clk_smp``. The word and sample indexes are 16-bit
-counts from the start of the track, modulo 65,536. The LOAD registers change
-only when a mark completes, so a read of the two bytes of one index needs no
-locking once STATUS[2] reads 0.
+has frozen the held values for a load. STATUS[2] is 1 from the load that makes
+a mark until the marked bit has reached the packer. STATUS[0] and STATUS[2] are
+synchronized levels from ``clk_smp``. STATUS has no commit-pending bit. The
+word and sample indexes are 16-bit counts from the start of the track, modulo
+65,536. The LOAD registers change only when a mark completes and only while
+STATUS[0] is 1, so a pair restart never changes them.
 
 -------------------------
 9  Configuration loads
 -------------------------
 
 A load copies the held values of a track into its ``clk_smp`` shadow registers
-through a four-phase handshake. While the station holds a load open, STATUS[1]
-is 1 and writes to that track's held values are refused with err = 1. Writes
-to the other track and to COMMIT are not affected.
+through a four-phase handshake. While the station holds a load of a track
+open, STATUS[1] of that track is 1 and every write owned by the station is
+refused with err = 1 (section 6.3).
 
 The first load follows each reset release of the pair, after ``rst_n`` and
 after each restart. The loaded values become active in all stages at once,
 STATUS[0] rises, the clock gate opens and the track starts from sample 0.
 Values written before the first load are therefore in force from the start.
 
-A COMMIT write with bit 0 = 1 requests a further load. It is taken when no
-mark is in flight and no earlier request is open. After the copy, the next
-input sample is marked and each stage switches to the new settings on the item
-that carries the mark. STATUS[2] stays 1 for at least 45 valid outputs, until
-the marked bit reaches the packer. LOAD_WORD, LOAD_BIT and LOAD_SAMPLE are then
-updated and STATUS[2] falls. A testbench that reads STATUS back to back after
-a COMMIT sees STATUS[2] rise and fall, and LOAD registers read in a later frame
-are current.
+A COMMIT write with bit 0 = 1 requests a further load. The load starts when no
+mark is in flight, no earlier request is open and the track neither sees
+``quiesce`` nor is stopped. After the copy, the next input sample is marked and
+each stage switches to the new settings on the item that carries the mark.
+STATUS[2] stays 1 for at least 45 valid outputs, until the marked bit reaches
+the packer. LOAD_WORD, LOAD_BIT and LOAD_SAMPLE are then updated and STATUS[2]
+falls.
+
+Because STATUS has no commit-pending bit, it reads as before the COMMIT until
+the load starts, and STATUS alone cannot show that a load has finished. The
+host therefore keeps the last LOAD_SAMPLE it has read and, after the COMMIT,
+polls LOAD_SAMPLE until it differs. Each poll reads both bytes twice and is
+taken only when the two reads agree, because the register may change between
+the frames that read its bytes. LOAD_WORD and LOAD_BIT read afterwards belong
+to the same mark, and STATUS then reads 0x01. A mark whose sample index equals
+the previous one modulo 65,536 does not end the poll, so the host bounds the
+number of polls. A COMMIT written during a stop or before the first load
+makes no mark (section 11).
 
 -----------
 10  Resets
@@ -331,13 +351,15 @@ below.
        ``rst_n`` rises
      - Handled normally. A write to held values lands and is carried by the
        first load if it is accepted before the station freezes the values for
-       that load. A write that meets the open first load is refused with
-       err = 1 and is repeated by the host.
+       that load. A write owned by the station while the first load of either
+       of its tracks is open is refused with err = 1 and is repeated by the
+       host.
    * - ``fmt_ready`` on the third ``clk_fmt`` edge
      - Accepted. No word is offered until a track has produced one.
    * - ``fmt_stop_req[k]`` high on the third ``clk_fmt`` edge
      - Pair k enters QUIESCE at once. Its tracks may stop before or after the
-       first load, and the pair parks without a word delivered.
+       first load, and the pair parks without a word delivered. A track that
+       stops before its first load starts only after the pair restarts.
    * - ``wbus_in`` on the third ``clk_fmt`` edge
      - Captured by rank 1 and seen on ``wbus_out`` after the fourth edge.
        ``wbus_out`` is 0 until then.
@@ -378,44 +400,59 @@ below. Where no outcome is listed the order is free.
        as space frees. Which word is dropped depends on the read pointer as
        seen through its synchronizer, so the testbench finds the gap by
        matching.
-   * - OVERFLOW clear and a new overflow in the same ``clk_ring`` cycle
-     - The bit stays 1.
-   * - DISCARDk write and a new discard count in the same cycle
-     - The write clears first, and DISCARDk then holds the new count.
+   * - OVERFLOW write-one-to-clear and a new overflow of the same bit in the
+       same ``clk_ring`` cycle
+     - The new overflow wins and the bit is 1.
+   * - Pair reset and OVERFLOW
+     - The pair reset clears the overflow toggles of its write sides. The ring
+       controller ignores their changes while the synchronized pair reset is
+       high, so a pair stop never sets OVERFLOW.
+   * - DISCARDk write and a discard update in the same ``clk_ring`` cycle
+     - DISCARDk takes min(count, 255), where count is the new discard count.
    * - ``fmt_ready`` low during a drain
      - Reads of the pair stop when the credits are used. After 2,048 cycles in
-       DRAIN the pair enters RESET. The words left in its buffers are
-       discarded and added to DISCARDk, and ``afe_clk_stop[k]`` rises. Words
-       already launched stay in the port, and ``fmt_pair_parked[k]`` rises only
-       after they have been accepted.
+       DRAIN no further read of the pair is issued. Two cycles later the words
+       left in both buffers are counted and added to DISCARDk, and the pair
+       enters RESET, where ``afe_clk_stop[k]`` rises. Words already launched
+       stay in the port, and ``fmt_pair_parked[k]`` rises only after they have
+       been accepted.
    * - Ring access while a pair is stopping or parked
      - Handled normally. Writes to held values land and are carried by the
        load at restart. STATUS[0] reads 0 from the pair reset until that load.
        The LOAD registers keep their values.
-   * - COMMIT while the pair is in RESET or PARKED, or before the first load
-       after ``rst_n``
-     - No separate load and no mark. The first load after the reset release
-       carries the held values, and the LOAD registers are unchanged.
-   * - COMMIT during QUIESCE or DRAIN
-     - Either no load is made or its mark is lost in the stop, because a
-       stopped track takes no mark and a running one stops within 16 outputs.
-       The LOAD registers are unchanged and the held values are in force from
-       sample 0 after the restart.
-   * - Write to held values while that track's load is pending
-     - Refused with err = 1, value unchanged. The host repeats it once
-       STATUS[1] reads 0.
-   * - COMMIT while a load is pending
-     - A second load follows the first, with its own mark.
+   * - Pair reset and the LOAD registers
+     - The pair reset clears the track's mark record together with STATUS[0].
+       The station captures the LOAD registers only while STATUS[0] is 1, so
+       a pair restart never changes them.
+   * - COMMIT while the track sees ``quiesce`` or is stopped, while the pair
+       is in RESET or PARKED, or before the first load after ``rst_n``
+     - No load is started for it and no mark is made. The commit stays
+       pending, and the first load after the reset release carries the held
+       values and clears it. The LOAD registers are unchanged.
+   * - Write owned by a station while a load of either of its tracks is
+       pending
+     - Refused with err = 1. The whole write is dropped, a write to COMMIT or
+       to the other track's registers included. The host repeats it once
+       STATUS[1] of both tracks reads 0.
+   * - Load request while an accepted write lies between its S0 and S2
+     - The station freezes the held values on the edge where the write lands
+       at the earliest, so the write is included in the load. Accepted writes
+       always land, and a stream of writes cannot hold the load off.
+   * - COMMIT landing on the edge on which a load freezes the held values
+     - The COMMIT stays pending, and a second load follows with its own mark.
+   * - COMMIT while an earlier COMMIT still waits for its load
+     - Both are served by one load and one mark.
    * - COMMIT while a mark is in flight
      - The load waits until the mark has reached the packer. The LOAD
        registers then describe the first mark and are updated again for the
        second.
-   * - Stop while a mark is in flight
-     - The mark is lost, STATUS[2] falls with the pair reset and the LOAD
-       registers keep their values. The words between the load and the stop
-       follow the new settings from a sample that is not reported, which the
-       testbench finds by matching. After the restart the held values are in
-       force from sample 0.
+   * - Stop while a load or a mark is in flight
+     - A mark not yet taken by the track is dropped when ``quiesce`` arrives.
+       A mark already taken is lost with the pair reset. STATUS[2] falls and
+       the LOAD registers keep their values. If the mark was taken, the words
+       between it and the stop follow the new settings from a sample that is
+       not reported, which the testbench finds by matching. After the restart
+       the held values are in force from sample 0.
    * - Read of a register in the cycle in which it changes
      - The value at the cycle in which S2 passes the owner.
    * - ``rst_n`` during a stop

@@ -138,6 +138,11 @@ The output z and its valid bit zv of cycle m appear at the interpolator output
 in cycle m+3. zv is the phase accumulator's valid flag of cycle m
 (section 2.6).
 
+The first gated edge registers sample 0 while every later register of the
+track still holds its reset value. One extra flop marks the output computed in
+the cycle that ends with this edge as invalid, so the first valid interpolator
+output is that of cycle 0.
+
 2.4  Gain loop
 --------------
 
@@ -186,7 +191,7 @@ delta register of that cycle::
 
     acc = tau + (Dv ? D : 0)
     valid = 0          : tau_next = clamp(acc, 0, 131071),  valid_next = 1
-    acc >= 131072      : tau_next = acc - 65536,            valid_next = 0
+    acc >= 131072      : tau_next = (acc - 65536) mod 2^17, valid_next = 0
     acc < 0            : tau_next = 0,                      valid_next = 1
     otherwise          : tau_next = acc,                    valid_next = 1
 
@@ -200,7 +205,8 @@ produce, so a bit would be lost and the even and odd detectors would swap.
 
 The defaults are kp = 7, ki = 5 and gain_step = 5. LOOP_KP must not exceed 8.
 Above 8 a single step can move the phase by a whole sample (section 10.6),
-which the wrap rule does not cover.
+which the wrap rule does not cover. The modulo in the wrap rule acts only for
+acc above 196,607, which cannot occur with LOOP_KP at most 8.
 
 2.7  Viterbi detectors
 ----------------------
@@ -225,6 +231,10 @@ Each valid y(k) yields one decided bit, taken from the detector it updated.
 Bits leave in the order of the valid outputs, and once the loop is locked the
 bit decided at output k is the written bit of output k - 30. The latency in
 cycles is fixed by the implementation and the bits carry a valid strobe.
+
+The implementation keeps only the metric difference Mp - Mm per detector. It
+stays within plus or minus 288, so the clamp at 2047 never acts and the
+decisions equal those of the two-metric definition above.
 
 2.8  Asperity detector
 ----------------------
@@ -264,23 +274,31 @@ asperity threshold. The ring writes them into held registers in
 ``clk_smp``, and from there they become active in the stages.
 
 The whole track, sample register included, runs on the output of its
-``rdc_clock_gate``, enabled by ``configured & ~stopped``. After a pair reset
-the gate stays closed until the first load has completed. The loaded values
-are then active in every stage at once, and the first sample registered with
-the gate open is sample 0 of the 16-bit sample counter. The track thus starts
-from its reset state with its programmed settings.
+``rdc_clock_gate``. The enable is combinational::
 
-A later load, requested by COMMIT, marks the next input sample. The mark
-travels with the data through the stages, and each stage changes from its old
-to its new setting on the item that carries the mark:
+    gate_enable = configured & ~stopped & ~(quiesce_sync & at_boundary)
+
+After a pair reset the gate stays closed until the first load has completed.
+The active settings in the stages reset to 0. The loader raises ``cfg_apply``
+together with ``configured``, so it is high in the ``clk_smp`` cycle that ends
+with the first gated edge. That edge loads the shadow values into every stage
+at once and registers sample 0 of the 16-bit sample counter. The track thus
+starts from its reset state with its programmed settings.
+
+A later load, requested by COMMIT, raises ``cfg_mark`` on the edge where the
+loader copies the held values into the shadow registers, and the sample
+registered by the next gated edge is marked. ``cfg_apply`` and ``cfg_mark``
+each stay high until exactly one gated edge has taken them. The mark travels
+with the data through the stages, and each stage changes from its old to its
+new setting on the item that carries the mark:
 
 - The FIR uses the new coefficients for the output of the marked sample.
 - The interpolator passes the mark to the first valid output computed in or
   after the cycle in which the marked sample's FIR output enters it.
 - kp and ki change when the detector error carrying the mark is applied.
 - gain_step changes when the gain output carrying the mark updates G.
-- The Viterbi detectors carry the mark along with the gain output, so the
-  marked bit is bhat(j) of the marked output j.
+- The marked bit is the decision bhat(j) for the marked gain output j, not
+  the bit that the detectors emit while that output passes.
 - The threshold changes for the flag of the marked bit.
 
 The packer records the index of the word that holds the marked bit and the
@@ -290,15 +308,28 @@ model applies a load at the sample given by LOAD_SAMPLE, and LOAD_WORD and
 LOAD_BIT confirm the alignment. A fixed handshake latency could not serve,
 because the crossing takes a varying number of cycles.
 
+A COMMIT load is not started while the track sees ``quiesce`` or is stopped.
+The commit then stays pending in the station, and the first load after the
+pair reset carries the held values and clears it. A mark not yet taken by a
+gated edge is dropped when ``quiesce`` arrives, because that first load
+delivers the held values anyway.
+
 2.11  Quiesce
 -------------
 
-When the synchronized ``quiesce`` is 1 and the packer holds no partial word,
-including the cycle right after a word was emitted, the track sets ``stopped``
-and its clock gate closes. The datapath freezes while the loader and the ring
-station stay clocked. ``quiesce_done`` is the registered AND of both tracks'
-``stopped``. Only the pair reset clears ``stopped``. Data left in the pipeline
-at a stop is discarded by the reset, and the track restarts from sample 0.
+When the synchronized ``quiesce`` is 1 and the packer reports a word boundary
+(no partial word held), the gate enable falls in that same cycle, so no further
+gated edge can start a new word. The ``stopped`` register is set on that edge
+and keeps the gate closed. The datapath freezes while the loader and the ring
+station stay clocked. Only the pair reset clears ``stopped``. A track may stop
+before its first load, and it then does not start until the pair reset. Data
+left in the pipeline at a stop is discarded by the reset, and the track
+restarts from sample 0.
+
+``rdc_pair`` registers each word again on the ungated ``clk_smp``, which adds
+one cycle. The strobe of a track whose gate has just closed stays high, so the
+partition passes each strobe once. ``quiesce_done`` is registered from the two
+``stopped`` bits.
 
 --------------------
 3  Clocks and modes
@@ -370,35 +401,42 @@ ring controller, and the two are ORed into one request r(k). The controller
 runs in ``clk_fmt`` with one state machine per pair, whose states are listed
 below.
 
-===========  ==============================================  ==========================================================================
-State        Outputs                                         Next state
-===========  ==============================================  ==========================================================================
-RUN          quiesce 0                                       QUIESCE when r(k) = 1
-QUIESCE      quiesce 1                                       DRAIN when both write sides of the pair report closed
-DRAIN        quiesce 1, reads continue                       RESET when both buffers are empty and no read is in flight
-                                                             RESET after 2,048 cycles in DRAIN, with the remaining words discarded
-RESET        pair reset, read-side clear, ``afe_clk_stop``   PARKED when ``pair_words(k)`` = 0
-PARKED       as RESET, and ``fmt_pair_parked``               RUN when r(k) = 0, 64 cycles have elapsed since RESET entry and both
-                                                             write pointers read 0
-===========  ==============================================  ==========================================================================
+===========  ===================================================  ==========================================================================
+State        Outputs                                              Next state
+===========  ===================================================  ==========================================================================
+RUN          quiesce 0                                            QUIESCE when r(k) = 1
+QUIESCE      quiesce 1                                            DRAIN when both write sides of the pair report closed
+DRAIN        quiesce 1, reads continue                            RESET when both buffers are empty and no read is in flight
+                                                                  RESET 2 cycles after the bound of 2,048 cycles, words left discarded
+RESET        quiesce 1, pair reset, read-side clear,              PARKED when the pair's word count is 0 and no read is in flight
+             ``afe_clk_stop``, reads blocked
+PARKED       as RESET, and ``fmt_pair_parked``                    RUN when r(k) = 0, 64 cycles have elapsed since RESET entry and both
+                                                                  write pointers read 0
+===========  ===================================================  ==========================================================================
 
 In QUIESCE each track finishes its current word and stops (section 2.11). The
-write side of each buffer reports ``closed`` two ``clk_smp`` cycles after the
-later of ``quiesce_done`` and its last pointer change, so the closed signal
-cannot reach ``clk_fmt`` ahead of the final write pointer. In DRAIN the read
-sides deliver the words already written. The drain ends when both buffers read
-empty against their final write pointers and no read of the pair has been
-launched without reaching the skid buffer. If 2,048 cycles pass first, the words
-left are counted as discarded and the read sides are cleared without another
-read. A word already launched to the SRAM is always delivered.
+write side of each buffer reports ``closed`` exactly two ``clk_smp`` cycles
+after the later of ``quiesce_done`` and its last published pointer change, so
+the closed signal cannot reach ``clk_fmt`` ahead of the final write pointer.
+In DRAIN the read sides deliver the words already written. The drain ends when
+both buffers read empty against their final write pointers and no read of the
+pair has been launched without reaching the skid buffer.
+
+If 2,048 cycles in DRAIN pass first, no further read of the pair is issued.
+Two cycles later, once the read pointers and levels have settled, the words
+left in both buffers are counted, saturating at 511. The discard toggle of the
+pair then flips and the pair enters RESET. The toggle flips only on these bound
+events. A word already launched to the SRAM is always delivered.
 
 In RESET the pair reset is asserted, both read sides are cleared synchronously
-and ``afe_clk_stop[k]`` tells the AFE that it may stop the clock. The pair
-moves to PARKED, and ``fmt_pair_parked[k]`` rises, only after the last launched
-word of the pair has been accepted at the formatter port. The pair restarts
-only from PARKED, once the request is withdrawn, the hold time is over and
-both write pointers, reset by the pair reset, read 0 in ``clk_fmt``.
-``afe_clk_stop[k]``, the pair reset, the read-side clear and
+and ``afe_clk_stop[k]`` tells the AFE that it may stop the clock. These three
+come from one register per pair. ``quiesce`` stays 1 from QUIESCE through
+PARKED. The pair moves to PARKED, and ``fmt_pair_parked[k]`` rises, only when
+the port's word count of the pair is 0 and no read of the pair is in flight,
+so the last launched word has been accepted. The pair restarts only from
+PARKED, once the request is withdrawn, the hold time is over and both write
+pointers, reset by the pair reset, read 0 in ``clk_fmt``.
+``afe_clk_stop[k]``, the pair reset, the read-side clear, ``quiesce`` and
 ``fmt_pair_parked[k]`` then fall together.
 
 A request that is withdrawn during QUIESCE, DRAIN or RESET does not abort the
@@ -437,9 +475,11 @@ through two-flop synchronizers. On each ``word_valid`` the write side writes at
 ``wr_ptr[7:0]`` and advances, unless the buffer is full
 (``wr_ptr - rd_ptr_sync = 256``). A word that arrives while the buffer is full
 is dropped and toggles ``ovf_toggle``, which sets the track's sticky OVERFLOW
-bit in the ring controller. Because the read pointer reaches the write side two
-or three cycles late, the buffer can report full for a few cycles after space
-has been freed.
+bit in the ring controller. The SRAM write is registered one cycle after the
+pointer moves, and the Gray copy of the pointer is published on that same
+edge, so the read side never sees a word before it is written. Because the
+read pointer reaches the write side two or three cycles late, the buffer can
+report full for a few cycles after space has been freed.
 
 5.2  Read path
 --------------
@@ -462,11 +502,15 @@ The round trip from the launch to the return of the credit is at most 6 cycles
 (section 10.2), so with ``fmt_ready`` high the port returns one word per
 cycle while any buffer holds one.
 
-The arbiter serves, in round-robin order, the tracks that hold words
-(``rd_ptr != wr_ptr_sync``) and are not cleared. The search starts after the
-last granted track and at most one read starts per cycle. Per pair, the port
-counts the words launched and not yet accepted (``pair_words``), which the stop
-controller uses.
+The read side registers three fill flags (at least 1, 2 and 3 words), and the
+port registers them again, so no path crosses the buffer column twice in one
+cycle. The flags therefore lag by two cycles, and a track is eligible only if
+it still holds a word after the reads issued in the last two cycles and its
+pair is not blocked. The arbiter serves the eligible tracks in round-robin
+order. The search starts after the last granted track and at most one read
+starts per cycle. Per pair, the port counts the words launched and not yet
+accepted (``pair_words``), which the stop controller uses together with the
+reads in flight.
 
 ---------------------
 6  Register ring
@@ -486,8 +530,18 @@ Specification, sections 6 to 9.
 Overflow and discard events cross to ``clk_ring`` as toggles through
 ``rdc_sync``. The stop controller keeps, per pair, the count of words discarded
 at the last bound and a toggle. The ring controller adds the count to
-DISCARDk on each change of the synchronized toggle. The count is stable for
-many cycles after its toggle changes.
+DISCARDk on each change of the synchronized toggle, saturating at 255. The
+count is stable for many cycles after its toggle changes, so it is read
+without a synchronizer. When a discard update and a write to DISCARDk fall in
+the same cycle, DISCARDk takes min(count, 255). A new overflow wins over a
+write-one-to-clear of the same OVERFLOW bit in the same cycle.
+
+A pair reset clears the overflow toggles of its write sides. The ring
+controller synchronizes the pair reset to ``clk_ring`` and ignores toggle
+changes of that pair's tracks while it is high. The toggles are compared one
+cycle late, so that the mask always arrives ahead of the change. A pair stop
+therefore never sets OVERFLOW. The station likewise captures the LOAD
+registers only while STATUS[0] is 1, so a pair restart never changes them.
 
 ----------------------
 7  Write-data bus
@@ -607,18 +661,20 @@ Left for wire and skew                                       1.39
 10.2  Credits and skid depth
 ----------------------------
 
-The credit round trip is counted in ``clk_fmt`` cycles from the grant below.
+The credit round trip is counted in ``clk_fmt`` cycles from the grant. Each
+event below takes place on the edge that ends the cycle given, except the
+last, which is the cycle of the next grant.
 
 =======  ==========================================================
 Cycle    Event
 =======  ==========================================================
-0        grant, credit taken
-1        ``B_MEN``, ``B_REN``, ``B_ADDR`` registered
-2        SRAM clock edge
-3        ``capture_q`` loaded
-4        skid buffer entry written
-5        output register loaded, word transfers with ``fmt_ready``
-6        credit available for a new grant
+0        grant, credit taken, ``B_MEN``, ``B_REN``, ``B_ADDR`` registered
+1        SRAM clock edge
+2        ``capture_q`` loaded
+3        skid buffer entry written
+4        output register loaded
+5        word transfers with ``fmt_ready``
+6        credit used for a new grant
 =======  ==========================================================
 
 A port with C credits and a round trip of R cycles returns min(1, C/R) words
@@ -644,13 +700,13 @@ carries at most one access per 3 cycles (8.3 million per second).
 -----------------
 
 A pair holds at most 2 x 256 = 512 words. When all eight tracks hold words,
-round robin gives the pair two grants in eight cycles, so its buffers
-empty at a quarter of the port rate and 512 words take 2,048 cycles
-(15.4 us). The drain bound is set to this value. With ``fmt_ready`` high a
+round robin gives the pair two grants in eight cycles, so its buffers empty at
+a quarter of the port rate. The drain bound of 2,048 cycles (15.4 us) equals
+the time to drain two full buffers at that rate. With ``fmt_ready`` high a
 drain normally ends long before the bound, because the buffers hold few words,
 and only the extreme case of all eight buffers full at the stop comes near it.
-Words are discarded in practice only when the formatter holds ``fmt_ready`` low
-for a large part of the drain.
+A formatter that holds ``fmt_ready`` low for part of such a drain leaves words
+in the buffers at the bound, and these are discarded and counted in DISCARDk.
 
 10.5  Loop filter range
 -----------------------
