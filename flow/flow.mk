@@ -1,0 +1,155 @@
+# ------------------------------------------------------------
+# flow.mk   layout stages of rdc_pair and holbeach_rdc
+# ------------------------------------------------------------
+
+# ------------------------------------------------------------
+# tools and folders
+# ------------------------------------------------------------
+# PNR names the place-and-route program; the tools include sets it.
+PNR          ?= openroad
+PNR_THREADS  ?= 4
+PNR_RUN       = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+VIEWER       ?= openroad
+BUILD        ?= build
+FLOW_DIR     ?= flow
+
+PAIR_DIR     ?= $(BUILD)/rdc_pair
+PAIR_NETLIST ?= $(BUILD)/rdc_pair/synth/rdc_pair.v
+PAIR_SDC     ?= constraints/rdc_pair.func.sdc
+PAIR_LAYERS  ?= Metal2-Metal4
+
+TOP_DIR      ?= $(BUILD)/holbeach_rdc
+TOP_NETLIST  ?= $(BUILD)/holbeach_rdc/synth/holbeach_rdc.v
+TOP_SDC      ?= constraints/holbeach_rdc.func.sdc
+TOP_LAYERS   ?= Metal2-Metal5
+
+COMMON_TCL    = $(addprefix $(FLOW_DIR)/common/,setup.tcl tracks.tcl scan.tcl checks.tcl reports.tcl)
+PAIR_SCRIPTS  = $(FLOW_DIR)/rdc_pair
+TOP_SCRIPTS   = $(FLOW_DIR)/holbeach_rdc
+
+PAIR_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=rdc_pair LAYOUT_DIR=$(PAIR_DIR) \
+           NETLIST=$(PAIR_NETLIST) SDC_FILE=$(PAIR_SDC) ROUTING_LAYERS=$(PAIR_LAYERS)
+
+PAIR_VIEWS = $(PAIR_DIR)/views
+TOP_ENV  = FLOW_DIR=$(FLOW_DIR) DESIGN=holbeach_rdc LAYOUT_DIR=$(TOP_DIR) \
+           NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) ROUTING_LAYERS=$(TOP_LAYERS) \
+           BLOCK_LEFS=$(PAIR_VIEWS)/rdc_pair.lef \
+           BLOCK_LIBS_SLOW=$(PAIR_VIEWS)/rdc_pair_slow.lib \
+           BLOCK_LIBS_TYP=$(PAIR_VIEWS)/rdc_pair_typ.lib \
+           BLOCK_LIBS_FAST=$(PAIR_VIEWS)/rdc_pair_fast.lib
+
+# One stage: environment, script, log. The log keeps the whole output,
+# and its tail is shown when the stage fails.
+define run_stage
+	@mkdir -p $(dir $(3))
+	@echo "layout: $(notdir $@)"
+	@$(1) $(PNR_RUN) $(2) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
+endef
+
+# ------------------------------------------------------------
+# rdc_pair
+# ------------------------------------------------------------
+$(PAIR_DIR)/1_floorplan.odb: $(PAIR_NETLIST) $(PAIR_SDC) $(PAIR_SCRIPTS)/floorplan.tcl $(COMMON_TCL)
+	$(call run_stage,$(PAIR_ENV),$(PAIR_SCRIPTS)/floorplan.tcl,$(PAIR_DIR)/logs/1_floorplan.log)
+
+$(PAIR_DIR)/2_scan_swap.odb: $(PAIR_DIR)/1_floorplan.odb $(PAIR_SCRIPTS)/scan.tcl
+	$(call run_stage,$(PAIR_ENV) SCAN_STEP=swap,$(PAIR_SCRIPTS)/scan.tcl,$(PAIR_DIR)/logs/2_scan_swap.log)
+
+$(PAIR_DIR)/2_pdn.odb: $(PAIR_DIR)/2_scan_swap.odb $(PAIR_SCRIPTS)/pdn.tcl
+	$(call run_stage,$(PAIR_ENV),$(PAIR_SCRIPTS)/pdn.tcl,$(PAIR_DIR)/logs/2_pdn.log)
+
+$(PAIR_DIR)/3_1_global.odb: $(PAIR_DIR)/2_pdn.odb $(PAIR_SCRIPTS)/place.tcl
+	$(call run_stage,$(PAIR_ENV) PLACE_STEP=global,$(PAIR_SCRIPTS)/place.tcl,$(PAIR_DIR)/logs/3_1_global.log)
+
+$(PAIR_DIR)/3_2_scan_stitch.odb: $(PAIR_DIR)/3_1_global.odb $(PAIR_SCRIPTS)/scan.tcl
+	$(call run_stage,$(PAIR_ENV) SCAN_STEP=stitch,$(PAIR_SCRIPTS)/scan.tcl,$(PAIR_DIR)/logs/3_2_scan_stitch.log)
+
+$(PAIR_DIR)/3_place.odb: $(PAIR_DIR)/3_2_scan_stitch.odb $(PAIR_SCRIPTS)/place.tcl
+	$(call run_stage,$(PAIR_ENV) PLACE_STEP=final,$(PAIR_SCRIPTS)/place.tcl,$(PAIR_DIR)/logs/3_place.log)
+
+# Each corner's timing view is written in a session of its own, since a
+# session with several corners gives the fast view slow output delays.
+$(PAIR_VIEWS)/rdc_pair.lef: $(PAIR_DIR)/3_place.odb $(PAIR_SCRIPTS)/abstract.tcl
+	$(call run_stage,$(PAIR_ENV) VIEW=lef,$(PAIR_SCRIPTS)/abstract.tcl,$(PAIR_DIR)/logs/4_abstract_lef.log)
+
+$(PAIR_VIEWS)/rdc_pair_%.lib: $(PAIR_DIR)/3_place.odb $(PAIR_SCRIPTS)/abstract.tcl
+	$(call run_stage,$(PAIR_ENV) VIEW=lib CORNER=$*,$(PAIR_SCRIPTS)/abstract.tcl,$(PAIR_DIR)/logs/4_abstract_$*.log)
+
+# ------------------------------------------------------------
+# holbeach_rdc
+# ------------------------------------------------------------
+TOP_BLOCK_VIEWS = $(PAIR_VIEWS)/rdc_pair.lef $(PAIR_VIEWS)/rdc_pair_slow.lib
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_SCRIPTS)/floorplan.tcl $(COMMON_TCL)
+	$(call run_stage,$(TOP_ENV),$(TOP_SCRIPTS)/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log)
+
+$(TOP_DIR)/2_scan_swap.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_SCRIPTS)/scan.tcl
+	$(call run_stage,$(TOP_ENV) SCAN_STEP=swap,$(TOP_SCRIPTS)/scan.tcl,$(TOP_DIR)/logs/2_scan_swap.log)
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_scan_swap.odb $(TOP_SCRIPTS)/pdn.tcl
+	$(call run_stage,$(TOP_ENV),$(TOP_SCRIPTS)/pdn.tcl,$(TOP_DIR)/logs/2_pdn.log)
+
+$(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SCRIPTS)/place.tcl
+	$(call run_stage,$(TOP_ENV) PLACE_STEP=global,$(TOP_SCRIPTS)/place.tcl,$(TOP_DIR)/logs/3_1_global.log)
+
+$(TOP_DIR)/3_2_scan_stitch.odb: $(TOP_DIR)/3_1_global.odb $(TOP_SCRIPTS)/scan.tcl
+	$(call run_stage,$(TOP_ENV) SCAN_STEP=stitch,$(TOP_SCRIPTS)/scan.tcl,$(TOP_DIR)/logs/3_2_scan_stitch.log)
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan_stitch.odb $(TOP_SCRIPTS)/place.tcl
+	$(call run_stage,$(TOP_ENV) PLACE_STEP=final,$(TOP_SCRIPTS)/place.tcl,$(TOP_DIR)/logs/3_place.log)
+
+# ------------------------------------------------------------
+# pictures and checks
+# ------------------------------------------------------------
+$(PAIR_DIR)/3_place.png: $(PAIR_DIR)/3_place.odb $(PAIR_SCRIPTS)/picture.tcl $(FLOW_DIR)/common/picture.tcl
+	@echo "layout: $(notdir $@)"
+	@FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$(PAIR_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_splash -exit $(PAIR_SCRIPTS)/picture.tcl > $(PAIR_DIR)/logs/picture.log 2>&1 || \
+	  { tail -20 $(PAIR_DIR)/logs/picture.log; exit 1; }
+
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb $(TOP_SCRIPTS)/picture.tcl $(FLOW_DIR)/common/picture.tcl
+	@echo "layout: $(notdir $@)"
+	@FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$(TOP_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  BLOCK_LEFS=$(PAIR_VIEWS)/rdc_pair.lef \
+	  $(VIEWER) -no_splash -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+FLOORPLAN_CHECK = $(FLOW_DIR)/checks/floorplan_check.tcl
+CHECK_STAGE    ?= 3_place
+
+# ------------------------------------------------------------
+# targets
+# ------------------------------------------------------------
+.PHONY: place-pair abstract-pair place-top check-floorplan ci-place picture-pair picture-top
+
+place-pair: $(PAIR_DIR)/3_place.odb
+
+abstract-pair: $(PAIR_VIEWS)/rdc_pair.lef $(PAIR_VIEWS)/rdc_pair_slow.lib \
+               $(PAIR_VIEWS)/rdc_pair_typ.lib $(PAIR_VIEWS)/rdc_pair_fast.lib
+
+place-top: $(TOP_DIR)/3_place.odb
+
+picture-pair: $(PAIR_DIR)/3_place.png
+
+picture-top: $(TOP_DIR)/3_place.png
+
+# One level's check: the verdict lines are shown, the rest is logged.
+define floorplan_check
+	@$(1) STAGE=$(CHECK_STAGE) $(PNR_RUN) $(FLOORPLAN_CHECK) > $(2)/logs/floorplan_check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO|floorplan check)' $(2)/logs/floorplan_check.log; exit $$status
+endef
+
+.PHONY: check-floorplan-pair check-floorplan-top
+
+check-floorplan: check-floorplan-pair check-floorplan-top
+
+check-floorplan-pair: $(PAIR_DIR)/$(CHECK_STAGE).odb
+	$(call floorplan_check,$(PAIR_ENV),$(PAIR_DIR))
+
+check-floorplan-top: $(TOP_DIR)/$(CHECK_STAGE).odb
+	$(call floorplan_check,$(TOP_ENV),$(TOP_DIR))
+
+# Synthesis, floorplan and the first global placement with the design
+# checks, then the chains and the floorplan check of the partition.
+ci-place: synth-pair
+	@$(MAKE) --no-print-directory check-floorplan-pair CHECK_STAGE=3_2_scan_stitch
