@@ -101,3 +101,37 @@ define equivalence
 	  "log_file: equiv.log" > $(3)/job.yaml
 	cd "$$(realpath $(3))" && $(EQCHECK) --config job.yaml
 endef
+
+# $(call equivalence_scan,TOP,NETLIST,SYNTH_DIR,EQUIV_DIR,RTL_FILES,CLOCKS,BOXES)
+# A layout netlist with stitched chains: scan_en and test_mode are held
+# at 0, and scan_out is taken off both sides, since the RTL ties it low.
+define equivalence_scan
+	rm -rf $(4) && mkdir -p $(4)/in
+	awk '/^module $(1)[ (]/ { inside = 1 } \
+	  inside && /^ *scan_out[,)]/ { sub(/scan_out,?/, ""); } \
+	  inside && /^ *output .*scan_out;/ { sub(/output/, "wire"); } \
+	  /^endmodule/ { inside = 0 } { print }' $(2) > $(4)/in/net.v
+	cp -r $(3)/stages $(4)/in/stages
+	$(GATESYN) ref --top $(1) --lib $(CELL_LIB) --lib $(SRAM_LIB) $(addprefix --blackbox ,$(7)) \
+	  --remove-port scan_out --findings $(4)/in/findings.txt -o $(4)/in/ref.v $(5) > $(4)/ref.log 2>&1 || \
+	  { tail -20 $(4)/ref.log; exit 1; }
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: ['$(CELL_LIB)', '$(SRAM_LIB)']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "clock: ['$(subst $(space),'$(comma) ',$(strip $(6)))']" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: $(EQUIV_WALL)" \
+	  "threads: $(THREADS)" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" > $(4)/job.yaml
+	cd "$$(realpath $(4))" && $(EQCHECK) --config job.yaml
+endef
