@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all synth-pair synth-top lint sim equiv-pair equiv-top early-pair early-top clean
+.PHONY: all synth-pair synth-top lint sim equiv-pair equiv-top equiv-pair-placed early-pair early-top clean
 all: synth-pair synth-top
 
 # ------------------------------------------------------------
@@ -62,6 +62,10 @@ equiv-pair: $(PAIR_SYNTH)/rdc_pair.v
 
 equiv-top: $(TOP_SYNTH)/holbeach_rdc.v
 	$(call equivalence,holbeach_rdc,$(TOP_SYNTH),$(BUILD)/holbeach_rdc/equiv,$(COMMON_RTL) rtl/pair/rdc_pair.sv $(TOP_RTL),clk_smp0 clk_smp1 clk_smp2 clk_smp3 clk_fmt clk_ring,rdc_pair)
+
+# The placed partition, chains stitched, against the RTL
+equiv-pair-placed: $(BUILD)/rdc_pair/3_2_scan_stitch.odb
+	$(call equivalence_scan,rdc_pair,$(BUILD)/rdc_pair/3_2_scan_stitch.v,$(PAIR_SYNTH),$(BUILD)/rdc_pair/equiv_placed,$(COMMON_RTL) $(PAIR_RTL),clk_smp clk_ring,)
 
 # ------------------------------------------------------------
 # Early sign-off of the constraints on each synthesized netlist

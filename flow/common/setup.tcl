@@ -75,8 +75,9 @@ proc load_stage {stage} {
 }
 
 proc save_stage {stage} {
-  write_db  $::layout_dir/$stage.odb
-  write_def $::layout_dir/$stage.def
+  write_db      $::layout_dir/$stage.odb
+  write_def     $::layout_dir/$stage.def
+  write_verilog $::layout_dir/$stage.v
 }
 
 # Pins of one bus, by name, in bit order.
