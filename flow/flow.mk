@@ -153,3 +153,9 @@ check-floorplan-top: $(TOP_DIR)/$(CHECK_STAGE).odb
 # checks, then the chains and the floorplan check of the partition.
 ci-place: synth-pair
 	@$(MAKE) --no-print-directory check-floorplan-pair CHECK_STAGE=3_2_scan_stitch
+
+# ------------------------------------------------------------
+# clock tree, routing and finishing stages
+# ------------------------------------------------------------
+-include $(FLOW_DIR)/rdc_pair/backend.mk
+-include $(FLOW_DIR)/holbeach_rdc/backend.mk

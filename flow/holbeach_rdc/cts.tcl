@@ -1,0 +1,279 @@
+# ------------------------------------------------------------
+# cts.tcl   holbeach_rdc clock trees and timing repair
+# ------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+
+load_stage 3_place
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------
+# partition word buses
+# ------------------------------------------------------------
+# Over partitions and SRAMs only Metal5 is free, and it runs east-west,
+# so the words of partition k turn north or south in a channel. Placed
+# repeaters bring every bus to the channel next to the SRAM column,
+# whose tracks they outnumber. Each half bus is given instead the
+# channel at or east of its partition that its span crowds least, and
+# one repeater there at the height of its loads. The east partitions,
+# which have the fewest channels, choose first.
+proc buffer_chain {net} {
+  set chain {}
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [$master getName]]} {
+      return [list $chain $loads]
+    }
+    set buffer [[lindex $loads 0] getInst]
+    lappend chain [$buffer getName]
+    set net [[$buffer findITerm X] getNet]
+  }
+}
+
+proc center_y {iterm} {
+  set box [$iterm getBBox]
+  return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Most bits that already turn in a channel at one height of a span.
+proc crowding {spans channel low high} {
+  set heights [list $low]
+  foreach span $spans {
+    lassign $span other other_low
+    if {$other == $channel && $other_low > $low && $other_low <= $high} {
+      lappend heights $other_low
+    }
+  }
+  set worst 0
+  foreach y $heights {
+    set count 0
+    foreach span $spans {
+      lassign $span other other_low other_high bits
+      if {$other == $channel && $other_low <= $y && $y <= $other_high} {
+        incr count $bits
+      }
+    }
+    set worst [expr {max($worst, $count)}]
+  }
+  return $worst
+}
+
+set partitions {}
+set channel_center {}
+set column_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "rdc_pair"} {
+    lappend partitions [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] [$inst getName]]
+  } elseif {[[$inst getMaster] getName] eq $sram_name} {
+    set column_x [expr {min($column_x, [ord::dbu_to_microns [$box xMin]])}]
+  }
+}
+set partitions [lsort -real -index 0 $partitions]
+foreach partition $partitions next [concat [lrange $partitions 1 end] [list [list $column_x]]] {
+  lappend channel_center [expr {([lindex $partition 1] + [lindex $next 0]) / 2}]
+}
+
+set spans {}
+set planned {}
+for {set first [expr {[llength $partitions] - 1}]} {$first >= 0} {incr first -1} {
+  set name [lindex $partitions $first 2]
+  set partition [$block findInst $name]
+  foreach track {trk0 trk1} {
+    set bits {}
+    foreach iterm [$partition getITerms] {
+      if {[string match ${track}_word* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lassign [buffer_chain [$iterm getNet]] chain loads
+        set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {center_y $load}]] / [llength $loads]}]
+        lappend bits [list [center_y $iterm] $iterm $chain $load_y]
+      }
+    }
+    set bits [lsort -real -index 3 $bits]
+    set middle [expr {[llength $bits] / 2}]
+    foreach half [list [lrange $bits 0 [expr {$middle - 1}]] [lrange $bits $middle end]] {
+      set low  [tcl::mathfunc::min {*}[lmap bit $half {lindex $bit 0}] {*}[lmap bit $half {lindex $bit 3}]]
+      set high [tcl::mathfunc::max {*}[lmap bit $half {lindex $bit 0}] {*}[lmap bit $half {lindex $bit 3}]]
+      set best $first
+      set best_crowd [crowding $spans $first $low $high]
+      for {set channel [expr {$first + 1}]} {$channel < [llength $channel_center]} {incr channel} {
+        set crowd [crowding $spans $channel $low $high]
+        if {$crowd < $best_crowd} {
+          set best $channel
+          set best_crowd $crowd
+        }
+      }
+      lappend spans [list $best $low $high [llength $half]]
+      puts [format "cts: %s %s, %d bits turn in channel %d between %.0f and %.0f um" \
+        $name $track [llength $half] $best $low $high]
+
+      # Loads in the chosen channel itself need no repeater.
+      if {$best == [llength $channel_center] - 1} {
+        continue
+      }
+      foreach bit $half {
+        lassign $bit pin_y iterm chain load_y
+        if {[llength $chain] > 0} {
+          remove_buffers {*}$chain
+        }
+        set repeater [insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] \
+          -location [list [lindex $channel_center $best] $load_y] -buffer_name word_repeater]
+        lappend planned [get_name $repeater]
+      }
+    }
+  }
+}
+
+# The write-data bus slices in the outer channels are a full clk_fmt
+# cycle from rank 1 to rank 2, so they take the long way, along the
+# die's south and north edges and up the west band or the gap east of
+# the SRAM column, and leave those channels to the words.
+proc detour_wbus_slice {slice x} {
+  global block planned
+  set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+  foreach flop [[$block findRegion wbus_rank2_c$slice] getRegionInsts] {
+    set data [$flop findITerm D]
+    if {$data eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set chain {}
+    while {1} {
+      set net [$data getNet]
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {$driver eq "" || [llength $loads] != 1 || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend chain [[$driver getInst] getName]
+      set data [[$driver getInst] findITerm A]
+    }
+    if {[llength $chain] > 0} {
+      remove_buffers {*}$chain
+    }
+    set north [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$flop getName]/D] \
+      -location [list $x [expr {$die_top - 10.0}]] -buffer_name wbus_repeater]
+    set south [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [get_name $north]/A] \
+      -location [list $x 10.0] -buffer_name wbus_repeater]
+    lappend planned [get_name $north] [get_name $south]
+  }
+  puts [format "cts: write-data bus slice %d goes round by x = %.2f um" $slice $x]
+}
+
+set column_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_name} {
+    set column_east [expr {max($column_east, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+  }
+}
+detour_wbus_slice 0 [expr {[lindex $partitions 0 0] / 2}]
+detour_wbus_slice [expr {[llength $partitions] - 1}] [expr {$column_east + 15.0}]
+
+detailed_placement
+set_dont_touch [get_cells $planned]
+
+# ------------------------------------------------------------
+# test control nets
+# ------------------------------------------------------------
+# scan_en and test_mode sit under case analysis, which repairs skip
+# unless told, so both get a buffer tree here.
+repair_design -case_ports -slew_margin 10 -cap_margin 10
+
+# ------------------------------------------------------------
+# SRAM read subtrees
+# ------------------------------------------------------------
+# Each SRAM's B_CLK and the capture registers on its B_DOUT get a
+# clk_fmt subtree of their own, rooted at the SRAM's pin edge, so that
+# the read path sees the skew of one small tree.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set read_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_name} {
+    continue
+  }
+  set sram [$inst getName]
+  set clock_pin [$inst findITerm B_CLK]
+  set loads [list [get_pins $sram/B_CLK]]
+  for {set bit 0} {$bit < 32} {incr bit} {
+    foreach iterm [[[$inst findITerm "B_DOUT\[$bit\]"] getNet] getITerms] {
+      set flop [$iterm getInst]
+      if {[$flop findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+        lappend loads [get_pins [$flop getName]/CLK]
+      }
+    }
+  }
+  lassign [pin_center $clock_pin] x y
+  set side [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+  set unit [lindex [split $sram .] 0]
+  set root [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list $x [expr {$y + $side * 12.0}]] \
+    -buffer_name ${unit}_read_clock -net_name ${unit}_read_clock]
+  lappend read_nets [[[$block findInst [get_name $root]] findITerm X] getNet]
+  puts "cts: $sram read subtree, [expr {[llength $loads] - 1}] capture registers"
+}
+detailed_placement
+
+# ------------------------------------------------------------
+# clock trees
+# ------------------------------------------------------------
+# The read subtrees are built first, so that the trees from the ports
+# see their delay and balance it against the other registers.
+set tree_options {-sink_clustering_size 8 -max_skew 0.3 -max_slew 0.18}
+clock_tree_synthesis -clk_nets [lmap net $read_nets {$net getName}] {*}$tree_options
+
+set port_nets {}
+foreach clock {clk_smp0 clk_smp1 clk_smp2 clk_smp3 clk_fmt clk_ring} {
+  lappend port_nets [[[$block findBTerm $clock] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $port_nets {*}$tree_options
+file mkdir $layout_dir/reports
+report_cts -out_file $layout_dir/reports/4_cts_tree.rpt
+detailed_placement
+
+# ------------------------------------------------------------
+# modes and corners
+# ------------------------------------------------------------
+# Port budgets follow the tree, so the constraints are read again. Both
+# modes are timed at the slow and the fast corner, so that repairs see
+# the shift paths between the trees of different clocks too.
+set ::clock_tree_built 1
+set slow_libs [list $cell_dir/lib/$cell_corner(slow).lib $sram_dir/lib/${sram_name}_$sram_corner(slow).lib]
+set fast_libs [list $cell_dir/lib/$cell_corner(fast).lib $sram_dir/lib/${sram_name}_$sram_corner(fast).lib]
+lappend slow_libs {*}[env_list BLOCK_LIBS_SLOW]
+lappend fast_libs {*}[env_list BLOCK_LIBS_FAST]
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+set_mode func
+read_sdc -mode func  $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+define_scene slow       -mode func  -liberty $slow_libs
+define_scene fast       -mode func  -liberty $fast_libs
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode func
+set_propagated_clock [all_clocks]
+
+set clock_report $layout_dir/reports/4_cts_clocks.rpt
+file delete $clock_report
+foreach scene {slow fast} {
+  report_clock_skew -scenes $scene >> $clock_report
+  report_clock_latency -scenes $scene >> $clock_report
+}
+
+# ------------------------------------------------------------
+# timing repair
+# ------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+report_stage 4_cts
+save_stage 4_cts

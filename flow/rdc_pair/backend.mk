@@ -1,0 +1,82 @@
+# ------------------------------------------------------------
+# backend.mk   rdc_pair clock tree, routing, GDS and views
+# ------------------------------------------------------------
+
+PAIR_FINAL      = $(PAIR_DIR)/final
+PAIR_SHIFT_SDC ?= constraints/rdc_pair.shift.sdc
+PAIR_MODES_ENV  = $(PAIR_ENV) SHIFT_SDC=$(PAIR_SHIFT_SDC)
+CLOCK_REPORT    = $(FLOW_DIR)/checks/clock_report.tcl
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# ------------------------------------------------------------
+# stages
+# ------------------------------------------------------------
+$(PAIR_DIR)/4_cts.odb: $(PAIR_DIR)/3_place.odb $(PAIR_SCRIPTS)/cts.tcl $(CLOCK_REPORT) $(PAIR_SDC) $(PAIR_SHIFT_SDC)
+	$(call run_stage,$(PAIR_MODES_ENV),$(PAIR_SCRIPTS)/cts.tcl,$(PAIR_DIR)/logs/4_cts.log)
+
+$(PAIR_DIR)/5_1_grt.odb: $(PAIR_DIR)/4_cts.odb $(PAIR_SCRIPTS)/route.tcl
+	$(call run_stage,$(PAIR_MODES_ENV) ROUTE_STEP=global,$(PAIR_SCRIPTS)/route.tcl,$(PAIR_DIR)/logs/5_1_grt.log)
+
+$(PAIR_DIR)/5_2_route.odb: $(PAIR_DIR)/5_1_grt.odb $(PAIR_SCRIPTS)/route.tcl
+	$(call run_stage,$(PAIR_MODES_ENV) ROUTE_STEP=detailed,$(PAIR_SCRIPTS)/route.tcl,$(PAIR_DIR)/logs/5_2_route.log)
+
+$(PAIR_DIR)/6_final.odb: $(PAIR_DIR)/5_2_route.odb $(PAIR_SCRIPTS)/finish.tcl $(CLOCK_REPORT)
+	$(call run_stage,$(PAIR_MODES_ENV) FINAL_DIR=$(PAIR_FINAL),$(PAIR_SCRIPTS)/finish.tcl,$(PAIR_DIR)/logs/6_final.log)
+
+$(PAIR_FINAL)/rdc_pair.def: $(PAIR_DIR)/6_final.odb
+
+# ------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------
+$(PAIR_FINAL)/rdc_pair.gds: $(PAIR_DIR)/6_final.odb $(PAIR_SCRIPTS)/gds.py
+	@echo "layout: $(notdir $@)"
+	@$(KLAYOUT_PYTHON) $(PAIR_SCRIPTS)/gds.py $(PAIR_FINAL)/rdc_pair.def $@ \
+	  > $(PAIR_DIR)/logs/7_gds.log 2>&1 || { tail -20 $(PAIR_DIR)/logs/7_gds.log; exit 1; }
+
+# ------------------------------------------------------------
+# views of the routed partition
+# ------------------------------------------------------------
+# They replace the placed views of abstract.tcl under the same names, so
+# the top takes them without a change. A stamp records each view, since
+# the placed views' rules own the file names.
+PAIR_ROUTED_VIEWS = $(addprefix $(PAIR_VIEWS)/routed_,lef.done slow.done typ.done fast.done)
+
+$(PAIR_VIEWS)/routed_lef.done: $(PAIR_DIR)/6_final.odb $(PAIR_SCRIPTS)/views.tcl
+	$(call run_stage,$(PAIR_ENV) VIEW=lef,$(PAIR_SCRIPTS)/views.tcl,$(PAIR_DIR)/logs/7_views_lef.log)
+	@touch $@
+
+$(PAIR_VIEWS)/routed_%.done: $(PAIR_DIR)/6_final.odb $(PAIR_SCRIPTS)/views.tcl
+	$(call run_stage,$(PAIR_ENV) VIEW=lib CORNER=$*,$(PAIR_SCRIPTS)/views.tcl,$(PAIR_DIR)/logs/7_views_$*.log)
+	@touch $@
+
+# ------------------------------------------------------------
+# picture
+# ------------------------------------------------------------
+$(PAIR_DIR)/6_final.png: $(PAIR_DIR)/6_final.odb $(PAIR_SCRIPTS)/picture.tcl $(FLOW_DIR)/common/picture.tcl
+	@echo "layout: $(notdir $@)"
+	@FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$(PAIR_FINAL)/rdc_pair.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_splash -exit $(PAIR_SCRIPTS)/picture.tcl > $(PAIR_DIR)/logs/picture_final.log 2>&1 || \
+	  { tail -20 $(PAIR_DIR)/logs/picture_final.log; exit 1; }
+
+# ------------------------------------------------------------
+# targets
+# ------------------------------------------------------------
+.PHONY: cts-pair grt-pair route-pair gds-pair views-pair picture-pair-final clocks-pair
+
+cts-pair: $(PAIR_DIR)/4_cts.odb
+
+grt-pair: $(PAIR_DIR)/5_1_grt.odb
+
+route-pair: $(PAIR_DIR)/6_final.odb
+
+gds-pair: $(PAIR_FINAL)/rdc_pair.gds
+
+views-pair: $(PAIR_ROUTED_VIEWS)
+
+picture-pair-final: $(PAIR_DIR)/6_final.png
+
+# Skew and insertion of each domain on one stage (CLOCK_STAGE)
+CLOCK_STAGE ?= 6_final
+clocks-pair: $(PAIR_DIR)/$(CLOCK_STAGE).odb
+	@$(PAIR_MODES_ENV) CLOCK_REPORT_STAGE=$(CLOCK_STAGE) $(PNR_RUN) $(CLOCK_REPORT) > $(PAIR_DIR)/logs/clocks_$(CLOCK_STAGE).log 2>&1; \
+	  status=$$?; grep -E '^clock |PASS$$|FAIL$$' $(PAIR_DIR)/logs/clocks_$(CLOCK_STAGE).log; exit $$status
