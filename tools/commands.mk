@@ -135,3 +135,16 @@ define equivalence_scan
 	  "log_file: equiv.log" > $(4)/job.yaml
 	cd "$$(realpath $(4))" && $(EQCHECK) --config job.yaml
 endef
+
+# ------------------------------------------------------------
+# Test simulations
+# ------------------------------------------------------------
+# $(call simulate_cells,RUN_DIR,TOP,FILES)
+# Four states from X, run inside RUN_DIR so that the includes a test
+# generates there are found first. Cells are the kit's models with
+# their specify blocks off, the SRAM its functional model.
+CELL_UDP    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_CORE   := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+KIT_MODELS  := $(CELL_MODEL) $(CELL_UDP) $(SRAM_MODEL) $(SRAM_CORE)
+simulate_cells = cd $(1) && $(POPPY) sim --threads $(THREADS) -nospecify --timescale 1ns/10ps \
+                 +define+FUNCTIONAL -I . $(addprefix -v ,$(KIT_MODELS)) $(3) --top $(2) --seed 1
