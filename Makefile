@@ -5,6 +5,8 @@
 SHELL := /bin/bash
 BUILD := build
 
+
+.PHONY: docs ci
 .PHONY: all synth-pair synth-top lint sim equiv-pair equiv-top equiv-pair-placed early-pair early-top clean
 all: synth-pair synth-top
 
@@ -80,6 +82,22 @@ early-top: $(TOP_SYNTH)/holbeach_rdc.v
 # Layout
 # ------------------------------------------------------------
 -include flow/flow.mk
+-include flow/checks/checks.mk
+-include tests/tests.mk
+
+# ------------------------------------------------------------
+# Documents and landing checks
+# ------------------------------------------------------------
+DOCS := $(wildcard doc/*.rst) README.rst
+
+docs:
+	@for file in $(DOCS); do \
+	  /usr/bin/python3 -m docutils --halt=2 --report=2 $$file /dev/null || exit 1; \
+	done
+	@echo "documents: $(words $(DOCS)) built"
+
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/rdc_pair $(BUILD)/holbeach_rdc

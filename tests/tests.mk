@@ -1,0 +1,104 @@
+# ------------------------------------------------------------
+# tests.mk   scan shift and reset checks of both levels
+# ------------------------------------------------------------
+
+TEST_BUILD        := $(BUILD)/tests
+TEST_PYTHON       ?= python3
+SCAN_SCRIPT       := tests/scan/scan_chains.py
+SCAN_TB           := tests/scan/scan_shift_tb.sv
+XRESET_TB         := tests/xreset/xreset_tb.sv
+
+SCAN_PAIR_NETLIST ?= $(BUILD)/rdc_pair/6_final.v
+SCAN_TOP_NETLIST  ?= $(BUILD)/holbeach_rdc/6_final.v
+SCAN_PAIR_LOG     ?= $(BUILD)/rdc_pair/logs/3_2_scan_stitch.log
+SCAN_TOP_LOG      ?= $(BUILD)/holbeach_rdc/logs/3_2_scan_stitch.log
+
+.PHONY: tests scan-shift-pair scan-shift-top xreset
+.PHONY: scan-shift-pair-bad scan-shift-top-bad xreset-bad
+
+tests: scan-shift-pair scan-shift-top xreset
+
+# ------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------
+# $(call verdict,NAME,RUN_DIR,SUMMARY_PATTERN)
+# Follows a simulation whose exit status is in $status. A check passes
+# only on a zero status and its own PASS line, so a run that could not
+# start or stopped early fails with a line of its own.
+define verdict
+	grep -E '$(3)' $(2)/sim.log; \
+	if [ $$status -eq 0 ] && grep -q '^$(1): PASS' $(2)/sim.log; then \
+	  grep '^$(1): PASS' $(2)/sim.log; \
+	elif grep -q '^$(1): FAIL' $(2)/sim.log; then \
+	  grep '^$(1): FAIL' $(2)/sim.log; exit 1; \
+	else \
+	  tail -20 $(2)/sim.log; echo "$(1): FAIL  the simulation did not finish ($(2)/sim.log)"; exit 1; \
+	fi
+endef
+
+# ------------------------------------------------------------
+# Scan shift of a routed netlist
+# ------------------------------------------------------------
+# $(call scan_shift,TOP,RUN_DIR,NETLISTS,STITCH_LOG,PARAMS)
+# The chains are traced in the netlist and held to the flow's stitching
+# log; PARAMS, where given, replaces the traced parameters.
+define scan_shift
+	@rm -rf $(2) && mkdir -p $(2)
+	@for file in $(3) $(4) $(5); do \
+	  [ -f $$file ] || { echo "scan shift $(1): FAIL  $$file is missing"; exit 1; }; \
+	done; \
+	$(TEST_PYTHON) $(SCAN_SCRIPT) --top $(1) $(addprefix --liberty ,$(CELL_LIB) $(SRAM_LIB)) --report $(4) \
+	  --params $(2)/scan_params.svh --instance $(2)/scan_instance.svh $(3) > $(2)/chains.log 2>&1 || \
+	  { cat $(2)/chains.log; echo "scan shift $(1): FAIL  the chains could not be traced, or differ from the stitching log"; exit 1; }; \
+	$(if $(5),cp $(5) $(2)/scan_params.svh;) \
+	( $(call simulate_cells,$(2),scan_shift_tb,$(abspath $(3) $(SCAN_TB))) ) > $(2)/sim.log 2>&1; \
+	status=$$?; \
+	$(call verdict,scan shift $(1),$(2),^chain [0-9]|^reset source)
+endef
+
+scan-shift-pair:
+	$(call scan_shift,rdc_pair,$(TEST_BUILD)/scan_pair,$(SCAN_PAIR_NETLIST),$(SCAN_PAIR_LOG))
+
+scan-shift-top:
+	$(call scan_shift,holbeach_rdc,$(TEST_BUILD)/scan_top,$(SCAN_TOP_NETLIST) $(SCAN_PAIR_NETLIST),$(SCAN_TOP_LOG))
+
+# ------------------------------------------------------------
+# Unknown outputs after reset, RTL
+# ------------------------------------------------------------
+# $(call xreset_run,RUN_DIR,RTL_FILES)
+define xreset_run
+	@rm -rf $(1) && mkdir -p $(1)
+	@( $(call simulate_cells,$(1),xreset_tb,$(abspath $(2) $(XRESET_TB))) ) > $(1)/sim.log 2>&1; \
+	status=$$?; \
+	$(call verdict,xreset,$(1),^ *[0-9.]+ ns )
+endef
+
+xreset:
+	$(call xreset_run,$(TEST_BUILD)/xreset,$(RTL_FILES))
+
+# ------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------
+# Each must fail: a chain length one short, the pair reset 0 of the top
+# left free in shift mode, and a formatter flop without reset.
+CASE_BUILD := $(TEST_BUILD)/cases
+
+scan-shift-pair-bad:
+	$(call scan_shift,rdc_pair,$(TEST_BUILD)/scan_pair_bad,$(SCAN_PAIR_NETLIST),$(SCAN_PAIR_LOG),tests/cases/scan_pair_chain_short.svh)
+
+$(CASE_BUILD)/holbeach_rdc.v: $(SCAN_TOP_NETLIST) tests/cases/scan_top_pair_reset_free.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/scan_top_pair_reset_free.sed $< > $@
+	@! cmp -s $< $@ || { echo "the netlist patch matched nothing"; rm -f $@; exit 1; }
+
+scan-shift-top-bad: $(CASE_BUILD)/holbeach_rdc.v
+	$(call scan_shift,holbeach_rdc,$(TEST_BUILD)/scan_top_bad,$< $(SCAN_PAIR_NETLIST),$(SCAN_TOP_LOG))
+
+$(CASE_BUILD)/rtl.stamp: $(RTL_FILES) tests/cases/xreset_parked_no_reset.patch
+	@rm -rf $(CASE_BUILD)/rtl && mkdir -p $(CASE_BUILD)
+	cp -r rtl $(CASE_BUILD)/rtl
+	patch -s -p1 -d $(CASE_BUILD) < tests/cases/xreset_parked_no_reset.patch
+	@touch $@
+
+xreset-bad: $(CASE_BUILD)/rtl.stamp
+	$(call xreset_run,$(TEST_BUILD)/xreset_bad,$(addprefix $(CASE_BUILD)/,$(RTL_FILES)))
