@@ -1,0 +1,1337 @@
+// ------------------------------------------------------------
+// holbeach_rdc_tb.sv   self-checking top-level testbench
+// ------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module holbeach_rdc_tb;
+
+  import rdc_track_model_pkg::*;
+  import rdc_tb_pkg::*;
+
+  // ------------------------------------------------------------
+  // Constants
+  // ------------------------------------------------------------
+
+  localparam real SMP_PERIOD  = 7.35;
+  localparam real FMT_PERIOD  = 7.518;
+  localparam real RING_PERIOD = 40.0;
+  localparam int  START_WINDOW = 160;
+
+  localparam bit [7:0] REG_STOP_REQ = 8'h00;
+  localparam bit [7:0] REG_PARKED   = 8'h01;
+  localparam bit [7:0] REG_OVERFLOW = 8'h02;
+  localparam bit [7:0] REG_DISCARD  = 8'h04;
+  localparam bit [7:0] REG_ID       = 8'h08;
+
+  localparam bit [7:0] REG_COEF      = 8'h00;
+  localparam bit [7:0] REG_LOOP_KP   = 8'h0A;
+  localparam bit [7:0] REG_LOOP_KI   = 8'h0B;
+  localparam bit [7:0] REG_GAIN_STEP = 8'h0C;
+  localparam bit [7:0] REG_TA_THRESH = 8'h0D;
+  localparam bit [7:0] REG_LOAD_WORD = 8'h10;
+  localparam bit [7:0] REG_LOAD_BIT  = 8'h12;
+  localparam bit [7:0] REG_LOAD_SMP  = 8'h13;
+  localparam bit [7:0] REG_STATUS    = 8'h15;
+  localparam bit [7:0] REG_COMMIT    = 8'h16;
+
+  // ------------------------------------------------------------
+  // Design ports
+  // ------------------------------------------------------------
+
+  logic         clk_smp [4];
+  logic [11:0]  afe_sample [4];
+  logic [3:0]   afe_clk_stop;
+  logic         clk_fmt;
+  logic         fmt_ready;
+  logic [3:0]   fmt_stop_req;
+  logic         fmt_valid;
+  logic [31:0]  fmt_data;
+  logic [2:0]   fmt_track;
+  logic [3:0]   fmt_pair_parked;
+  logic         clk_ring;
+  logic [8:0]   ring_in;
+  logic [8:0]   ring_out;
+  logic [143:0] wbus_in;
+  logic [143:0] wbus_out;
+  logic         rst_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic [5:0]   scan_in;
+  logic [5:0]   scan_out;
+
+  holbeach_rdc dut (
+    .clk_smp0        (clk_smp[0]),
+    .clk_smp1        (clk_smp[1]),
+    .clk_smp2        (clk_smp[2]),
+    .clk_smp3        (clk_smp[3]),
+    .afe_sample0     (afe_sample[0]),
+    .afe_sample1     (afe_sample[1]),
+    .afe_sample2     (afe_sample[2]),
+    .afe_sample3     (afe_sample[3]),
+    .afe_clk_stop    (afe_clk_stop),
+    .clk_fmt         (clk_fmt),
+    .fmt_ready       (fmt_ready),
+    .fmt_stop_req    (fmt_stop_req),
+    .fmt_valid       (fmt_valid),
+    .fmt_data        (fmt_data),
+    .fmt_track       (fmt_track),
+    .fmt_pair_parked (fmt_pair_parked),
+    .clk_ring        (clk_ring),
+    .ring_in         (ring_in),
+    .ring_out        (ring_out),
+    .wbus_in         (wbus_in),
+    .wbus_out        (wbus_out),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ------------------------------------------------------------
+  // Bench state
+  // ------------------------------------------------------------
+
+  string            test_name;
+  int               seed;
+  int               errors;
+  rdc_random        rng;
+  rdc_signal_gen    gen [8];
+  rdc_track_checker track_check [8];
+  rdc_settings_t    held [8];
+  bit               check_bits [8];
+  int               fir_taps_seen;
+  bit [3:0]         ring_stop_shadow;
+  bit               ring_busy;
+  bit               smp_run [4];
+  bit               in_reset;
+  bit               quiet_ring;
+  longint           fmt_cycle;
+  longint           reset_release_cycle;
+  bit               reset_done;
+  longint           transfers;
+  longint           stop_high_cycles [4];
+  bit [31:0]        last_mark_sample [8];
+  int               refusals;
+
+  function automatic void fail(string message);
+    $display("ERROR %0t: %s", $time, message);
+    errors++;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------
+
+  task automatic run_smp_clock(int k, real phase);
+    clk_smp[k] = 0;
+    #(phase);
+    forever begin
+      if (smp_run[k]) begin
+        clk_smp[k] = 1;
+        #(SMP_PERIOD / 2.0);
+        clk_smp[k] = 0;
+        #(SMP_PERIOD / 2.0);
+      end
+      else begin
+        wait (smp_run[k]);
+        #(0.1);
+      end
+    end
+  endtask
+
+  task automatic run_clock_fmt(real phase);
+    clk_fmt = 0;
+    #(phase);
+    forever begin
+      clk_fmt = 1;
+      #(FMT_PERIOD / 2.0);
+      clk_fmt = 0;
+      #(FMT_PERIOD / 2.0);
+    end
+  endtask
+
+  task automatic run_clock_ring(real phase);
+    clk_ring = 0;
+    #(phase);
+    forever begin
+      clk_ring = 1;
+      #(RING_PERIOD / 2.0);
+      clk_ring = 0;
+      #(RING_PERIOD / 2.0);
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // AFE samples, one process per pair
+  // ------------------------------------------------------------
+
+  task automatic drive_samples(int k);
+    int low;
+    int high;
+    forever begin
+      @(negedge clk_smp[k]);
+      low  = gen[2*k].next_sample();
+      high = gen[2*k+1].next_sample();
+      afe_sample[k] = {6'(high), 6'(low)};
+    end
+  endtask
+
+  task automatic record_samples(int k);
+    forever begin
+      @(posedge clk_smp[k]);
+      track_check[2*k].push_sample(int'($signed(afe_sample[k][5:0])));
+      track_check[2*k+1].push_sample(int'($signed(afe_sample[k][11:6])));
+    end
+  endtask
+
+  // AFE clock stop: stop within 56 clk_fmt cycles, restart after the fall
+  task automatic afe_clock_control(int k);
+    int delay;
+    forever begin
+      @(posedge afe_clk_stop[k]);
+      if (!reset_done)
+        continue;
+      delay = rng.range(4, 50);
+      repeat (delay) begin
+        @(posedge clk_fmt);
+        if (!afe_clk_stop[k])
+          break;
+      end
+      if (afe_clk_stop[k]) begin
+        smp_run[k] = 0;
+        wait (!afe_clk_stop[k]);
+        #(real'(rng.range(2, 60)));
+        smp_run[k] = 1;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Epochs of each pair
+  // ------------------------------------------------------------
+
+  task automatic watch_parked(int k);
+    forever begin
+      @(posedge fmt_pair_parked[k]);
+      if (!rst_n || !reset_done)
+        continue;
+      if (!afe_clk_stop[k])
+        fail($sformatf("pair %0d parked without afe_clk_stop", k));
+      end_pair_epoch(k);
+    end
+  endtask
+
+  task automatic watch_restart(int k);
+    forever begin
+      @(negedge afe_clk_stop[k]);
+      if (!rst_n || !reset_done)
+        continue;
+      if (stop_high_cycles[k] < 64)
+        fail($sformatf("afe_clk_stop %0d high for only %0d clk_fmt cycles", k, stop_high_cycles[k]));
+      if (track_check[2*k].active)
+        fail($sformatf("pair %0d restarted without parking", k));
+      start_pair_epoch(k);
+    end
+  endtask
+
+  function automatic void start_pair_epoch(int k);
+    for (int t = 2*k; t < 2*k + 2; t++)
+      track_check[t].start_epoch(held[t]);
+  endfunction
+
+  function automatic void end_pair_epoch(int k);
+    for (int t = 2*k; t < 2*k + 2; t++) begin
+      written_check(t);
+      track_check[t].end_epoch();
+    end
+  endfunction
+
+  // decided bits against the written bits, from bit 2000 on
+  function automatic void written_check(int t);
+    int     errs;
+    int     bits;
+    longint lag;
+    if (!check_bits[t] || !track_check[t].active)
+      return;
+    errs = track_check[t].check_written(gen[t], 2000, lag);
+    bits = track_check[t].decided.size() - 2000;
+    if (errs < 0)
+      return;
+    if (errs == track_check[t].decided.size())
+      fail($sformatf("track %0d: decided bits do not line up with the written bits at bit 2000", t));
+    else if (errs * 1000 > bits)
+      fail($sformatf("track %0d: %0d of %0d decided bits differ from the written bits after lock", t, errs, bits));
+    else
+      $display("track %0d: %0d of %0d decided bits after lock differ from the written bits (lag %0d)", t, errs, bits, lag);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Formatter port monitor
+  // ------------------------------------------------------------
+
+  logic         prev_valid;
+  logic         prev_ready;
+  logic [31:0]  prev_data;
+  logic [2:0]   prev_track;
+  logic [143:0] wbus_hist [2];
+
+  always @(posedge clk_fmt) begin
+    fmt_cycle++;
+    for (int k = 0; k < 4; k++) begin
+      if (afe_clk_stop[k])
+        stop_high_cycles[k]++;
+      else
+        stop_high_cycles[k] = 0;
+    end
+
+    if (reset_done && rst_n && fmt_cycle > reset_release_cycle + 3) begin
+      if ($isunknown({fmt_valid, fmt_track, fmt_data, fmt_pair_parked, afe_clk_stop}))
+        fail("unknown value on the formatter port");
+      if ($isunknown(ring_out))
+        fail("unknown value on ring_out");
+
+      // valid holds its word until taken
+      if (prev_valid && !prev_ready && fmt_cycle > reset_release_cycle + 5)
+        if (!fmt_valid || fmt_data !== prev_data || fmt_track !== prev_track)
+          fail("formatter port dropped or changed a word that was not taken");
+
+      if (fmt_valid && fmt_ready) begin
+        transfers++;
+        track_check[fmt_track].take_word(fmt_data);
+      end
+
+      // write-data bus, exactly two registers
+      if (fmt_cycle > reset_release_cycle + 8 && wbus_out !== wbus_hist[1])
+        fail("wbus_out is not wbus_in of two clk_fmt cycles earlier");
+    end
+    else if (reset_done && !rst_n && fmt_valid !== 1'b0)
+      fail("fmt_valid asserted in reset");
+
+    prev_valid   = fmt_valid;
+    prev_ready   = fmt_ready;
+    prev_data    = fmt_data;
+    prev_track   = fmt_track;
+    wbus_hist[1] = wbus_hist[0];
+    wbus_hist[0] = wbus_in;
+  end
+
+  always @(negedge clk_fmt)
+    wbus_in = {rng.next(), rng.next(), 16'(rng.next())};
+
+  // ------------------------------------------------------------
+  // Ring monitor: a header leaves only five cycles after one entered
+  // ------------------------------------------------------------
+
+  logic [8:0] ring_in_hist [6];
+
+  always @(negedge clk_ring) begin
+    if (reset_done && rst_n && !in_reset && !quiet_ring && ring_out[8] && !ring_in_hist[4][8])
+      fail($sformatf("ring_out header %03h with no header five cycles earlier", ring_out));
+    for (int i = 5; i > 0; i--)
+      ring_in_hist[i] = ring_in_hist[i-1];
+    ring_in_hist[0] = ring_in;
+  end
+
+  // ------------------------------------------------------------
+  // Ring access
+  // ------------------------------------------------------------
+
+  task automatic ring_lock();
+    while (ring_busy)
+      @(negedge clk_ring);
+    ring_busy = 1;
+  endtask
+
+  task automatic ring_frame(input bit [1:0] cmd, input bit [3:0] hop, input bit [7:0] addr, input bit [7:0] data,
+                            output bit [8:0] r0, output bit [8:0] r1, output bit [8:0] r2);
+    ring_lock();
+    @(negedge clk_ring);
+    ring_in = {1'b1, cmd, 2'b00, hop};
+    @(negedge clk_ring);
+    ring_in = {1'b0, addr};
+    @(negedge clk_ring);
+    ring_in = {1'b0, data};
+    @(negedge clk_ring);
+    ring_in = 9'h000;
+    repeat (2) @(negedge clk_ring);
+    r0 = ring_out;
+    @(negedge clk_ring);
+    r1 = ring_out;
+    @(negedge clk_ring);
+    r2 = ring_out;
+    ring_busy = 0;
+  endtask
+
+  task automatic ring_access(input int hop, input bit write, input bit [7:0] addr, input bit [7:0] wdata,
+                             output bit [7:0] rdata, output bit err);
+    bit [8:0] r0;
+    bit [8:0] r1;
+    bit [8:0] r2;
+    bit [1:0] cmd;
+    cmd = write ? 2'b10 : 2'b01;
+    ring_frame(cmd, 4'(hop), addr, wdata, r0, r1, r2);
+    if (r0 !== {1'b1, cmd, 1'b1, r0[4], 4'h0})
+      fail($sformatf("ring %s hop %0d addr %02h: header back %03h", write ? "write" : "read", hop, addr, r0));
+    if (r1 !== {1'b0, addr})
+      fail($sformatf("ring hop %0d addr %02h: address symbol back %03h", hop, addr, r1));
+    if (r2[8] !== 1'b0 || (write && r2[7:0] !== wdata))
+      fail($sformatf("ring hop %0d addr %02h: data symbol back %03h", hop, addr, r2));
+    rdata = r2[7:0];
+    err   = r0[4];
+  endtask
+
+  task automatic ring_read(input int hop, input bit [7:0] addr, output bit [7:0] rdata);
+    bit err;
+    ring_access(hop, 0, addr, 8'h00, rdata, err);
+    if (err)
+      fail($sformatf("ring read hop %0d addr %02h returned err", hop, addr));
+  endtask
+
+  task automatic ring_write(input int hop, input bit [7:0] addr, input bit [7:0] wdata, output bit err);
+    bit [7:0] rdata;
+    ring_access(hop, 1, addr, wdata, rdata, err);
+  endtask
+
+  task automatic expect_read(input int hop, input bit [7:0] addr, input bit [7:0] want, input string what);
+    bit [7:0] got;
+    ring_read(hop, addr, got);
+    if (got !== want)
+      fail($sformatf("%s: hop %0d addr %02h reads %02h, expected %02h", what, hop, addr, got, want));
+  endtask
+
+  // track register write that keeps the held shadow
+  task automatic set_track_reg(input int t, input bit [7:0] offset, input bit [7:0] value, output bit err);
+    ring_write(t/2 + 1, 8'((t % 2) * 32) + offset, value, err);
+    if (err)
+      return;
+    if (offset < 8'h0A) begin
+      if (offset < fir_taps_seen)
+        held[t].coef[offset] = int'($signed(value));
+    end
+    else if (offset == REG_LOOP_KP)
+      held[t].kp = int'(value[3:0]);
+    else if (offset == REG_LOOP_KI)
+      held[t].ki = int'(value[3:0]);
+    else if (offset == REG_GAIN_STEP)
+      held[t].gain_step = int'(value[3:0]);
+    else if (offset == REG_TA_THRESH)
+      held[t].ta_thresh = int'(value);
+  endtask
+
+  task automatic set_stop_bit(int k, bit value);
+    bit err;
+    bit [3:0] next;
+    next = ring_stop_shadow;
+    next[k] = value;
+    ring_stop_shadow = next;
+    ring_write(0, REG_STOP_REQ, {4'h0, next}, err);
+    if (err)
+      fail("STOP_REQ write returned err");
+  endtask
+
+  // ------------------------------------------------------------
+  // Stop and restart of one pair
+  // ------------------------------------------------------------
+
+  // source: 0 formatter request, 1 ring request, 2 both, 3 a formatter
+  // request withdrawn after one cycle
+  task automatic stop_pair(int k, int source, int hold_cycles);
+    int waited;
+    if (source != 1) begin
+      @(negedge clk_fmt);
+      fmt_stop_req[k] = 1;
+    end
+    if (source == 1 || source == 2)
+      set_stop_bit(k, 1);
+    if (source == 3) begin
+      @(negedge clk_fmt);
+      fmt_stop_req[k] = 0;
+    end
+
+    waited = 0;
+    while (!fmt_pair_parked[k] && waited < 12000) begin
+      @(posedge clk_fmt);
+      waited++;
+    end
+    if (!fmt_pair_parked[k]) begin
+      fail($sformatf("pair %0d did not park", k));
+      return;
+    end
+    if (!afe_clk_stop[k])
+      fail($sformatf("pair %0d parked with afe_clk_stop low", k));
+    if (source != 3)
+      repeat (hold_cycles) @(posedge clk_fmt);
+
+    // each source keeps the pair parked until both are withdrawn
+    if (source == 2) begin
+      @(negedge clk_fmt);
+      fmt_stop_req[k] = 0;
+      repeat (120) @(posedge clk_fmt);
+      if (!fmt_pair_parked[k])
+        fail($sformatf("pair %0d left PARKED with the ring request still set", k));
+      set_stop_bit(k, 0);
+    end
+    else if (source == 1)
+      set_stop_bit(k, 0);
+    else if (source == 0) begin
+      @(negedge clk_fmt);
+      fmt_stop_req[k] = 0;
+    end
+
+    waited = 0;
+    while (afe_clk_stop[k] && waited < 2000) begin
+      @(posedge clk_fmt);
+      waited++;
+    end
+    if (afe_clk_stop[k])
+      fail($sformatf("pair %0d did not restart", k));
+    if (fmt_pair_parked[k])
+      fail($sformatf("pair %0d still parked after afe_clk_stop fell", k));
+  endtask
+
+  // ------------------------------------------------------------
+  // Reset
+  // ------------------------------------------------------------
+
+  task automatic apply_reset(real low_ns);
+    in_reset = 1;
+    rst_n = 0;
+    for (int t = 0; t < 8; t++) begin
+      written_check(t);
+      track_check[t].end_epoch();
+      held[t] = rdc_default_settings();
+    end
+    ring_stop_shadow = 0;
+    #(low_ns);
+    rst_n = 1;
+    reset_release_cycle = fmt_cycle;
+    for (int t = 0; t < 8; t++)
+      track_check[t].start_epoch(held[t]);
+    in_reset = 0;
+  endtask
+
+  // ------------------------------------------------------------
+  // Helpers
+  // ------------------------------------------------------------
+
+  task automatic wait_fmt(int cycles);
+    repeat (cycles) @(posedge clk_fmt);
+  endtask
+
+  task automatic set_ready(bit value);
+    @(negedge clk_fmt);
+    fmt_ready = value;
+  endtask
+
+  task automatic random_ready(int cycles, int percent);
+    repeat (cycles) begin
+      @(negedge clk_fmt);
+      fmt_ready = (rng.range(0, 99) < percent);
+    end
+  endtask
+
+  // samples recorded since the current epoch of track t began
+  function automatic int epoch_samples(int t);
+    return track_check[t].history.size() - track_check[t].epoch_base;
+  endfunction
+
+  task automatic wait_epoch_samples(int samples);
+    bit done;
+    done = 0;
+    while (!done) begin
+      @(posedge clk_fmt);
+      done = 1;
+      for (int t = 0; t < 8; t++)
+        if (epoch_samples(t) < samples)
+          done = 0;
+    end
+  endtask
+
+  // waits until every track has delivered the given number of words in its epoch
+  task automatic wait_words(longint words, int limit_cycles);
+    bit done;
+    int waited;
+    done = 0;
+    waited = 0;
+    while (!done && waited < limit_cycles) begin
+      @(posedge clk_fmt);
+      waited++;
+      done = 1;
+      for (int t = 0; t < 8; t++)
+        if (track_check[t].active && track_check[t].epoch_words < words)
+          done = 0;
+    end
+    if (!done)
+      fail($sformatf("tracks did not reach %0d words", words));
+  endtask
+
+  // ------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------
+
+  // sustained load, then a full skid buffer meets a rising fmt_ready
+  task automatic test_workload();
+    longint earlier;
+    longint gaps;
+    int     burst;
+
+    set_ready(0);
+    wait_epoch_samples(START_WINDOW + 2700);
+    if (fmt_valid !== 1'b1)
+      fail("skid buffer empty after the buffers filled");
+
+    earlier = transfers;
+    gaps   = 0;
+    burst  = 0;
+    set_ready(1);
+    repeat (1000) begin
+      @(posedge clk_fmt);
+      #0.1;
+      if (!fmt_valid)
+        gaps++;
+    end
+    $display("FIGURE fmt_words_per_kcycle %0d", transfers - earlier);
+    if (transfers - earlier != 1000)
+      fail($sformatf("%0d words in the first 1000 cycles, %0d cycles without a word", transfers - earlier, gaps));
+
+    wait_fmt(3000);
+    random_ready(3000, 70);
+    set_ready(1);
+    wait_fmt(400);
+  endtask
+
+  // each reset alone in mid-traffic, with an access in its first cycle
+  task automatic test_reset();
+    bit [8:0] r0;
+    bit [8:0] r1;
+    bit [8:0] r2;
+    bit [7:0] value;
+    int       order [4];
+
+    set_ready(1);
+    wait_words(12, 20000);
+
+    // chip reset asserted between clock edges
+    @(negedge clk_smp[2]);
+    #(1.3);
+    in_reset = 1;
+    apply_reset(real'(rng.range(30, 200)));
+    quiet_ring = 1;
+    fork
+      begin
+        // ring frame in the first clk_ring cycle: lost whole or served whole
+        ring_frame(2'b01, 4'h0, REG_ID, 8'h00, r0, r1, r2);
+        if (r0[8] && !(r0 === {1'b1, 2'b01, 1'b1, 1'b0, 4'h0} && r1 === {1'b0, REG_ID} && r2 === 9'h04B))
+          fail($sformatf("ring frame in the first cycle after reset came back damaged: %03h %03h %03h", r0, r1, r2));
+        $display("ring frame in the first cycle after reset: %s", r0[8] ? "served" : "not taken");
+      end
+      begin
+        // stop request in the first clk_fmt cycle
+        @(negedge clk_fmt);
+        fmt_stop_req[0] = 1;
+      end
+    join
+    repeat (8) @(negedge clk_ring);
+    quiet_ring = 0;
+    expect_read(0, REG_ID, 8'h4B, "ID after reset");
+    wait (fmt_pair_parked[0]);
+    wait_fmt(80);
+    @(negedge clk_fmt);
+    fmt_stop_req[0] = 0;
+    wait (!afe_clk_stop[0]);
+    wait_words(12, 30000);
+
+    // pair resets through a stop, each followed by an access in its first cycle
+    order = '{0, 1, 2, 3};
+    for (int i = 3; i > 0; i--) begin
+      int j;
+      int swap;
+      j = rng.range(0, i);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    foreach (order[i]) begin
+      int k;
+      k = order[i];
+      fork
+        stop_pair(k, i % 3, rng.range(0, 200));
+        begin
+          @(posedge afe_clk_stop[k]);
+          @(negedge afe_clk_stop[k]);
+          fork
+            begin
+              ring_read(k + 1, REG_STATUS, value);
+            end
+            begin
+              if (i == 1) begin
+                @(negedge clk_fmt);
+                fmt_stop_req[k] = 1;
+              end
+            end
+          join
+        end
+      join
+      if (i == 1) begin
+        wait (fmt_pair_parked[k]);
+        wait_fmt(70);
+        @(negedge clk_fmt);
+        fmt_stop_req[k] = 0;
+        wait (!afe_clk_stop[k]);
+      end
+      wait_fmt(rng.range(100, 600));
+    end
+    wait_words(12, 30000);
+  endtask
+
+  // every pair stopped four times in random order under load
+  task automatic test_stop_restart();
+    int plan [$];
+    int busy [4];
+    int source;
+
+    set_ready(1);
+    wait_words(4, 20000);
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < 4; n++)
+        plan.push_back(k);
+    for (int i = plan.size() - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = rng.range(0, i);
+      swap = plan[i];
+      plan[i] = plan[j];
+      plan[j] = swap;
+    end
+
+    foreach (plan[i]) begin
+      int k;
+      k = plan[i];
+      while (busy[k])
+        @(posedge clk_fmt);
+      busy[k] = 1;
+      source = rng.range(0, 3);
+      fork
+        automatic int kk = k;
+        automatic int ss = source;
+        begin
+          stop_pair(kk, ss, rng.range(0, 300));
+          busy[kk] = 0;
+        end
+      join_none
+      wait_fmt(rng.range(50, 900));
+    end
+    while (busy[0] || busy[1] || busy[2] || busy[3])
+      @(posedge clk_fmt);
+    wait_words(4, 20000);
+    overflow_credit_check();
+    expect_clear_overflow();
+    for (int k = 0; k < 4; k++)
+      expect_read(0, REG_DISCARD + 8'(k), 8'h00, "DISCARD after drains with fmt_ready high");
+  endtask
+
+  // every buffer overflows with fmt_ready low: the words ahead of each gap
+  // are the 256 buffered ones plus those the port held, eight in all
+  task automatic overflow_credit_check();
+    longint delivered [8];
+    longint held_words;
+    bit [7:0] value;
+
+    set_ready(0);
+    wait_fmt(2);
+    for (int t = 0; t < 8; t++) begin
+      delivered[t] = track_check[t].epoch_words;
+      track_check[t].gaps = 0;
+      track_check[t].allow_gap = 1;
+    end
+    wait_fmt(int'((START_WINDOW + 5400) * SMP_PERIOD / FMT_PERIOD));
+    ring_read(0, REG_OVERFLOW, value);
+    if (value !== 8'hFF)
+      fail($sformatf("OVERFLOW reads %02h with every buffer full", value));
+    set_ready(1);
+    wait_fmt(5000);
+
+    held_words = 0;
+    for (int t = 0; t < 8; t++) begin
+      longint ahead;
+      ahead = track_check[t].gap_at - delivered[t];
+      if (track_check[t].gaps != 1)
+        fail($sformatf("track %0d shows %0d gaps after the overflow", t, track_check[t].gaps));
+      else if (ahead < 256 || ahead > 264)
+        fail($sformatf("track %0d: %0d words ahead of the gap", t, ahead));
+      else
+        held_words += ahead - 256;
+      track_check[t].allow_gap = 0;
+    end
+    $display("words held by the formatter port with fmt_ready low: %0d", held_words);
+    if (held_words != 8)
+      fail($sformatf("the formatter port held %0d words, not 8", held_words));
+  endtask
+
+  task automatic expect_clear_overflow();
+    bit err;
+    ring_write(0, REG_OVERFLOW, 8'h0F, err);
+    expect_read(0, REG_OVERFLOW, 8'hF0, "OVERFLOW after clearing bits 3:0");
+    ring_write(0, REG_OVERFLOW, 8'hF0, err);
+    expect_read(0, REG_OVERFLOW, 8'h00, "OVERFLOW after clearing bits 7:4");
+  endtask
+
+  // overflow of every buffer, flags read and cleared over the ring
+  task automatic test_overflow();
+    bit [7:0] value;
+    bit       err;
+
+    set_ready(1);
+    wait_words(4, 20000);
+    overflow_credit_check();
+    expect_clear_overflow();
+    for (int k = 0; k < 4; k++)
+      expect_read(0, REG_DISCARD + 8'(k), 8'h00, "DISCARD after drains with fmt_ready high");
+
+    // a stop while the port is blocked runs into the drain bound
+    set_ready(0);
+    wait_fmt(600);
+    fork
+      stop_pair(1, 0, 10);
+      begin
+        wait_fmt(2600);
+        if (fmt_pair_parked[1])
+          fail("pair 1 parked while its words were still held by the port");
+        set_ready(1);
+      end
+    join
+    ring_read(0, REG_DISCARD + 8'd1, value);
+    $display("DISCARD1 after the drain bound: %0d", value);
+    if (value == 0)
+      fail("DISCARD1 is zero after a drain that hit the bound");
+    ring_write(0, REG_DISCARD + 8'd1, 8'h00, err);
+    expect_read(0, REG_DISCARD + 8'd1, 8'h00, "DISCARD1 after a write");
+    wait_words(8, 20000);
+  endtask
+
+  // every register of the controller and the stations
+  task automatic test_registers();
+    bit [7:0] value;
+    bit       err;
+    bit [8:0] r0;
+    bit [8:0] r1;
+    bit [8:0] r2;
+    bit [7:0] pattern;
+
+    set_ready(1);
+    repeat (4) @(negedge clk_ring);
+    expect_read(0, REG_ID, 8'h4B, "ID");
+    ring_write(0, REG_ID, 8'h00, err);
+    expect_read(0, REG_ID, 8'h4B, "ID after a write");
+    expect_read(0, REG_STOP_REQ, 8'h00, "STOP_REQ after reset");
+    expect_read(0, REG_PARKED, 8'h00, "PARKED while running");
+    expect_read(0, REG_OVERFLOW, 8'h00, "OVERFLOW after reset");
+    for (int k = 0; k < 4; k++)
+      expect_read(0, REG_DISCARD + 8'(k), 8'h00, "DISCARD after reset");
+    expect_read(0, 8'h03, 8'h00, "unmapped controller address");
+    expect_read(0, 8'h09, 8'h00, "unmapped controller address");
+    expect_read(0, 8'hFF, 8'h00, "unmapped controller address");
+    ring_write(0, 8'h03, 8'h5A, err);
+    if (err)
+      fail("write to an unmapped address returned err");
+
+    // a frame past the last station comes back unowned
+    ring_frame(2'b01, 4'h5, REG_ID, 8'h00, r0, r1, r2);
+    if (r0 !== {1'b1, 2'b01, 1'b0, 1'b0, 4'h0})
+      fail($sformatf("hop 5 frame came back as %03h", r0));
+    ring_frame(2'b10, 4'h9, 8'h00, 8'h33, r0, r1, r2);
+    if (r0 !== {1'b1, 2'b10, 1'b0, 1'b0, 4'h4} || r2 !== 9'h033)
+      fail($sformatf("hop 9 frame came back as %03h %03h %03h", r0, r1, r2));
+
+    probe_fir_taps();
+
+    // station registers of every track
+    for (int t = 0; t < 8; t++) begin
+      int hop;
+      bit [7:0] base;
+      hop  = t/2 + 1;
+      base = 8'((t % 2) * 32);
+      expect_read(hop, base + REG_COEF, 8'h40, "COEF0 reset value");
+      for (int i = 1; i < 10; i++)
+        expect_read(hop, base + 8'(i), 8'h00, "COEF reset value");
+      expect_read(hop, base + REG_LOOP_KP, 8'h07, "LOOP_KP reset value");
+      expect_read(hop, base + REG_LOOP_KI, 8'h05, "LOOP_KI reset value");
+      expect_read(hop, base + REG_GAIN_STEP, 8'h05, "GAIN_STEP reset value");
+      expect_read(hop, base + REG_TA_THRESH, 8'h08, "TA_THRESH reset value");
+      for (int a = 8'h10; a <= 8'h14; a++)
+        expect_read(hop, base + 8'(a), 8'h00, "LOAD register reset value");
+      ring_read(hop, base + REG_STATUS, value);
+      if (value[2:0] !== 3'b001)
+        fail($sformatf("track %0d STATUS %02h after the first load", t, value));
+
+      for (int i = 0; i < 10; i++) begin
+        pattern = 8'(rng.range(0, 255));
+        ring_write(hop, base + 8'(i), pattern, err);
+        if (err)
+          fail("COEF write refused");
+        expect_read(hop, base + 8'(i), (i < fir_taps_seen) ? pattern : 8'h00, "COEF read back");
+        ring_write(hop, base + 8'(i), (i == 0) ? 8'h40 : 8'h00, err);
+      end
+      ring_write(hop, base + REG_LOOP_KP, 8'hA9, err);
+      expect_read(hop, base + REG_LOOP_KP, 8'h09, "LOOP_KP read back");
+      ring_write(hop, base + REG_LOOP_KI, 8'h5C, err);
+      expect_read(hop, base + REG_LOOP_KI, 8'h0C, "LOOP_KI read back");
+      ring_write(hop, base + REG_GAIN_STEP, 8'h33, err);
+      expect_read(hop, base + REG_GAIN_STEP, 8'h03, "GAIN_STEP read back");
+      ring_write(hop, base + REG_TA_THRESH, 8'hC5, err);
+      expect_read(hop, base + REG_TA_THRESH, 8'hC5, "TA_THRESH read back");
+      ring_write(hop, base + REG_LOOP_KP, 8'h07, err);
+      ring_write(hop, base + REG_LOOP_KI, 8'h05, err);
+      ring_write(hop, base + REG_GAIN_STEP, 8'h05, err);
+      ring_write(hop, base + REG_TA_THRESH, 8'h08, err);
+
+      // read-only and unmapped station addresses
+      for (int a = 8'h10; a <= 8'h15; a++) begin
+        ring_write(hop, base + 8'(a), 8'hFF, err);
+        if (err)
+          fail("write to a read-only station register returned err");
+      end
+      for (int a = 8'h10; a <= 8'h14; a++)
+        expect_read(hop, base + 8'(a), 8'h00, "LOAD register after a write");
+      expect_read(hop, base + 8'h0E, 8'h00, "unmapped station address");
+      expect_read(hop, base + 8'h1F, 8'h00, "unmapped station address");
+    end
+    expect_read(1, 8'h40, 8'h00, "unmapped station address");
+    expect_read(4, 8'hC0, 8'h00, "unmapped station address");
+
+    // STOP_REQ and PARKED over the ring
+    set_stop_bit(2, 1);
+    expect_read(0, REG_STOP_REQ, 8'h04, "STOP_REQ read back");
+    wait (fmt_pair_parked[2]);
+    wait_fmt(20);
+    expect_read(0, REG_PARKED, 8'h04, "PARKED with pair 2 parked");
+    ring_read(3, REG_STATUS, value);
+    set_stop_bit(2, 0);
+    wait (!afe_clk_stop[2]);
+    wait_fmt(20);
+    expect_read(0, REG_PARKED, 8'h00, "PARKED after the restart");
+
+    // frames back to back
+    back_to_back();
+    wait_words(20, 30000);
+  endtask
+
+  // FIR_TAPS from the taps of track 0 that hold a value, restored before any load
+  task automatic probe_fir_taps();
+    bit [7:0] value;
+    bit       err;
+    fir_taps_seen = 10;
+    for (int i = 9; i >= 6; i--) begin
+      ring_write(1, 8'(i), 8'h01, err);
+      ring_read(1, 8'(i), value);
+      if (value == 8'h00)
+        fir_taps_seen = i;
+      ring_write(1, 8'(i), 8'h00, err);
+    end
+    $display("FIR taps seen over the ring: %0d", fir_taps_seen);
+  endtask
+
+  // symbols sent with no gap, and what comes back five cycles later
+  task automatic ring_burst(input bit [8:0] sent [$], output bit [8:0] got [$]);
+    got.delete();
+    ring_lock();
+    fork
+      foreach (sent[i]) begin
+        @(negedge clk_ring);
+        ring_in = sent[i];
+      end
+      begin
+        @(negedge clk_ring);
+        repeat (5) @(negedge clk_ring);
+        repeat (sent.size()) begin
+          got.push_back(ring_out);
+          @(negedge clk_ring);
+        end
+      end
+    join
+    ring_in = 9'h000;
+    ring_busy = 0;
+  endtask
+
+  task automatic back_to_back();
+    bit [8:0] sent [$];
+    bit [8:0] got [$];
+    bit [8:0] want [$];
+    sent = '{ {1'b1, 2'b01, 2'b00, 4'h0}, {1'b0, REG_ID},   9'h000,
+              {1'b1, 2'b01, 2'b00, 4'h2}, {1'b0, 8'h2A},    9'h000,
+              {1'b1, 2'b01, 2'b00, 4'h4}, {1'b0, 8'h00},    9'h000,
+              {1'b1, 2'b00, 2'b00, 4'h3}, {1'b0, 8'h77},    9'h055 };
+    want = '{ {1'b1, 2'b01, 2'b10, 4'h0}, {1'b0, REG_ID},   9'h04B,
+              {1'b1, 2'b01, 2'b10, 4'h0}, {1'b0, 8'h2A},    9'h007,
+              {1'b1, 2'b01, 2'b10, 4'h0}, {1'b0, 8'h00},    9'h040 };
+    ring_burst(sent, got);
+    foreach (want[i])
+      if (got[i] !== want[i])
+        fail($sformatf("back-to-back frame symbol %0d came back %03h, expected %03h", i, got[i], want[i]));
+  endtask
+
+  // steps of the read signal's phase drive the interpolator phase to its
+  // floor at 0 and back across the forward wrap
+  task automatic test_phase_steps();
+    longint floors;
+    longint wraps;
+    set_ready(1);
+    wait_words(15600 / 16, 200000);
+    floors = 0;
+    wraps  = 0;
+    for (int t = 0; t < 8; t++)
+      if (track_check[t].candidates.size() > 0) begin
+        floors += track_check[t].candidates[0].model.phase_floor_count;
+        wraps  += track_check[t].candidates[0].model.phase_wrap_count;
+      end
+    $display("phase held at 0 in %0d cycles, wrapped forward %0d times", floors, wraps);
+    if (floors == 0 || wraps == 0)
+      fail("phase steps did not reach both ends of the phase range");
+  endtask
+
+  // long runs at 0.1 % and 1 % offset
+  task automatic test_offsets();
+    int bits;
+    set_ready(1);
+    if (!$value$plusargs("bits=%d", bits))
+      bits = 50000;
+    wait_words(bits / 16, 400000);
+  endtask
+
+  // half-sample phase without asperity, and an injected asperity
+  task automatic test_asperity();
+    int     errs;
+    longint lag;
+    longint first_bit;
+    longint last_bit;
+    int     flagged_in;
+    int     flagged_out;
+
+    set_ready(1);
+    wait_words(5600 / 16, 200000);
+    for (int t = 0; t < 8; t++) begin
+      if (track_check[t].decided.size() < 4000) begin
+        fail($sformatf("track %0d too short for the asperity check", t));
+        continue;
+      end
+      errs = track_check[t].check_written(gen[t], 2000, lag);
+      flagged_in = 0;
+      flagged_out = 0;
+      first_bit = gen[t].bit_at_sample(gen[t].asperity_start) - lag - 48;
+      last_bit  = gen[t].bit_at_sample(gen[t].asperity_end) - lag + 48;
+      for (int i = 2000; i < track_check[t].flags.size(); i++)
+        if (track_check[t].flags[i]) begin
+          if (gen[t].asperity_start >= 0 && i >= first_bit && i <= last_bit)
+            flagged_in++;
+          else
+            flagged_out++;
+        end
+      $display("track %0d: %0d flags in the asperity, %0d elsewhere after lock, %0d bit errors after lock", t, flagged_in, flagged_out, errs);
+      if (flagged_out != 0)
+        fail($sformatf("track %0d: %0d erasure flags where there is no asperity", t, flagged_out));
+      if (gen[t].asperity_start >= 0 && flagged_in < 100)
+        fail($sformatf("track %0d: only %0d bits flagged in the asperity", t, flagged_in));
+      if (gen[t].asperity_start < 0 && (errs < 0 || errs * 1000 > track_check[t].decided.size() - 2000))
+        fail($sformatf("track %0d: %0d bit errors at half-sample phase", t, errs));
+    end
+  endtask
+
+  // datapath registers written and committed under load
+  task automatic test_commit();
+    set_ready(1);
+    repeat (4) @(negedge clk_ring);
+    probe_fir_taps();
+    wait_words(10, 20000);
+    for (int n = 0; n < 16; n++) begin
+      commit_track(rng.range(0, 7), 1);
+      wait_fmt(rng.range(0, 300));
+    end
+    wait_words(track_check[0].epoch_words + 6, 20000);
+    for (int t = 0; t < 8; t++)
+      if (track_check[t].marks_read.size() != 0)
+        fail($sformatf("track %0d: %0d marks not reached by the model", t, track_check[t].marks_read.size()));
+    $display("writes refused while a load was pending: %0d", refusals);
+    if (refusals == 0)
+      fail("no write met a pending load");
+  endtask
+
+  task automatic random_settings(int t);
+    bit err;
+    for (int i = 0; i < fir_taps_seen; i++) begin
+      if (rng.range(0, 2) != 0)
+        continue;
+      if (i == 0)
+        set_track_reg(t, 8'(i), 8'(rng.range(56, 72)), err);
+      else
+        set_track_reg(t, 8'(i), 8'(rng.range(-4, 4)), err);
+      if (err)
+        fail($sformatf("track %0d COEF%0d write refused with no load pending", t, i));
+    end
+    set_track_reg(t, REG_LOOP_KP, 8'(rng.range(6, 8)), err);
+    set_track_reg(t, REG_LOOP_KI, 8'(rng.range(4, 6)), err);
+    set_track_reg(t, REG_GAIN_STEP, 8'(rng.range(4, 6)), err);
+    set_track_reg(t, REG_TA_THRESH, 8'(rng.range(6, 14)), err);
+  endtask
+
+  // writes, COMMIT, then the mark position read back for the model
+  task automatic commit_track(int t, bit new_values);
+    bit [7:0] low;
+    bit [7:0] high;
+    bit [7:0] low2;
+    bit [7:0] high2;
+    bit [7:0] word_low;
+    bit [7:0] word_high;
+    bit [7:0] bit_index;
+    bit [7:0] status;
+    bit [15:0] sample;
+    bit [8:0]  burst [$];
+    bit [8:0]  reply [$];
+    int        polls;
+    int        hop;
+    bit [7:0]  base;
+    rdc_settings_t loaded;
+
+    hop  = t/2 + 1;
+    base = 8'((t % 2) * 32);
+    if (new_values)
+      random_settings(t);
+    loaded = held[t];
+    track_check[t].hold++;
+
+    // COMMIT, then rewrites of an unchanged value: those that meet the pending load are refused
+    burst.delete();
+    burst.push_back({1'b1, 2'b10, 2'b00, 4'(hop)});
+    burst.push_back({1'b0, base + REG_COMMIT});
+    burst.push_back(9'h001);
+    for (int n = 0; n < 12; n++) begin
+      burst.push_back({1'b1, 2'b10, 2'b00, 4'(hop)});
+      burst.push_back({1'b0, base + REG_LOOP_KP});
+      burst.push_back({1'b0, 8'(held[t].kp)});
+    end
+    ring_burst(burst, reply);
+    for (int n = 0; n < 13; n++) begin
+      if (reply[3*n][8] !== 1'b1 || reply[3*n][5] !== 1'b1)
+        fail($sformatf("track %0d: frame %0d of the COMMIT burst came back %03h", t, n, reply[3*n]));
+      else if (reply[3*n][4])
+        refusals++;
+    end
+
+    polls = 0;
+    forever begin
+      ring_read(hop, base + REG_LOAD_SMP, low);
+      ring_read(hop, base + REG_LOAD_SMP + 8'd1, high);
+      if ({high, low} != last_mark_sample[t][15:0]) begin
+        ring_read(hop, base + REG_LOAD_SMP, low2);
+        ring_read(hop, base + REG_LOAD_SMP + 8'd1, high2);
+        if (low2 == low && high2 == high)
+          break;
+      end
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("track %0d: LOAD_SAMPLE never changed after COMMIT", t));
+        track_check[t].release_hold();
+        return;
+      end
+    end
+    sample = {high, low};
+    last_mark_sample[t] = sample;
+    ring_read(hop, base + REG_LOAD_WORD, word_low);
+    ring_read(hop, base + REG_LOAD_WORD + 8'd1, word_high);
+    ring_read(hop, base + REG_LOAD_BIT, bit_index);
+    ring_read(hop, base + REG_STATUS, status);
+    if (status[2:0] !== 3'b001)
+      fail($sformatf("track %0d STATUS %02h after the mark completed", t, status));
+    track_check[t].add_mark(longint'(sample), loaded, longint'({word_high, word_low}), int'(bit_index[3:0]));
+    track_check[t].release_hold();
+  endtask
+
+  // programming survives a restart, and a write while parked lands
+  task automatic test_restart();
+    set_ready(1);
+    repeat (4) @(negedge clk_ring);
+    probe_fir_taps();
+    wait_words(6, 20000);
+    for (int t = 0; t < 8; t++)
+      random_settings(t);
+    fork
+      stop_pair(0, 0, 50);
+      stop_pair(1, 1, 50);
+      stop_pair(2, 2, 50);
+      stop_pair(3, 0, 50);
+    join
+    wait_words(40, 40000);
+
+    // restart with no new writes keeps the programming
+    stop_pair(1, 0, 20);
+    wait_words(20, 40000);
+
+    // writes while parked
+    fork
+      stop_pair(2, 1, 600);
+      begin
+        wait (fmt_pair_parked[2]);
+        random_settings(4);
+        random_settings(5);
+      end
+    join
+    wait_words(40, 40000);
+    for (int t = 0; t < 8; t++) begin
+      expect_read(t/2 + 1, 8'((t % 2) * 32) + REG_LOOP_KP, 8'(held[t].kp), "LOOP_KP held value");
+      expect_read(t/2 + 1, 8'((t % 2) * 32) + REG_TA_THRESH, 8'(held[t].ta_thresh), "TA_THRESH held value");
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Main sequence
+  // ------------------------------------------------------------
+
+  initial begin
+    real offset;
+    real phase;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = new(longint'(seed) * 7919 + 17);
+    errors = 0;
+    fir_taps_seen = 10;
+
+    // read signal of each track
+    for (int t = 0; t < 8; t++) begin
+      offset = real'(rng.range(0, 1000)) * 1.0e-5;
+      phase  = real'(rng.range(0, 999)) / 1000.0;
+      if (test_name == "dr1_offsets")
+        offset = (t < 4) ? 0.001 : 0.01;
+      if (test_name == "r21_phase_steps")
+        offset = real'(rng.range(0, 100)) * 1.0e-5;
+      if (test_name == "dr3_asperity") begin
+        offset = 0.0;
+        phase  = 0.5;
+      end
+      gen[t] = new(longint'(seed) * 1000 + t, offset, phase, 17.0 + real'(rng.range(0, 20)) / 10.0, 0.6);
+      if (test_name == "r21_phase_steps") begin
+        for (int n = 0; n < 6; n++)
+          gen[t].add_phase_step(longint'(2500 + 1200 * n + 37 * t), 0.42);
+        for (int n = 0; n < 4; n++)
+          gen[t].add_phase_step(longint'(10000 + 1200 * n + 37 * t), -0.47);
+      end
+      if (test_name == "dr3_asperity" && t >= 4)
+        gen[t].add_asperity(4000 + 97 * t, 200, (t % 2) ? -10.0 : 10.0);
+      track_check[t] = new(t, 10, START_WINDOW);
+      held[t] = rdc_default_settings();
+      check_bits[t] = (test_name == "workload" || test_name == "dr1_offsets" || test_name == "stop_restart" || test_name == "reset");
+    end
+
+    // port defaults
+    scan_en      = 0;
+    test_mode    = 0;
+    scan_in      = '0;
+    fmt_ready    = 0;
+    fmt_stop_req = '0;
+    ring_in      = '0;
+    wbus_in      = '0;
+    for (int k = 0; k < 4; k++)
+      afe_sample[k] = '0;
+    rst_n = 1;
+    in_reset = 1;
+    ring_busy = 0;
+    reset_done = 0;
+
+    for (int k = 0; k < 4; k++)
+      smp_run[k] = 1;
+    fork
+      run_smp_clock(0, real'(rng.range(0, 7000)) / 1000.0);
+      run_smp_clock(1, real'(rng.range(0, 7000)) / 1000.0);
+      run_smp_clock(2, real'(rng.range(0, 7000)) / 1000.0);
+      run_smp_clock(3, real'(rng.range(0, 7000)) / 1000.0);
+      run_clock_fmt(real'(rng.range(0, 7000)) / 1000.0);
+      run_clock_ring(real'(rng.range(0, 39000)) / 1000.0);
+      drive_samples(0);
+      drive_samples(1);
+      drive_samples(2);
+      drive_samples(3);
+      record_samples(0);
+      record_samples(1);
+      record_samples(2);
+      record_samples(3);
+      afe_clock_control(0);
+      afe_clock_control(1);
+      afe_clock_control(2);
+      afe_clock_control(3);
+      watch_parked(0);
+      watch_parked(1);
+      watch_parked(2);
+      watch_parked(3);
+      watch_restart(0);
+      watch_restart(1);
+      watch_restart(2);
+      watch_restart(3);
+    join_none
+
+    // reset synchronizers fill with ones first, so the reset reaches gated flops as an edge
+    #(240.0 + real'(rng.range(0, 40)));
+    apply_reset(60.0 + real'(rng.range(0, 40)));
+    reset_done = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "reset":    test_reset();
+      "stop_restart": test_stop_restart();
+      "overflow": test_overflow();
+      "registers": test_registers();
+      "r21_phase_steps": test_phase_steps();
+      "dr1_offsets": test_offsets();
+      "dr3_asperity": test_asperity();
+      "dr4_live_config": test_commit();
+      "dr6_restart_config": test_restart();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // close every epoch
+    for (int t = 0; t < 8; t++) begin
+      written_check(t);
+      errors += track_check[t].errors;
+      $display("track %0d: %0d words checked in %0d epochs, %0d marks", t, track_check[t].total_words, track_check[t].epochs, track_check[t].marks_checked);
+    end
+    $display("%0d words at the formatter port, %0d errors", transfers, errors);
+    if (errors == 0 && transfers > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ------------------------------------------------------------
+  // Watchdog
+  // ------------------------------------------------------------
+
+  // about twice the simulated time of each run
+  initial begin
+    real   limit_us;
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    case (name)
+      "workload":  limit_us = 200.0;
+      "reset":     limit_us = 120.0;
+      "stop_restart": limit_us = 350.0;
+      "overflow":  limit_us = 250.0;
+      "registers": limit_us = 400.0;
+      "r21_phase_steps": limit_us = 150.0;
+      "dr1_offsets": limit_us = 800.0;
+      "dr3_asperity": limit_us = 120.0;
+      "dr4_live_config": limit_us = 300.0;
+      "dr6_restart_config": limit_us = 150.0;
+      default:     limit_us = 100.0;
+    endcase
+    void'($value$plusargs("limit_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("watchdog: run did not finish in %0.0f us", limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
