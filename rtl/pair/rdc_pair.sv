@@ -3,7 +3,7 @@
 // ------------------------------------------------------------
 
 module rdc_pair #(
-  parameter int FIR_TAPS = 8
+  parameter int FIR_TAPS = 6
 ) (
   input  logic        clk_smp,
   input  logic        clk_ring,
