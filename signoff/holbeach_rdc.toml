@@ -46,3 +46,24 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan chains are stitched after placement and are held off in functional mode"
+
+# ------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
