@@ -267,6 +267,48 @@ foreach scene {slow fast} {
 }
 
 # ------------------------------------------------------------
+# partition clock pins aligned
+# ------------------------------------------------------------
+# In shift mode one test clock drives every port, so the partition's own
+# paths between its clk_smp and clk_ring registers are timed on whatever
+# skew the top leaves between its two clock pins. The partition balances
+# its two trees inside, and the top's view of it cannot see those paths,
+# so the earlier pin of each partition is delayed until the two arrive
+# within half a stage of each other at the slow corner.
+proc pin_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "cts: no arrival of $clock at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+estimate_parasitics -placement
+set align_cell sg13g2_buf_2
+foreach pair {0 1 2 3} {
+  set smp_pin  u_pair$pair/clk_smp
+  set ring_pin u_pair$pair/clk_ring
+  set stages 0
+  set stage_delay 0.1
+  set gap [expr {[pin_arrival $ring_pin clk_ring slow] - [pin_arrival $smp_pin clk_smp$pair slow]}]
+  while {$stages < 24 && abs($gap) > $stage_delay / 2} {
+    set late_pin [expr {$gap > 0 ? $smp_pin : $ring_pin}]
+    lassign [pin_center [[$block findInst u_pair$pair] findITerm [lindex [split $late_pin /] 1]]] x y
+    insert_buffer -buffer_cell $align_cell -load_pins [get_pins $late_pin] -location [list [expr {$x + 8.0}] $y] \
+      -buffer_name u_pair${pair}_clock_align_$stages -net_name u_pair${pair}_clock_align_$stages
+    estimate_parasitics -placement
+    set next [expr {[pin_arrival $ring_pin clk_ring slow] - [pin_arrival $smp_pin clk_smp$pair slow]}]
+    set stage_delay [expr {abs($gap - $next)}]
+    set gap $next
+    incr stages
+  }
+  puts [format "cts: u_pair%d clock pins aligned with %d stages, ring minus sample %.3f ns" $pair $stages $gap]
+}
+detailed_placement
+
+# ------------------------------------------------------------
 # timing repair
 # ------------------------------------------------------------
 estimate_parasitics -placement
