@@ -6,7 +6,7 @@ SHELL := /bin/bash
 BUILD := build
 
 
-.PHONY: docs ci
+.PHONY: docs ci signoff
 .PHONY: all synth-pair synth-top lint sim equiv-pair equiv-top equiv-pair-placed early-pair early-top clean
 all: synth-pair synth-top
 
@@ -98,6 +98,9 @@ docs:
 
 ci:
 	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/rdc_pair $(BUILD)/holbeach_rdc

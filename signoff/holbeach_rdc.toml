@@ -42,7 +42,7 @@ sdc  = ["constraints/holbeach_rdc.shift.sdc"]
 # ------------------------------------------------------------
 
 [[inserted]]
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_pair*/scan_in*"]
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan chains are stitched after placement and are held off in functional mode"

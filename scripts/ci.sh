@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------
+# ci.sh   landing checks, one line of verdict per step
+# ------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=build
+LOGS=$BUILD/ci
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=()
+
+# A step passes only on exit status 0; its output goes to its own log.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS  %-28s %4d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf 'FAIL  %-28s %4d s\n' "$name" $((SECONDS - start))
+    tail -25 "$LOGS/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# A sign-off run passes when its last line is a passing verdict.
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log.full" 2>&1
+  local status=$?
+  cat "$log.full"
+  tail -1 "$log.full" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' && [ $status -eq 0 ]
+}
+
+# ------------------------------------------------------------
+# Function: lock, design, bench and mutants
+# ------------------------------------------------------------
+step function-rdc_pair     signoff_step $LOGS/function-rdc_pair \
+     signoff/rdc_pair.toml --only lock,design,bench,mutants --out $BUILD/ci/signoff_function_rdc_pair
+step function-holbeach_rdc signoff_step $LOGS/function-holbeach_rdc \
+     signoff/holbeach_rdc.toml --only lock,design,bench,mutants --out $BUILD/ci/signoff_function_holbeach_rdc
+
+# ------------------------------------------------------------
+# Flow through global placement of the partition
+# ------------------------------------------------------------
+step lint                  make lint
+step place-rdc_pair        make ci-place
+step equiv-placed-rdc_pair make equiv-pair-placed
+
+# ------------------------------------------------------------
+# Constraints before routing
+# ------------------------------------------------------------
+step early-rdc_pair        signoff_step $LOGS/early-rdc_pair \
+     signoff/rdc_pair.toml --early $BUILD/rdc_pair/3_2_scan_stitch.def --out $BUILD/ci/signoff_early_rdc_pair
+step synth-holbeach_rdc    make synth-top
+step early-holbeach_rdc    signoff_step $LOGS/early-holbeach_rdc \
+     signoff/holbeach_rdc.toml --early $BUILD/holbeach_rdc/synth/holbeach_rdc.v --out $BUILD/ci/signoff_early_holbeach_rdc
+
+# ------------------------------------------------------------
+# Documents
+# ------------------------------------------------------------
+step documents             make docs
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------
+# signoff.sh   rebuild both levels and run every sign-off check
+# ------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=build
+LOGS=$BUILD/release
+mkdir -p "$LOGS"
+JOBS=${SIGNOFF_JOBS:-8}
+
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS  %-24s %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-24s %5d s\n' "$name" $((SECONDS - start))
+  fi
+  grep -E '^SIGNOFF|passed, [0-9]+ failed' "$LOGS/$name.log" | tail -1 | sed 's/^/      /'
+}
+
+# ------------------------------------------------------------
+# Partition, then top
+# ------------------------------------------------------------
+step build-rdc_pair       make synth-pair route-pair gds-pair views-pair picture-pair-final
+step signoff-rdc_pair     signoff run signoff/rdc_pair.toml -j "$JOBS"
+step build-holbeach_rdc   make synth-top route-top gds-top picture-top-final
+step signoff-holbeach_rdc signoff run signoff/holbeach_rdc.toml -j "$JOBS"
+
+# ------------------------------------------------------------
+# The project's own checks
+# ------------------------------------------------------------
+step scan-shift           make scan-shift-pair scan-shift-top
+step xreset               make xreset
+step floorplan            make check-floorplan
+step own-checks           make own-checks
+
+echo "signoff: $passed passed, $failed failed"
+[ $failed -eq 0 ]
