@@ -5,7 +5,8 @@ Holbeach-RDC Design Review
 The plan was reviewed against the requirements before design work, in two
 rounds. Each finding below was shown with a failing case. The fixes are part
 of the Read Channel Specification (RCS) and the Interface Specification (IS),
-whose sections are given. The runs named are planned and have not been made.
+whose sections are given. The last column names the testbench run or the
+project check that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,8 @@ whose sections are given. The runs named are planned and have not been made.
      - The phase has 16 fraction bits and the top 5 select the interpolator
        phase. A phase reaching 2.0 wraps forward and skips one output, and
        the later stages advance on a valid bit (RCS 2.6, 10.6).
-     - run ``dr1_offsets`` (planned), 0.1% and 1% over at least 50,000 bits
-       against the written bits and the model
+     - run ``dr1_offsets``, 0.1% and 1% over 50,000 bits per track against
+       the written bits and the model
    * - DR-2
      - With a credit round trip of four or five cycles, a two-entry skid
        buffer returns two words every four cycles, about 500 per 1,000
@@ -34,8 +35,8 @@ whose sections are given. The runs named are planned and have not been made.
      - major
      - The skid buffer and the credits number 8, above the round trip of 6
        cycles (RCS 5.3, 10.2).
-     - run ``workload`` (planned), ``FIGURE fmt_words_per_kcycle``, and run
-       ``dr2_skid`` (planned)
+     - run ``workload``, skid buffer full when ``fmt_ready`` rises, one
+       transfer per edge, ``FIGURE fmt_words_per_kcycle``
    * - DR-3
      - The residual was taken at the equalizer output, ahead of timing and
        gain. With the pattern ++-- at a half-sample offset and no asperity the
@@ -43,7 +44,8 @@ whose sections are given. The runs named are planned and have not been made.
      - major
      - The residual is the gain output less the target rebuilt from decisions
        j and j-2, and each flag is aligned with its bit (RCS 2.8).
-     - runs ``dr3_half_phase`` and ``dr3_asperity`` (planned)
+     - run ``dr3_asperity``, half-sample phase without an asperity on
+       tracks 0 to 3 and an injected asperity on tracks 4 to 7
    * - DR-4
      - A ring write reached ``clk_smp`` through a two-flop strobe and took
        effect at sample n+2 or n+3 depending on the clock phases. The loops
@@ -52,7 +54,7 @@ whose sections are given. The runs named are planned and have not been made.
      - Settings cross by a handshake into shadow registers and switch on a
        marked sample whose position is reported (RCS 2.10, IS 9). The mark
        replaces the word-boundary load of the first plan, see R2-3.
-     - run ``dr4_live_config`` (planned), several seeds
+     - run ``dr4_live_config``, seeds 8, 9 and 10
    * - DR-5
      - A buffer read empty one cycle after its last read was launched, so the read
        side was cleared with a word in the capture register and its credit
@@ -66,8 +68,8 @@ whose sections are given. The runs named are planned and have not been made.
        The drain ends only with both buffers empty against the final
        pointers and no read in flight, and a launched read is always
        delivered (RCS 4.2, 5.1).
-     - runs ``stop_restart`` and ``dr5_drain`` (planned), with an assertion
-       that credits plus words held equal the skid depth
+     - run ``stop_restart``, ``fmt_ready`` high during the drains and the
+       check that credits plus words held equal the skid depth
    * - DR-6
      - Settings were loaded once into ``clk_smp`` copies. A pair stop cleared
        them, no ring write followed, and the track ran on defaults while the
@@ -75,7 +77,7 @@ whose sections are given. The runs named are planned and have not been made.
      - major
      - Each release of the pair reset is followed by a load of the held
        values, and the clock gate opens only after it (RCS 2.10, IS 9).
-     - run ``dr6_restart_config`` (planned), including writes while parked
+     - run ``dr6_restart_config``, including writes while parked
    * - DR-7
      - ``test_mode`` forced only the synchronizer outputs. Each 1 shifted
        through the pair-reset flop on a ``clk_fmt`` chain cleared a
@@ -83,8 +85,8 @@ whose sections are given. The runs named are planned and have not been made.
      - major
      - ``test_mode`` holds the raw input and the output of each synchronizer
        inactive (RCS 4.1).
-     - scan shift simulation with 1 and 0 through each pair-reset flop, and
-       shift-mode removal in sign-off timing (planned)
+     - scan shift run (``make scan-shift-top``), 1 and 0 through every
+       pair-reset flop
    * - DR-8
      - ``rst_n``, the scan ports and ``afe_clk_stop`` had no budget, and CI
        fails on an unconstrained endpoint. ``afe_clk_stop`` must fall while
@@ -94,8 +96,7 @@ whose sections are given. The runs named are planned and have not been made.
        bounded by a maximum delay without a hold check, each with a written
        reason, and the scan ports get delays against the 40 ns shift clock
        (IS 2).
-     - CI unconstrained-endpoint check, ``signoff run --early`` and the
-       sign-off constraint check (planned)
+     - constraint check of the early sign-off and of the full sign-off
    * - DR-9
      - The unit estimates added up to 18,100 cells per partition against
        16,500, so the partition would start at 63.6% instead of 58%.
@@ -103,8 +104,8 @@ whose sections are given. The runs named are planned and have not been made.
      - The estimates now add up to 16,500. Measured counts replace them,
        ``FIR_TAPS`` brings the partition nearest 16,500 and the outline is
        solved from measured areas with scan flops (RCS 8.1, 11).
-     - cell counts at the first synthesis and the utilization check of the
-       CI floorplan script (planned)
+     - cell counts of the first synthesis
+       (``runs/01_first_synthesis.rst``) and the floorplan check
    * - DR-10
      - The regions added up to 2,485 um in a 2,480 um die, so ``u_pair0``
        reached the west edge with no room for the buffers of its 56 ports.
@@ -113,8 +114,7 @@ whose sections are given. The runs named are planned and have not been made.
      - A 40 um west band holds the port buffers, the buffer column is the
        SRAM width plus a gap of at most 40 um, and the first outline is
        2,500 um by 1,560 um (RCS 8.1).
-     - CI floorplan script for pin sides, keep-outs and channel widths, and
-       the sign-off port-buffer and routing checks (planned)
+     - floorplan check, channels of at most 40 um and the west band
    * - DR-11
      - ``B_CLK`` to ``B_DOUT`` is 5.3 ns, 5.57 ns with 5% OCV, which leaves
        1.39 ns after setup and uncertainty rather than 2 ns. The 32 capture
@@ -123,8 +123,7 @@ whose sections are given. The runs named are planned and have not been made.
      - minor
      - The budget is given as 1.39 ns. The capture flops hang on one subtree
        with ``B_CLK``, with their skew held to 0.3 ns (RCS 8.5, 10.1).
-     - slow-corner setup of the ``B_DOUT`` paths in sign-off timing and the
-       flat-timing script (planned)
+     - sign-off slack on the ``B_DOUT`` paths and the capture subtrees
    * - R2-1
      - With a phase range of one sample wrapping both ways, a backward wrap
        needs two outputs in one cycle. One bit is lost and the even and odd
@@ -133,7 +132,8 @@ whose sections are given. The runs named are planned and have not been made.
      - The phase covers [0, 2.0) and starts at 1.0. It wraps only forward,
        from 2.0, with one skipped output. Backward moves stop at 0
        (RCS 2.6, 10.6).
-     - run ``r21_phase_steps`` (planned), and run ``dr1_offsets``
+     - run ``r21_phase_steps``, phase held at 0 and forward wraps,
+       bit-exact against the model, and run ``dr1_offsets``
    * - R2-2
      - The pair could be reported parked while words read before the stop
        were still in the port, so old words could leave after the formatter
@@ -142,8 +142,7 @@ whose sections are given. The runs named are planned and have not been made.
      - ``fmt_pair_parked`` rises only when the pair's last launched word has
        been accepted (``pair_words`` = 0 and no read in flight), and the pair
        restarts only from PARKED (RCS 4.2, IS 4).
-     - run ``stop_restart`` (planned), with an assertion that no word of a
-       parked pair is offered, and run ``dr5_drain``
+     - run ``overflow``, no pair parked while the port holds its words
    * - R2-3
      - A recorded word index does not show where each stage changed. The
        stages switch at different points of the stream, and the Viterbi and
@@ -154,7 +153,8 @@ whose sections are given. The runs named are planned and have not been made.
        stage switches on the marked item. The station reports the marked
        sample's index, the word holding the marked bit and its position
        (RCS 2.10, IS 8).
-     - run ``dr4_live_config`` (planned)
+     - run ``dr4_live_config``, 48 marks with LOAD_SAMPLE, LOAD_WORD and
+       LOAD_BIT
    * - R2-4
      - A request withdrawn at once lets the pair reset end before the AFE has
        stopped the clock. The AFE then stops the clock of a running
@@ -163,4 +163,4 @@ whose sections are given. The runs named are planned and have not been made.
      - The AFE must respond within 56 ``clk_fmt`` cycles, and the block holds
        ``afe_clk_stop`` and the pair reset for at least 64 cycles from the
        reset step, even when the request is withdrawn (RCS 4.3, 10.9).
-     - run ``r24_short_stop`` (planned), and run ``stop_restart``
+     - run ``stop_restart``, ``afe_clk_stop`` held for at least 64 cycles

@@ -226,12 +226,14 @@ The station of ``u_pair`` k (hop k+1, ``rdc_ring_station``) holds the registers
 of track 2k at base 0x00 and of track 2k+1 at base 0x20. The offsets are listed
 below. All registers are reset by ``rst_n`` only, so a pair stop leaves them as
 they are. Bits not listed read 0 and ignore writes, and addresses not listed
-are unmapped.
+are unmapped. The FIR has 6 taps (``FIR_TAPS`` = 6), so COEF6 to COEF9 read 0
+and ignore writes.
 
 =============  =================  ======  ===============  ==================================================================
 Offset         Name               Access  Reset            Bits
 =============  =================  ======  ===============  ==================================================================
-0x00..0x09     COEF0..COEF9       RW      0x40, then 0x00  [7:0] signed FIR tap i, 64 = 1.0, taps at or above ``FIR_TAPS`` read 0 and ignore writes
+0x00..0x05     COEF0..COEF5       RW      0x40, then 0x00  [7:0] signed FIR tap i, 64 = 1.0
+0x06..0x09     COEF6..COEF9       RO      0x00             none, no tap behind them
 0x0A           LOOP_KP            RW      0x07             [3:0] proportional shift kp, at most 8 in operation
 0x0B           LOOP_KI            RW      0x05             [3:0] integral shift ki
 0x0C           GAIN_STEP          RW      0x05             [3:0] gain loop shift
@@ -245,11 +247,11 @@ Offset         Name               Access  Reset            Bits
 0x16           COMMIT             W       none             [0] 1 requests a load of the track's held values, reads 0
 =============  =================  ======  ===============  ==================================================================
 
-The registers 0x00 to 0x0D are the held values of the track. They become
-active in the datapath only through a load (section 9). STATUS[0] is 1 once a
-load has completed since the last pair reset. STATUS[1] is 1 while the station
-has frozen the held values for a load. STATUS[2] is 1 from the load that makes
-a mark until the marked bit has reached the packer. STATUS[0] and STATUS[2] are
+The registers 0x00 to 0x05 and 0x0A to 0x0D are the held values of the
+track. They become active in the datapath only through a load (section 9).
+STATUS[0] is 1 once a load has completed since the last pair reset. STATUS[1]
+is 1 while the station has frozen the held values for a load. STATUS[2] is 1
+from the load that makes a mark until the marked bit has reached the packer. STATUS[0] and STATUS[2] are
 synchronized levels from ``clk_smp``. STATUS has no commit-pending bit. The
 word and sample indexes are 16-bit counts from the start of the track, modulo
 65,536. The LOAD registers change only when a mark completes and only while

@@ -39,8 +39,8 @@ Sample format                   6-bit two's complement, one per cycle
 Word format                     [15:0] bits, bit 0 earliest, [31:16] flags
 Buffer per track                256 x 32 two-port SRAM
 Formatter port rate             one word per ``clk_fmt`` cycle
-Cells                           about 76,000 (4 x 16,500 + 10,000)
-Outline, first estimate         2,500 um x 1,560 um
+Cells                           76,120 (4 x 17,142 + 7,552)
+Outline                         2,570.40 um x 1,606.50 um
 ==============================  =========================================
 
 Ports, ring protocol and registers are given in the Holbeach-RDC Interface
@@ -109,8 +109,8 @@ appears at the FIR output register in cycle n+3::
     f(n+3) = sat( rnd( sum[i=0..T-1] c(i) * x(n-i), 6 ), 8 )      T = FIR_TAPS
 
 The coefficients c(i) are 8-bit signed with 64 standing for 1.0, and are the
-settings active for sample n. The delay line starts at 0. ``FIR_TAPS`` is 8
-by default and may be set from 6 to 10 after the first synthesis.
+settings active for sample n. The delay line starts at 0. ``FIR_TAPS`` is 6
+(section 11).
 
 2.3  Interpolator
 -----------------
@@ -293,12 +293,13 @@ with the data through the stages, and each stage changes from its old to its
 new setting on the item that carries the mark:
 
 - The FIR uses the new coefficients for the output of the marked sample.
-- The interpolator passes the mark to the first valid output computed in or
-  after the cycle in which the marked sample's FIR output enters it.
+- The mark enters the interpolator with the FIR output of the marked sample
+  and leaves with the first valid output computed in or after that cycle.
 - kp and ki change when the detector error carrying the mark is applied.
 - gain_step changes when the gain output carrying the mark updates G.
-- The marked bit is the decision bhat(j) for the marked gain output j, not
-  the bit that the detectors emit while that output passes.
+- The marked bit is the decision for the marked gain output k, not the bit
+  that the Viterbi detectors emit while output k passes. The mark travels
+  with y through the 30-output delay line (section 2.8).
 - The threshold changes for the flag of the marked bit.
 
 The packer records the index of the word that holds the marked bit and the
@@ -563,42 +564,70 @@ instances of ``rdc_wbus_rank`` with ``WIDTH = 36``.
 8.1  Outline and regions
 ------------------------
 
-The outline is a rectangle 1.6 times as wide as it is tall. It is fixed at RTL
-freeze from measured cell areas, scan flops included (``sg13g2_sdfrbpq_1`` is
-63.5 um2). The first estimate is 2,500 um by 1,560 um (ratio 1.60). The height
-is the partition height of 1,480 um plus a 40 um band along the south and north
-edges. The regions from west to east are listed below.
+The outline is derived from the measured cell area of ``rdc_pair`` at six
+taps. Every flop is counted at the size of its scan twin
+(``sg13g2_sdfrbpq_1``, 63.5 um2), because the layout flow swaps each flop for
+it after the floorplan. The partition core holds this area at 58%
+utilization. The partition die adds 10 sites (4.80 um) on the west and east
+sides of the core and 2 rows (7.56 um) on the south and north sides. The top
+is the partition height plus a band of 41.58 um (11 rows) along the south and
+north edges, and it is 1.6 times as wide as it is tall. The core height is
+solved so that the top keeps this ratio with the regions listed further
+below. It is then rounded to whole rows, and the core width to whole sites.
+The steps are given in the table below.
 
-===================  ============  ==============================================================================
-Region               Width (um)    Contents
-===================  ============  ==============================================================================
-West band            40            input buffers and repeaters of the west-edge ports
-Partition row        1,640         ``u_pair0`` to ``u_pair3``, each about 370 x 1,480, with a 40 um channel east of each
-Buffer column        703 + 17      four pair blocks of two SRAMs and a logic channel, then a gap of at most 40 um
-East strip           100           formatter arbiter and skid buffer, ring controller, reset and stop controller, pins
-Total                2,500
-===================  ============  ==============================================================================
+===================================================  ====================================
+Step                                                 Value
+===================================================  ====================================
+Partition cell area, synthesis at six taps           281,902 um2
+Partition cell area, every flop as its scan twin     327,808 um2
+Partition core at 58% utilization                    374.88 um x 1,508.22 um (565,402 um2)
+Partition die                                        384.48 um x 1,523.34 um
+Top height, partition die and two bands              1,606.50 um
+Top width, 1.6 x height                              2,570.40 um
+Top area                                             4.129 mm2
+===================================================  ====================================
+
+The regions from west to east are listed below. The west band and the
+channels are 83 sites (39.84 um) wide. The gap east of the SRAM column takes
+up what is left of the width and must not exceed the 40 um of a plain
+channel.
+
+===============  ============  =============  ===============================================================================
+Region           Width (um)    East edge      Contents
+===============  ============  =============  ===============================================================================
+West band        39.84         39.84          input buffers and repeaters of the west-edge ports
+Partition row    4 x 424.32    1,737.12       ``u_pair0`` to ``u_pair3``, each 384.48 um wide with a 39.84 um channel east of it
+SRAM column      702.83        2,439.95       four pair blocks of two SRAMs and a logic channel
+Gap              30.45         2,470.40       plain channel
+East strip       100.00        2,570.40       formatter arbiter and skid buffer, ring controller, reset and stop controller, pins
+===============  ============  =============  ===============================================================================
 
 8.2  Partition
 --------------
 
-``rdc_pair`` is hardened once and placed four times. It is about 370 um by
-1,480 um and starts at 58% utilization. Track 0 fills the south half and
-track 1 the north half. Samples, ``clk_smp`` and ``ring_in`` enter on the west
-edge. Words, ``quiesce_done`` and ``ring_out`` leave on the east edge, so the
-ring passes from each partition to the next across one channel. The partition
-routes on Metal1 to Metal4.
+``rdc_pair`` is hardened once and placed four times, with the die given in
+section 8.1. Track 0 fills the south half and track 1 the north half.
+Samples, ``clk_smp`` and ``ring_in`` enter on the west edge. Words,
+``quiesce_done`` and ``ring_out`` leave on the east edge, so the ring passes
+from each partition to the next across one channel. The partition routes on
+Metal1 to Metal4.
 
 8.3  Buffer column
 ------------------
 
 The buffer column holds four pair blocks stacked from south (pair 0) to north
 (pair 3). Each SRAM is 702.83 um wide and 136.97 um tall. Each block holds
-SRAM 2k mirrored so that its pins face up, a logic
-channel of about 100 um, and SRAM 2k+1 with its pins facing down. Both pin
-edges thus face the channel, which holds the write sides, read sides and
-capture registers of the two tracks. A block is 2 x 136.97 + 100 = 374 um tall
-and the stack is 1,496 um, which leaves about 32 um at each end.
+SRAM 2k mirrored so that its pins face up, a logic channel, and SRAM 2k+1
+with its pins facing down. Both pin edges thus face the channel, which holds
+the write sides, read sides and capture registers of the two tracks. Every
+SRAM has a 10 um halo. The stack starts 20 um from the south and north edges,
+the blocks are 20 um apart, and the four logic channels share the rest of the
+height::
+
+    channel = (1,606.50 - 8 x 136.97 - 2 x 20 - 3 x 20) / 4 = 102.69 um
+
+A block is then 2 x 136.97 + 102.69 = 376.63 um tall.
 
 8.4  Top routing
 ----------------
@@ -770,43 +799,45 @@ top runs the words of three partitions (201 nets) and about 20 control and ring
 nets on Metal5, against about 3,500 tracks at a pitch of 0.42 um over the
 partition height, less the power straps.
 
-10.11  Partition area
----------------------
-
-A partition of 370 um x 1,480 um at 58% holds 317,600 um2 of cells, an average
-of 19.2 um2 over 16,500 cells. Measured areas replace this estimate at the first
-synthesis, and the outline is solved from them at RTL freeze.
-
 ----------------
 11  Cell budget
 ----------------
 
-The planned cell counts are about 16,500 per partition and 10,000 in the top's
-own logic, which with four partitions gives about 76,000. The partition plan
-assumes 8,000 cells per track and 500 for the ring station. ``FIR_TAPS`` is
-then set within 6 to 10 to bring the partition nearest 16,500. Measured counts
-follow at the first synthesis and go into the table below.
+The plan allowed about 16,500 cells per partition, of which 8,000 per track
+and 500 for the ring station, and 10,000 in the top's own logic. The first
+synthesis (``runs/01_first_synthesis.rst``) gave the partition 18,491 cells at
+eight FIR taps, 17,898 at seven and 17,142 at six. ``FIR_TAPS`` was set to 6,
+the count nearest 16,500 within the allowed range of 6 to 10. At six taps the
+partition holds 3,155 registers in 281,902 um2.
 
-============================  ==========  ============  ==============
-Unit                          Instances   Plan (each)   Measured
-============================  ==========  ============  ==============
-``rdc_fir``                   8           2,400         to be measured
-``rdc_interp``                8           1,800         to be measured
-``rdc_gain``                  8           650           to be measured
-``rdc_timing``                8           850           to be measured
-``rdc_viterbi``               8           800           to be measured
-``rdc_asperity``              8           1,300         to be measured
-``rdc_packer``                8           200           to be measured
-``rdc_ring_station``          4           500           to be measured
-``rdc_pair`` total            4           16,500        to be measured
-``rdc_buffer`` (logic)        8           part of top   to be measured
-``rdc_fmt_port``              1           part of top   to be measured
-``rdc_stop_ctrl``             1           part of top   to be measured
-``rdc_ring_ctrl``             1           part of top   to be measured
-``rdc_reset_ctrl``            1           part of top   to be measured
-``rdc_wbus_rank``             8           36 flops      to be measured
-Top own logic total           1           10,000        to be measured
-============================  ==========  ============  ==============
+The measured counts are listed below. The units of the track were counted at
+eight taps, so ``rdc_fir`` is smaller at six. The counts of the top are those
+of its netlist at commit 5a74903.
+
+============================  ==========  ============  ===============
+Unit                          Instances   Plan (each)   Measured (each)
+============================  ==========  ============  ===============
+``rdc_fir``                   8           2,400         2,176
+``rdc_interp``                8           1,800         1,249
+``rdc_gain``                  8           650           687
+``rdc_timing``                8           850           1,003
+``rdc_viterbi``               8           800           495
+``rdc_asperity``              8           1,300         2,061
+``rdc_packer``                8           200           287
+``rdc_config_loader``         8           n/a           347
+``rdc_track`` own logic       8           n/a           158
+``rdc_ring_station``          4           500           1,271
+``rdc_pair`` own logic        4           n/a           279
+``rdc_pair`` total, six taps  4           16,500        17,142
+``rdc_buffer_wr``             8           part of top   about 238
+``rdc_buffer_rd``             8           part of top   about 178
+``rdc_fmt_port``              1           part of top   about 1,780
+``rdc_stop_ctrl``             1           part of top   653
+``rdc_ring_ctrl``             1           part of top   494
+``rdc_reset_ctrl``            1           part of top   about 75
+``rdc_wbus_rank``             8           36 flops      36 flops
+Top own logic total           1           10,000        7,552
+============================  ==========  ============  ===============
 
 -----------------
 12  Verification
@@ -821,38 +852,47 @@ sends frames, and a formatter model drives ``fmt_ready`` and
 ``fmt_stop_req``. Words are compared per track in order. The start of each
 track after a reset, and a marked sample lost in a stop, are found by matching.
 
-The planned runs are listed below. Their results will be recorded under
-``runs/``.
+The testbench runs are listed below. Each is selected by its name and a
+seed, and ``dr4_live_config`` runs with three seeds.
 
-======================  ================================================================  =====================================================================
-Run                     Stimulus                                                          Checks
-======================  ================================================================  =====================================================================
-``workload``            all tracks running, ``fmt_ready`` raised once every buffer        ``FIGURE fmt_words_per_kcycle N`` over the first 1,000 cycles
-                        holds at least 128 words                                          (target 1,000), all words against the model, activity for power
-``reset_midtraffic``    ``rst_n`` asserted in mid-traffic                                 an access in the first cycle after each domain's reset ends,
-                                                                                          output values during reset, all tracks after the restart
-``stop_restart``        each pair stopped and restarted four times in random order        other six tracks bit for bit, no unknown on the formatter port,
-                        under sustained load, requests from ring and formatter            no word of a pair while it is parked, OVERFLOW and LOAD registers
-                                                                                          unchanged by a stop
-``overflow``            ``fmt_ready`` held low until buffers fill                         OVERFLOW bits, one gap per dropped word, the words around it
-``ring_access``         every register of the controller and the four stations            reset values, access types, refused writes, unmapped addresses,
-                                                                                          hop beyond 4
-``dr1_offsets``         offsets of 0.1% and 1%, at least 50,000 bits                      decisions against the written bits and the model
-``dr2_skid``            ``fmt_ready`` raised with the skid buffer full                    a transfer on each of the next 1,000 edges
-``dr3_half_phase``      fixed half-sample offset, no asperity                             no erasures
-``dr3_asperity``        injected asperity                                                 its bits flagged
-``dr4_live_config``     every datapath register written and committed under load,         LOAD_WORD, LOAD_BIT, LOAD_SAMPLE and the words against the model
-                        several seeds
-``dr5_drain``           stops with ``fmt_ready`` high during the drain                    credits plus words held equal the skid depth, no port stall
-``dr6_restart_config``  non-default settings, stop and restart, writes while parked       both tracks against the model after the restart
-``r21_phase_steps``     backward and forward phase steps in the AFE signal                no lost bit, no swap of the detectors
-``r24_short_stop``      stop request withdrawn in the first cycle of QUIESCE              ``afe_clk_stop`` high for at least 64 cycles, clean restart
-======================  ================================================================  =====================================================================
+======================  =============================================================  ====================================================================
+Run                     Stimulus                                                       Checks
+======================  =============================================================  ====================================================================
+``workload``            all tracks running, ``fmt_ready`` held low while the buffers   ``FIGURE fmt_words_per_kcycle N`` over the first 1,000 cycles
+                        fill, then raised with the skid buffer full, then random       (target 1,000), one transfer per edge, all words against the model,
+                                                                                       activity for power
+``reset``               ``rst_n`` and each pair reset alone, in mid-traffic            an access in the first cycle after each domain's reset ends,
+                                                                                       output values during reset, all tracks after the restart
+``stop_restart``        every pair stopped and restarted four times in random order    other six tracks bit for bit, ``fmt_ready`` high during the drains,
+                        (16 stops) under load, requests from the ring, the formatter   ``afe_clk_stop`` high for at least 64 cycles, credits plus words
+                        or both, held from 0 to 300 cycles                             held equal to the skid depth, OVERFLOW and LOAD registers unchanged
+``overflow``            ``fmt_ready`` held low until every buffer is full, then stops  OVERFLOW bits, one gap per dropped word and the words around it,
+                        of every pair while the port is blocked                        drain bound with discards in DISCARDk, no pair parked while the port
+                                                                                       holds its words
+``registers``           every register of the controller and the four stations,        reset values, access types, refused writes, unmapped addresses,
+                        frames back to back, commands 00 and 11                        hop beyond 4
+``dr1_offsets``         offsets of 0.1% (tracks 0 to 3) and 1% (tracks 4 to 7)         50,000 decided bits per track against the written bits and the model
+``dr3_asperity``        half-sample phase on every track, an asperity injected on      no erasures on tracks 0 to 3, the bits of the asperity flagged
+                        tracks 4 to 7                                                  on tracks 4 to 7
+``dr4_live_config``     every datapath register written and committed under load,      48 marks, each with LOAD_SAMPLE, LOAD_WORD, LOAD_BIT and the words
+                        16 commits per seed, seeds 8, 9 and 10                         against the model
+``dr6_restart_config``  non-default settings, stop and restart, writes while parked    both tracks against the model after the restart
+``r21_phase_steps``     forward and backward phase steps in the AFE signal             phase held at 0 and wrapped forward, every bit against the model
+======================  =============================================================  ====================================================================
 
-Project scripts cover the rest: a scan shift simulation through all chains
-with a pattern that passes 1 and 0 through each pair-reset flop, a short
-four-state simulation in which no control output is unknown after reset, the
-reset-domain report, flat timing across both levels, and the floorplan check.
+The project's own checks are listed below.
+
+=========================  ==============================  ==================================================================
+Check                      Command                         Checks
+=========================  ==============================  ==================================================================
+Scan shift                 ``make scan-shift-pair``,       every chain of both levels, 1 and 0 through each pair-reset flop
+                           ``make scan-shift-top``
+Four-state reset run       ``make xreset``                 no control output unknown after reset
+Reset-domain report        ``make check-resets``           each flop reset by one synchronizer output of its own clock
+Flat timing                ``make check-flat-timing``      both levels timed together, in both modes
+Floorplan check            ``make check-floorplan``        pin sides, keep-outs, channels of at most 40 um, west band,
+                                                           utilization, scan chains
+=========================  ==============================  ==================================================================
 
 -------------
 13  Status
@@ -861,5 +901,6 @@ reset-domain report, flat timing across both levels, and the floorplan check.
 13.1  RTL freeze
 ----------------
 
-RTL freeze has not been declared. The outline and the cell counts above are
-first estimates until then.
+RTL freeze is declared at commit 5a74903, with ``FIR_TAPS`` at 6. The outline
+of 2,570.40 um x 1,606.50 um (section 8.1) is proposed with it. After the
+freeze an RTL change needs a reason from a report, a review or a failing test.
