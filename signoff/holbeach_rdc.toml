@@ -42,10 +42,10 @@ sdc  = ["constraints/holbeach_rdc.shift.sdc"]
 # ------------------------------------------------------------
 
 [[inserted]]
-ports  = ["scan_in*", "scan_out*", "u_pair*/scan_in*"]
-hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0, test_mode = 0, "u_pair*/scan_in*" = 0 }
 stage  = "layout"
-reason = "scan chains are stitched after placement and are held off in functional mode"
+reason = "scan chains are stitched after placement and are held off in functional mode; the partitions' scan inputs, tied low in the RTL, join the chains in the layout and are unused while scan_en is 0"
 
 # ------------------------------------------------------------
 # Port budgets beyond the locked ones

@@ -223,7 +223,7 @@ detailed_placement
 # ------------------------------------------------------------
 # The read subtrees are built first, so that the trees from the ports
 # see their delay and balance it against the other registers.
-set tree_options {-sink_clustering_size 8 -max_skew 0.3 -max_slew 0.18}
+set tree_options {-sink_clustering_size 8 -max_skew 0.3 -max_slew 0.15}
 clock_tree_synthesis -clk_nets [lmap net $read_nets {$net getName}] {*}$tree_options
 
 set port_nets {}
