@@ -136,10 +136,14 @@ repair_antennas $diode_cell -ratio_margin 10
 # load are repaired once more, with a wider margin, on the final guides.
 # Nets that detour round the SRAMs are cut at 800 um, since the estimate
 # of their slew follows the straight way.
+# The kit's slew limits reach 2.5 ns, which let a few formatter-port
+# nets with 120 fF of wire cost over 3 ns; a flow-only bound of 0.75 ns
+# has them buffered. Sign-off still holds the design to the Liberty's.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_max_transition 0.75 [current_design]
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
