@@ -114,6 +114,11 @@ module holbeach_rdc_tb;
   longint           stop_high_cycles [4];
   bit [31:0]        last_mark_sample [8];
   int               refusals;
+  bit               stop_armed [4];
+  int               stop_history [4];
+  real              stop_request_time [4];
+  int               stops_counted;
+  int               marks_seen_busy;
 
   function automatic void fail(string message);
     $display("ERROR %0t: %s", $time, message);
@@ -243,9 +248,32 @@ module holbeach_rdc_tb;
 
   function automatic void end_pair_epoch(int k);
     for (int t = 2*k; t < 2*k + 2; t++) begin
+      if (stop_armed[k])
+        stop_word_check(t, stop_history[k]);
       written_check(t);
       track_check[t].end_epoch();
     end
+    stop_armed[k] = 0;
+  endfunction
+
+  // A track stops at the first word boundary after quiesce reaches it, so
+  // every bit packed by then is delivered. The second clk_smp edge after
+  // the request registers quiesce in the pair, and the packer lags the
+  // model by four edges. One more edge is given up for edges that fall
+  // together.
+  function automatic void stop_word_check(int t, int request_history);
+    longint delivered;
+    longint owed;
+    owed = track_check[t].model_bits_through(request_history - 4);
+    if (owed < 0)
+      return;
+    delivered = 16 * track_check[t].epoch_words;
+    stops_counted++;
+    if (delivered < owed)
+      fail($sformatf("track %0d: %0d bits delivered at the stop, but %0d were owed before quiesce arrived",
+                     t, delivered, owed));
+    else
+      $display("track %0d: stop after %0d bits, %0d owed when quiesce arrived", t, delivered, owed);
   endfunction
 
   // decided bits against the written bits, from bit 2000 on
@@ -404,8 +432,11 @@ module holbeach_rdc_tb;
   // track register write that keeps the held shadow
   task automatic set_track_reg(input int t, input bit [7:0] offset, input bit [7:0] value, output bit err);
     ring_write(t/2 + 1, 8'((t % 2) * 32) + offset, value, err);
-    if (err)
-      return;
+    if (!err)
+      note_held(t, offset, value);
+  endtask
+
+  function automatic void note_held(int t, bit [7:0] offset, bit [7:0] value);
     if (offset < 8'h0A) begin
       if (offset < fir_taps_seen)
         held[t].coef[offset] = int'($signed(value));
@@ -418,7 +449,39 @@ module holbeach_rdc_tb;
       held[t].gain_step = int'(value[3:0]);
     else if (offset == REG_TA_THRESH)
       held[t].ta_thresh = int'(value);
-  endtask
+  endfunction
+
+  // held value of a track register as the ring reads it
+  function automatic bit [7:0] held_reg(int t, bit [7:0] offset);
+    if (offset < 8'h0A)
+      return (offset < fir_taps_seen) ? 8'(held[t].coef[offset]) : 8'h00;
+    else if (offset == REG_LOOP_KP)
+      return 8'(held[t].kp);
+    else if (offset == REG_LOOP_KI)
+      return 8'(held[t].ki);
+    else if (offset == REG_GAIN_STEP)
+      return 8'(held[t].gain_step);
+    else
+      return 8'(held[t].ta_thresh);
+  endfunction
+
+  // a value in the usual range of a register that differs from the held one
+  function automatic bit [7:0] fresh_value(int t, bit [7:0] offset);
+    bit [7:0] value;
+    do begin
+      if (offset == 8'h00)
+        value = 8'(rng.range(56, 72));
+      else if (offset < 8'h0A)
+        value = 8'(rng.range(-4, 4));
+      else if (offset == REG_LOOP_KP)
+        value = 8'(rng.range(6, 8));
+      else if (offset == REG_TA_THRESH)
+        value = 8'(rng.range(6, 14));
+      else
+        value = 8'(rng.range(4, 6));
+    end while (value == held_reg(t, offset));
+    return value;
+  endfunction
 
   task automatic set_stop_bit(int k, bit value);
     bit err;
@@ -442,6 +505,10 @@ module holbeach_rdc_tb;
     if (source != 1) begin
       @(negedge clk_fmt);
       fmt_stop_req[k] = 1;
+      stop_request_time[k] = $realtime;
+      @(posedge clk_fmt);
+      stop_armed[k] = fmt_ready && track_check[2*k].active;
+      stop_history[k] = track_check[2*k].history.size();
     end
     if (source == 1 || source == 2)
       set_stop_bit(k, 1);
@@ -491,6 +558,19 @@ module holbeach_rdc_tb;
       fail($sformatf("pair %0d still parked after afe_clk_stop fell", k));
   endtask
 
+  // quiesce crosses to clk_smp, the tracks stop and quiesce_done is
+  // registered, and closed follows two clk_smp cycles later and crosses
+  // back, so afe_clk_stop cannot rise within six clk_fmt cycles
+  task automatic watch_stop_latency(int k);
+    forever begin
+      @(posedge afe_clk_stop[k]);
+      if (stop_request_time[k] >= 0.0 && $realtime - stop_request_time[k] < 6.0 * FMT_PERIOD)
+        fail($sformatf("afe_clk_stop %0d rose %0.1f ns after the stop request, before the tracks could close",
+                       k, $realtime - stop_request_time[k]));
+      stop_request_time[k] = -1.0;
+    end
+  endtask
+
   // ------------------------------------------------------------
   // Reset
   // ------------------------------------------------------------
@@ -504,6 +584,10 @@ module holbeach_rdc_tb;
       held[t] = rdc_default_settings();
     end
     ring_stop_shadow = 0;
+    for (int k = 0; k < 4; k++) begin
+      stop_armed[k] = 0;
+      stop_request_time[k] = -1.0;
+    end
     #(low_ns);
     rst_n = 1;
     reset_release_cycle = fmt_cycle;
@@ -694,6 +778,13 @@ module holbeach_rdc_tb;
 
     set_ready(1);
     wait_words(4, 20000);
+
+    // threshold 0 from the first restart on, so that a residual surviving
+    // a pair reset flags the first bits after it
+    for (int t = 0; t < 8; t++) begin
+      bit err;
+      set_track_reg(t, REG_TA_THRESH, 8'h00, err);
+    end
     for (int k = 0; k < 4; k++)
       for (int n = 0; n < 4; n++)
         plan.push_back(k);
@@ -790,24 +881,31 @@ module holbeach_rdc_tb;
     for (int k = 0; k < 4; k++)
       expect_read(0, REG_DISCARD + 8'(k), 8'h00, "DISCARD after drains with fmt_ready high");
 
-    // a stop while the port is blocked runs into the drain bound
+    // stops of every pair while the port is blocked run into the drain
+    // bound, and round robin leaves words of every pair in the port
     set_ready(0);
     wait_fmt(600);
     fork
+      stop_pair(0, 0, 10);
       stop_pair(1, 0, 10);
+      stop_pair(2, 0, 10);
+      stop_pair(3, 0, 10);
       begin
         wait_fmt(2600);
-        if (fmt_pair_parked[1])
-          fail("pair 1 parked while its words were still held by the port");
+        for (int k = 0; k < 4; k++)
+          if (fmt_pair_parked[k])
+            fail($sformatf("pair %0d parked while its words were still held by the port", k));
         set_ready(1);
       end
     join
-    ring_read(0, REG_DISCARD + 8'd1, value);
-    $display("DISCARD1 after the drain bound: %0d", value);
-    if (value == 0)
-      fail("DISCARD1 is zero after a drain that hit the bound");
-    ring_write(0, REG_DISCARD + 8'd1, 8'h00, err);
-    expect_read(0, REG_DISCARD + 8'd1, 8'h00, "DISCARD1 after a write");
+    for (int k = 0; k < 4; k++) begin
+      ring_read(0, REG_DISCARD + 8'(k), value);
+      $display("DISCARD%0d after the drain bound: %0d", k, value);
+      if (value == 0)
+        fail($sformatf("DISCARD%0d is zero after a drain that hit the bound", k));
+      ring_write(0, REG_DISCARD + 8'(k), 8'h00, err);
+      expect_read(0, REG_DISCARD + 8'(k), 8'h00, $sformatf("DISCARD%0d after a write", k));
+    end
     wait_words(8, 20000);
   endtask
 
@@ -844,6 +942,7 @@ module holbeach_rdc_tb;
     ring_frame(2'b10, 4'h9, 8'h00, 8'h33, r0, r1, r2);
     if (r0 !== {1'b1, 2'b10, 1'b0, 1'b0, 4'h4} || r2 !== 9'h033)
       fail($sformatf("hop 9 frame came back as %03h %03h %03h", r0, r1, r2));
+    unowned_frames();
 
     probe_fir_taps();
 
@@ -916,6 +1015,27 @@ module holbeach_rdc_tb;
     // frames back to back
     back_to_back();
     wait_words(20, 30000);
+  endtask
+
+  // commands 00 and 11 reach each element with hop 0 and pass unanswered,
+  // and their data symbol writes nothing
+  task automatic unowned_frames();
+    bit [8:0] r0;
+    bit [8:0] r1;
+    bit [8:0] r2;
+    bit [7:0] addr;
+    for (int hop = 0; hop < 5; hop++)
+      for (int i = 0; i < 2; i++) begin
+        bit [1:0] cmd;
+        cmd  = (i == 0) ? 2'b00 : 2'b11;
+        addr = (hop == 0) ? REG_STOP_REQ : REG_LOOP_KP;
+        ring_frame(cmd, 4'(hop), addr, 8'h0F, r0, r1, r2);
+        if (r0 !== {1'b1, cmd, 2'b00, 4'h0} || r1 !== {1'b0, addr} || r2 !== 9'h00F)
+          fail($sformatf("command %0b frame for hop %0d came back as %03h %03h %03h", cmd, hop, r0, r1, r2));
+      end
+    expect_read(0, REG_STOP_REQ, 8'h00, "STOP_REQ after unowned frames");
+    for (int hop = 1; hop < 5; hop++)
+      expect_read(hop, REG_LOOP_KP, 8'h07, "LOOP_KP after unowned frames");
   endtask
 
   // FIR_TAPS from the taps of track 0 that hold a value, restored before any load
@@ -1040,12 +1160,24 @@ module holbeach_rdc_tb;
 
   // datapath registers written and committed under load
   task automatic test_commit();
+    int        order [8];
+    bit [39:0] load_before [8];
+    bit [39:0] load_after;
     set_ready(1);
     repeat (4) @(negedge clk_ring);
     probe_fir_taps();
     wait_words(10, 20000);
+    order = '{0, 1, 2, 3, 4, 5, 6, 7};
+    for (int i = 7; i > 0; i--) begin
+      int j;
+      int swap;
+      j = rng.range(0, i);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
     for (int n = 0; n < 16; n++) begin
-      commit_track(rng.range(0, 7), 1);
+      commit_track((n < 8) ? order[n] : rng.range(0, 7), 1);
       wait_fmt(rng.range(0, 300));
     end
     wait_words(track_check[0].epoch_words + 6, 20000);
@@ -1055,6 +1187,36 @@ module holbeach_rdc_tb;
     $display("writes refused while a load was pending: %0d", refusals);
     if (refusals == 0)
       fail("no write met a pending load");
+
+    // a stop of every pair leaves the LOAD registers as they are
+    for (int t = 0; t < 8; t++)
+      read_load_registers(t, load_before[t]);
+    fork
+      stop_pair(0, 0, 20);
+      stop_pair(1, 0, 20);
+      stop_pair(2, 0, 20);
+      stop_pair(3, 0, 20);
+    join
+    wait_words(4, 20000);
+    for (int t = 0; t < 8; t++) begin
+      read_load_registers(t, load_after);
+      if (load_after != load_before[t])
+        fail($sformatf("track %0d LOAD registers %010h after a stop, %010h before", t, load_after, load_before[t]));
+    end
+  endtask
+
+  // LOAD_WORD, LOAD_BIT and LOAD_SAMPLE of one track, low byte first
+  task automatic read_load_registers(input int t, output bit [39:0] value);
+    bit [8:0] burst [$];
+    bit [8:0] reply [$];
+    for (int a = 0; a < 5; a++) begin
+      burst.push_back({1'b1, 2'b01, 2'b00, 4'(t/2 + 1)});
+      burst.push_back({1'b0, 8'((t % 2) * 32) + REG_LOAD_WORD + 8'(a)});
+      burst.push_back(9'h000);
+    end
+    ring_burst(burst, reply);
+    for (int a = 0; a < 5; a++)
+      value[8*a +: 8] = reply[3*a + 2][7:0];
   endtask
 
   task automatic random_settings(int t);
@@ -1091,6 +1253,13 @@ module holbeach_rdc_tb;
     int        polls;
     int        hop;
     bit [7:0]  base;
+    int        other;
+    bit [7:0]  other_base;
+    bit [7:0]  probes [$];
+    bit [7:0]  values [$];
+    int        frame_kind [13];
+    int        probe;
+    int        busy_reads;
     rdc_settings_t loaded;
 
     hop  = t/2 + 1;
@@ -1100,23 +1269,92 @@ module holbeach_rdc_tb;
     loaded = held[t];
     track_check[t].hold++;
 
-    // COMMIT, then rewrites of an unchanged value: those that meet the pending load are refused
+    // COMMIT, then writes to the other track while the load is pending, and
+    // reads of STATUS while the mark is in flight. Each write gives one
+    // register of the other track a new value, so a refused write that
+    // lands shows in the read-back.
+    other      = t ^ 1;
+    other_base = 8'((other % 2) * 32);
+    probes.delete();
+    for (int i = 0; i < fir_taps_seen; i++)
+      probes.push_back(8'(i));
+    probes.push_back(REG_LOOP_KP);
+    probes.push_back(REG_LOOP_KI);
+    probes.push_back(REG_GAIN_STEP);
+    probes.push_back(REG_TA_THRESH);
+    for (int i = probes.size() - 1; i > 0; i--) begin
+      int j;
+      bit [7:0] swap;
+      j = rng.range(0, i);
+      swap = probes[i];
+      probes[i] = probes[j];
+      probes[j] = swap;
+    end
+    while (probes.size() > 7)
+      void'(probes.pop_back());
+    values.delete();
+    foreach (probes[i])
+      values.push_back(fresh_value(other, probes[i]));
+
+    // The load freezes the held values while frames 1 to 3 pass the
+    // station, and the mark is in flight from about frame 2 to frame 6.
+    // Kinds: 0 COMMIT, 1 write to the other track, 2 read of STATUS.
+    //              frame  0  1  2  3  4  5  6  7  8  9 10 11 12
+    frame_kind = '{0, 1, 1, 1, 2, 2, 1, 2, 1, 2, 1, 2, 1};
     burst.delete();
-    burst.push_back({1'b1, 2'b10, 2'b00, 4'(hop)});
-    burst.push_back({1'b0, base + REG_COMMIT});
-    burst.push_back(9'h001);
-    for (int n = 0; n < 12; n++) begin
-      burst.push_back({1'b1, 2'b10, 2'b00, 4'(hop)});
-      burst.push_back({1'b0, base + REG_LOOP_KP});
-      burst.push_back({1'b0, 8'(held[t].kp)});
+    probe = 0;
+    foreach (frame_kind[n]) begin
+      if (frame_kind[n] == 0) begin
+        burst.push_back({1'b1, 2'b10, 2'b00, 4'(hop)});
+        burst.push_back({1'b0, base + REG_COMMIT});
+        burst.push_back(9'h001);
+      end
+      else if (frame_kind[n] == 1) begin
+        burst.push_back({1'b1, 2'b10, 2'b00, 4'(hop)});
+        burst.push_back({1'b0, other_base + probes[probe]});
+        burst.push_back({1'b0, values[probe]});
+        probe++;
+      end
+      else begin
+        burst.push_back({1'b1, 2'b01, 2'b00, 4'(hop)});
+        burst.push_back({1'b0, base + REG_STATUS});
+        burst.push_back(9'h000);
+      end
     end
     ring_burst(burst, reply);
-    for (int n = 0; n < 13; n++) begin
+
+    busy_reads = 0;
+    probe = 0;
+    foreach (frame_kind[n]) begin
       if (reply[3*n][8] !== 1'b1 || reply[3*n][5] !== 1'b1)
         fail($sformatf("track %0d: frame %0d of the COMMIT burst came back %03h", t, n, reply[3*n]));
+      else if (frame_kind[n] == 2) begin
+        status = reply[3*n + 2][7:0];
+        if (reply[3*n][4] || status[0] !== 1'b1)
+          fail($sformatf("track %0d: STATUS read %03h %02h while a COMMIT was served", t, reply[3*n], status));
+        if (status[2])
+          busy_reads++;
+      end
       else if (reply[3*n][4])
         refusals++;
+      else if (frame_kind[n] == 1)
+        note_held(other, probes[probe], values[probe]);
+      if (frame_kind[n] == 1)
+        probe++;
     end
+
+    // the other track's registers hold exactly the writes that were accepted
+    burst.delete();
+    foreach (probes[i]) begin
+      burst.push_back({1'b1, 2'b01, 2'b00, 4'(hop)});
+      burst.push_back({1'b0, other_base + probes[i]});
+      burst.push_back(9'h000);
+    end
+    ring_burst(burst, reply);
+    foreach (probes[i])
+      if (reply[3*i + 2] !== {1'b0, held_reg(other, probes[i])})
+        fail($sformatf("track %0d register %02h reads %03h after the COMMIT burst of track %0d, expected %02h",
+                       other, probes[i], reply[3*i + 2], t, held_reg(other, probes[i])));
 
     polls = 0;
     forever begin
@@ -1143,6 +1381,13 @@ module holbeach_rdc_tb;
     ring_read(hop, base + REG_STATUS, status);
     if (status[2:0] !== 3'b001)
       fail($sformatf("track %0d STATUS %02h after the mark completed", t, status));
+
+    // the mark is in flight for at least 45 valid outputs, which the
+    // back-to-back reads of STATUS cannot miss
+    if (busy_reads == 0)
+      fail($sformatf("track %0d: STATUS[2] never read 1 while the mark was in flight", t));
+    else
+      marks_seen_busy++;
     track_check[t].add_mark(longint'(sample), loaded, longint'({word_high, word_low}), int'(bit_index[3:0]));
     track_check[t].release_hold();
   endtask
@@ -1153,8 +1398,13 @@ module holbeach_rdc_tb;
     repeat (4) @(negedge clk_ring);
     probe_fir_taps();
     wait_words(6, 20000);
-    for (int t = 0; t < 8; t++)
+    // With a threshold of 0 the first bits after a restart are flagged if
+    // any residual survives the pair reset.
+    for (int t = 0; t < 8; t++) begin
+      bit err;
       random_settings(t);
+      set_track_reg(t, REG_TA_THRESH, 8'h00, err);
+    end
     fork
       stop_pair(0, 0, 50);
       stop_pair(1, 1, 50);
@@ -1198,6 +1448,8 @@ module holbeach_rdc_tb;
     rng = new(longint'(seed) * 7919 + 17);
     errors = 0;
     fir_taps_seen = 10;
+    for (int k = 0; k < 4; k++)
+      stop_request_time[k] = -1.0;
 
     // read signal of each track
     for (int t = 0; t < 8; t++) begin
@@ -1269,10 +1521,21 @@ module holbeach_rdc_tb;
       watch_restart(1);
       watch_restart(2);
       watch_restart(3);
+      watch_stop_latency(0);
+      watch_stop_latency(1);
+      watch_stop_latency(2);
+      watch_stop_latency(3);
     join_none
 
-    // reset synchronizers fill with ones first, so the reset reaches gated flops as an edge
-    #(240.0 + real'(rng.range(0, 40)));
+    // A power-on pulse first puts the stop controller into RUN, which lets
+    // go of the pair resets. The synchronizers then fill with ones, so the
+    // reset below reaches the gated track flops as an edge. From a random
+    // start a pair reset can otherwise hold a synchronizer low throughout,
+    // and flops whose clock is gated never see the reset.
+    rst_n = 0;
+    #(40.0);
+    rst_n = 1;
+    #(200.0 + real'(rng.range(0, 40)));
     apply_reset(60.0 + real'(rng.range(0, 40)));
     reset_done = 1;
 
@@ -1296,6 +1559,7 @@ module holbeach_rdc_tb;
       errors += track_check[t].errors;
       $display("track %0d: %0d words checked in %0d epochs, %0d marks", t, track_check[t].total_words, track_check[t].epochs, track_check[t].marks_checked);
     end
+    $display("%0d track stops checked for owed words, %0d marks seen in flight", stops_counted, marks_seen_busy);
     $display("%0d words at the formatter port, %0d errors", transfers, errors);
     if (errors == 0 && transfers > 0)
       $display("BENCH PASS");

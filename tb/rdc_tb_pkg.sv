@@ -428,6 +428,20 @@ package rdc_tb_pkg;
       return epoch_words + c.model.words.size();
     endfunction
 
+    // bits the aligned model has packed after the sample of this history
+    // index, -1 while the start is open or words are still held back
+    function longint model_bits_through(int history_index);
+      rdc_candidate c;
+      if (candidates.size() != 1 || broken || !active || waiting.size() != 0 || gaps != 0)
+        return -1;
+      c = candidates[0];
+      while (c.next <= history_index && c.next < history.size()) begin
+        c.model.step(history[c.next]);
+        c.next++;
+      end
+      return 16 * (epoch_words + c.model.words.size()) + c.model.word_fill;
+    endfunction
+
     // decided bits against the written bits from bit first_bit on
     function int check_written(rdc_signal_gen gen, int first_bit, output longint lag);
       int     errs;
