@@ -41,12 +41,26 @@ signoff_step() {
 }
 
 # ------------------------------------------------------------
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage and mutants
 # ------------------------------------------------------------
-step function-rdc_pair     signoff_step $LOGS/function-rdc_pair \
-     signoff/rdc_pair.toml --only lock,design,bench,mutants --out $BUILD/ci/signoff_function_rdc_pair
-step function-holbeach_rdc signoff_step $LOGS/function-holbeach_rdc \
-     signoff/holbeach_rdc.toml --only lock,design,bench,mutants --out $BUILD/ci/signoff_function_holbeach_rdc
+# The two function runs take most of the time, so they run beside the
+# flow steps, each on a share of the cores, and are judged at the end.
+signoff run signoff/rdc_pair.toml --only lock,design,bench,coverage,mutants -j 5 \
+  --out $BUILD/ci/signoff_function_rdc_pair > $LOGS/function-rdc_pair.log.full 2>&1 &
+pair_job=$!
+signoff run signoff/holbeach_rdc.toml --only lock,design,bench,coverage,mutants -j 5 \
+  --out $BUILD/ci/signoff_function_holbeach_rdc > $LOGS/function-holbeach_rdc.log.full 2>&1 &
+top_job=$!
+
+# A background run passes when it exits 0 with a passing verdict last.
+judge() {
+  local job=$1
+  local log=$2
+  wait "$job"
+  local status=$?
+  cat "$log.full"
+  tail -1 "$log.full" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' && [ $status -eq 0 ]
+}
 
 # ------------------------------------------------------------
 # Flow through global placement of the partition
@@ -68,6 +82,9 @@ step early-holbeach_rdc    signoff_step $LOGS/early-holbeach_rdc \
 # Documents
 # ------------------------------------------------------------
 step documents             make docs
+
+step function-rdc_pair     judge $pair_job $LOGS/function-rdc_pair
+step function-holbeach_rdc judge $top_job $LOGS/function-holbeach_rdc
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,31 @@
+.. ------------------------------------------------------------
+.. runs.rst   table of layout and sign-off runs
+.. ------------------------------------------------------------
+
+==========
+Runs
+==========
+
+Each run below decided something, and its record in this folder gives the
+report lines, the cause and the fix. Slack is in ns at the slow corner for
+setup and the fast corner for hold, from the sign-off command where a
+sign-off check ran and from the flow's own estimate otherwise (marked e).
+Overflow is the last global route's, in tracks. Area is the die.
+
+=====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
+Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overflow  DRC   Area (mm2)
+=====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
+01     de2eb95   rdc_pair      synthesis       +0.04 e    0      n/a       n/a       n/a   n/a
+02     3c76fff   rdc_pair      placement       +1.398 e   0      +0.282 e  n/a       n/a   0.623
+02     3c76fff   holbeach_rdc  placement       +1.433 e   0      -0.660 e  n/a       n/a   4.326
+03     158185c   rdc_pair      sign-off part   +1.283     0      +0.075    0         0     0.623
+03     158185c   holbeach_rdc  sign-off part   +0.271     0      +0.115    2         n/a   4.326
+04     f88fc73   rdc_pair      sign-off        +1.394     0      +0.085    0         0     0.586
+04     94f2cad   holbeach_rdc  sign-off        +0.719     0      +0.115    186       0     4.129
+05     a0b05bb   flat          flat timing     +0.892     0      +0.016    n/a       n/a   n/a
+06     29fe07e   holbeach_rdc  sign-off part   +0.021     0      +0.111    174       n/a   4.129
+06     e8a672f   holbeach_rdc  sign-off part   +0.750     0      +0.105    174       n/a   4.129
+=====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
+
+Run 05 gives flat hold in shift mode after the fix; before it, flat shift
+hold was -0.136 ns at 157 endpoints.
