@@ -25,6 +25,9 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 05     a0b05bb   flat          flat timing     +0.892     0      +0.016    n/a       n/a   n/a
 06     29fe07e   holbeach_rdc  sign-off part   +0.021     0      +0.111    174       n/a   4.129
 06     e8a672f   holbeach_rdc  sign-off part   +0.750     0      +0.105    174       n/a   4.129
+07     4ad876c   rdc_pair      sign-off PASS   +1.394     0      +0.085    0         0     0.586
+07     4bb2f1c   holbeach_rdc  sign-off PASS   +0.750     0      +0.105    174       0     4.129
+07     4bb2f1c   flat          flat timing     +0.650     0      +0.026    n/a       n/a   n/a
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift

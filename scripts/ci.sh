@@ -83,8 +83,8 @@ step early-holbeach_rdc    signoff_step $LOGS/early-holbeach_rdc \
 # ------------------------------------------------------------
 step documents             make docs
 
-step function-rdc_pair     judge $pair_job $LOGS/function-rdc_pair
-step function-holbeach_rdc judge $top_job $LOGS/function-holbeach_rdc
+step function-rdc_pair     judge $pair_job $LOGS/function-rdc_pair.log
+step function-holbeach_rdc judge $top_job $LOGS/function-holbeach_rdc.log
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
