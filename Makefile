@@ -88,7 +88,7 @@ early-top: $(TOP_SYNTH)/holbeach_rdc.v
 # ------------------------------------------------------------
 # Documents and landing checks
 # ------------------------------------------------------------
-DOCS := $(wildcard doc/*.rst) README.rst
+DOCS := $(wildcard doc/*.rst) $(wildcard runs/*.rst) README.rst
 
 docs:
 	@for file in $(DOCS); do \

@@ -2,9 +2,9 @@
 .. 07_signoff_pass.rst   recorded sign-off of both levels
 .. ------------------------------------------------------------
 
-=====================================
+======================================
 Run 07: recorded sign-off, both levels
-=====================================
+======================================
 
 With the bench of commit 4ad876c and the top layout of commit e8a672f,
 the sign-off command was run in full with ``--record`` on ``rdc_pair``
