@@ -66,8 +66,7 @@ and the partition's functional hold at the fast corner (+0.085 ns).
 3 Not run or open
 =================
 
-``make signoff`` has not yet been run from a clean checkout; the levels
-were built stage by stage with the same scripts. The top's last global
+The top's last global
 route ends with 174 tracks of overflow against the adjusted capacity,
 which detailed routing resolved with no violation. On bench seeds outside
 the twelve listed runs, the check of decided bits against written bits

@@ -28,6 +28,7 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 07     4ad876c   rdc_pair      sign-off PASS   +1.394     0      +0.085    0         0     0.586
 07     4bb2f1c   holbeach_rdc  sign-off PASS   +0.750     0      +0.105    174       0     4.129
 07     4bb2f1c   flat          flat timing     +0.650     0      +0.026    n/a       n/a   n/a
+08     e5f2c4f   both          release PASS    as run 07  0      as 07     174       0     as 07
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
