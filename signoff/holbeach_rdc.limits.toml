@@ -69,3 +69,9 @@ output_ns = [0.0, 4.1]
 [[goal]]
 figure = "bench_fmt_words_per_kcycle"
 min    = 1000
+
+# outline fixed at RTL freeze: 2,570.40 x 1,606.50 um, 1.6 times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min    = 4129300
+max    = 4129400

@@ -31,3 +31,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# partition outline fixed at RTL freeze: 384.48 x 1,523.34 um, 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 585650
+max    = 585750
