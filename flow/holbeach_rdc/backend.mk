@@ -42,10 +42,20 @@ $(TOP_DIR)/6_final.png: $(TOP_FINAL)/holbeach_rdc.def $(TOP_SCRIPTS)/picture.tcl
 	  $(VIEWER) -no_splash -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1 || \
 	  { tail -20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
 
+# Overflow of the last global route over the floorplan
+CONGESTION_LEFS = $(PAIR_VIEWS)/rdc_pair.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+$(TOP_DIR)/5_1_grt_congestion.png: $(TOP_DIR)/5_1_grt.odb $(FLOW_DIR)/common/congestion_map.py
+	@echo "layout: $(notdir $@)"
+	@python3 $(FLOW_DIR)/common/congestion_map.py --def $(TOP_DIR)/5_1_grt.def \
+	  --report $(TOP_DIR)/reports/5_1_grt_congestion.rpt $(addprefix --lef ,$(CONGESTION_LEFS)) --out $@
+
 # ------------------------------------------------------------
 # targets
 # ------------------------------------------------------------
-.PHONY: cts-top route-top gds-top picture-top-final
+.PHONY: cts-top route-top gds-top picture-top-final congestion-top
+
+congestion-top: $(TOP_DIR)/5_1_grt_congestion.png
 
 cts-top: $(TOP_DIR)/4_cts.odb
 

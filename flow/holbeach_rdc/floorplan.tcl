@@ -192,7 +192,14 @@ for {set slice 0} {$slice < 4} {incr slice} {
       2 [expr {$band_y + $pair_height}] [expr {$die_height - $margin_y}] \
         [expr {$band_y + $pair_height - $mouth_depth}] [expr {$band_y + $pair_height}]] {
     set region [odb::dbRegion_create $block "wbus_rank${rank}_c$slice"]
-    odb::dbBox_create $region [um [expr {$x0 - $channel}]] [um $y_band_low] [um [expr {$x1 + $channel}]] [um $y_band_high]
+    if {$slice == 3} {
+      set band_west [expr {$x0 - 2 * $channel}]
+      set band_east $x1
+    } else {
+      set band_west [expr {$x0 - $channel}]
+      set band_east [expr {$x1 + $channel}]
+    }
+    odb::dbBox_create $region [um $band_west] [um $y_band_low] [um $band_east] [um $y_band_high]
     odb::dbBox_create $region [um [expr {$x0 + 2}]] [um $y_mouth_low] [um [expr {$x1 - 2}]] [um $y_mouth_high]
     $region setRegionType INCLUSIVE
     set members 0
@@ -205,6 +212,17 @@ for {set slice 0} {$slice < 4} {incr slice} {
     puts "floorplan: region wbus_rank${rank}_c$slice holds $members cells"
   }
 }
+
+# ------------------------------------------------------------
+# channel beside the SRAM column
+# ------------------------------------------------------------
+# The last channel carries the words of u_pair3 north to its SRAMs and
+# the wires into the west ends of every logic channel. Buffer logic that
+# spilled into it took the vertical tracks there, so it is held to a low
+# density between the two write-data bus mouths.
+set east_channel_x [lindex $channel_x 3]
+create_blockage -region [list $east_channel_x [expr {$band_y + $mouth_depth}] \
+  [expr {$east_channel_x + $channel}] [expr {$band_y + $pair_height - $mouth_depth}]] -max_density 10
 
 # ------------------------------------------------------------
 # unit regions

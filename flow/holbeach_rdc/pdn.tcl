@@ -30,7 +30,11 @@ add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 20.0 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -spacing 20.0 -pitch 75.6 -offset 13.6 -extend_to_boundary
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each row in a channel reaches TopMetal1 through a via stack, and full
+# stacks under the 2.2 um straps took a third of a gcell's north-south
+# tracks where the channels are busiest. Two cuts a level carry the
+# channels' few cells.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ------------------------------------------------------------

@@ -116,8 +116,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.15
 
+# The router writes its congestion report only where edges overflow, so
+# an old one is removed first and an empty one stands for none.
+set congestion_report $layout_dir/reports/5_1_grt_congestion.rpt
 file mkdir $layout_dir/reports
-global_route -congestion_iterations 100 -congestion_report_file $layout_dir/reports/5_1_grt_congestion.rpt -verbose
+file delete $congestion_report
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 
 # ------------------------------------------------------------
 # repair on global routes
@@ -129,7 +133,8 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 
-global_route -congestion_iterations 100 -congestion_report_file $layout_dir/reports/5_1_grt_congestion.rpt -verbose
+file delete $congestion_report
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 repair_antennas $diode_cell -ratio_margin 10
 
 # The last routes are longer than the first ones in places, so slew and
@@ -139,14 +144,24 @@ repair_antennas $diode_cell -ratio_margin 10
 # The kit's slew limits reach 2.5 ns, which let a few formatter-port
 # nets with 120 fF of wire cost over 3 ns; a flow-only bound of 0.75 ns
 # has them buffered. Sign-off still holds the design to the Liberty's.
+# The planned repeaters' nets run east on Metal5 over the partitions to
+# their loads, so a cut for length could only land in a crowded channel.
+# They keep their single repeater.
+set planned_nets [get_nets -of_objects [get_pins -of_objects [get_cells {word_repeater* wbus_repeater*}] -filter "direction == output"]]
 estimate_parasitics -global_routing
 global_route -start_incremental
+file delete $congestion_report
 set_max_transition 0.75 [current_design]
+set_dont_touch $planned_nets
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+unset_dont_touch $planned_nets
 repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
+if {![file exists $congestion_report]} {
+  close [open $congestion_report w]
+}
 check_antennas -report_file $layout_dir/reports/5_1_grt_antenna.rpt
 
 # ------------------------------------------------------------
