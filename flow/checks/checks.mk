@@ -24,6 +24,11 @@ SHIFT_SDC     ?= constraints/holbeach_rdc.shift.sdc
 # A case file from tests/cases edits the linked design to show a failure
 RESET_CASE    ?=
 FLAT_CASE     ?=
+HOLD_CASE     ?=
+
+# Hold that the partition keeps at its pins for the difference between
+# its timing views and flat timing (0.109 ns at most, run 09)
+PAIR_HOLD_MARGIN ?= 0.12
 
 # Set to 1 to extract both levels here when the sign-off parasitics are
 # older than the final layouts
@@ -41,9 +46,9 @@ STA_CHECK = $(STA) -threads $(CHECK_THREADS) -no_splash -exit
 # ------------------------------------------------------------
 # targets
 # ------------------------------------------------------------
-.PHONY: own-checks check-resets check-flat-timing check-clocks-flat
+.PHONY: own-checks check-resets check-flat-timing check-clocks-flat check-hierarchy-hold
 
-own-checks: check-resets check-flat-timing check-clocks-flat
+own-checks: check-resets check-flat-timing check-clocks-flat check-hierarchy-hold
 
 check-resets:
 	@mkdir -p $(CHECKS_DIR)/resets
@@ -61,3 +66,10 @@ check-clocks-flat:
 	@mkdir -p $(CHECKS_DIR)/clocks
 	@$(CHECK_ENV) CHECK_DIR=$(CHECKS_DIR)/clocks FLAT_CASE=$(FLAT_CASE) FLAT_CHECKS=clocks FLAT_MODES=func \
 	  $(STA_CHECK) $(FLOW_DIR)/checks/flat_timing.tcl
+
+# Hold at the partition pins from the fast views against flat timing
+check-hierarchy-hold:
+	@mkdir -p $(CHECKS_DIR)/hold
+	@$(CHECK_ENV) CHECK_DIR=$(CHECKS_DIR)/hold HOLD_CASE=$(HOLD_CASE) PAIR_HOLD_MARGIN=$(PAIR_HOLD_MARGIN) \
+	  PAIR_VIEW_FAST=$(PAIR_DIR)/views/rdc_pair_fast.lib \
+	  $(STA_CHECK) $(FLOW_DIR)/checks/hierarchy_hold.tcl 2>&1 | grep -v '^Warning' ; exit $${PIPESTATUS[0]}
