@@ -876,7 +876,9 @@ Run                     Stimulus                                                
                         tracks 4 to 7                                                  on tracks 4 to 7
 ``dr4_live_config``     every datapath register written and committed under load,      48 marks, each with LOAD_SAMPLE, LOAD_WORD, LOAD_BIT and the words
                         16 commits per seed, seeds 8, 9 and 10                         against the model
-``dr6_restart_config``  non-default settings, stop and restart, writes while parked    both tracks against the model after the restart
+``dr6_restart_config``  non-default settings, stop and restart, writes while parked,   both tracks against the model after the restart, no load started
+                        then a COMMIT of each track that reaches its station 0.5 to    by the late COMMIT (STATUS[1] clear, a write of a held value taken),
+                        8 ns after the stop controller registers ``quiesce``           LOAD registers unchanged after the restarts
 ``r21_phase_steps``     forward and backward phase steps in the AFE signal             phase held at 0 and wrapped forward, every bit against the model
 ======================  =============================================================  ====================================================================
 

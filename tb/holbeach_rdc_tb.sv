@@ -119,6 +119,7 @@ module holbeach_rdc_tb;
   real              stop_request_time [4];
   int               stops_counted;
   int               marks_seen_busy;
+  event             burst_started;
 
   function automatic void fail(string message);
     $display("ERROR %0t: %s", $time, message);
@@ -498,18 +499,21 @@ module holbeach_rdc_tb;
   // Stop and restart of one pair
   // ------------------------------------------------------------
 
+  task automatic raise_fmt_stop(int k);
+    @(negedge clk_fmt);
+    fmt_stop_req[k] = 1;
+    stop_request_time[k] = $realtime;
+    @(posedge clk_fmt);
+    stop_armed[k] = fmt_ready && track_check[2*k].active;
+    stop_history[k] = track_check[2*k].history.size();
+  endtask
+
   // source: 0 formatter request, 1 ring request, 2 both, 3 a formatter
-  // request withdrawn after one cycle
+  // request withdrawn after one cycle, 4 a formatter request already raised
   task automatic stop_pair(int k, int source, int hold_cycles);
     int waited;
-    if (source != 1) begin
-      @(negedge clk_fmt);
-      fmt_stop_req[k] = 1;
-      stop_request_time[k] = $realtime;
-      @(posedge clk_fmt);
-      stop_armed[k] = fmt_ready && track_check[2*k].active;
-      stop_history[k] = track_check[2*k].history.size();
-    end
+    if (source == 0 || source == 2 || source == 3)
+      raise_fmt_stop(k);
     if (source == 1 || source == 2)
       set_stop_bit(k, 1);
     if (source == 3) begin
@@ -542,7 +546,7 @@ module holbeach_rdc_tb;
     end
     else if (source == 1)
       set_stop_bit(k, 0);
-    else if (source == 0) begin
+    else if (source == 0 || source == 4) begin
       @(negedge clk_fmt);
       fmt_stop_req[k] = 0;
     end
@@ -1061,6 +1065,8 @@ module holbeach_rdc_tb;
       foreach (sent[i]) begin
         @(negedge clk_ring);
         ring_in = sent[i];
+        if (i == 0)
+          -> burst_started;
       end
       begin
         @(negedge clk_ring);
@@ -1392,8 +1398,66 @@ module holbeach_rdc_tb;
     track_check[t].release_hold();
   endtask
 
+  // A COMMIT that reaches the station 0.5 to 8 ns after the stop controller
+  // registers quiesce. The loader then sees quiesce no later than the commit
+  // and must start no load before the pair reset, so no later frame may find
+  // the station frozen, by STATUS[1] or by a refused write of a held value.
+  task automatic commit_at_stop(int t);
+    int       k;
+    int       hop;
+    bit [7:0] base;
+    bit [8:0] burst [$];
+    bit [8:0] reply [$];
+    real      commit_edge;
+
+    k    = t / 2;
+    hop  = k + 1;
+    base = 8'((t % 2) * 32);
+    burst = '{{1'b1, 2'b10, 2'b00, 4'(hop)}, {1'b0, base + REG_COMMIT}, 9'h001};
+    for (int n = 1; n < 6; n++) begin
+      if (n % 2) begin
+        burst.push_back({1'b1, 2'b01, 2'b00, 4'(hop)});
+        burst.push_back({1'b0, base + REG_STATUS});
+        burst.push_back(9'h000);
+      end
+      else begin
+        burst.push_back({1'b1, 2'b10, 2'b00, 4'(hop)});
+        burst.push_back({1'b0, base + REG_TA_THRESH});
+        burst.push_back({1'b0, 8'(held[t].ta_thresh)});
+      end
+    end
+
+    // The COMMIT's data symbol leaves on the third falling clk_ring edge, and
+    // the station at hop h registers it h + 0.5 cycles later.
+    fork
+      ring_burst(burst, reply);
+      begin
+        @(burst_started);
+        commit_edge = $realtime + (2.5 + real'(hop)) * RING_PERIOD;
+        #(commit_edge - $realtime - 1.5 * FMT_PERIOD - 0.5);
+        raise_fmt_stop(k);
+      end
+    join
+
+    if (reply[0][5:4] !== 2'b10)
+      fail($sformatf("track %0d: COMMIT ahead of the stop came back %03h", t, reply[0]));
+    for (int n = 1; n < 6; n++) begin
+      if (reply[3*n][5:4] !== 2'b10)
+        fail($sformatf("track %0d: frame %0d after a COMMIT under quiesce came back %03h, the station was frozen",
+                       t, n, reply[3*n]));
+      else if (n % 2 && reply[3*n + 2][1] !== 1'b0)
+        fail($sformatf("track %0d: STATUS %02h in frame %0d, a load started under quiesce",
+                       t, reply[3*n + 2][7:0], n));
+    end
+    stop_pair(k, 4, rng.range(0, 100));
+  endtask
+
   // programming survives a restart, and a write while parked lands
   task automatic test_restart();
+    bit [39:0] load_before [8];
+    bit [39:0] load_after;
+    int        order [8];
+
     set_ready(1);
     repeat (4) @(negedge clk_ring);
     probe_fir_taps();
@@ -1430,6 +1494,23 @@ module holbeach_rdc_tb;
     for (int t = 0; t < 8; t++) begin
       expect_read(t/2 + 1, 8'((t % 2) * 32) + REG_LOOP_KP, 8'(held[t].kp), "LOOP_KP held value");
       expect_read(t/2 + 1, 8'((t % 2) * 32) + REG_TA_THRESH, 8'(held[t].ta_thresh), "TA_THRESH held value");
+    end
+
+    // a COMMIT just behind the stop request of each track stays pending,
+    // and the first load after the restart clears it without a mark
+    for (int t = 0; t < 8; t++)
+      read_load_registers(t, load_before[t]);
+    order = '{0, 2, 4, 6, 1, 3, 5, 7};
+    foreach (order[i]) begin
+      commit_at_stop(order[i]);
+      wait_fmt(rng.range(100, 300));
+    end
+    wait_words(20, 40000);
+    for (int t = 0; t < 8; t++) begin
+      read_load_registers(t, load_after);
+      if (load_after != load_before[t])
+        fail($sformatf("track %0d LOAD registers %010h after a COMMIT under quiesce, %010h before",
+                       t, load_after, load_before[t]));
     end
   endtask
 
