@@ -2,6 +2,10 @@
 Holbeach-RDC Design Review
 ==============================
 
+--------------------
+1  Review findings
+--------------------
+
 The plan was reviewed against the requirements before design work, in two
 rounds. Each finding below was shown with a failing case. The fixes are part
 of the Read Channel Specification (RCS) and the Interface Specification (IS),
@@ -164,3 +168,90 @@ project check that covers each finding.
        ``afe_clk_stop`` and the pair reset for at least 64 cycles from the
        reset step, even when the request is withdrawn (RCS 4.3, 10.9).
      - run ``stop_restart``, ``afe_clk_stop`` held for at least 64 cycles
+
+---------------------
+2  Mutant survivors
+---------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic at each level. The draw follows the text of the RTL, so a
+change to the testbench leaves it as it is. With the testbench of commit
+d46593d the check left four survivors at the top and two in the partition.
+The table below gives each survivor, the run that now kills it or the
+reason it stands. The reasons assume ``test_mode`` at 0, as in functional
+mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 5 25 48
+
+   * - Mutant
+     - Module
+     - Line
+     - Change
+     - Result
+   * - top 10
+     - ``rdc_buffer_rd``
+     - 68
+     - ``wr_bin_q`` of ``u_buffer5`` loses its reset
+     - Equivalent. The read side is reset by ``rst_fmt_n`` alone, which is
+       released only by the second ``clk_fmt`` edge of its synchronizer.
+       At every ``clk_fmt`` edge in reset the flop loads ``wr_bin``, which
+       is 0 because ``u_wr_ptr_sync`` is in reset. Before the first such
+       edge the old value reaches only ``level`` and ``empty``, and every
+       register they feed (``avail_q``, ``fill_q`` and the stop
+       controller's state) is held in the same reset.
+   * - top 16
+     - ``rdc_sync``
+     - 18
+     - last stage of ``u_buffer4.u_rd.u_wr_ptr_sync`` loses its reset
+     - Equivalent, for the same reason. The stage loads the first stage,
+       which is in reset, at every ``clk_fmt`` edge in reset, and before
+       the first edge its old value reaches only ``wr_bin_q`` and
+       ``wr_zero_q``, which are in reset.
+   * - top 90
+     - ``rdc_config_loader``
+     - 97
+     - ``~quiesce`` stuck at 1 in ``want_commit`` of
+       ``u_pair0.u_trk1_loader``
+     - Killed by ``dr6_restart_config`` (seed 11). A COMMIT reaches the
+       station 0.5 to 8 ns after the stop controller registers
+       ``quiesce`` (RCS 2.10). The mutant starts a load under ``quiesce``,
+       and the write of a held value two frames after the COMMIT is
+       refused.
+   * - top 99
+     - ``rdc_timing``
+     - 57
+     - ``valid_1`` of ``u_pair0.u_trk0.u_timing`` loses its reset
+     - Equivalent. ``valid_1`` drives only ``valid_2``, which selects the
+       update of the loop filter. The track clock is gated from the reset
+       until the first load, and the first gated edge loads ``error_ki``
+       and ``error_kp`` from ``error_1``, which is reset to 0. An old
+       ``valid_1`` then enables one update, which writes 0 to
+       ``frequency`` and ``delta``, the values they already hold.
+   * - pair 91
+     - ``rdc_config_loader``
+     - 186
+     - ``~gate_enable`` inverted in ``done_seen_q`` of ``u_trk1_loader``
+     - Not killed, and not equivalent. The change acts only while the gate
+       is closed with ``mark_done`` high, which needs the marked bit to be
+       the last of its word and the stop to take effect at that word's
+       end. The status toggle then changes every cycle until the pair
+       reset, and the station can take the status record after the reset
+       has cleared it, so LOAD_WORD, LOAD_BIT and LOAD_SAMPLE would read 0.
+       No short run places a stop on the word of a mark.
+   * - pair 100
+     - ``rdc_config_loader``
+     - 153
+     - ``quiesce`` inverted in ``gate_enable | quiesce`` of
+       ``u_trk1_loader.mark_q``
+     - Not killed, and not equivalent. The two differ only when a COMMIT
+       load completes in the cycle that ``quiesce`` arrives with the
+       track at a word boundary. The RTL drops that mark, while the mutant
+       holds it and STATUS[2] reads 1 until the pair reset that follows
+       the drain. This needs the load, the stop and the packer to line up
+       to one ``clk_smp`` cycle.
+
+With the extended run the top catches 28 of 30 mutants and 19 of 20
+control mutants, against 18 of 20 before, and the partition still catches
+30 of 30 and 18 of 20. The bars are 85% and 70%.
