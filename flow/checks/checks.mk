@@ -1,5 +1,5 @@
 # ------------------------------------------------------------
-# checks.mk   reset domains, flat timing and flat clocks
+# checks.mk   reset domains, flat timing, clocks and antennas
 # ------------------------------------------------------------
 
 # ------------------------------------------------------------
@@ -61,3 +61,64 @@ check-clocks-flat:
 	@mkdir -p $(CHECKS_DIR)/clocks
 	@$(CHECK_ENV) CHECK_DIR=$(CHECKS_DIR)/clocks FLAT_CASE=$(FLAT_CASE) FLAT_CHECKS=clocks FLAT_MODES=func \
 	  $(STA_CHECK) $(FLOW_DIR)/checks/flat_timing.tcl
+
+# ------------------------------------------------------------
+# strict antenna deck on each level's GDS
+# ------------------------------------------------------------
+KLAYOUT           ?= klayout
+ANTENNA_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+ANTENNA_DIR       ?= $(CHECKS_DIR)/antenna
+ANTENNA_THREADS   ?= 2
+KIT_ANTENNA_DECK  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+KIT_REF           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ANTENNA_PAIR_GDS  ?= $(PAIR_DIR)/final/rdc_pair.gds
+ANTENNA_TOP_GDS   ?= $(TOP_DIR)/final/holbeach_rdc.gds
+
+# A cumulative metal ratio up to 220 may stand against the kit's 200, as
+# the sign-off command's notes on closing (ihp-sg13g2) allow. The via
+# rule keeps the kit's 20, and every other rule allows no marker.
+ANTENNA_METAL_LIMIT ?= 220
+ANTENNA_VIA_LIMIT   ?= 20
+
+ANTENNA_VIEWS = --cells $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# $(call antenna_check,TOPCELL,GDS,RUN_DIR,NET_OPTIONS)
+# The deck is built afresh from the kit's on each run, and each edit
+# must have matched, or the run would silently be the kit's own check.
+# The report is removed first, so that a stopped run leaves none to read.
+define antenna_check
+	@mkdir -p $(3)
+	@command -v $(KLAYOUT) > /dev/null || { echo "antenna $(1): FAIL  $(KLAYOUT) is not installed"; exit 1; }
+	@[ -r $(KIT_ANTENNA_DECK) ] || { echo "antenna $(1): FAIL  no kit deck $(KIT_ANTENNA_DECK)"; exit 1; }
+	@[ -s $(2) ] || { echo "antenna $(1): FAIL  no GDS $(2)"; exit 1; }
+	@sed -f $(FLOW_DIR)/checks/antenna_strict.sed \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" \
+	  $(KIT_ANTENNA_DECK) > $(3)/$(1)_strict.drc
+	@grep -qF "put('has_diode', 0)" $(3)/$(1)_strict.drc && \
+	  grep -qF '{ "d" => diode, var =>' $(3)/$(1)_strict.drc && \
+	  grep -qF 'area(d) > 0.16 ? 0 : area(' $(3)/$(1)_strict.drc || \
+	  { echo "antenna $(1): FAIL  the strict edits no longer match the kit's deck"; exit 1; }
+	@rm -f $(3)/$(1).lyrdb $(3)/$(1).summary
+	@echo "antenna $(1): deck on $(2), log in $(3)/$(1).log"
+	@start=$$SECONDS; \
+	  $(KLAYOUT) -b -r $(3)/$(1)_strict.drc -rd input=$(abspath $(2)) -rd topcell=$(1) \
+	    -rd report=$(abspath $(3))/$(1).lyrdb -rd threads=$(ANTENNA_THREADS) > $(3)/$(1).log 2>&1 || \
+	  { tail -20 $(3)/$(1).log; echo "antenna $(1): FAIL  the deck stopped"; exit 1; }; \
+	  echo "antenna $(1): deck took $$((SECONDS - start)) s"
+	@$(ANTENNA_PYTHON) $(FLOW_DIR)/checks/antenna.py --name $(1) --report $(3)/$(1).lyrdb \
+	  --log $(3)/$(1).log --summary $(3)/$(1).summary $(ANTENNA_VIEWS) $(4) \
+	  --metal-limit $(ANTENNA_METAL_LIMIT) --via-limit $(ANTENNA_VIA_LIMIT)
+endef
+
+.PHONY: antenna antenna-pair antenna-top
+
+antenna: antenna-pair antenna-top
+
+antenna-pair:
+	$(call antenna_check,rdc_pair,$(ANTENNA_PAIR_GDS),$(ANTENNA_DIR),--def $(PAIR_DIR)/final/rdc_pair.def)
+
+antenna-top:
+	$(call antenna_check,holbeach_rdc,$(ANTENNA_TOP_GDS),$(ANTENNA_DIR),--def $(TOP_DIR)/final/holbeach_rdc.def \
+	  --lef $(PAIR_DIR)/views/rdc_pair.lef --block rdc_pair=$(PAIR_DIR)/final/rdc_pair.def)
