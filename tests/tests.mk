@@ -1,5 +1,5 @@
 # ------------------------------------------------------------
-# tests.mk   scan shift and reset checks of both levels
+# tests.mk   scan shift, reset and antenna checks
 # ------------------------------------------------------------
 
 TEST_BUILD        := $(BUILD)/tests
@@ -14,7 +14,7 @@ SCAN_PAIR_LOG     ?= $(BUILD)/rdc_pair/logs/3_2_scan_stitch.log
 SCAN_TOP_LOG      ?= $(BUILD)/holbeach_rdc/logs/3_2_scan_stitch.log
 
 .PHONY: tests scan-shift-pair scan-shift-top xreset
-.PHONY: scan-shift-pair-bad scan-shift-top-bad xreset-bad
+.PHONY: scan-shift-pair-bad scan-shift-top-bad xreset-bad antenna-bad
 
 tests: scan-shift-pair scan-shift-top xreset
 
@@ -80,7 +80,8 @@ xreset:
 # Bad inputs
 # ------------------------------------------------------------
 # Each must fail: a chain length one short, the pair reset 0 of the top
-# left free in shift mode, and a formatter flop without reset.
+# left free in shift mode, a formatter flop without reset, and a gate
+# whose diode joins only above its long wire.
 CASE_BUILD := $(TEST_BUILD)/cases
 
 scan-shift-pair-bad:
@@ -102,3 +103,23 @@ $(CASE_BUILD)/rtl.stamp: $(RTL_FILES) tests/cases/xreset_parked_no_reset.patch
 
 xreset-bad: $(CASE_BUILD)/rtl.stamp
 	$(call xreset_run,$(TEST_BUILD)/xreset_bad,$(addprefix $(CASE_BUILD)/,$(RTL_FILES)))
+
+# The antenna check's failure is the expected result here, so this target
+# passes only when the check fails on the Metal1 rule.
+$(CASE_BUILD)/antenna_case.gds: tests/cases/antenna_diode_above.py
+	@mkdir -p $(@D)
+	$(ANTENNA_PYTHON) $< $@
+
+antenna-bad: $(CASE_BUILD)/antenna_case.gds
+	@if $(MAKE) --no-print-directory antenna-case > $(TEST_BUILD)/antenna_bad.log 2>&1; then \
+	  cat $(TEST_BUILD)/antenna_bad.log; echo "antenna-bad: FAIL  the check passed a gate without a diode below"; exit 1; \
+	fi; \
+	cat $(TEST_BUILD)/antenna_bad.log; \
+	grep -q '^antenna antenna_case: FAIL .* nets over the limits' $(TEST_BUILD)/antenna_bad.log && \
+	  grep -q '^Ant.b_Metal1 ' $(TEST_BUILD)/antenna_bad.log || \
+	  { echo "antenna-bad: FAIL  the check stopped without its verdict"; exit 1; }; \
+	echo "antenna-bad: PASS  the check failed as expected"
+
+.PHONY: antenna-case
+antenna-case:
+	$(call antenna_check,antenna_case,$(CASE_BUILD)/antenna_case.gds,$(TEST_BUILD)/antenna_case,)
