@@ -43,5 +43,9 @@ step xreset               make xreset
 step floorplan            make check-floorplan
 step own-checks           make own-checks
 
+# The two levels run side by side, each deck on two threads, and the top
+# alone takes near ten minutes; no time limit is set.
+step antenna              make -j 2 antenna ANTENNA_THREADS=2
+
 echo "signoff: $passed passed, $failed failed"
 [ $failed -eq 0 ]
