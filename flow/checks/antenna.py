@@ -261,6 +261,7 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="MASTER=DEF of a hardened block")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--cells", action="append", default=[], help="GDS of the kit's cells")
+    parser.add_argument("--rules", required=True, help="rule values the deck was given")
     parser.add_argument("--metal-limit", type=float, required=True)
     parser.add_argument("--via-limit", type=float, required=True)
     args = parser.parse_args()
@@ -275,8 +276,13 @@ def main():
     empty = [layer for layer in NEEDED_LAYERS if counts.get(layer, 0) == 0]
     if empty:
         fail(name, f"the GDS has no shapes on {', '.join(empty)} ({args.log})")
+    if f"Loaded default DRC rules values from {args.rules}" not in log:
+        fail(name, f"the deck did not read the rule values of {args.rules}")
     if "Executing rule Ant.i" not in log:
         fail(name, f"the deck did not run to its last rule ({args.log})")
+
+    with open(args.rules) as rules:
+        listed = dict(re.findall(r'"(Ant_[bd])": ([0-9.]+)', rules.read()))
 
     # report
     report = rdb.ReportDatabase("")
@@ -373,6 +379,7 @@ def main():
 
     lines = [f"antenna {name}: strict deck, driver counted only on its own or a lower metal",
              f"report {args.report}",
+             f"listed from metal ratio {listed.get('Ant_b', '?')} and via ratio {listed.get('Ant_d', '?')}",
              f"limits: metal ratio {args.metal_limit:g} (kit {KIT_LIMIT['Ant.b']:g}), "
              f"via ratio {args.via_limit:g} (kit {KIT_LIMIT['Ant.d']:g}), any other rule 0 markers",
              ""]
@@ -412,13 +419,15 @@ def main():
                          f"{' '.join(entry['rules'])}")
     lines.append("")
 
-    accepted = len(nets) - failed_nets
+    worst = {}
+    for family in ("Ant.b", "Ant.d"):
+        ratios = [(entry["worst"][family], entry["net"]) for entry in gates.values() if family in entry["worst"]]
+        worst[family] = f"{max(ratios)[0]:.1f} ({max(ratios)[1]})" if ratios else "none listed"
+    figures = f"worst metal ratio {worst['Ant.b']}, worst via ratio {worst['Ant.d']}"
     if failed_nets:
-        verdict = (f"antenna {name}: FAIL  {failed_nets} nets over the limits, {accepted} accepted, "
-                   f"{len(markers)} markers on {len(gates)} gates")
+        verdict = f"antenna {name}: FAIL  {failed_nets} of {len(nets)} listed nets over the limits, {figures}"
     else:
-        verdict = (f"antenna {name}: PASS  {len(markers)} markers on {len(gates)} gates, "
-                   f"{accepted} nets within the accepted limits")
+        verdict = f"antenna {name}: PASS  no net over the limits, {len(nets)} listed, {figures}"
     lines.append(verdict)
 
     with open(args.summary, "w") as summary:

@@ -80,6 +80,13 @@ ANTENNA_TOP_GDS   ?= $(TOP_DIR)/final/holbeach_rdc.gds
 ANTENNA_METAL_LIMIT ?= 220
 ANTENNA_VIA_LIMIT   ?= 20
 
+# The deck lists every gate from half the kit's limits up, so that the
+# summary shows the nets nearest to them. The verdict applies the limits
+# above to that list.
+ANTENNA_LIST_METAL ?= 100
+ANTENNA_LIST_VIA   ?= 10
+KIT_ANTENNA_RULES  ?= $(dir $(KIT_ANTENNA_DECK))sg13g2_tech_default.json
+
 ANTENNA_VIEWS = --cells $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                 --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                 --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -93,6 +100,11 @@ define antenna_check
 	@command -v $(KLAYOUT) > /dev/null || { echo "antenna $(1): FAIL  $(KLAYOUT) is not installed"; exit 1; }
 	@[ -r $(KIT_ANTENNA_DECK) ] || { echo "antenna $(1): FAIL  no kit deck $(KIT_ANTENNA_DECK)"; exit 1; }
 	@[ -s $(2) ] || { echo "antenna $(1): FAIL  no GDS $(2)"; exit 1; }
+	@sed -e 's/"Ant_b": [0-9.]*,/"Ant_b": $(ANTENNA_LIST_METAL),/' -e 's/"Ant_d": [0-9.]*,/"Ant_d": $(ANTENNA_LIST_VIA),/' \
+	  $(KIT_ANTENNA_RULES) > $(3)/$(1)_rules.json
+	@grep -qF '"Ant_b": $(ANTENNA_LIST_METAL),' $(3)/$(1)_rules.json && \
+	  grep -qF '"Ant_d": $(ANTENNA_LIST_VIA),' $(3)/$(1)_rules.json || \
+	  { echo "antenna $(1): FAIL  no antenna rules in $(KIT_ANTENNA_RULES)"; exit 1; }
 	@sed -f $(FLOW_DIR)/checks/antenna_strict.sed \
 	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" \
 	  $(KIT_ANTENNA_DECK) > $(3)/$(1)_strict.drc
@@ -104,11 +116,12 @@ define antenna_check
 	@echo "antenna $(1): deck on $(2), log in $(3)/$(1).log"
 	@start=$$SECONDS; \
 	  $(KLAYOUT) -b -r $(3)/$(1)_strict.drc -rd input=$(abspath $(2)) -rd topcell=$(1) \
-	    -rd report=$(abspath $(3))/$(1).lyrdb -rd threads=$(ANTENNA_THREADS) > $(3)/$(1).log 2>&1 || \
+	    -rd report=$(abspath $(3))/$(1).lyrdb -rd drc_json_default=$(abspath $(3))/$(1)_rules.json \
+	    -rd threads=$(ANTENNA_THREADS) > $(3)/$(1).log 2>&1 || \
 	  { tail -20 $(3)/$(1).log; echo "antenna $(1): FAIL  the deck stopped"; exit 1; }; \
 	  echo "antenna $(1): deck took $$((SECONDS - start)) s"
 	@$(ANTENNA_PYTHON) $(FLOW_DIR)/checks/antenna.py --name $(1) --report $(3)/$(1).lyrdb \
-	  --log $(3)/$(1).log --summary $(3)/$(1).summary $(ANTENNA_VIEWS) $(4) \
+	  --log $(3)/$(1).log --summary $(3)/$(1).summary --rules $(abspath $(3))/$(1)_rules.json $(ANTENNA_VIEWS) $(4) \
 	  --metal-limit $(ANTENNA_METAL_LIMIT) --via-limit $(ANTENNA_VIA_LIMIT)
 endef
 
