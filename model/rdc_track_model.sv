@@ -22,6 +22,18 @@ package rdc_track_model_pkg;
     int     bit_index;
   } rdc_mark_record_t;
 
+  // loop state at one valid gain output
+  typedef struct {
+    longint sample;
+    longint tau;
+    longint freq;
+    longint gain;
+    longint y;
+    longint error;
+    longint wraps;
+    longint floors;
+  } rdc_loop_state_t;
+
   function automatic rdc_settings_t rdc_default_settings();
     rdc_settings_t s;
     foreach (s.coef[i])
@@ -92,6 +104,7 @@ package rdc_track_model_pkg;
     bit [31:0] words [$];
     bit        keep_trace;
     longint    y_trace [$];
+    rdc_loop_state_t loop_trace [$];
 
     longint sample_count;
     longint output_count;
@@ -394,6 +407,8 @@ package rdc_track_model_pkg;
       // because one simulator lost this function's locals across that call
       if (yv_out)
         detect(y_out, ym_out);
+      if (yv_out && keep_trace)
+        trace_loop(y_out, e_new);
 
       // phase accumulator
       phase_acc = tau + (delta_valid ? delta : 0);
@@ -430,6 +445,19 @@ package rdc_track_model_pkg;
       end
 
       sample_count++;
+    endfunction
+
+    function void trace_loop(longint y_out, longint e_new);
+      rdc_loop_state_t state;
+      state.sample = sample_count;
+      state.tau    = tau;
+      state.freq   = freq;
+      state.gain   = gain;
+      state.y      = y_out;
+      state.error  = e_new;
+      state.wraps  = phase_wrap_count;
+      state.floors = phase_floor_count;
+      loop_trace.push_back(state);
     endfunction
 
     // ------------------------------------------------------------

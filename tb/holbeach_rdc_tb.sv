@@ -285,6 +285,12 @@ module holbeach_rdc_tb;
       return;
     errs = track_check[t].check_written(gen[t], 2000, lag);
     bits = track_check[t].decided.size() - 2000;
+    if (track_check[t].trace_loops)
+      loop_report(t, lag, errs);
+    if ($test$plusargs("list_errors"))
+      foreach (track_check[t].error_bits[i])
+        $display("track %0d: bit error at decided bit %0d of %0d, offset %0.5f", t, track_check[t].error_bits[i],
+                 track_check[t].decided.size(), 1.0 / gen[t].ratio - 1.0);
     if (errs < 0)
       return;
     if (errs == track_check[t].decided.size())
@@ -293,6 +299,32 @@ module holbeach_rdc_tb;
       fail($sformatf("track %0d: %0d of %0d decided bits differ from the written bits after lock", t, errs, bits));
     else
       $display("track %0d: %0d of %0d decided bits after lock differ from the written bits (lag %0d)", t, errs, bits, lag);
+  endfunction
+
+  // Loop state of the aligned model over the epoch and around each bit
+  // error, for +loop_trace=T (a track, or all). +trace_block=N sets the
+  // summary block, +trace_from=K and +trace_to=K add a window of outputs.
+  function automatic void loop_report(int t, longint lag, int errs);
+    int block;
+    int first;
+    int last;
+    $display("track %0d: epoch %0d from sample %0d, %0d decided bits, lag %0d, %0d errors, offset %0.5f",
+             t, track_check[t].epochs, track_check[t].epoch_base, track_check[t].decided.size(), lag, errs,
+             1.0 / gen[t].ratio - 1.0);
+    if (errs < 0)
+      return;
+    if (!$value$plusargs("trace_block=%d", block))
+      block = 256;
+    track_check[t].print_loop_summary(gen[t], lag, block);
+    if ($value$plusargs("trace_from=%d", first) && $value$plusargs("trace_to=%d", last))
+      track_check[t].print_loop_state(gen[t], lag, first, last);
+    for (int i = 0; i < track_check[t].error_bits.size(); i++) begin
+      first = track_check[t].error_bits[i] - 30 - 8;
+      while (i + 1 < track_check[t].error_bits.size() && track_check[t].error_bits[i + 1] - track_check[t].error_bits[i] < 16)
+        i++;
+      last = track_check[t].error_bits[i] - 30 + 8;
+      track_check[t].print_loop_state(gen[t], lag, first, last);
+    end
   endfunction
 
   // ------------------------------------------------------------
@@ -1440,11 +1472,16 @@ module holbeach_rdc_tb;
   initial begin
     real offset;
     real phase;
+    int  trace_track;
+    string trace_text;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    trace_track = -1;
+    if ($value$plusargs("loop_trace=%s", trace_text))
+      trace_track = (trace_text == "all") ? 8 : trace_text.atoi();
     rng = new(longint'(seed) * 7919 + 17);
     errors = 0;
     fir_taps_seen = 10;
@@ -1473,8 +1510,10 @@ module holbeach_rdc_tb;
       if (test_name == "dr3_asperity" && t >= 4)
         gen[t].add_asperity(4000 + 97 * t, 200, (t % 2) ? -10.0 : 10.0);
       track_check[t] = new(t, 10, START_WINDOW);
+      track_check[t].trace_loops = (trace_track == t || trace_track == 8);
       held[t] = rdc_default_settings();
-      check_bits[t] = (test_name == "workload" || test_name == "dr1_offsets" || test_name == "stop_restart" || test_name == "reset");
+      check_bits[t] = (test_name == "workload" || test_name == "dr1_offsets" || test_name == "stop_restart" || test_name == "reset"
+                       || test_name == "channel");
     end
 
     // port defaults
@@ -1547,6 +1586,7 @@ module holbeach_rdc_tb;
       "registers": test_registers();
       "r21_phase_steps": test_phase_steps();
       "dr1_offsets": test_offsets();
+      "channel":  test_offsets();
       "dr3_asperity": test_asperity();
       "dr4_live_config": test_commit();
       "dr6_restart_config": test_restart();
@@ -1586,6 +1626,7 @@ module holbeach_rdc_tb;
       "registers": limit_us = 400.0;
       "r21_phase_steps": limit_us = 150.0;
       "dr1_offsets": limit_us = 800.0;
+      "channel":   limit_us = 800.0;
       "dr3_asperity": limit_us = 120.0;
       "dr4_live_config": limit_us = 300.0;
       "dr6_restart_config": limit_us = 150.0;

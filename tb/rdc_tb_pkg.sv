@@ -191,6 +191,8 @@ package rdc_tb_pkg;
     longint        marks_checked;
     int            start_seen;
     string         name;
+    bit            trace_loops;
+    int            error_bits [$];
 
     function new(int index, int taps, int start_window);
       track      = index;
@@ -226,6 +228,7 @@ package rdc_tb_pkg;
       for (int s = 0; s < window; s++) begin
         c = new();
         c.model = new(fir_taps, settings);
+        c.model.keep_trace = trace_loops;
         c.start = epoch_base + s;
         c.next  = epoch_base + s;
         candidates.push_back(c);
@@ -471,16 +474,82 @@ package rdc_tb_pkg;
       if (best != 0)
         return decided.size();
       errs = 0;
+      error_bits.delete();
       for (int i = first_bit; i < decided.size(); i++) begin
         if (decided[i] > 1)
           continue;
         if (i + lag >= gen.written.size() || decided[i] != byte'(gen.written[i + lag])) begin
           if (errs < 3)
             $display("%s: decided bit %0d of %0d differs from written bit %0d", name, i, decided.size(), i + lag);
+          error_bits.push_back(i);
           errs++;
         end
       end
       return errs;
+    endfunction
+
+    // Loop state of the aligned model. Decided bit i is the decision for
+    // valid output i - 30, whose ideal level follows from written bits
+    // i + lag and i + lag - 2.
+    function void print_loop_state(rdc_signal_gen gen, longint lag, int first_output, int last_output);
+      rdc_loop_state_t state;
+      int     ideal;
+      longint bit_index;
+      if (candidates.size() == 0)
+        return;
+      for (int k = first_output; k <= last_output; k++) begin
+        if (k < 0 || k >= candidates[0].model.loop_trace.size())
+          continue;
+        state = candidates[0].model.loop_trace[k];
+        bit_index = k + 30 + lag;
+        ideal = (bit_index >= 2 && bit_index < gen.written.size())
+                ? 32 * (int'(gen.written[bit_index]) - int'(gen.written[bit_index - 2])) : 0;
+        $display("%s: loop k %6d sample %6d tau %6d F %8d G %6d y %4d ideal %3d e %4d wraps %4d floors %3d%s%s",
+                 name, k, state.sample, state.tau, state.freq, state.gain, state.y, ideal, state.error,
+                 state.wraps, state.floors,
+                 (k + 30 < decided.size() && decided[k + 30] <= 1) ? $sformatf(" bit %0d", decided[k + 30]) : "",
+                 (k + 30 < decided.size() && decided[k + 30] <= 1 && bit_index < gen.written.size()
+                  && decided[k + 30] != byte'(gen.written[bit_index])) ? " ERROR" : "");
+      end
+    endfunction
+
+    // one line per block of outputs: loop state and slicer error
+    function void print_loop_summary(rdc_signal_gen gen, longint lag, int block);
+      rdc_loop_state_t state;
+      rdc_loop_state_t first;
+      real    noise;
+      int     worst;
+      int     ideal;
+      int     deviation;
+      longint bit_index;
+      int     count;
+      int     errs;
+      if (candidates.size() == 0)
+        return;
+      for (int start = 0; start < candidates[0].model.loop_trace.size(); start += block) begin
+        noise = 0.0;
+        worst = 0;
+        count = 0;
+        errs  = 0;
+        first = candidates[0].model.loop_trace[start];
+        for (int k = start; k < start + block && k < candidates[0].model.loop_trace.size(); k++) begin
+          state = candidates[0].model.loop_trace[k];
+          bit_index = k + 30 + lag;
+          if (bit_index < 2 || bit_index >= gen.written.size())
+            continue;
+          ideal = 32 * (int'(gen.written[bit_index]) - int'(gen.written[bit_index - 2]));
+          deviation = int'(state.y) - ideal;
+          noise += real'(deviation * deviation);
+          if (deviation > worst || -deviation > worst)
+            worst = (deviation < 0) ? -deviation : deviation;
+          count++;
+          if (k + 30 < decided.size() && decided[k + 30] <= 1 && decided[k + 30] != byte'(gen.written[bit_index]))
+            errs++;
+        end
+        $display("%s: block k %6d sample %6d tau %6d F %8d G %6d wraps %4d floors %3d rms %5.2f worst %3d errors %0d",
+                 name, start, first.sample, first.tau, first.freq, first.gain, state.wraps - first.wraps,
+                 state.floors - first.floors, (count > 0) ? $sqrt(noise / count) : 0.0, worst, errs);
+      end
     endfunction
   endclass
 
