@@ -39,17 +39,17 @@ module holbeach_rdc_tb;
   // Design ports
   // ------------------------------------------------------------
 
-  logic         clk_smp [4];
+  logic         clk_smp [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   logic [11:0]  afe_sample [4];
   logic [3:0]   afe_clk_stop;
-  logic         clk_fmt;
+  logic         clk_fmt = 1'b0;
   logic         fmt_ready;
   logic [3:0]   fmt_stop_req;
   logic         fmt_valid;
   logic [31:0]  fmt_data;
   logic [2:0]   fmt_track;
   logic [3:0]   fmt_pair_parked;
-  logic         clk_ring;
+  logic         clk_ring = 1'b0;
   logic [8:0]   ring_in;
   logic [8:0]   ring_out;
   logic [143:0] wbus_in;
