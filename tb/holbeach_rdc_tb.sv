@@ -119,6 +119,8 @@ module holbeach_rdc_tb;
   real              stop_request_time [4];
   int               stops_counted;
   int               marks_seen_busy;
+  int               pooled_errors [8];
+  int               pooled_bits [8];
 
   function automatic void fail(string message);
     $display("ERROR %0t: %s", $time, message);
@@ -295,10 +297,25 @@ module holbeach_rdc_tb;
       return;
     if (errs == track_check[t].decided.size())
       fail($sformatf("track %0d: decided bits do not line up with the written bits at bit 2000", t));
-    else if (errs * 1000 > bits)
-      fail($sformatf("track %0d: %0d of %0d decided bits differ from the written bits after lock", t, errs, bits));
-    else
+    else begin
+      pooled_errors[t] += errs;
+      pooled_bits[t]   += bits;
       $display("track %0d: %0d of %0d decided bits after lock differ from the written bits (lag %0d)", t, errs, bits, lag);
+    end
+  endfunction
+
+  // The bound of 1 error in 1,000 bits is taken over all epochs of a track.
+  // One error event of the test channel spans up to 8 bits, while an epoch
+  // cut short by a stop may hold fewer than 1,000 checked bits.
+  function automatic void pooled_check(int t);
+    if (pooled_bits[t] == 0)
+      return;
+    if (pooled_errors[t] * 1000 > pooled_bits[t])
+      fail($sformatf("track %0d: %0d of %0d decided bits differ from the written bits after lock",
+                     t, pooled_errors[t], pooled_bits[t]));
+    else
+      $display("track %0d: %0d of %0d decided bits after lock differ from the written bits, all epochs",
+               t, pooled_errors[t], pooled_bits[t]);
   endfunction
 
   // Loop state of the aligned model over the epoch and around each bit
@@ -1469,24 +1486,44 @@ module holbeach_rdc_tb;
   // Main sequence
   // ------------------------------------------------------------
 
-  initial begin
+  // seeds of one run, +seed=3 or a list such as +seed=3,32,34
+  function automatic void read_seeds(output int seeds [$]);
+    string text;
+    int    start;
+    seeds.delete();
+    if (!$value$plusargs("seed=%s", text))
+      text = "1";
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        seeds.push_back(text.substr(start, i - 1).atoi());
+        start = i + 1;
+      end
+  endfunction
+
+  // Everything a seed draws is set up here, in the order of a run that
+  // starts at time 0, so that each seed of a list runs as it does alone.
+  task automatic start_seed(int trace_track);
     real offset;
     real phase;
-    int  trace_track;
-    string trace_text;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    trace_track = -1;
-    if ($value$plusargs("loop_trace=%s", trace_text))
-      trace_track = (trace_text == "all") ? 8 : trace_text.atoi();
     rng = new(longint'(seed) * 7919 + 17);
-    errors = 0;
     fir_taps_seen = 10;
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       stop_request_time[k] = -1.0;
+      stop_armed[k] = 0;
+      stop_high_cycles[k] = 0;
+    end
+    ring_stop_shadow = 0;
+    quiet_ring = 0;
+    refusals = 0;
+    stops_counted = 0;
+    marks_seen_busy = 0;
+    for (int t = 0; t < 8; t++) begin
+      last_mark_sample[t] = 0;
+      pooled_errors[t] = 0;
+      pooled_bits[t] = 0;
+    end
 
     // read signal of each track
     for (int t = 0; t < 8; t++) begin
@@ -1577,29 +1614,72 @@ module holbeach_rdc_tb;
     #(200.0 + real'(rng.range(0, 40)));
     apply_reset(60.0 + real'(rng.range(0, 40)));
     reset_done = 1;
+  endtask
 
-    case (test_name)
-      "workload": test_workload();
-      "reset":    test_reset();
-      "stop_restart": test_stop_restart();
-      "overflow": test_overflow();
-      "registers": test_registers();
-      "r21_phase_steps": test_phase_steps();
-      "dr1_offsets": test_offsets();
-      "channel":  test_offsets();
-      "dr3_asperity": test_asperity();
-      "dr4_live_config": test_commit();
-      "dr6_restart_config": test_restart();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
-
-    // close every epoch
+  // close every epoch
+  task automatic close_seed();
     for (int t = 0; t < 8; t++) begin
       written_check(t);
+      pooled_check(t);
       errors += track_check[t].errors;
       $display("track %0d: %0d words checked in %0d epochs, %0d marks", t, track_check[t].total_words, track_check[t].epochs, track_check[t].marks_checked);
     end
     $display("%0d track stops checked for owed words, %0d marks seen in flight", stops_counted, marks_seen_busy);
+  endtask
+
+  // Between seeds every bench process ends, the clocks stop at 0 and the
+  // chip reset is held, as at time 0 of a run.
+  task automatic park_bench();
+    disable fork;
+    rst_n = 0;
+    for (int k = 0; k < 4; k++)
+      clk_smp[k] = 1'b0;
+    clk_fmt  = 1'b0;
+    clk_ring = 1'b0;
+    #(50.0);
+  endtask
+
+  initial begin
+    int    seeds [$];
+    int    seed_errors;
+    int    trace_track;
+    string trace_text;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    read_seeds(seeds);
+    trace_track = -1;
+    if ($value$plusargs("loop_trace=%s", trace_text))
+      trace_track = (trace_text == "all") ? 8 : trace_text.atoi();
+    errors = 0;
+
+    foreach (seeds[n]) begin
+      if (n > 0)
+        park_bench();
+      seed = seeds[n];
+      seed_errors = errors;
+      start_seed(trace_track);
+
+      case (test_name)
+        "workload": test_workload();
+        "reset":    test_reset();
+        "stop_restart": test_stop_restart();
+        "overflow": test_overflow();
+        "registers": test_registers();
+        "r21_phase_steps": test_phase_steps();
+        "dr1_offsets": test_offsets();
+        "channel":  test_offsets();
+        "dr3_asperity": test_asperity();
+        "dr4_live_config": test_commit();
+        "dr6_restart_config": test_restart();
+        default:    fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      close_seed();
+      if (seeds.size() > 1)
+        $display("seed %0d: %0d errors", seed, errors - seed_errors);
+    end
+
     $display("%0d words at the formatter port, %0d errors", transfers, errors);
     if (errors == 0 && transfers > 0)
       $display("BENCH PASS");
@@ -1612,10 +1692,11 @@ module holbeach_rdc_tb;
   // Watchdog
   // ------------------------------------------------------------
 
-  // about twice the simulated time of each run
+  // about twice the simulated time of each seed
   initial begin
     real   limit_us;
     string name;
+    int    seeds [$];
     if (!$value$plusargs("test=%s", name))
       name = "workload";
     case (name)
@@ -1633,6 +1714,8 @@ module holbeach_rdc_tb;
       default:     limit_us = 100.0;
     endcase
     void'($value$plusargs("limit_us=%f", limit_us));
+    read_seeds(seeds);
+    limit_us *= seeds.size();
     #(limit_us * 1000.0);
     $display("watchdog: run did not finish in %0.0f us", limit_us);
     $display("BENCH FAIL");

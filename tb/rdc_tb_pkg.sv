@@ -470,8 +470,10 @@ package rdc_tb_pkg;
             break;
         end
       end
+      // A wrong lag leaves about half of the span different, while an
+      // error event of the channel inside it leaves a few bits.
       lag = best_lag;
-      if (best != 0)
+      if (best > span / 16)
         return decided.size();
       errs = 0;
       error_bits.delete();
