@@ -852,8 +852,14 @@ sends frames, and a formatter model drives ``fmt_ready`` and
 ``fmt_stop_req``. Words are compared per track in order. The start of each
 track after a reset, and a marked sample lost in a stop, are found by matching.
 
+12.1  Runs
+----------
+
 The testbench runs are listed below. Each is selected by its name and a
-seed, and ``dr4_live_config`` runs with three seeds.
+seed or a list of seeds. The seeds of a list run one after another, each
+from a fresh reset of the bench and the design, and each draws the same
+stimulus as it does alone. ``stop_restart`` is listed three times, with
+seeds 3, 34 and 32, and ``dr4_live_config`` once, with seeds 8, 9 and 10.
 
 ======================  =============================================================  ====================================================================
 Run                     Stimulus                                                       Checks
@@ -865,7 +871,8 @@ Run                     Stimulus                                                
                                                                                        output values during reset, all tracks after the restart
 ``stop_restart``        every pair stopped and restarted four times in random order    other six tracks bit for bit, ``fmt_ready`` high during the drains,
                         (16 stops) under load, requests from the ring, the formatter   ``afe_clk_stop`` high for at least 64 cycles, credits plus words
-                        or both, held from 0 to 300 cycles                             held equal to the skid depth, OVERFLOW and LOAD registers unchanged
+                        or both, held from 0 to 300 cycles                             held equal to the skid depth, OVERFLOW and LOAD registers unchanged,
+                                                                                       decided bits against the written bits (section 12.2)
 ``overflow``            ``fmt_ready`` held low until every buffer is full, then stops  OVERFLOW bits, one gap per dropped word and the words around it,
                         of every pair while the port is blocked                        drain bound with discards in DISCARDk, no pair parked while the port
                                                                                        holds its words
@@ -875,10 +882,57 @@ Run                     Stimulus                                                
 ``dr3_asperity``        half-sample phase on every track, an asperity injected on      no erasures on tracks 0 to 3, the bits of the asperity flagged
                         tracks 4 to 7                                                  on tracks 4 to 7
 ``dr4_live_config``     every datapath register written and committed under load,      48 marks, each with LOAD_SAMPLE, LOAD_WORD, LOAD_BIT and the words
-                        16 commits per seed, seeds 8, 9 and 10                         against the model
+                        16 commits per seed, seeds 8, 9 and 10 in one run              against the model
 ``dr6_restart_config``  non-default settings, stop and restart, writes while parked    both tracks against the model after the restart
 ``r21_phase_steps``     forward and backward phase steps in the AFE signal             phase held at 0 and wrapped forward, every bit against the model
 ======================  =============================================================  ====================================================================
+
+12.2  Decided bits against written bits
+---------------------------------------
+
+In ``workload``, ``reset``, ``stop_restart`` and ``dr1_offsets`` the decided
+bits of every track are also compared with the written bits. Each reset or
+restart of a track begins an epoch with the loops at their reset values.
+The timing and gain loops lock within 1,250 valid outputs, the longest
+acquisition seen in 654 epochs of ``stop_restart`` seeds 13 to 61 at offsets
+up to 1%, where lock means 256 outputs in a row with a slicer deviation
+below 8 rms and no bit error. The frequency register settles more slowly
+and reaches 90% of its final value after about 2,700 outputs at offsets
+above 0.9%, with no rise of the error rate after bit 2,000.
+
+The comparison therefore starts at decided bit 2,000 of an epoch, and an
+epoch is compared only if it holds at least 2,600 decided bits. The lag
+between decided and written bits is the one that matches bits 2,000 to
+2,255 with at most 16 differences. The bound is at most 1 error in 1,000
+bits, taken over all compared epochs of a track in one run, because an
+epoch cut short by a stop can hold fewer compared bits than one error
+event spans.
+
+The error figures of the test channel are listed below. They were measured
+over 120 seeds of a run of 100,000 bits per track without stops
+(``+test=channel``), with the track at its default settings.
+
+==================================  ==============================================
+Item                                Value
+==================================  ==============================================
+Bit errors                          792 in 94.3 million bits (8.4 x 10^-6)
+Error events of 1 to 8 bits         238, each within one interleave
+Bursts of 9 to 42 errors            5, the loop recovering without a slip
+Cycle slips                         1 (seed 94, track 5, offset 0.45%)
+Events at offsets of 0.8% to 1%     166 of 243
+==================================  ==============================================
+
+An error event starts with a slicer deviation of 14 to 18, mostly where the
+interpolator phase lies near half a sample, and is one dicode error event
+of one Viterbi detector. A burst is a phase excursion of 60 to 250 outputs,
+in which the slicer deviation rises to between 7 and 24 rms before the loop
+returns to its former alignment. One event stays within the bound in every
+run, while a burst or a slip can exceed it.
+Seed 32 of ``stop_restart`` holds such a burst on track 2, 30 errors in
+11,824 bits, and is listed as a known miss.
+
+12.3  Own checks
+----------------
 
 The project's own checks are listed below.
 
