@@ -867,8 +867,9 @@ Run                     Stimulus                                                
 ``workload``            all tracks running, ``fmt_ready`` held low while the buffers   ``FIGURE fmt_words_per_kcycle N`` over the first 1,000 cycles
                         fill, then raised with the skid buffer full, then random       (target 1,000), one transfer per edge, all words against the model,
                                                                                        activity for power
-``reset``               ``rst_n`` and each pair reset alone, in mid-traffic            an access in the first cycle after each domain's reset ends,
-                                                                                       output values during reset, all tracks after the restart
+``reset``               ``rst_n`` and each pair reset alone, in mid-traffic, then      an access in the first cycle after each domain's reset ends,
+                        ``rst_n`` pulsed with ``test_mode`` high, which falls within   output values during reset, all tracks after the restart,
+                        16 ``clk_smp`` cycles of its release                           every track running on through the reset in test mode
 ``stop_restart``        every pair stopped and restarted four times in random order    other six tracks bit for bit, ``fmt_ready`` high during the drains,
                         (16 stops) under load, requests from the ring, the formatter   ``afe_clk_stop`` high for at least 64 cycles, credits plus words
                         or both, held from 0 to 300 cycles                             held equal to the skid depth, OVERFLOW and LOAD registers unchanged,

@@ -363,7 +363,7 @@ module holbeach_rdc_tb;
         stop_high_cycles[k] = 0;
     end
 
-    if (reset_done && rst_n && fmt_cycle > reset_release_cycle + 3) begin
+    if (reset_done && (rst_n || test_mode) && fmt_cycle > reset_release_cycle + 3) begin
       if ($isunknown({fmt_valid, fmt_track, fmt_data, fmt_pair_parked, afe_clk_stop}))
         fail("unknown value on the formatter port");
       if ($isunknown(ring_out))
@@ -817,6 +817,27 @@ module holbeach_rdc_tb;
       wait_fmt(rng.range(100, 600));
     end
     wait_words(12, 30000);
+    test_mode_reset();
+  endtask
+
+  // In test mode each synchronizer holds its raw reset inactive as well as
+  // its output, so a chip reset leaves every domain running. test_mode
+  // falls while a clk_smp chain cleared by that reset would still refill.
+  task automatic test_mode_reset();
+    longint words;
+    words = 0;
+    for (int t = 0; t < 8; t++)
+      if (track_check[t].epoch_words > words)
+        words = track_check[t].epoch_words;
+    @(negedge clk_fmt);
+    test_mode = 1;
+    wait_fmt(8);
+    rst_n = 0;
+    #(real'(rng.range(100, 300)));
+    rst_n = 1;
+    #(real'(rng.range(20, 80)));
+    test_mode = 0;
+    wait_words(words + 8, 30000);
   endtask
 
   // every pair stopped four times in random order under load
