@@ -6,7 +6,10 @@ The plan was reviewed against the requirements before design work, in two
 rounds. Each finding below was shown with a failing case. The fixes are part
 of the Read Channel Specification (RCS) and the Interface Specification (IS),
 whose sections are given. The last column names the testbench run or the
-project check that covers each finding.
+project check that covers each finding. For each major finding in the RTL it
+also names the deliberate fault under ``tests/faults/`` that restores the
+failing case. The sign-off's faults check plants each fault in a copy of the
+project, and the run named above it must fail.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +31,8 @@ project check that covers each finding.
        the later stages advance on a valid bit (RCS 2.6, 10.6).
      - run ``dr1_offsets``, 0.1% and 1% over 50,000 bits per track against
        the written bits and the model
+
+       Fault ``dr1_phase_five_bits.patch``
    * - DR-2
      - With a credit round trip of four or five cycles, a two-entry skid
        buffer returns two words every four cycles, about 500 per 1,000
@@ -37,6 +42,8 @@ project check that covers each finding.
        cycles (RCS 5.3, 10.2).
      - run ``workload``, skid buffer full when ``fmt_ready`` rises, one
        transfer per edge, ``FIGURE fmt_words_per_kcycle``
+
+       Fault ``dr2_two_credits.patch``
    * - DR-3
      - The residual was taken at the equalizer output, ahead of timing and
        gain. With the pattern ++-- at a half-sample offset and no asperity the
@@ -46,6 +53,8 @@ project check that covers each finding.
        j and j-2, and each flag is aligned with its bit (RCS 2.8).
      - run ``dr3_asperity``, half-sample phase without an asperity on
        tracks 0 to 3 and an injected asperity on tracks 4 to 7
+
+       Fault ``dr3_residual_at_equalizer.patch``
    * - DR-4
      - A ring write reached ``clk_smp`` through a two-flop strobe and took
        effect at sample n+2 or n+3 depending on the clock phases. The loops
@@ -55,6 +64,8 @@ project check that covers each finding.
        marked sample whose position is reported (RCS 2.10, IS 9). The mark
        replaces the word-boundary load of the first plan, see R2-3.
      - run ``dr4_live_config``, seeds 8, 9 and 10
+
+       No fault, a minor finding
    * - DR-5
      - A buffer read empty one cycle after its last read was launched, so the read
        side was cleared with a word in the capture register and its credit
@@ -70,6 +81,8 @@ project check that covers each finding.
        delivered (RCS 4.2, 5.1).
      - run ``stop_restart``, ``fmt_ready`` high during the drains and the
        check that credits plus words held equal the skid depth
+
+       Fault ``dr5_drain_read_in_flight.patch``
    * - DR-6
      - Settings were loaded once into ``clk_smp`` copies. A pair stop cleared
        them, no ring write followed, and the track ran on defaults while the
@@ -78,6 +91,8 @@ project check that covers each finding.
      - Each release of the pair reset is followed by a load of the held
        values, and the clock gate opens only after it (RCS 2.10, IS 9).
      - run ``dr6_restart_config``, including writes while parked
+
+       Fault ``dr6_restart_on_defaults.patch``
    * - DR-7
      - ``test_mode`` forced only the synchronizer outputs. Each 1 shifted
        through the pair-reset flop on a ``clk_fmt`` chain cleared a
@@ -87,6 +102,9 @@ project check that covers each finding.
        inactive (RCS 4.1).
      - scan shift run (``make scan-shift-top``), 1 and 0 through every
        pair-reset flop
+
+       Fault ``dr7_sync_input_free.patch``, caught by run ``reset``,
+       where ``rst_n`` is pulsed in test mode
    * - DR-8
      - ``rst_n``, the scan ports and ``afe_clk_stop`` had no budget, and CI
        fails on an unconstrained endpoint. ``afe_clk_stop`` must fall while
@@ -97,6 +115,8 @@ project check that covers each finding.
        reason, and the scan ports get delays against the 40 ns shift clock
        (IS 2).
      - constraint check of the early sign-off and of the full sign-off
+
+       No fault, not in the RTL
    * - DR-9
      - The unit estimates added up to 18,100 cells per partition against
        16,500, so the partition would start at 63.6% instead of 58%.
@@ -106,6 +126,8 @@ project check that covers each finding.
        solved from measured areas with scan flops (RCS 8.1, 11).
      - cell counts of the first synthesis
        (``runs/01_first_synthesis.rst``) and the floorplan check
+
+       No fault, a minor finding
    * - DR-10
      - The regions added up to 2,485 um in a 2,480 um die, so ``u_pair0``
        reached the west edge with no room for the buffers of its 56 ports.
@@ -115,6 +137,8 @@ project check that covers each finding.
        SRAM width plus a gap of at most 40 um, and the first outline is
        2,500 um by 1,560 um (RCS 8.1).
      - floorplan check, channels of at most 40 um and the west band
+
+       No fault, not in the RTL
    * - DR-11
      - ``B_CLK`` to ``B_DOUT`` is 5.3 ns, 5.57 ns with 5% OCV, which leaves
        1.39 ns after setup and uncertainty rather than 2 ns. The 32 capture
@@ -124,6 +148,8 @@ project check that covers each finding.
      - The budget is given as 1.39 ns. The capture flops hang on one subtree
        with ``B_CLK``, with their skew held to 0.3 ns (RCS 8.5, 10.1).
      - sign-off slack on the ``B_DOUT`` paths and the capture subtrees
+
+       No fault, a minor finding
    * - R2-1
      - With a phase range of one sample wrapping both ways, a backward wrap
        needs two outputs in one cycle. One bit is lost and the even and odd
@@ -134,6 +160,8 @@ project check that covers each finding.
        (RCS 2.6, 10.6).
      - run ``r21_phase_steps``, phase held at 0 and forward wraps,
        bit-exact against the model, and run ``dr1_offsets``
+
+       Fault ``r21_backward_wrap.patch``
    * - R2-2
      - The pair could be reported parked while words read before the stop
        were still in the port, so old words could leave after the formatter
@@ -143,6 +171,8 @@ project check that covers each finding.
        been accepted (``pair_words`` = 0 and no read in flight), and the pair
        restarts only from PARKED (RCS 4.2, IS 4).
      - run ``overflow``, no pair parked while the port holds its words
+
+       Fault ``r22_parked_with_words.patch``
    * - R2-3
      - A recorded word index does not show where each stage changed. The
        stages switch at different points of the stream, and the Viterbi and
@@ -155,6 +185,8 @@ project check that covers each finding.
        (RCS 2.10, IS 8).
      - run ``dr4_live_config``, 48 marks with LOAD_SAMPLE, LOAD_WORD and
        LOAD_BIT
+
+       No fault, a minor finding
    * - R2-4
      - A request withdrawn at once lets the pair reset end before the AFE has
        stopped the clock. The AFE then stops the clock of a running
@@ -164,3 +196,5 @@ project check that covers each finding.
        ``afe_clk_stop`` and the pair reset for at least 64 cycles from the
        reset step, even when the request is withdrawn (RCS 4.3, 10.9).
      - run ``stop_restart``, ``afe_clk_stop`` held for at least 64 cycles
+
+       Fault ``r24_short_stop.patch``
