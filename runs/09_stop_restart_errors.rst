@@ -90,8 +90,9 @@ comparison is made and the error figures of the test channel.
 3 Figures
 =========
 
-The table compares the bench before and after, on ``stop_restart`` seeds
-13 to 120 and the listed runs.
+The table compares the bench of commit d46593d (before) with that of
+commit f77f56e (after), on ``stop_restart`` seeds 13 to 120 and the
+listed runs.
 
 =============================================  ===============  ===============
 Figure                                         Before           After
