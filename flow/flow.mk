@@ -23,9 +23,11 @@ TOP_NETLIST  ?= $(BUILD)/holbeach_rdc/synth/holbeach_rdc.v
 TOP_SDC      ?= constraints/holbeach_rdc.func.sdc
 TOP_LAYERS   ?= Metal2-Metal5
 
-COMMON_TCL    = $(addprefix $(FLOW_DIR)/common/,setup.tcl tracks.tcl scan.tcl checks.tcl reports.tcl)
-PAIR_SCRIPTS  = $(FLOW_DIR)/rdc_pair
-TOP_SCRIPTS   = $(FLOW_DIR)/holbeach_rdc
+COMMON_TCL     = $(addprefix $(FLOW_DIR)/common/,setup.tcl tracks.tcl scan.tcl checks.tcl reports.tcl)
+PARASITICS_TCL = $(addprefix $(FLOW_DIR)/common/,parasitics.tcl corners.tcl)
+ECO_TCL        = $(addprefix $(FLOW_DIR)/common/,eco.tcl corners.tcl)
+PAIR_SCRIPTS   = $(FLOW_DIR)/rdc_pair
+TOP_SCRIPTS    = $(FLOW_DIR)/holbeach_rdc
 
 PAIR_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=rdc_pair LAYOUT_DIR=$(PAIR_DIR) \
            NETLIST=$(PAIR_NETLIST) SDC_FILE=$(PAIR_SDC) ROUTING_LAYERS=$(PAIR_LAYERS)

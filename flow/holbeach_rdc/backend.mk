@@ -1,11 +1,14 @@
 # ------------------------------------------------------------
-# backend.mk   holbeach_rdc clock tree, routing and GDS
+# backend.mk   holbeach_rdc clock tree, routing, ECO, GDS, views
 # ------------------------------------------------------------
 
 PYTHON_EXE ?= python3
 TOP_FINAL   = $(TOP_DIR)/final
+TOP_ECO     = $(TOP_DIR)/eco
+TOP_SPEF    = $(TOP_DIR)/parasitics
+TOP_VIEWS   = $(TOP_DIR)/views
 TOP_SHIFT   = SHIFT_SDC_FILE=constraints/holbeach_rdc.shift.sdc
-PAIR_GDS    = $(wildcard $(PAIR_DIR)/final/rdc_pair.gds)
+PAIR_GDS    = $(wildcard $(PAIR_DIR)/eco/rdc_pair.gds)
 
 # ------------------------------------------------------------
 # stages
@@ -23,17 +26,37 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_SCRIPTS)/route.tcl
 $(TOP_DIR)/6_final.odb $(TOP_FINAL)/holbeach_rdc.def &: $(TOP_DIR)/5_2_route.odb $(TOP_SCRIPTS)/finish.tcl
 	$(call run_stage,$(TOP_ENV),$(TOP_SCRIPTS)/finish.tcl,$(TOP_DIR)/logs/6_final.log)
 
+# Each stage's parasitics at the slow (max RC), typical and fast (min RC)
+# corners
+TOP_SPEFS = $(foreach stage,6_final 7_eco,$(foreach corner,slow typ fast,$(TOP_SPEF)/$(stage)_$(corner).spef))
+
+$(TOP_SPEF)/%_slow.spef $(TOP_SPEF)/%_typ.spef $(TOP_SPEF)/%_fast.spef: $(TOP_DIR)/%.odb $(PARASITICS_TCL)
+	$(call run_stage,$(TOP_ENV) STAGE=$*,$(FLOW_DIR)/common/parasitics.tcl,$(TOP_DIR)/logs/$*_parasitics.log)
+
+# ------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------
+# Late setup and hold violations are repaired on the routed database.
+# Where there are none, the stage writes the final layout unchanged.
+TOP_ECO_FILES = $(addprefix $(TOP_ECO)/holbeach_rdc,.def .v .pg.v .func.sdc .shift.sdc)
+
+$(TOP_DIR)/7_eco.odb $(TOP_ECO_FILES) &: $(TOP_DIR)/6_final.odb $(TOP_FINAL)/holbeach_rdc.def \
+    $(TOP_SPEF)/6_final_slow.spef $(TOP_SPEF)/6_final_fast.spef $(TOP_SCRIPTS)/eco.tcl $(ECO_TCL) \
+    constraints/holbeach_rdc.shift.sdc
+	$(call run_stage,$(TOP_ENV) SHIFT_SDC=constraints/holbeach_rdc.shift.sdc ECO_DIR=$(TOP_ECO),$(TOP_SCRIPTS)/eco.tcl,$(TOP_DIR)/logs/7_eco.log)
+	@grep '^eco:' $(TOP_DIR)/logs/7_eco.log
+
 # ------------------------------------------------------------
 # GDS and picture
 # ------------------------------------------------------------
 # The partition's GDS joins the merge once its layout has written one;
 # until then the partition is an empty cell. It is no prerequisite, so
 # that this rule never starts the partition's own stages.
-$(TOP_FINAL)/holbeach_rdc.gds: $(TOP_FINAL)/holbeach_rdc.def $(TOP_SCRIPTS)/gds.py
-	@echo "layout: $(notdir $@)"
+$(TOP_ECO)/holbeach_rdc.gds: $(TOP_ECO)/holbeach_rdc.def $(TOP_SCRIPTS)/gds.py
+	@echo "layout: eco/$(notdir $@)"
 	@$(PYTHON_EXE) $(TOP_SCRIPTS)/gds.py --def $< --out $@ \
 	  --lef $(PAIR_VIEWS)/rdc_pair.lef $(addprefix --gds ,$(PAIR_GDS)) \
-	  > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+	  > $(TOP_DIR)/logs/8_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/8_gds.log; exit 1; }
 
 $(TOP_DIR)/6_final.png: $(TOP_FINAL)/holbeach_rdc.def $(TOP_SCRIPTS)/picture.tcl $(FLOW_DIR)/common/picture.tcl
 	@echo "layout: $(notdir $@)"
@@ -43,14 +66,34 @@ $(TOP_DIR)/6_final.png: $(TOP_FINAL)/holbeach_rdc.def $(TOP_SCRIPTS)/picture.tcl
 	  { tail -20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
 
 # ------------------------------------------------------------
+# views of the routed top
+# ------------------------------------------------------------
+# Each corner's view takes the partitions' view of the same corner.
+$(TOP_VIEWS)/holbeach_rdc.lef: $(TOP_DIR)/7_eco.odb $(TOP_SCRIPTS)/views.tcl $(FLOW_DIR)/common/antenna.tcl
+	$(call run_stage,$(TOP_ENV) VIEW=lef,$(TOP_SCRIPTS)/views.tcl,$(TOP_DIR)/logs/8_views_lef.log)
+	@grep '^antenna:' $(TOP_DIR)/logs/8_views_lef.log
+
+$(TOP_VIEWS)/holbeach_rdc_%.lib: $(TOP_DIR)/7_eco.odb $(TOP_SPEF)/7_eco_%.spef $(TOP_SCRIPTS)/views.tcl \
+    $(PAIR_VIEWS)/routed_%.done
+	$(call run_stage,$(TOP_ENV) VIEW=lib CORNER=$*,$(TOP_SCRIPTS)/views.tcl,$(TOP_DIR)/logs/8_views_$*.log)
+
+TOP_ROUTED_VIEWS = $(TOP_VIEWS)/holbeach_rdc.lef $(addprefix $(TOP_VIEWS)/holbeach_rdc_,slow.lib typ.lib fast.lib)
+
+# ------------------------------------------------------------
 # targets
 # ------------------------------------------------------------
-.PHONY: cts-top route-top gds-top picture-top-final
+.PHONY: cts-top route-top parasitics-top eco-top gds-top views-top picture-top-final
 
 cts-top: $(TOP_DIR)/4_cts.odb
 
 route-top: $(TOP_FINAL)/holbeach_rdc.def
 
-gds-top: $(TOP_FINAL)/holbeach_rdc.gds
+parasitics-top: $(TOP_SPEFS)
+
+eco-top: $(TOP_DIR)/7_eco.odb
+
+gds-top: $(TOP_ECO)/holbeach_rdc.gds
+
+views-top: $(TOP_ROUTED_VIEWS)
 
 picture-top-final: $(TOP_DIR)/6_final.png

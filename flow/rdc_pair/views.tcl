@@ -3,13 +3,14 @@
 # ------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/antenna.tcl
 
 set view_dir  $layout_dir/views
 set final_dir $layout_dir/final
 file mkdir $view_dir
 
 read_views
-read_db $layout_dir/6_final.odb
+read_db $layout_dir/7_eco.odb
 
 # ------------------------------------------------------------
 # LEF
@@ -18,6 +19,7 @@ read_db $layout_dir/6_final.odb
 # it on Metal5 alone.
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  add_pin_antennas $view_dir/$design.lef
   exit
 }
 
@@ -27,7 +29,8 @@ if {$::env(VIEW) eq "lef"} {
 # Only this corner's library is loaded, since with several the fast view
 # takes the slow clock-to-output. The constraints leave out
 # set_driving_cell, whose slow-corner driver would be counted into
-# every arc; the top gives the real drivers.
+# every arc; the top gives the real drivers. The parasitics are the
+# corner's own, with the RC that sign-off times it at.
 set source_sdc [open $::env(SDC_FILE)]
 set sdc_text [read $source_sdc]
 close $source_sdc
@@ -43,6 +46,6 @@ close $view_sdc
 set ::clock_tree_built 1
 read_sdc $view_sdc_file
 set_propagated_clock [all_clocks]
-read_spef $final_dir/$design.spef
+read_spef $layout_dir/parasitics/7_eco_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib

@@ -1,0 +1,8 @@
+# ------------------------------------------------------------
+# eco.tcl   rdc_pair late timing repair after finishing
+# ------------------------------------------------------------
+
+# global route adjustments of route.tcl
+set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+
+source $::env(FLOW_DIR)/common/eco.tcl
