@@ -1,0 +1,65 @@
+# ------------------------------------------------------------
+# handoff.mk   hand-off views of rdc_pair and holbeach_rdc
+# ------------------------------------------------------------
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+# ------------------------------------------------------------
+# contents
+# ------------------------------------------------------------
+# One entry a file: source, name in the hand-off folder, corner or
+# mode, and the stage whose log (logs/STAGE.log) tells how it was made.
+define handoff_entries
+$(2)/eco/$(1).gds:$(1).gds:-:8_gds \
+$(2)/views/$(1).lef:$(1).lef:-:8_views_lef \
+$(2)/views/$(1)_slow.lib:$(1)_slow.lib:slow:8_views_slow \
+$(2)/views/$(1)_typ.lib:$(1)_typ.lib:typ:8_views_typ \
+$(2)/views/$(1)_fast.lib:$(1)_fast.lib:fast:8_views_fast \
+$(2)/eco/$(1).v:$(1).v:-:7_eco \
+$(2)/eco/$(1).pg.v:$(1).pg.v:-:7_eco \
+$(2)/parasitics/7_eco_slow.spef:$(1)_slow_rcmax.spef:slow/rcmax:7_eco_parasitics \
+$(2)/parasitics/7_eco_fast.spef:$(1)_fast_rcmin.spef:fast/rcmin:7_eco_parasitics \
+$(2)/eco/$(1).func.sdc:$(1).func.sdc:func:7_eco \
+$(2)/eco/$(1).shift.sdc:$(1).shift.sdc:shift:7_eco
+endef
+
+PAIR_HANDOFF = $(call handoff_entries,rdc_pair,$(PAIR_DIR))
+TOP_HANDOFF  = $(call handoff_entries,holbeach_rdc,$(TOP_DIR))
+
+# The folder is written afresh, then its manifest from what was copied.
+# $(call handoff_level,FOLDER,ENTRIES)
+define handoff_level
+	@rm -rf $(1) && mkdir -p $(1)
+	@for entry in $(2); do \
+	  IFS=: read -r source name view stage <<< "$$entry"; \
+	  cp $$source $(1)/$$name || exit 1; \
+	done
+	@{ printf '%-28s %-15s %-20s %12s\n' file "corner or mode" stage bytes; \
+	  for entry in $(2); do \
+	    IFS=: read -r source name view stage <<< "$$entry"; \
+	    printf '%-28s %-15s %-20s %12d\n' $$name $$view $$stage $$(stat -c %s $(1)/$$name); \
+	  done; } > $(1)/manifest.txt
+	@echo "handoff: $(1)"
+	@cat $(1)/manifest.txt
+endef
+
+# ------------------------------------------------------------
+# folders
+# ------------------------------------------------------------
+# The partition's routed views are stamped, since the placed views'
+# rules own their file names.
+$(HANDOFF_DIR)/rdc_pair/manifest.txt: $(PAIR_ECO)/rdc_pair.gds $(PAIR_ECO_FILES) $(PAIR_ROUTED_VIEWS) \
+    $(PAIR_SPEF)/7_eco_slow.spef $(PAIR_SPEF)/7_eco_fast.spef
+	$(call handoff_level,$(@D),$(PAIR_HANDOFF))
+
+$(HANDOFF_DIR)/holbeach_rdc/manifest.txt: $(TOP_ECO)/holbeach_rdc.gds $(TOP_ECO_FILES) $(TOP_ROUTED_VIEWS) \
+    $(TOP_SPEF)/7_eco_slow.spef $(TOP_SPEF)/7_eco_fast.spef
+	$(call handoff_level,$(@D),$(TOP_HANDOFF))
+
+.PHONY: handoff handoff-pair handoff-top
+
+handoff: handoff-pair handoff-top
+
+handoff-pair: $(HANDOFF_DIR)/rdc_pair/manifest.txt
+
+handoff-top: $(HANDOFF_DIR)/holbeach_rdc/manifest.txt
