@@ -11,7 +11,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "rdc_pair"
 lef  = "build/rdc_pair/views/rdc_pair.lef"
-gds  = "build/rdc_pair/final/rdc_pair.gds"
+gds  = "build/rdc_pair/eco/rdc_pair.gds"
 lib  = { slow = "build/rdc_pair/views/rdc_pair_slow.lib", typical = "build/rdc_pair/views/rdc_pair_typ.lib", fast = "build/rdc_pair/views/rdc_pair_fast.lib" }
 
 # The layout is made with the kit's own technology LEF, whose via rules
@@ -20,10 +20,12 @@ lib  = { slow = "build/rdc_pair/views/rdc_pair_slow.lib", typical = "build/rdc_p
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# The ECO stage's output, which is the final layout unchanged where it
+# had nothing to repair
 [files]
 synth = "build/holbeach_rdc/synth/holbeach_rdc.v"
-def   = "build/holbeach_rdc/final/holbeach_rdc.def"
-gds   = "build/holbeach_rdc/final/holbeach_rdc.gds"
+def   = "build/holbeach_rdc/eco/holbeach_rdc.def"
+gds   = "build/holbeach_rdc/eco/holbeach_rdc.gds"
 
 # ------------------------------------------------------------
 # Modes

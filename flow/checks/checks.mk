@@ -30,8 +30,8 @@ FLAT_CASE     ?=
 FLAT_EXTRACT  ?=
 
 CHECK_ENV = PDK_ROOT=$(PDK_ROOT) THREADS=$(CHECK_THREADS) STA=$(STA) OPENROAD=$(OPENROAD) \
-            TOP_FINAL_NETLIST=$(TOP_DIR)/6_final.v PAIR_FINAL_NETLIST=$(PAIR_DIR)/6_final.v \
-            TOP_FINAL_DEF=$(TOP_DIR)/final/holbeach_rdc.def PAIR_FINAL_DEF=$(PAIR_DIR)/final/rdc_pair.def \
+            TOP_FINAL_NETLIST=$(TOP_DIR)/7_eco.v PAIR_FINAL_NETLIST=$(PAIR_DIR)/7_eco.v \
+            TOP_FINAL_DEF=$(TOP_DIR)/eco/holbeach_rdc.def PAIR_FINAL_DEF=$(PAIR_DIR)/eco/rdc_pair.def \
             PAIR_LEF=$(PAIR_DIR)/views/rdc_pair.lef \
             TOP_SPEF_DIR=$(TOP_SIGNOFF)/parasitics PAIR_SPEF_DIR=$(PAIR_SIGNOFF)/parasitics \
             FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) FLAT_EXTRACT=$(FLAT_EXTRACT) FLOW_HOME=$(FLOW_HOME)
