@@ -24,15 +24,19 @@ step() {
     failed=$((failed + 1))
     printf 'FAIL  %-24s %5d s\n' "$name" $((SECONDS - start))
   fi
-  grep -E '^SIGNOFF|passed, [0-9]+ failed' "$LOGS/$name.log" | tail -1 | sed 's/^/      /'
+  grep -E '^SIGNOFF|passed, [0-9]+ failed|^eco: (nothing repaired|after)|^views check:' "$LOGS/$name.log" | \
+    tail -1 | sed 's/^/      /'
 }
 
 # ------------------------------------------------------------
 # Partition, then top
 # ------------------------------------------------------------
-step build-rdc_pair       make synth-pair route-pair gds-pair views-pair picture-pair-final
+# The ECO stage runs on each routed level, and its output is signed off.
+step build-rdc_pair       make synth-pair route-pair picture-pair-final
+step eco-rdc_pair         make eco-pair gds-pair views-pair
 step signoff-rdc_pair     signoff run signoff/rdc_pair.toml -j "$JOBS"
-step build-holbeach_rdc   make synth-top route-top gds-top picture-top-final
+step build-holbeach_rdc   make synth-top route-top picture-top-final
+step eco-holbeach_rdc     make eco-top gds-top views-top
 step signoff-holbeach_rdc signoff run signoff/holbeach_rdc.toml -j "$JOBS"
 
 # ------------------------------------------------------------
@@ -42,6 +46,12 @@ step scan-shift           make scan-shift-pair scan-shift-top
 step xreset               make xreset
 step floorplan            make check-floorplan
 step own-checks           make own-checks
+
+# ------------------------------------------------------------
+# Hand-off views and their check
+# ------------------------------------------------------------
+step handoff              make handoff
+step views                make check-views
 
 echo "signoff: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -41,7 +41,7 @@ STA_CHECK = $(STA) -threads $(CHECK_THREADS) -no_splash -exit
 # ------------------------------------------------------------
 # targets
 # ------------------------------------------------------------
-.PHONY: own-checks check-resets check-flat-timing check-clocks-flat
+.PHONY: own-checks check-resets check-flat-timing check-clocks-flat check-views
 
 own-checks: check-resets check-flat-timing check-clocks-flat
 
@@ -61,3 +61,36 @@ check-clocks-flat:
 	@mkdir -p $(CHECKS_DIR)/clocks
 	@$(CHECK_ENV) CHECK_DIR=$(CHECKS_DIR)/clocks FLAT_CASE=$(FLAT_CASE) FLAT_CHECKS=clocks FLAT_MODES=func \
 	  $(STA_CHECK) $(FLOW_DIR)/checks/flat_timing.tcl
+
+# ------------------------------------------------------------
+# hand-off views of the top
+# ------------------------------------------------------------
+# The LEF against the layout's DEF, and the Liberty views against flat
+# timing of both levels at the slow and fast corners. VIEWS_LEF and
+# VIEWS_FAST_LIB can name a bad input in place of the hand-off's.
+HANDOFF_DIR    ?= $(BUILD)/handoff
+VIEWS_LEF      ?=
+VIEWS_FAST_LIB ?=
+VIEWS_DIR      ?= $(CHECKS_DIR)/views
+VIEWS_ENV       = PDK_ROOT=$(PDK_ROOT) THREADS=$(CHECK_THREADS) STA=$(STA) OPENROAD=$(OPENROAD) \
+                  TOP_HANDOFF=$(HANDOFF_DIR)/holbeach_rdc PAIR_HANDOFF=$(HANDOFF_DIR)/rdc_pair \
+                  TOP_DEF=$(TOP_DIR)/eco/holbeach_rdc.def VIEWS_LEF=$(VIEWS_LEF) VIEWS_FAST_LIB=$(VIEWS_FAST_LIB)
+
+check-views:
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	@$(VIEWS_ENV) CHECK_DIR=$(VIEWS_DIR) $(STA_CHECK) $(FLOW_DIR)/checks/views_check.tcl
+
+# Each must fail: the LEF without the pin fmt_ready, and the slow view
+# given as the fast one.
+.PHONY: check-views-bad-lef check-views-bad-lib
+
+$(BUILD)/tests/cases/holbeach_rdc.lef: $(HANDOFF_DIR)/holbeach_rdc/holbeach_rdc.lef tests/cases/views_lef_pin_missing.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/views_lef_pin_missing.sed $< > $@
+	@! cmp -s $< $@ || { echo "the LEF edit matched nothing"; rm -f $@; exit 1; }
+
+check-views-bad-lef: $(BUILD)/tests/cases/holbeach_rdc.lef
+	@$(MAKE) --no-print-directory check-views VIEWS_LEF=$< VIEWS_DIR=$(CHECKS_DIR)/views_bad_lef
+
+check-views-bad-lib: tests/cases/views_fast_is_slow.env
+	@$(MAKE) --no-print-directory check-views VIEWS_DIR=$(CHECKS_DIR)/views_bad_lib $$(grep -v '^#' $<)
