@@ -33,8 +33,8 @@ foreach corner {slow fast} {
 
 # Bounds on the difference in port slack between views and flat timing
 # (ns). The views are written by the layout's timer and read here by
-# another, which alone moves a port by a few ps; a view of the wrong
-# corner or with a driver counted in moves it by 25 ps and more.
+# another, which alone moves a port by some ps, so the bounds leave
+# room for that and stay well inside the top's port margins.
 array set tolerance {
   setup 0.025
   hold  0.015
@@ -308,6 +308,38 @@ foreach session $sessions {
 puts ""
 
 # ------------------------------------------------------------
+# clocks of the hand-off SDC
+# ------------------------------------------------------------
+# Functional mode has a clock on each of the six clock ports, and shift
+# mode one test clock on all six.
+proc sdc_clocks {sdc_file} {
+  if {![file readable $sdc_file]} {
+    return {}
+  }
+  set channel [open $sdc_file]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  set clocks {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^create_clock -name (\S+)} $line -> name]} {
+      dict set clocks $name [lsort [regexp -all -inline {get_ports \{[^\}]+\}} $line]]
+    }
+  }
+  return $clocks
+}
+
+set clock_ports {clk_fmt clk_ring clk_smp0 clk_smp1 clk_smp2 clk_smp3}
+set func_clocks [sdc_clocks $top_dir/holbeach_rdc.func.sdc]
+set shift_clocks [sdc_clocks $top_dir/holbeach_rdc.shift.sdc]
+set shift_ports [expr {[dict exists $shift_clocks clk_test] ? [dict get $shift_clocks clk_test] : {}}]
+if {[lsort [dict keys $func_clocks]] ne $clock_ports} {
+  lappend broken "func SDC has the clocks [lsort [dict keys $func_clocks]], not $clock_ports"
+}
+if {[dict size $shift_clocks] != 1 || [llength $shift_ports] != 6} {
+  lappend broken "shift SDC has the clocks [dict keys $shift_clocks], clk_test on [llength $shift_ports] ports, not one on six"
+}
+
+# ------------------------------------------------------------
 # report
 # ------------------------------------------------------------
 set report [open $report_dir/views_check.rpt w]
@@ -318,6 +350,7 @@ proc say {text} {
 
 say "Views of holbeach_rdc: $top_lef"
 say "  against $top_def"
+say "SDC clocks, func: [lsort [dict keys $func_clocks]]; shift: [dict keys $shift_clocks] on [llength $shift_ports] ports"
 if {[info exists results(lef)]} {
   set lef $results(lef)
   say [format "LEF size %s um, die %s um; pins %d in the LEF, %d in the DEF" \
@@ -427,6 +460,6 @@ if {[llength $broken]} {
   close $report
   exit 1
 }
-say "views check: PASS  LEF and DEF agree, port slack within tolerance at the slow and fast corners"
+say "views check: PASS  LEF and DEF agree, SDC clocks complete, port slack within tolerance at slow and fast"
 close $report
 exit 0
