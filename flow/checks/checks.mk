@@ -35,8 +35,8 @@ PAIR_HOLD_MARGIN ?= 0.12
 FLAT_EXTRACT  ?=
 
 CHECK_ENV = PDK_ROOT=$(PDK_ROOT) THREADS=$(CHECK_THREADS) STA=$(STA) OPENROAD=$(OPENROAD) \
-            TOP_FINAL_NETLIST=$(TOP_DIR)/6_final.v PAIR_FINAL_NETLIST=$(PAIR_DIR)/6_final.v \
-            TOP_FINAL_DEF=$(TOP_DIR)/final/holbeach_rdc.def PAIR_FINAL_DEF=$(PAIR_DIR)/final/rdc_pair.def \
+            TOP_FINAL_NETLIST=$(TOP_DIR)/7_eco.v PAIR_FINAL_NETLIST=$(PAIR_DIR)/7_eco.v \
+            TOP_FINAL_DEF=$(TOP_DIR)/eco/holbeach_rdc.def PAIR_FINAL_DEF=$(PAIR_DIR)/eco/rdc_pair.def \
             PAIR_LEF=$(PAIR_DIR)/views/rdc_pair.lef \
             TOP_SPEF_DIR=$(TOP_SIGNOFF)/parasitics PAIR_SPEF_DIR=$(PAIR_SIGNOFF)/parasitics \
             FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) FLAT_EXTRACT=$(FLAT_EXTRACT) FLOW_HOME=$(FLOW_HOME)
@@ -46,7 +46,7 @@ STA_CHECK = $(STA) -threads $(CHECK_THREADS) -no_splash -exit
 # ------------------------------------------------------------
 # targets
 # ------------------------------------------------------------
-.PHONY: own-checks check-resets check-flat-timing check-clocks-flat check-hierarchy-hold
+.PHONY: own-checks check-resets check-flat-timing check-clocks-flat check-hierarchy-hold check-views
 
 own-checks: check-resets check-flat-timing check-clocks-flat check-hierarchy-hold
 
@@ -83,8 +83,8 @@ ANTENNA_DIR       ?= $(CHECKS_DIR)/antenna
 ANTENNA_THREADS   ?= 2
 KIT_ANTENNA_DECK  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 KIT_REF           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-ANTENNA_PAIR_GDS  ?= $(PAIR_DIR)/final/rdc_pair.gds
-ANTENNA_TOP_GDS   ?= $(TOP_DIR)/final/holbeach_rdc.gds
+ANTENNA_PAIR_GDS  ?= $(PAIR_DIR)/eco/rdc_pair.gds
+ANTENNA_TOP_GDS   ?= $(TOP_DIR)/eco/holbeach_rdc.gds
 
 # The kit's limits stand: a cumulative ratio of 200 on metal and 20 on
 # vias, and no marker of any other rule.
@@ -141,8 +141,41 @@ endef
 antenna: antenna-pair antenna-top
 
 antenna-pair:
-	$(call antenna_check,rdc_pair,$(ANTENNA_PAIR_GDS),$(ANTENNA_DIR),--def $(PAIR_DIR)/final/rdc_pair.def)
+	$(call antenna_check,rdc_pair,$(ANTENNA_PAIR_GDS),$(ANTENNA_DIR),--def $(PAIR_DIR)/eco/rdc_pair.def)
 
 antenna-top:
-	$(call antenna_check,holbeach_rdc,$(ANTENNA_TOP_GDS),$(ANTENNA_DIR),--def $(TOP_DIR)/final/holbeach_rdc.def \
-	  --lef $(PAIR_DIR)/views/rdc_pair.lef --block rdc_pair=$(PAIR_DIR)/final/rdc_pair.def)
+	$(call antenna_check,holbeach_rdc,$(ANTENNA_TOP_GDS),$(ANTENNA_DIR),--def $(TOP_DIR)/eco/holbeach_rdc.def \
+	  --lef $(PAIR_DIR)/views/rdc_pair.lef --block rdc_pair=$(PAIR_DIR)/eco/rdc_pair.def)
+
+# ------------------------------------------------------------
+# hand-off views of the top
+# ------------------------------------------------------------
+# The LEF against the layout's DEF, and the Liberty views against flat
+# timing of both levels at the slow and fast corners. VIEWS_LEF and
+# VIEWS_FAST_LIB can name a bad input in place of the hand-off's.
+HANDOFF_DIR    ?= $(BUILD)/handoff
+VIEWS_LEF      ?=
+VIEWS_FAST_LIB ?=
+VIEWS_DIR      ?= $(CHECKS_DIR)/views
+VIEWS_ENV       = PDK_ROOT=$(PDK_ROOT) THREADS=$(CHECK_THREADS) STA=$(STA) OPENROAD=$(OPENROAD) \
+                  TOP_HANDOFF=$(HANDOFF_DIR)/holbeach_rdc PAIR_HANDOFF=$(HANDOFF_DIR)/rdc_pair \
+                  TOP_DEF=$(TOP_DIR)/eco/holbeach_rdc.def VIEWS_LEF=$(VIEWS_LEF) VIEWS_FAST_LIB=$(VIEWS_FAST_LIB)
+
+check-views:
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	@$(VIEWS_ENV) CHECK_DIR=$(VIEWS_DIR) $(STA_CHECK) $(FLOW_DIR)/checks/views_check.tcl
+
+# Each must fail: the LEF without the pin fmt_ready, and the slow view
+# given as the fast one.
+.PHONY: check-views-bad-lef check-views-bad-lib
+
+$(BUILD)/tests/cases/holbeach_rdc.lef: $(HANDOFF_DIR)/holbeach_rdc/holbeach_rdc.lef tests/cases/views_lef_pin_missing.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/views_lef_pin_missing.sed $< > $@
+	@! cmp -s $< $@ || { echo "the LEF edit matched nothing"; rm -f $@; exit 1; }
+
+check-views-bad-lef: $(BUILD)/tests/cases/holbeach_rdc.lef
+	@$(MAKE) --no-print-directory check-views VIEWS_LEF=$< VIEWS_DIR=$(CHECKS_DIR)/views_bad_lef
+
+check-views-bad-lib: tests/cases/views_fast_is_slow.env
+	@$(MAKE) --no-print-directory check-views VIEWS_DIR=$(CHECKS_DIR)/views_bad_lib $$(grep -v '^#' $<)
