@@ -49,10 +49,11 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------
 # partition antenna diodes
 # ------------------------------------------------------------
-# The partition's abstract carries no antenna values, so the router
-# cannot see the gates behind its inputs or the metal behind its
-# outputs. A diode goes beside each partition input and beside each
-# gate that a partition output drives.
+# The partition's abstract gives the router the gate and diffusion area
+# at each pin, but the wire behind a pin is still judged from the LEF
+# alone. A diode goes beside each partition input and beside each gate
+# that a partition output drives. The pass is repeated after the last
+# repair, whose buffers start new nets at the partition pins.
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes {}
 
@@ -66,38 +67,68 @@ proc add_diode {net x y} {
   lappend diodes $name
 }
 
-set outward 4000
-foreach partition [$block getInsts] {
-  if {[[$partition getMaster] getName] ne "rdc_pair"} {
-    continue
+# Diodes already on a net, as their locations
+proc net_diodes {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
+      lappend places [[$iterm getInst] getLocation]
+    }
   }
-  set box [$partition getBBox]
-  foreach iterm [$partition getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+  return $places
+}
+
+proc place_partition_diodes {} {
+  global block
+  set outward 4000
+  set near 10000
+  foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ne "rdc_pair"} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      if {$x - [$box xMin] < [$box xMax] - $x} {
-        set x [expr {[$box xMin] - $outward}]
-      } else {
-        set x [expr {[$box xMax] + $outward}]
+    set box [$partition getBBox]
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
       }
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set gate [$load getInst]
-        if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
+      set existing [net_diodes $net]
+      if {[$iterm isInputSignal]} {
+        if {[llength $existing]} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {$x - [$box xMin] < [$box xMax] - $x} {
+          set x [expr {[$box xMin] - $outward}]
+        } else {
+          set x [expr {[$box xMax] + $outward}]
+        }
+        add_diode $net $x $y
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set gate [$load getInst]
+          if {![$load isInputSignal] || [[$gate getMaster] isBlock] || [[$gate getMaster] getName] eq $::diode_cell} {
+            continue
+          }
           lassign [$gate getLocation] x y
-          add_diode $net $x $y
+          set covered 0
+          foreach place $existing {
+            if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) < $near} {
+              set covered 1
+            }
+          }
+          if {!$covered} {
+            add_diode $net $x $y
+          }
         }
       }
     }
   }
 }
+
+place_partition_diodes
 puts "route: [llength $diodes] partition antenna diodes"
 
 global_connect
@@ -157,7 +188,12 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 unset_dont_touch $planned_nets
 repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
+set before [llength $diodes]
+place_partition_diodes
+puts "route: [expr {[llength $diodes] - $before}] partition antenna diodes after the last repair"
+global_connect
 detailed_placement
+set_dont_touch [get_cells $diodes]
 global_route -end_incremental
 if {![file exists $congestion_report]} {
   close [open $congestion_report w]
