@@ -123,17 +123,48 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # Rows stop 2 um short of a partition. Around an SRAM a hard blockage
 # keeps cells a halo away, which leaves the pin edges room for wires.
+# The rows under that halo are cut as well, since their rails would each
+# bring a via stack to TopMetal1 in front of the SRAM's control pins.
 cut_rows -halo_width_x 2 -halo_width_y 2
+
+proc cut_rows_in_box {x0 y0 x1 y1} {
+  set site_width [um $::site_width]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $row_x0) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $::block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$row_x0 + int(ceil(double($x1 - $row_x0) / $site_width)) * $site_width}]
+    set right_sites [expr {($row_x1 - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $::block ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $site_width
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_name} {
     continue
   }
   set box [$inst getBBox]
-  create_blockage -region [list \
+  set halo_box [list \
     [expr {max(0, [ord::dbu_to_microns [$box xMin]] - $sram_halo)}] \
     [expr {max(0, [ord::dbu_to_microns [$box yMin]] - $sram_halo)}] \
     [expr {min($die_width, [ord::dbu_to_microns [$box xMax]] + $sram_halo)}] \
     [expr {min($die_height, [ord::dbu_to_microns [$box yMax]] + $sram_halo)}]]
+  create_blockage -region $halo_box
+  cut_rows_in_box {*}[lmap value $halo_box {um $value}]
 }
 
 # ------------------------------------------------------------

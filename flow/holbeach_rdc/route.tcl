@@ -141,8 +141,10 @@ set_dont_touch [get_cells $diodes]
 # Every north-south wire of the top runs in a 40 um channel or at the
 # die's edges, since partitions and SRAMs leave only Metal5 free. Metal2
 # and Metal4 therefore keep more of their tracks than in a block's rows
-# (0.35 and 0.1 against 0.65 and 0.15), and the channels hold few cells.
-set_global_routing_layer_adjustment Metal2 0.35
+# (0.3 and 0.1 against 0.65 and 0.15). The channels hold few cells, the
+# one beside the SRAM column at 10% density, so few Metal2 tracks go to
+# pin access there.
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.15
