@@ -158,6 +158,47 @@ proc time_session {mode corner parts} {
     dict set result hold_tns [ns [sta::total_negative_slack_cmd min]]
     dict set result hold_fails [sta::endpoint_violation_count min]
 
+    # While the chains shift, a scan flop takes SCD, and the hold of its D
+    # pin matters only in a capture cycle, which this mode does not time.
+    # Those pins are judged apart, and every other endpoint as before.
+    if {$mode eq "shift"} {
+      set capture_pins {}
+      foreach register [all_registers -cells] {
+        set enable [get_pins -quiet [get_full_name $register]/SCE]
+        set data [get_pins -quiet [get_full_name $register]/D]
+        if {$enable ne "" && $data ne "" && [sta::pin_sim_logic_value $enable] eq "1"} {
+          lappend capture_pins $data
+        }
+      }
+      if {[llength $capture_pins] == 0} {
+        error "no scan flop found with its enable held at 1"
+      }
+      set capture_paths [find_timing_paths -to $capture_pins -path_delay min -group_path_count 1]
+      set capture_worst [get_property [lindex $capture_paths 0] slack]
+      dict set result capture_hold_wns [format %.3f $capture_worst]
+      dict set result capture_hold_pin [get_full_name [get_property [lindex $capture_paths 0] endpoint]]
+      array set is_capture {}
+      foreach pin $capture_pins {
+        set is_capture([get_full_name $pin]) 1
+      }
+      set shift_worst ""
+      foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1] {
+        if {[info exists is_capture([get_full_name [get_property $path endpoint]])]} {
+          continue
+        }
+        set slack [get_property $path slack]
+        if {$shift_worst eq "" || $slack < $shift_worst} {
+          set shift_worst $slack
+        }
+      }
+      if {$shift_worst eq ""} {
+        error "no shift path found outside the scan flops' data pins"
+      }
+      dict set result hold_wns [format %.3f $shift_worst]
+      dict set result hold_fails [expr {$shift_worst < 0 ? "some" : 0}]
+      dict set result hold_tns -
+    }
+
     # Every reset pin that is not held by case analysis must carry a
     # recovery and a removal check.
     set reset_ports {}
@@ -421,6 +462,15 @@ if {[llength $timed]} {
       if {[negative [dict get $result $key]]} {
         lappend broken "$name $key [dict get $result $key]"
       }
+    }
+  }
+  puts "In shift mode the hold figures leave out the data pins of scan flops, which the"
+  puts "chains do not use; their worst hold, for a capture cycle, is reported and not judged:"
+  foreach name $timed {
+    set result $results($name)
+    if {[dict exists $result capture_hold_wns]} {
+      puts [format "%-6s %-6s %9s   %s" [dict get $result mode] [dict get $result corner] \
+        [dict get $result capture_hold_wns] [dict get $result capture_hold_pin]]
     }
   }
   puts ""
