@@ -122,6 +122,10 @@ module holbeach_rdc_tb;
   event             burst_started;
   int               pooled_errors [8];
   int               pooled_bits [8];
+  real              smp_edge_time [4];
+  int               lead_low;
+  int               lead_high;
+  int               handshake_misses;
 
   function automatic void fail(string message);
     $display("ERROR %0t: %s", $time, message);
@@ -189,6 +193,7 @@ module holbeach_rdc_tb;
   task automatic record_samples(int k);
     forever begin
       @(posedge clk_smp[k]);
+      smp_edge_time[k] = $realtime;
       track_check[2*k].push_sample(int'($signed(afe_sample[k][5:0])));
       track_check[2*k+1].push_sample(int'($signed(afe_sample[k][11:6])));
     end
@@ -1522,6 +1527,344 @@ module holbeach_rdc_tb;
     stop_pair(k, 4, rng.range(0, 100));
   endtask
 
+  // ------------------------------------------------------------
+  // COMMIT timed against the packer
+  // ------------------------------------------------------------
+
+  // history index of the n-th clk_smp edge of pair k after a time to come
+  function automatic int edge_after(int k, real when, int n);
+    return track_check[2*k].history.size() - 1 + int'($floor((when - smp_edge_time[k]) / SMP_PERIOD)) + n;
+  endfunction
+
+  // waits for a track that runs with its start found and no word held back
+  task automatic wait_aligned(int t);
+    int waited;
+    waited = 0;
+    while ((track_check[t].candidates.size() != 1 || track_check[t].epoch_words < 3 || track_check[t].waiting.size() != 0)
+           && waited < 20000) begin
+      @(posedge clk_fmt);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("track %0d did not line up with the model after a restart", t));
+  endtask
+
+  // A single COMMIT frame is written at ring edge X. The load request then
+  // crosses back on the next two ring edges, the station freezes at X + 3
+  // and the acknowledge needs two clk_smp edges (e1, e2). The load ends in
+  // the cycle after e2, mark_q is set at e3 and e4 takes the marked sample.
+  function automatic real freeze_edge(real header_time, int hop);
+    return header_time + (5.5 + real'(hop)) * RING_PERIOD;
+  endfunction
+
+  task automatic commit_frame(int t);
+    bit [8:0] burst [$];
+    bit [8:0] reply [$];
+    burst = '{{1'b1, 2'b10, 2'b00, 4'(t/2 + 1)}, {1'b0, 8'((t % 2) * 32) + REG_COMMIT}, 9'h001};
+    ring_burst(burst, reply);
+    if (reply[0][5:4] !== 2'b10)
+      fail($sformatf("track %0d: timed COMMIT came back %03h", t, reply[0]));
+  endtask
+
+  // Outputs the interpolator skips over the next samples, from the phase
+  // and frequency of the aligned model. Each skip takes one from the
+  // distance between the packed bits and the marked bit.
+  function automatic int skips_ahead(int t, int samples);
+    rdc_track_model m;
+    longint step;
+    m = track_check[t].candidates[0].model;
+    step = m.freq >>> 8;
+    if (step <= 0)
+      return 0;
+    return int'((m.tau + longint'(samples) * step) / 65536) - int'(m.tau / 65536);
+  endfunction
+
+  // An untimed mark gives the distance from the bits packed before the
+  // frame to the marked bit, and confirms the handshake timing.
+  task automatic measure_mark_lead(int t);
+    int        k;
+    int        now_index;
+    int        mark_index;
+    int        start;
+    int        skips;
+    longint    bits_now;
+    bit [39:0] load_before;
+    bit [39:0] load_after;
+
+    k = t / 2;
+    wait_aligned(t);
+    read_load_registers(t, load_before);
+    track_check[t].hold++;
+    @(negedge clk_ring);
+    #1;
+    now_index  = track_check[t].history.size() - 1;
+    bits_now   = track_check[t].model_bits_after(now_index);
+    mark_index = edge_after(k, freeze_edge($realtime - 1.0 + RING_PERIOD, k + 1), 4);
+    skips      = skips_ahead(t, mark_index + 8 - now_index);
+    commit_frame(t);
+    repeat (16) @(negedge clk_ring);
+    read_load_registers(t, load_after);
+    if (load_after == load_before || bits_now < 0)
+      fail($sformatf("track %0d: no mark after a timed COMMIT", t));
+    else begin
+      start = track_check[t].candidates[0].start;
+      if (start + int'(load_after[39:24]) != mark_index)
+        handshake_misses++;
+      lead_low  = int'(16 * longint'(load_after[15:0]) + longint'(load_after[19:16]) - bits_now)
+                  - (start + int'(load_after[39:24]) - now_index) + skips;
+      lead_high = lead_low;
+      last_mark_sample[t] = {16'h0, load_after[39:24]};
+      track_check[t].add_mark(longint'(load_after[39:24]), held[t], longint'(load_after[15:0]), int'(load_after[19:16]));
+      $display("track %0d: mark %0d bits ahead of the marked sample, sample %0d expected at %0d", t, lead_low,
+               start + int'(load_after[39:24]), mark_index);
+    end
+    track_check[t].release_hold();
+  endtask
+
+  // Bit of a mark at this history index, from a copy of the aligned model
+  // run over the samples recorded so far. The marked gain output k becomes
+  // bit k + 30. Also gives the history index where output k was made.
+  function automatic longint marked_bit(int t, int mark_index, output int output_index);
+    rdc_track_model copy;
+    rdc_candidate   c;
+    c = track_check[t].candidates[0];
+    copy = new c.model;
+    copy.add_mark(longint'(mark_index - c.start), held[t]);
+    for (int n = c.next; n < track_check[t].history.size(); n++) begin
+      copy.step(track_check[t].history[n]);
+      foreach (copy.mark_delay[i])
+        if (copy.mark_delay[i] != 0) begin
+          output_index = n;
+          return copy.output_count - 1 + 30;
+        end
+    end
+    output_index = -1;
+    return -1;
+  endfunction
+
+  // The mark lands on the last bit of the word at which a stop takes
+  // effect, so the track holds mark_done with its gate closed until the
+  // pair reset. The LOAD registers must then keep the record through the
+  // restart. The held values are committed again, so the words do not
+  // depend on where the mark falls. A mark that misses bit 15 is left to
+  // complete. The distance to the marked bit changes by one with the place
+  // of the interpolator's skipped outputs, so each try picks one of the
+  // distances seen so far.
+  task automatic mark_on_stop_word(int t, output bit hit);
+    int        k;
+    int        now_index;
+    int        mark_index;
+    int        output_index;
+    int        start;
+    int        lead;
+    int        skips;
+    longint    bits_now;
+    longint    mark_bit;
+    bit        stopping;
+    real       header_time;
+    bit [39:0] load_before;
+    bit [39:0] load_stop;
+    bit [39:0] load_after;
+    longint    words;
+
+    k = t / 2;
+    hit = 0;
+    wait_aligned(t);
+    read_load_registers(t, load_before);
+    set_ready(0);
+    track_check[t].hold++;
+
+    // header at the ring edge whose mark should reach bit 15
+    lead = rng.range(lead_low, lead_high);
+    for (int tries = 0; tries < 64; tries++) begin
+      @(negedge clk_ring);
+      #1;
+      header_time = $realtime - 1.0 + RING_PERIOD;
+      now_index   = track_check[t].history.size() - 1;
+      bits_now    = track_check[t].model_bits_after(now_index);
+      mark_index  = edge_after(k, freeze_edge(header_time, k + 1), 4);
+      if (bits_now < 0)
+        continue;
+      skips = skips_ahead(t, mark_index + 8 - now_index);
+      if ((bits_now + mark_index - now_index + lead - skips) % 16 == 15)
+        break;
+    end
+    commit_frame(t);
+
+    // The marked bit is packed 45 outputs after output k and four edges
+    // behind the model. quiesce should arrive about eight edges before
+    // that, and takes up to four edges from here.
+    while (track_check[t].history.size() - 1 < mark_index + 16)
+      @(posedge clk_smp[k]);
+    mark_bit = marked_bit(t, mark_index, output_index);
+    stopping = mark_bit >= 0 && mark_bit % 16 == 15;
+    if (stopping) begin
+      while (track_check[t].history.size() - 1 < output_index + 45 + 4 - 8 - 4)
+        @(posedge clk_smp[k]);
+      raise_fmt_stop(k);
+    end
+    repeat (12) @(negedge clk_ring);
+
+    read_load_registers(t, load_stop);
+    if (load_stop != load_before) begin
+      start = track_check[t].candidates[0].start;
+      if (start + int'(load_stop[39:24]) != mark_index
+          || 16 * longint'(load_stop[15:0]) + longint'(load_stop[19:16]) != mark_bit)
+        handshake_misses++;
+      lead = int'(16 * longint'(load_stop[15:0]) + longint'(load_stop[19:16]) - bits_now)
+             - (start + int'(load_stop[39:24]) - now_index) + skips;
+      lead_low  = (lead < lead_low) ? lead : lead_low;
+      lead_high = (lead > lead_high) ? lead : lead_high;
+      last_mark_sample[t] = {16'h0, load_stop[39:24]};
+      track_check[t].add_mark(longint'(load_stop[39:24]), held[t], longint'(load_stop[15:0]), int'(load_stop[19:16]));
+    end
+    else if (!stopping)
+      fail($sformatf("track %0d: no mark after a timed COMMIT", t));
+    track_check[t].release_hold();
+    set_ready(1);
+    if (!stopping)
+      return;
+
+    wait (fmt_pair_parked[k]);
+    #1;
+    words = track_check[t].epoch_words;
+    hit = load_stop != load_before && load_stop[19:16] == 4'd15 && load_stop[15:0] == 16'(words - 1);
+    $display("track %0d: mark at word %0d bit %0d, stop after %0d words%s", t, load_stop[15:0], load_stop[19:16],
+             words, hit ? ", on the last bit" : "");
+    stop_pair(k, 4, rng.range(0, 50));
+    read_load_registers(t, load_after);
+    if (load_after != load_stop)
+      fail($sformatf("track %0d LOAD registers %010h after a stop on the marked word, %010h before", t, load_after,
+                     load_stop));
+  endtask
+
+  // A COMMIT load ends in the cycle before quiesce arrives, with the packer
+  // at a word boundary. The gate closes at once and the mark is dropped, so
+  // once the track has stopped STATUS[2] must read 0 and the LOAD registers
+  // stay as they are. fmt_ready is held low so that the pair stays in DRAIN
+  // while STATUS is read.
+  task automatic load_at_stop_boundary(int t, output bit hit);
+    int        k;
+    int        now_index;
+    int        e1_index;
+    int        e3_index;
+    longint    bits_now;
+    longint    bits_e3;
+    real       header_time;
+    real       e1_time;
+    bit        stopping;
+    bit        timed;
+    bit [7:0]  status;
+    bit [39:0] load_before;
+    bit [39:0] load_after;
+    longint    words;
+
+    k = t / 2;
+    hit = 0;
+    stopping = 0;
+    timed = 0;
+    bits_e3 = -1;
+    wait_aligned(t);
+    read_load_registers(t, load_before);
+    set_ready(0);
+    track_check[t].hold++;
+
+    // header at the ring edge that should leave the packer empty after e3
+    for (int tries = 0; tries < 64; tries++) begin
+      @(negedge clk_ring);
+      #1;
+      header_time = $realtime - 1.0 + RING_PERIOD;
+      now_index   = track_check[t].history.size() - 1;
+      bits_now    = track_check[t].model_bits_after(now_index);
+      e3_index    = edge_after(k, freeze_edge(header_time, k + 1), 3);
+      if (bits_now >= 0 && (bits_now + e3_index - 4 - now_index) % 16 == 0)
+        break;
+    end
+
+    fork
+      commit_frame(t);
+      begin
+        @(burst_started);
+        #(freeze_edge($realtime, k + 1) - $realtime + 0.01);
+        @(posedge clk_smp[k]);
+        #0.01;
+        e1_index = track_check[t].history.size() - 1;
+        e1_time  = smp_edge_time[k];
+        bits_e3  = track_check[t].model_bits_after(e1_index - 2);
+        if (bits_e3 >= 0 && bits_e3 % 16 == 0) begin
+          fmt_stop_req[k] = 1;
+          stop_request_time[k] = $realtime;
+          stop_armed[k] = 0;
+          stopping = 1;
+          @(posedge clk_fmt);
+          timed = $realtime < e1_time + SMP_PERIOD - 0.01;
+        end
+      end
+    join
+
+    if (!stopping) begin
+      // an ordinary mark, which also confirms the handshake timing
+      repeat (12) @(negedge clk_ring);
+      read_load_registers(t, load_after);
+      if (load_after == load_before)
+        fail($sformatf("track %0d: no mark after a timed COMMIT", t));
+      else begin
+        if (track_check[t].candidates[0].start + int'(load_after[39:24]) != e1_index + 3)
+          handshake_misses++;
+        last_mark_sample[t] = {16'h0, load_after[39:24]};
+        track_check[t].add_mark(longint'(load_after[39:24]), held[t], longint'(load_after[15:0]),
+                                int'(load_after[19:16]));
+      end
+      track_check[t].release_hold();
+      set_ready(1);
+      return;
+    end
+
+    repeat (6) @(negedge clk_ring);
+    ring_read(k + 1, 8'((t % 2) * 32) + REG_STATUS, status);
+    track_check[t].release_hold();
+    set_ready(1);
+    wait (fmt_pair_parked[k]);
+    #1;
+    words = track_check[t].epoch_words;
+    hit = timed && status[0] && 16 * words == bits_e3;
+    $display("track %0d: load ended as quiesce arrived, stop after %0d words, %0d expected, STATUS %02h%s", t, words,
+             bits_e3 / 16, status, hit ? ", at the boundary" : "");
+    if (hit && status[2:0] !== 3'b001)
+      fail($sformatf("track %0d STATUS %02h after its mark was dropped at the stop", t, status));
+    stop_pair(k, 4, rng.range(0, 50));
+    read_load_registers(t, load_after);
+    if (load_after != load_before)
+      fail($sformatf("track %0d LOAD registers %010h after a mark dropped at the stop, %010h before", t, load_after,
+                     load_before));
+  endtask
+
+  // both cases on one track, each tried until it has been met
+  task automatic stop_aligned_commits(int t);
+    bit hit;
+    int tries;
+    handshake_misses = 0;
+    measure_mark_lead(t);
+    tries = 0;
+    hit = 0;
+    while (!hit && tries < 16) begin
+      mark_on_stop_word(t, hit);
+      tries++;
+    end
+    if (!hit)
+      fail($sformatf("track %0d: no stop took effect on a word whose last bit was marked, %0d tries", t, tries));
+    tries = 0;
+    hit = 0;
+    while (!hit && tries < 12) begin
+      load_at_stop_boundary(t, hit);
+      tries++;
+    end
+    if (!hit)
+      fail($sformatf("track %0d: no load ended as quiesce arrived at a boundary, %0d tries", t, tries));
+    if (handshake_misses != 0)
+      fail($sformatf("track %0d: %0d marks off the sample that the bench expected", t, handshake_misses));
+  endtask
+
   // programming survives a restart, and a write while parked lands
   task automatic test_restart();
     bit [39:0] load_before [8];
@@ -1582,6 +1925,8 @@ module holbeach_rdc_tb;
         fail($sformatf("track %0d LOAD registers %010h after a COMMIT under quiesce, %010h before",
                        t, load_after, load_before[t]));
     end
+
+    stop_aligned_commits(1);
   endtask
 
   // ------------------------------------------------------------
@@ -1812,7 +2157,7 @@ module holbeach_rdc_tb;
       "channel":   limit_us = 800.0;
       "dr3_asperity": limit_us = 120.0;
       "dr4_live_config": limit_us = 300.0;
-      "dr6_restart_config": limit_us = 150.0;
+      "dr6_restart_config": limit_us = 200.0;
       default:     limit_us = 100.0;
     endcase
     void'($value$plusargs("limit_us=%f", limit_us));

@@ -445,6 +445,23 @@ package rdc_tb_pkg;
       return 16 * (epoch_words + c.model.words.size()) + c.model.word_fill;
     endfunction
 
+    // Bits the aligned model has packed once it has taken the sample of this
+    // history index. Unlike model_bits_through it also answers while words
+    // are held for a mark, so the index must lie ahead of any mark to come.
+    function longint model_bits_after(int history_index);
+      rdc_candidate c;
+      if (candidates.size() != 1 || broken || !active)
+        return -1;
+      c = candidates[0];
+      while (c.next <= history_index && c.next < history.size()) begin
+        c.model.step(history[c.next]);
+        c.next++;
+      end
+      if (c.next != history_index + 1)
+        return -1;
+      return 16 * c.model.word_count + c.model.word_fill;
+    endfunction
+
     // decided bits against the written bits from bit first_bit on
     function int check_written(rdc_signal_gen gen, int first_bit, output longint lag);
       int     errs;
