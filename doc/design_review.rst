@@ -267,25 +267,30 @@ mode.
      - ``rdc_config_loader``
      - 186
      - ``~gate_enable`` inverted in ``done_seen_q`` of ``u_trk1_loader``
-     - Not killed, and not equivalent. The change acts only while the gate
-       is closed with ``mark_done`` high, which needs the marked bit to be
-       the last of its word and the stop to take effect at that word's
-       end. The status toggle then changes every cycle until the pair
-       reset, and the station can take the status record after the reset
-       has cleared it, so LOAD_WORD, LOAD_BIT and LOAD_SAMPLE would read 0.
-       No short run places a stop on the word of a mark.
+     - Killed by ``dr6_restart_config`` (seed 11). The change acts only
+       while the gate is closed with ``mark_done`` high, which needs the
+       marked bit to be the last of its word and the stop to take effect at
+       that word's end. The run places the mark there, with the marked
+       sample predicted from the ring edge of the COMMIT and the marked bit
+       from a copy of the model. The mutant toggles the status every cycle
+       until the pair reset, the station takes the cleared record, and the
+       LOAD registers read 0 after the restart.
    * - pair 100
      - ``rdc_config_loader``
      - 153
      - ``quiesce`` inverted in ``gate_enable | quiesce`` of
        ``u_trk1_loader.mark_q``
-     - Not killed, and not equivalent. The two differ only when a COMMIT
-       load completes in the cycle that ``quiesce`` arrives with the
-       track at a word boundary. The RTL drops that mark, while the mutant
-       holds it and STATUS[2] reads 1 until the pair reset that follows
-       the drain. This needs the load, the stop and the packer to line up
-       to one ``clk_smp`` cycle.
+     - Killed by ``dr6_restart_config`` (seed 11). The two differ only when
+       a COMMIT load completes in the cycle before ``quiesce`` arrives with
+       the track at a word boundary. The run times the COMMIT from the ring
+       edge and the stop request from the ``clk_smp`` edges, so that the
+       packer is empty in that cycle. The RTL drops the mark, while the
+       mutant holds it and STATUS[2] reads 1 during the drain.
 
-With the extended run the top catches 28 of 30 mutants and 19 of 20
-control mutants, against 18 of 20 before, and the partition still catches
-30 of 30 and 18 of 20. The bars are 85% and 70%.
+With the timed COMMITs the partition catches 30 of 30 mutants and 20 of 20
+control mutants, against 18 of 20 before. The check was run on a copy of
+the partition's sign-off configuration without the ``stop_restart`` run of
+seed 32, because it stops when any run fails with no mutant on, and that
+run is a listed known miss. The top was not checked again, and with the
+earlier runs it caught 28 of 30 mutants and 19 of 20 control mutants. The
+bars are 85% and 70%.

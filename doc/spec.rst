@@ -886,7 +886,11 @@ Run                     Stimulus                                                
                         16 commits per seed, seeds 8, 9 and 10 in one run              against the model
 ``dr6_restart_config``  non-default settings, stop and restart, writes while parked,   both tracks against the model after the restart, no load started
                         then a COMMIT of each track that reaches its station 0.5 to    by the late COMMIT (STATUS[1] clear, a write of a held value taken),
-                        8 ns after the stop controller registers ``quiesce``           LOAD registers unchanged after the restarts
+                        8 ns after the stop controller registers ``quiesce``, then     LOAD registers unchanged after the restarts, STATUS[2] clear once
+                        COMMITs of track 1 timed from the model so that a mark falls   the track of a dropped mark has stopped, both cases met within 16
+                        on the last bit of the word where a stop takes effect, or a    and 12 tries
+                        load ends in the cycle before ``quiesce`` arrives at a word
+                        boundary
 ``r21_phase_steps``     forward and backward phase steps in the AFE signal             phase held at 0 and wrapped forward, every bit against the model
 ======================  =============================================================  ====================================================================
 
