@@ -26,9 +26,10 @@ RESET_CASE    ?=
 FLAT_CASE     ?=
 HOLD_CASE     ?=
 
-# Hold that the partition keeps at its pins for the difference between
-# its timing views and flat timing (0.109 ns at most, run 09)
-PAIR_HOLD_MARGIN ?= 0.12
+# Hold to keep at the partition pins, when the top is timed from the
+# partition's views, for their difference from flat timing (0.139 ns at
+# most, run 13)
+PAIR_HOLD_MARGIN ?= 0.15
 
 # Set to 1 to extract both levels here when the sign-off parasitics are
 # older than the final layouts

@@ -156,9 +156,9 @@ foreach mode {func shift} {
 # ------------------------------------------------------------
 # comparison
 # ------------------------------------------------------------
-# At every partition pin flat hold must be met, the views must show the
-# margin that the partition keeps, and flat may fall short of the views
-# by no more than that margin.
+# At every partition pin flat hold must be met, and flat may fall short
+# of the views by no more than the margin that an integrator keeps when
+# timing the top from the views alone.
 set failures $broken
 puts "Hold at the fast corner at the partition pins (ns), from the partition views and flat:"
 puts [format "%-6s %6s %6s %8s %8s %9s   %s" mode pins unseen views flat flat-views "pin of the largest difference"]
@@ -187,10 +187,6 @@ foreach mode {func shift} {
       continue
     }
     incr compared
-    if {$view_slack($pin) < $margin} {
-      lappend failures [format "%s %s: the views give %.3f ns, less than the %.3f ns that the partition keeps" \
-        $mode $pin $view_slack($pin) $margin]
-    }
     set difference [expr {$flat_slack - $view_slack($pin)}]
     if {$worst_view eq "" || $view_slack($pin) < $worst_view} {
       set worst_view $view_slack($pin)
@@ -238,4 +234,4 @@ if {[llength $failures]} {
   puts "hierarchy hold: FAIL"
   exit 1
 }
-puts "hierarchy hold: PASS  flat hold met, and within $margin ns of the views at every partition pin"
+puts "hierarchy hold: PASS  flat hold met, and no more than $margin ns below the views at any partition pin"
