@@ -1,18 +1,18 @@
 name,figure,value
 holbeach_rdc,bench_fmt_words_per_kcycle,1000
-holbeach_rdc,cell_area_um2,279051
+holbeach_rdc,cell_area_um2,276397
 holbeach_rdc,core_area_um2,4.10685e+06
 holbeach_rdc,die_area_um2,4.12935e+06
 holbeach_rdc,excepted_endpoints,704
 holbeach_rdc,exceptions,21
-holbeach_rdc,hold_slack_ns,0.104831
+holbeach_rdc,hold_slack_ns,0.012423
 holbeach_rdc,max_delays_ns,19.218
 holbeach_rdc,period_ns,7.35
-holbeach_rdc,power_mw,158.563
-holbeach_rdc,setup_slack_ns,0.749501
+holbeach_rdc,power_mw,157.464
+holbeach_rdc,setup_slack_ns,0.526716
 holbeach_rdc,synth_cells,7552
 holbeach_rdc,timed_endpoints,14125
-holbeach_rdc,wire_length_um,1.63093e+06
+holbeach_rdc,wire_length_um,1.60205e+06
 rdc_pair,bench_fmt_words_per_kcycle,1000
 rdc_pair,cell_area_um2,343894
 rdc_pair,core_area_um2,565402
