@@ -1,0 +1,832 @@
+.. ------------------------------------------------------------
+.. integration.rst   holbeach_rdc as a hard macro in the chip
+.. ------------------------------------------------------------
+
+=========================================
+Holbeach-RDC Integration Datasheet
+=========================================
+
+``holbeach_rdc`` is handed to the chip as one hard macro of
+2,570.40 um x 1,606.50 um in IHP SG13G2. It holds the four partitions
+``u_pair0`` to ``u_pair3``, the column of eight two-port SRAMs and the
+top's own logic, and it has its own power grid up to TopMetal2. Every
+view that the chip needs stands in ``build/handoff/holbeach_rdc/``
+(section 11), all taken from the output of the ECO stage. The
+partition's folder ``build/handoff/rdc_pair/`` is needed only to time the
+block flat. The ports, the ring protocol and the registers are given in
+the Holbeach-RDC Interface Specification, and the function in the
+Holbeach-RDC Read Channel Specification.
+
+Each figure names the run it comes from. Run 07 is the recorded sign-off
+of both levels, and run 15 is the final rebuild of both levels through
+sign-off, whose figures are used where its build had written them.
+
+1 Outline and pins
+==================
+
+1.1 Outline
+-----------
+
+The block is a rectangle with its origin at the south-west corner. Its
+main figures are listed below.
+
+==============================  ===================================================
+Item                            Value
+==============================  ===================================================
+Size                            2,570.40 um x 1,606.50 um (4.129 mm2), run 07
+Aspect                          1.6 : 1, wider than tall
+Rows and sites                  3.78 um rows, 0.48 um sites (``CoreSite``)
+Signal routing                  Metal1 to Metal5
+Supply grid                     Metal1 rails, Metal5, TopMetal1 and TopMetal2 straps
+Pins                            424 signal pins, ``VDD`` and ``VSS``
+Supplies                        one domain, 1.2 V nominal
+==============================  ===================================================
+
+The partitions fill the west part of the block in a row, each with a
+39.84 um channel east of it, behind a 39.84 um band of port buffers along
+the west edge. The SRAM column and a 100 um strip with the formatter
+port, the ring controller and the reset and stop controllers take the
+east part.
+
+1.2 Pin map
+-----------
+
+The pins are grouped by interface on the four edges, so that each group
+faces the logic that uses it. Pins on the west and east edges are Metal3
+shapes of 0.72 um x 0.2 um, and pins on the south and north edges are
+Metal4 shapes of 0.2 um x 0.72 um, all at the die edge. The table gives
+each group with the span that its pins take along the edge, measured
+from the south-west corner, as the hand-off LEF of run 15 gives them.
+
+==========  =================================================  ======  ============================
+Edge        Ports                                              Layer   Span (um)
+==========  =================================================  ======  ============================
+West        ``afe_sample0[5:0]``                               Metal3  y 372.86 to 377.26
+West        ``afe_sample1[5:0]``                               Metal3  y 412.34 to 416.74
+West        ``afe_sample2[5:0]``                               Metal3  y 441.74 to 446.14
+West        ``afe_sample3[5:0]``                               Metal3  y 467.78 to 472.18
+West        ``clk_smp0``, ``afe_clk_stop[0]``                  Metal3  y 738.26 to 739.30
+West        ``clk_smp1``, ``afe_clk_stop[1]``                  Metal3  y 778.58 to 779.62
+West        ``clk_smp2``, ``afe_clk_stop[2]``                  Metal3  y 827.30 to 828.34
+West        ``clk_smp3``, ``afe_clk_stop[3]``                  Metal3  y 866.78 to 867.82
+West        ``afe_sample0[11:6]``                              Metal3  y 1,134.74 to 1,139.14
+West        ``afe_sample1[11:6]``                              Metal3  y 1,160.78 to 1,165.18
+West        ``afe_sample2[11:6]``                              Metal3  y 1,189.34 to 1,193.74
+West        ``afe_sample3[11:6]``                              Metal3  y 1,229.66 to 1,234.06
+South       ``wbus_in[35:0]``                                  Metal4  x 427.10 to 460.90
+South       ``wbus_in[71:36]``                                 Metal4  x 851.42 to 885.22
+South       ``wbus_in[107:72]``                                Metal4  x 1,275.74 to 1,309.54
+South       ``wbus_in[143:108]``                               Metal4  x 1,700.06 to 1,733.86
+North       ``wbus_out[35:0]``                                 Metal4  x 428.06 to 461.86
+North       ``wbus_out[71:36]``                                Metal4  x 852.38 to 886.18
+North       ``wbus_out[107:72]``                               Metal4  x 1,276.70 to 1,310.50
+North       ``wbus_out[143:108]``                              Metal4  x 1,701.02 to 1,734.82
+East        ``clk_fmt``, ``fmt_ready``, ``fmt_valid``,         Metal3  y 643.34 to 782.98
+            ``fmt_stop_req[3:0]``, ``fmt_data[31:0]``,
+            ``fmt_track[2:0]``, ``fmt_pair_parked[3:0]``
+East        ``clk_ring``, ``rst_n``, ``scan_en``,              Metal3  y 823.94 to 962.74
+            ``test_mode``, ``ring_in[8:0]``,
+            ``ring_out[8:0]``, ``scan_in[5:0]``,
+            ``scan_out[5:0]``
+==========  =================================================  ======  ============================
+
+The west edge carries 56 pins, the south and north edges 144 each and the
+east edge 80. The bits of each AFE and write-data group are placed in
+bit order. The pins of the two east groups are placed in no fixed order
+within their spans, and the LEF gives each one. The floorplan holds each
+group within the region below in every layout of the block.
+
+=========================================  ============================================
+Group                                      Region allowed by the floorplan (um)
+=========================================  ============================================
+``afe_sample`` k ``[5:0]``                 y 347.42 + 40 k to 377.42 + 40 k, west
+``afe_sample`` k ``[11:6]``                y 1,109.09 + 40 k to 1,139.09 + 40 k, west
+``clk_smp`` k, ``afe_clk_stop[k]``         y 738.25 + 40 k to 748.25 + 40 k, west
+``wbus_in`` and ``wbus_out`` slice c       x 426.32 + 424.32 c to 462.16 + 424.32 c
+Formatter port and ``clk_fmt``             y 643.25 to 783.25, east
+Ring, reset, test and ``clk_ring``         y 823.25 to 963.25, east
+=========================================  ============================================
+
+2 Routing over the block
+========================
+
+The block leaves no layer free above it. Its LEF closes every layer from
+Metal1 to TopMetal2 over the whole outline, and only the pins are open
+(run 15). Inside the block Metal5 carries the AFE samples and the
+partitions' words east-west over the partitions, and TopMetal1 and
+TopMetal2 carry the block's grid. Chip wires must therefore go around
+the block, and they reach it at its pins alone. The write-data pins leave
+the south and north edges at four places 424.32 um apart, in line with
+the channels east of each partition.
+
+3 Supply
+========
+
+3.1 Supply pins
+---------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the
+SRAMs, whose ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to it
+inside. The grid is listed below by layer.
+
+============  ===========  ===========================================================
+Layer         Direction    Straps
+============  ===========  ===========================================================
+Metal1        east-west    0.44 um rails on every cell row
+Metal4        north-south  straps of the partitions, the partitions' supply pins
+Metal5        east-west    1.6 um over the partitions at 40.32 um, 2.0 um over the SRAMs at 12 um
+TopMetal1     north-south  2.2 um, VSS 22.2 um east of VDD, one pair every 75.6 um
+TopMetal2     east-west    2.2 um, VSS 22.2 um north of VDD, one pair every 75.6 um
+============  ===========  ===========================================================
+
+The supply pins are listed below, as the hand-off LEF of run 15 gives
+them.
+
+=====  ==========  ======================================  =============================================
+Net    Layer       Shapes                                  Position (um)
+=====  ==========  ======================================  =============================================
+VDD    TopMetal2   21 straps, 2.2 um, the whole width      y 16.28 + 75.6 n to 18.48 + 75.6 n, n = 0 to 20
+VSS    TopMetal2   21 straps, 2.2 um, the whole width      y 38.48 + 75.6 n to 40.68 + 75.6 n, n = 0 to 20
+VDD    TopMetal1   34 strap ends on each of south, north   x 13.46 + 75.6 n to 15.66 + 75.6 n, n = 0 to 33
+VSS    TopMetal1   34 strap ends on each of south, north   x 35.66 + 75.6 n to 37.86 + 75.6 n, n = 0 to 33
+=====  ==========  ======================================  =============================================
+
+The TopMetal2 straps are the main pins. They run the whole width of the
+block, and the chip grid must join every one of them on TopMetal2 at the
+west and east edges. TopMetal2 is the last metal of the kit, so no
+layer above can reach the block's grid inside the outline. The TopMetal1
+strap ends at the south and north edges are pins as well, and a chip
+grid may join them there on TopMetal1.
+
+3.2 IR drop
+-----------
+
+The static IR-drop limit is 3% of the supply and is split between the
+levels, because their drops add. A partition may drop 1.5% (18 mV at
+1.2 V) inside itself, and the top may drop 1.5% from its TopMetal2 pins
+to the partition and SRAM pins. Both shares of the 3% are given to the
+block's two levels, counted from the TopMetal2 pins down, so the limits
+leave none of it to the chip, and the chip's drop to those pins adds to
+the block's. The measured drops are listed below.
+
+=============================  ==========  ============  =====
+Share                          Limit       Measured      Run
+=============================  ==========  ============  =====
+Inside a partition             1.5%        0.087%        07
+Top, pins to partition pins    1.5%        0.42%         07
+=============================  ==========  ============  =====
+
+The block drew 158.6 mW in the workload run (run 07).
+
+4 Clocks
+========
+
+4.1 Clock ports
+---------------
+
+Six clock ports enter the block. In functional mode they are mutually
+asynchronous, and each sample clock may be stopped by the AFE (section
+5.2). The table gives each port's load, which is the capacitance of its
+clock pin in the hand-off Liberty views of run 15 at the slow, typical
+and fast corners. The view lumps the wire behind the pin into this
+figure.
+
+==============  ========  ======  ==========  =========  =========
+Port            Period    Edge    Slow (fF)   Typ (fF)   Fast (fF)
+==============  ========  ======  ==========  =========  =========
+``clk_smp0``    7.35 ns   west    52.5        47.8       43.3
+``clk_smp1``    7.35 ns   west    141.5       128.4      115.6
+``clk_smp2``    7.35 ns   west    18.9        20.0       21.4
+``clk_smp3``    7.35 ns   west    18.6        19.7       21.1
+``clk_fmt``     7.518 ns  east    18.1        19.3       20.7
+``clk_ring``    40 ns     east    18.4        19.5       21.0
+==============  ========  ======  ==========  =========  =========
+
+The insertion counts from the port to the latest register clock pin, and
+the skew is the spread of the registers' mean arrivals within a domain,
+both from the flat clock report of both levels at the slow corner. The
+figures are listed below.
+
+==================================  ==========  ========  =====
+Figure                              Measured    Limit     Run
+==================================  ==========  ========  =====
+Insertion, ``clk_smp0`` to ``3``    2.316 ns    4.6 ns    07
+Insertion, ``clk_ring``             2.155 ns    4.6 ns    07
+Insertion, ``clk_fmt``              1.445 ns    2.7 ns    07
+Skew, worst domain (``clk_smp3``)   0.510 ns    0.7 ns    07
+Clock slew, typical corner          107.5 ps    n/a       07
+==================================  ==========  ========  =====
+
+The insertion of the sample clocks is the worst of the four. Each port's
+tree is the top's tree to its buffers and registers with the partitions'
+own trees behind it. The top balances its tree to the buffer column
+against the tree inside the partition, and it delays the earlier of each
+partition's two clock pins until both arrive within half a buffer stage
+at the slow corner (run 05).
+
+4.2 Shift mode
+--------------
+
+In shift mode the tester drives one 25 MHz test clock (``clk_test``,
+40 ns) onto all six clock ports, with ``scan_en`` and ``test_mode`` high
+and ``rst_n`` high. The chains then cross between the six trees, so the
+chip must bring the test clock to the six ports with no more skew than
+the block assumed. The shift constraints give ``clk_test`` 0.05 ns of
+hold uncertainty, and that is the whole allowance for skew between the
+ports. The thinnest flat shift hold figures are listed below.
+
+=============================================  ===========  =====
+Path                                           Hold slack   Run
+=============================================  ===========  =====
+Between two ports' trees, any path             +0.030 ns    13
+Scan chain (``SCD`` pin), any path             +0.112 ns    13
+=============================================  ===========  =====
+
+The +0.030 ns path runs inside ``u_pair2`` from ``u_trk0_loader.pending_q``
+on ``clk_smp2`` to the ``D`` pin of the first stage of the station's
+``clk_ring`` synchronizer. That flop does not capture ``D`` while
+``scan_en`` holds the chains in shift, so the thinnest path that shift
+relies on is the chain path at +0.112 ns. Both figures come from the
+own check ``check-hierarchy-hold`` and flat timing of run 13, and they
+already count the 0.05 ns. A chip whose test clock reaches the six ports
+more than 0.05 ns apart at the fast corner must time the block flat in
+shift mode with its own arrivals (section 9.4).
+
+5 Reset and clock stop
+======================
+
+5.1 Reset
+---------
+
+``rst_n`` is active low and asserts the reset of every domain
+asynchronously, without a clock. Each domain leaves reset through a
+synchronizer of its own clock, so its clock must run for the release.
+The release at the ports is listed below.
+
+=============  ==================================================================
+Domain         Release after ``rst_n`` rises
+=============  ==================================================================
+``clk_fmt``    inputs acted on from the third rising ``clk_fmt`` edge
+``clk_ring``   ring frames acted on from the third rising ``clk_ring`` edge
+``clk_smp`` k  after 16 running cycles (118 ns), then the first load and sample 0
+=============  ==================================================================
+
+A release that meets a synchronizer's setup window may come one cycle
+later. While ``rst_n`` is low, ``fmt_valid``, ``fmt_data``,
+``fmt_track``, ``fmt_pair_parked``, ``afe_clk_stop``, ``wbus_out`` and
+``scan_out`` are 0 and ``ring_out`` is idle (9'h000). The functional
+constraints bound ``rst_n`` to 7.35 ns from the pin to the six
+synchronizers and set no hold check on it. In test mode ``rst_n`` must
+be held high while the chains shift.
+
+5.2 Stop and restart
+--------------------
+
+A pair is stopped by a level on ``fmt_stop_req[k]`` or by the ring's
+STOP_REQ[k]. The block then lets its tracks finish their words, drains
+the pair's buffers through the formatter port and resets the pair. The
+sequence as seen at the ports is listed below.
+
+=====  =================================================================================
+Step   Ports
+=====  =================================================================================
+1      ``fmt_stop_req[k]`` rises, sampled on ``clk_fmt``. One cycle at 1 starts a whole
+       sequence.
+2      The pair's remaining words leave at ``fmt_data`` as ``fmt_ready`` takes them.
+3      ``afe_clk_stop[k]`` rises when the pair enters its reset step.
+4      The AFE stops ``clk_smp`` k within 56 ``clk_fmt`` cycles (421 ns).
+5      ``fmt_pair_parked[k]`` rises once the pair's last word has been accepted.
+6      ``fmt_stop_req[k]`` falls (and STOP_REQ[k] is 0).
+7      ``afe_clk_stop[k]`` and ``fmt_pair_parked[k]`` fall together, no sooner than 64
+       ``clk_fmt`` cycles (481 ns) after step 3.
+8      The AFE restarts ``clk_smp`` k. After 16 running cycles the pair loads its settings
+       and its tracks start from sample 0.
+=====  =================================================================================
+
+The block holds ``afe_clk_stop[k]`` and the pair reset for at least 64
+``clk_fmt`` cycles, even when the request is withdrawn early, so the
+clock is stopped at least 8 cycles (60 ns) before the pair can leave
+reset. The AFE must meet the 56-cycle stop response, and it must keep
+``clk_smp`` k running while ``afe_clk_stop[k]`` is 0, because the stop
+sequence and the reset release both need clock cycles. The other pairs,
+the formatter port, the ring and the write-data bus run on through a
+stop. ``afe_clk_stop`` is a ``clk_fmt`` level that the AFE reads on its
+own clock. The functional constraints bound it to one ``clk_fmt`` period
+(7.518 ns) from the register to the pin, with no hold check.
+
+If 2,048 ``clk_fmt`` cycles pass in the drain because ``fmt_ready`` is
+held low, the words left are discarded and counted in DISCARDk, and the
+sequence goes on from step 3.
+
+6 Port budgets
+==============
+
+6.1 Budgets
+-----------
+
+Each budget is a delay outside the block, counted from the mean arrival
+of the port's clock at its registers. An input budget is the delay
+allowed outside the block before the pin, and an output budget is the
+delay required outside the block after the pin. The functional budgets
+are listed below by interface. The minimum delay of every port is 0.
+
+==================  ==============================================  ==============  =========  ==========
+Interface           Ports                                           Clock           Input      Output
+==================  ==============================================  ==============  =========  ==========
+AFE                 ``afe_sample0`` to ``afe_sample3``              ``clk_smp`` k   3.3 ns     n/a
+Formatter port      ``fmt_ready``, ``fmt_stop_req``                 ``clk_fmt``     3.0 ns     n/a
+Formatter port      ``fmt_valid``, ``fmt_data``, ``fmt_track``,     ``clk_fmt``     n/a        3.4 ns
+                    ``fmt_pair_parked``
+Write-data bus      ``wbus_in``, ``wbus_out``                       ``clk_fmt``     4.1 ns     4.1 ns
+Register ring       ``ring_in``, ``ring_out``                       ``clk_ring``    16 ns      16 ns
+Scan chain c        ``scan_in[c]``, ``scan_out[c]``                 chain clock     2.0 ns     2.0 ns
+==================  ==============================================  ==============  =========  ==========
+
+The chain clock of ``scan_in[c]`` and ``scan_out[c]`` is ``clk_smp`` c for
+chains 0 to 3, ``clk_fmt`` for chain 4 and ``clk_ring`` for chain 5. In
+shift mode every input and output has 16 ns outside against ``clk_test``.
+``rst_n`` and ``afe_clk_stop`` are asynchronous levels with a maximum
+delay inside the block and no hold check (section 5). Every input is
+timed behind an ``sg13g2_buf_4`` and every output into 10 fF. The AFE,
+formatter, ring and write-data budgets are locked limits of the
+sign-off, and the scan and shift budgets stand in the block's sign-off
+configuration.
+
+6.2 Derivation
+--------------
+
+The AFE budget of 3.3 ns is the delay of a sample outside the block.
+Inside the block a sample still crosses the west band and, for
+partitions 1 to 3, runs on Metal5 over the partitions on its way to its
+partition, for which the top keeps up to 1.5 ns. The partition is
+therefore given 4.8 ns outside its own pins (3.3 ns and 1.5 ns).
+
+The formatter and write-data budgets are the formatter's figures, as the
+Interface Specification (section 2) gives them. The formatter port's
+outputs are registered, and no output depends combinationally on
+``fmt_ready``. The ring budgets give the chip 16 ns of the 40 ns ring
+period on each side. Inside the block, each partition
+keeps 16 ns of the ring period at its pins, with 24 ns outside it for the
+stations on either side and the wire between them.
+
+``rst_n`` clears all six reset synchronizers at once and each releases in
+its own domain, so only a bound of one sample period is kept. ``quiesce``
+enters each partition as a ``clk_fmt`` level for the partition's own
+synchronizer, and its 7.35 ns crossing bound is split into 4.35 ns in the
+top and 3.0 ns from the partition pin to the first stage, both inside
+the block.
+
+7 Write-data bus
+================
+
+The formatter's 144-bit write-data bus passes through the block from the
+south edge (``wbus_in``) to the north edge (``wbus_out``). It is
+registered exactly twice on ``clk_fmt``, so ``wbus_out`` follows
+``wbus_in`` by two ``clk_fmt`` cycles. A pair stop does not affect it.
+The bus is split into four slices of 36 bits, and slice c (bits
+[36c+35:36c]) crosses the partition row in the channel east of
+``u_pair`` c. The slices are listed below.
+
+=======  ===========================  ===========================  ==================
+Slice    ``wbus_in`` pins, south      ``wbus_out`` pins, north     Channel x (um)
+=======  ===========================  ===========================  ==================
+0        ``wbus_in[35:0]``            ``wbus_out[35:0]``           424.32 to 464.16
+1        ``wbus_in[71:36]``           ``wbus_out[71:36]``          848.64 to 888.48
+2        ``wbus_in[107:72]``          ``wbus_out[107:72]``         1,272.96 to 1,312.80
+3        ``wbus_in[143:108]``         ``wbus_out[143:108]``        1,697.28 to 1,737.12
+=======  ===========================  ===========================  ==================
+
+The rank-1 registers of slice c sit at the south mouth of its channel and
+the rank-2 registers at the north mouth, each next to its pins. Both
+ports have 4.1 ns outside against ``clk_fmt``. The ranks are reset by the
+``clk_fmt`` reset synchronizer, so ``wbus_out`` is 0 during reset, a word
+on ``wbus_in`` at the third ``clk_fmt`` edge after ``rst_n`` rises is
+captured, and it appears on ``wbus_out`` after the fourth edge.
+
+8 Formatter port and ring
+=========================
+
+The formatter port offers one word a cycle on ``clk_fmt``. A word
+transfers on a rising edge at which ``fmt_valid`` and ``fmt_ready`` are
+both 1, and the outputs hold while ``fmt_ready`` is 0. The workload run
+gave 1,000 words in the first 1,000 cycles (run 07). The register ring
+enters at ``ring_in`` and leaves at ``ring_out`` five ``clk_ring`` cycles
+later, in 9-bit symbols. The frame format and the register map are given
+in the Interface Specification, sections 6 to 8.
+
+9 What the timing views leave out
+=================================
+
+9.1 Contents of the views
+-------------------------
+
+The Liberty views model the block at its ports. Each corner's view gives
+the setup and hold of each input, the delay to each output and the
+clock tree delay of each clock pin, from the functional constraints at
+that corner's parasitics. The paths inside the block are not in the
+views, and neither are the constraints that apply to them alone. The
+block was signed off with these inside, at both levels and flat (run 07),
+and they are listed below.
+
+=======================================================  ====================  ==================
+Constraint inside the block                              Bound                 Where
+=======================================================  ====================  ==================
+``clk_smp`` k to ``clk_fmt`` and back                    7.35 ns, no hold      top
+``clk_smp`` k to ``clk_ring``                            7.35 ns, no hold      top
+``clk_ring`` to ``clk_fmt`` and back                     7.35 ns, no hold      top
+``quiesce``, stop controller to partition pin            4.35 ns, no hold      top
+``quiesce``, partition pin to first synchronizer stage   3.0 ns, no hold       partition
+``clk_ring`` to ``clk_smp`` and back in a partition      7.35 ns, no hold      partition
+=======================================================  ====================  ==================
+
+Each bound holds the bits of a Gray pointer or a synchronized word within
+one cycle of each other. The partition's ``clk_ring`` to ``clk_smp``
+bound stands only in the partition's constraints, so the top's flat
+timing restates it. None of these depends on the chip in functional
+mode, where the six clocks are asynchronous.
+
+9.2 Hold across the partition pins
+----------------------------------
+
+The top was laid out and timed against the partitions' Liberty views,
+which give each pin's hold as one figure. The partition keeps 0.12 ns of
+hold at its pins in the views for the difference between the views and
+flat timing, which was measured at 0.109 ns at most (run 09). The own check
+``check-hierarchy-hold`` times every partition pin at the fast corner in
+both modes with the views and flat, and fails if flat hold is missed, if
+the views show less than the 0.12 ns or if flat falls more than that
+below the views.
+
+9.3 Derates and views
+---------------------
+
+The chip must keep the constraints' 5% early and late derates on the
+block instance. The views' clock-to-output arcs are written without
+them, while their setup and hold arcs include them, and the timer does
+not derate checks. For ``wbus_out[6]`` at the slow corner the view gives
+a minimum delay of 2.052 ns with the derate and 2.160 ns without it, and
+flat timing gives 2.052 ns.
+
+9.4 What the chip must time flat
+--------------------------------
+
+The chip times the block with its Liberty views in functional mode,
+where the views check (section 12) holds each port within 25 ps of flat
+timing in setup and 15 ps in hold. The views are written from the
+functional constraints alone and do not model ``clk_test``, so shift
+mode must be timed flat, with both hand-off netlists, their SPEF and the
+hand-off shift SDC. This is needed in particular where the test clock
+reaches the six ports more than 0.05 ns apart (section 4.2). The flat
+timing of both levels must also be run again after any change to the
+top's clock trees, because the hold of the partitions' own paths between
+their ``clk_smp`` and ``clk_ring`` registers in shift mode depends on
+the skew that the top leaves between each partition's two clock pins
+(run 05).
+
+10 Antennas at the edge
+=======================
+
+Both levels were checked with a strict copy of the kit's antenna deck,
+which counts a diffusion only where it joins the gate on the same or a
+lower metal. A driver behind a partition pin then no longer protects a
+top-level wire that reaches it only through a higher metal. Neither
+level had a marker at the kit's limit of 200 (run 10). The figures are
+listed below.
+
+=========================================  ==================================  =====
+Figure                                     Value                               Run
+=========================================  ==================================  =====
+Markers over the metal limit of 200        0 on both levels                    10
+Worst metal ratio, top                     199.8 (``net11251``, top only)      10
+Worst metal ratio, partition               160.2 (internal net)                10
+Worst net from a top input port            195.4 (``scan_in[4]``, Metal5)      10
+Worst via ratio                            below 10 on both levels             10
+Diodes at partition pins                   428                                 10
+Diodes at partition pins                   407, then 49 after the last repair  15
+Router's antenna check, top                0 net and 0 pin violations          15
+=========================================  ==================================  =====
+
+A diode is placed beside each partition input and beside each top gate
+that a partition output drives. In run 10, 35 nets from partition
+outputs to top gates and one net into a partition held no diode, because
+the last repair at global route had split them after the diodes were
+placed. They stood at 195.8 at most, protected by their drivers. The
+diode pass now runs again after the last repair and adds a diode only
+where a partition pin or a driven gate has none beside it, which placed
+49 more in run 15. The margin of the top to the limit was 0.2 on
+``net11251`` in run 10, so the strict check must be run on each new GDS
+of the top.
+
+The chip's wires add to the ratios of the gates behind the block's input
+pins. Each of the 424 signal pins of the hand-off LEF carries its antenna
+areas (run 15), gate area from the inputs and diffusion area from the
+outputs and diodes on its net, one value per layer. The chip's router
+must check its nets to the block's pins against these areas.
+
+11 Hand-off views
+=================
+
+11.1 Contents
+-------------
+
+Each level, the partition ``rdc_pair`` and the top ``holbeach_rdc``, is
+handed off as one folder of views, all taken from the output of its ECO
+stage, the last layout stage. ``make handoff`` writes
+``build/handoff/rdc_pair/`` and ``build/handoff/holbeach_rdc/``.
+Netlists, SPEF and GDS are build products and are never committed. Each
+folder holds the files below, named after its level (``LEVEL``).
+
+===========================  =================================================  ================
+File                         Content                                            Stage
+===========================  =================================================  ================
+``LEVEL.gds``                layout, kit cells and the partitions merged        ``8_gds``
+``LEVEL.lef``                abstract: size, pins, obstructions, antenna areas  ``8_views_lef``
+``LEVEL_slow.lib``           timing view, 1.08 V, 125 C                         ``8_views_slow``
+``LEVEL_typ.lib``            timing view, 1.20 V, 25 C                          ``8_views_typ``
+``LEVEL_fast.lib``           timing view, 1.32 V, -40 C                         ``8_views_fast``
+``LEVEL.v``                  netlist without supply pins, fill left out         ``7_eco``
+``LEVEL.pg.v``               netlist with supply pins, fill left out            ``7_eco``
+``LEVEL_slow_rcmax.spef``    parasitics, slow corner, maximum RC                ``7_eco_parasitics``
+``LEVEL_fast_rcmin.spef``    parasitics, fast corner, minimum RC                ``7_eco_parasitics``
+``LEVEL.func.sdc``           constraints, functional mode                       ``7_eco``
+``LEVEL.shift.sdc``          constraints, scan shift mode                       ``7_eco``
+``manifest.txt``             file, corner or mode, stage and size of each file  ``make handoff``
+===========================  =================================================  ================
+
+The stage names the log ``build/LEVEL/logs/STAGE.log`` that tells how the
+file was made.
+
+11.2 Manifest
+-------------
+
+``make handoff`` writes each folder afresh and then its manifest from the
+copied files, so a manifest never lists a file that the folder lacks.
+The manifest of the top on the top's layout before run 15 reads as
+follows.
+
+::
+
+    file                         corner or mode  stage                       bytes
+    holbeach_rdc.gds             -               8_gds                    43450826
+    holbeach_rdc.lef             -               8_views_lef                192046
+    holbeach_rdc_slow.lib        slow            8_views_slow              1450013
+    holbeach_rdc_typ.lib         typ             8_views_typ               1456688
+    holbeach_rdc_fast.lib        fast            8_views_fast              1455707
+    holbeach_rdc.v               -               7_eco                     2007815
+    holbeach_rdc.pg.v            -               7_eco                     2447619
+    holbeach_rdc_slow_rcmax.spef slow/rcmax      7_eco_parasitics         22819112
+    holbeach_rdc_fast_rcmin.spef fast/rcmin      7_eco_parasitics         22833651
+    holbeach_rdc.func.sdc        func            7_eco                      184479
+    holbeach_rdc.shift.sdc       shift           7_eco                      171920
+
+11.3 Rebuilding a view
+----------------------
+
+Every view has a make target, and make remakes whatever it depends on.
+The partition's views must exist before the top's layout starts, since
+the top places, times and streams the partition by them.
+
+=================================  =============================  =====================================
+View                               Partition                      Top
+=================================  =============================  =====================================
+ECO stage, netlists, SDC           ``make eco-pair``              ``make eco-top``
+GDS                                ``make gds-pair``              ``make gds-top``
+LEF and Liberty                    ``make views-pair``            ``make views-top``
+SPEF of 6_final and 7_eco          ``make parasitics-pair``       ``make parasitics-top``
+Hand-off folder                    ``make handoff-pair``          ``make handoff-top``
+=================================  =============================  =====================================
+
+``make signoff`` runs the ECO stage of each level before its sign-off,
+then ``make handoff`` and the views check.
+
+11.4 Parasitic corners
+----------------------
+
+The flow extracts with the platform's rules (``rcx_patterns.rules``),
+which hold one nominal model. The slow corner takes the extracted
+capacitance times 1.12 and the fast corner times 0.88, with resistance
+as extracted, which is how the sign-off command derives its corners from
+the same rules. The kit also ships minimum, nominal and maximum rules for
+another flow (``libs.tech/librelane/openrcx``). On ``rdc_pair`` they gave
+180.3, 205.8 and 229.7 pF of net capacitance in all, against 86.4 pF from
+the platform's rules. The layout and the sign-off both use the platform's
+rules, so the hand-off does too.
+
+11.5 Timing views
+-----------------
+
+Each corner's view is written in a session of its own that holds only
+that corner's libraries, the partition's view of the same corner among
+them at the top, because a session with several corners gives the fast
+view slow output delays. The constraints are the functional SDC without
+``set_driving_cell``, or its slow driver would be counted into every arc,
+and the parasitics are the corner's own SPEF.
+
+11.6 LEF abstracts
+------------------
+
+Every layer that a level uses is closed over its whole area, and the pins
+keep their own shapes. The partition therefore leaves Metal5 to the top,
+and the top closes every layer up to TopMetal2.
+
+The antenna areas of each pin are summed from the cell pins on its net,
+gate area from inputs and diffusion area from outputs and diodes. The
+abstract writer of the layout tool already gives them, one value per
+layer, each counting the cells joined up to that layer, so the largest
+value is the pin's. The flow checks those against its own sums within
+0.001 um2 and adds any that are missing.
+
+11.7 Netlists and constraints
+-----------------------------
+
+Both netlists leave the fill cells out. The SDC of each mode is written
+from the ECO stage's timing session, so the port delays name the
+reference register that the project's constraints chose, and no file of
+the sign-off command is sourced. The writer binds each driving cell to
+the slow library, and that binding is taken out, so that a session at
+any corner drives the ports with its own ``sg13g2_buf_4``. The functional
+SDC of the top has the six clocks ``clk_smp0`` to ``clk_smp3``,
+``clk_fmt`` and ``clk_ring``, and the shift SDC has ``clk_test`` on those
+six ports.
+
+12 Views check
+==============
+
+12.1 Comparison
+---------------
+
+``make check-views`` reads the top's LEF as a library cell beside the ECO
+stage's DEF, and requires the same size as the die and, for every pin,
+the same direction, use and shapes. It checks the clocks of both SDC
+files (section 11.7). It then times the top at the slow and fast corners
+twice, flat with both hand-off netlists and their SPEF, and as its
+Liberty view in a wrapper with the same ports. Both sides take the
+hand-off SDC's clocks, case analysis, loads and derates, with every port
+delay set to 0 against the port's own clock and no exception or
+uncertainty. A port's slack is then the room it leaves in one period,
+which the view must reproduce. The 411 ports with a port delay are
+compared. The six clock ports, ``rst_n``, ``afe_clk_stop``, ``scan_en``
+and ``test_mode`` carry none and are not.
+
+12.2 Tolerance
+--------------
+
+Each port's setup slack from the view must lie within 25 ps of flat
+timing, and its hold slack within 15 ps, in either direction. The two
+sides differ only in the timer, in the views' table interpolation and in
+the partition's view inside the top's, because the views are written by
+the layout tool and the flat design is timed by another. The bounds stay
+well inside the top's sign-off margins of +0.750 ns for setup and
++0.105 ns for hold (run 07). The faults that the check exists for are far
+larger. With the slow view given as the fast one, ``afe_sample0[0]``
+moved by 65 ps in setup and 0.40 ns in hold, and other ports by up to
+4.0 ns.
+
+The ports are judged with ideal inputs, as the views were written.
+Behind the SDC's driving cells the differences reached 50 ps in setup and
+40 ps in hold at the slow corner, mostly on the pessimistic side, because
+the view lumps each port's wire into its pin capacitance and takes a
+sharp edge at its clock pins. Those figures are reported but not judged.
+
+12.3 Results
+------------
+
+The table gives the check's figures on the top's layout before run 15,
+with the worst port slack of each side and the largest difference of any
+port. A difference above 0 means that the view is optimistic.
+
+======  ==========  ==========  ==============================  ==========  ==========  ================================
+Corner  Setup flat  Setup view  Largest setup difference        Hold flat   Hold view   Largest hold difference
+======  ==========  ==========  ==============================  ==========  ==========  ================================
+slow    2.2656 ns   2.2494 ns   -17.0 ps (``scan_out[1]``)      -0.9160 ns  -0.9160 ns  +8.7 ps (``ring_out[1]``)
+fast    5.4105 ns   5.4063 ns   -7.9 ps (``fmt_data[19]``)      -0.4098 ns  -0.4100 ns  -6.9 ps (``fmt_stop_req[0]``)
+======  ==========  ==========  ==============================  ==========  ==========  ================================
+
+The LEF and the DEF agreed on a size of 2,570.400 x 1,606.500 um and on
+all 426 pins. The report is ``build/checks/views/views_check.rpt``.
+
+12.4 Bad inputs
+---------------
+
+The check was seen to fail on the two bad inputs below, which stand in
+``tests/cases/``.
+
+=====================================  ==========================  ==================================================
+Case                                   Target                      Result
+=====================================  ==========================  ==================================================
+``views_lef_pin_missing.sed``          ``check-views-bad-lef``     FAIL, pin ``fmt_ready`` is in the DEF, not the LEF
+``views_fast_is_slow.env``             ``check-views-bad-lib``     FAIL, 730 port checks beyond tolerance at fast
+=====================================  ==========================  ==================================================
+
+13 ECO stage
+============
+
+13.1 Operation
+--------------
+
+The ECO stage reads ``6_final.odb`` with both corners loaded, the slow
+corner with maximum RC and the fast corner with minimum RC from the
+extraction of ``6_final``, and both modes. It takes the worst setup slack
+of the slow scenes and the worst hold slack of the fast scenes. Where
+neither is below its margin (``ECO_SETUP_MARGIN`` and
+``ECO_HOLD_MARGIN``, 0 by default) it writes the database unchanged,
+compares its DEF byte for byte with ``final/LEVEL.def`` and fails if they
+differ. Otherwise it repairs in the steps below.
+
+- Fill is removed and global routing opens an incremental session.
+- Setup is repaired, then hold, by sizing and buffering only, with no pin
+  swap or cloning.
+- Every cell that kept its master is put back where it stood and locked
+  while detailed placement legalizes the new and resized cells.
+- The wires of every net whose pins changed, or that touches a new or
+  resized cell, are removed, and the incremental global route closes.
+- Detailed routing and antenna repair alternate, three rounds at most.
+- Fill goes back in, and the router's rule check and the antenna check
+  must find nothing.
+- The stage is saved and timed again on a new extraction, and fails if
+  either corner still misses.
+
+Its files are ``7_eco.odb``, ``.def`` and ``.v`` beside the other stages,
+and ``eco/LEVEL.def``, ``eco/LEVEL.v``, ``eco/LEVEL.pg.v`` and the SDC of
+both modes. GDS, parasitics and views are made from them. The sign-off
+configurations name the ECO stage's DEF and GDS, and the top takes the
+partition's GDS from there too. The flat timing, reset-domain and scan
+checks read the same stage's netlists and DEF. Where the stage had
+nothing to repair, these are the final files unchanged.
+
+13.2 Final layouts
+------------------
+
+On the final layouts of run 15 the stage found nothing to repair at
+either level. Its log lines were these, for the partition and then the
+top.
+
+::
+
+    eco: before  setup at the slow corner   1.028 ns (func_slow), hold at the fast corner   0.049 ns (func_fast)
+    eco: margins, setup 0.000 ns, hold 0.000 ns
+    eco: no setup violation at the slow corner and no hold violation at the fast corner
+    eco: nothing repaired, no cell or wire changed: build/rdc_pair/eco/rdc_pair.def is final/rdc_pair.def unchanged
+
+    eco: before  setup at the slow corner   0.949 ns (func_slow), hold at the fast corner   0.107 ns (shift_fast)
+    eco: margins, setup 0.000 ns, hold 0.000 ns
+    eco: no setup violation at the slow corner and no hold violation at the fast corner
+    eco: nothing repaired, no cell or wire changed: build/holbeach_rdc/eco/holbeach_rdc.def is final/holbeach_rdc.def unchanged
+
+The stage's own timing reads lower than the sign-off's. On the same
+partition the sign-off command gave setup +1.394 ns and hold +0.085 ns
+(run 07), so the stage may repair where the sign-off would not object.
+
+13.3 Repair trial
+-----------------
+
+The repair was tried once on a copy of each level's layout before
+run 15, with margins above the worst slack so that it had endpoints to
+mend. The table gives the
+results, with the DEF compared to the final one afterwards.
+
+===============================  ======================  ======================
+Figure                           rdc_pair                holbeach_rdc
+===============================  ======================  ======================
+Margins, setup and hold          1.10 and 0.10 ns        0.90 and 0.15 ns
+Setup before and after           +1.028, +1.107 ns       +0.829, +0.903 ns
+Hold before and after            +0.049, +0.136 ns       +0.114, +0.150 ns
+Cells added, resized, removed    171, 96, 0              1,801, 169, 0
+Cells moved that kept a master   0                       0
+Nets routed again, new ones      484, 171 new            3,236, 1,801 new
+Old nets whose wires changed     348                     1,832
+Rule and antenna violations      0 and 0                 0 and 0
+Run time                         13 s                    15 s
+===============================  ======================  ======================
+
+Of the old nets, 313 and 1,435 were routed again by the stage, so the
+router moved the wires of about 35 and 400 neighbouring nets as well. A
+change that must keep other wires or whole masks cannot be carried by
+this stage.
+
+13.4 A requested change
+-----------------------
+
+A change requested after release is carried as an ECO beside the
+released design, never in it. The change is a patch under ``eco/``, one
+file with a number and a name, which is applied to a copy of the
+repository at the released commit. The copy builds in a folder of its
+own, so that the released build stays as it was.
+
+Each ECO has its own sign-off configuration for every level it touches.
+It includes the level's locked limits file, so that the limits are the
+same as at release, and names the ECO's build in ``[files]``. Its
+``[frozen]`` table names the released DEF as ``start`` and keeps the
+ports, pins and outline. A metal-only change also keeps ``base_layers``,
+and a timing fix keeps ``placement``, with every changed or added cell
+listed under ``except`` and the reason given.
+
+The ECO's own make targets build the copy from the released database.
+They apply the patch, run the ECO stage on the result with the patch's
+edits in place of the timing repair, and then run the GDS, views,
+hand-off and sign-off targets of section 11.3 against the ECO's
+configuration. A functional change needs the new RTL synthesized and the
+changed registers' fan-in cones copied into the database, since no tool
+computes the patch, and the sign-off's equivalence check then takes the
+new netlist as ``files.synth``. A change to the top's clock trees must be
+followed by flat timing of both levels in both modes (section 9.4).
