@@ -463,9 +463,9 @@ below the views.
 The chip must keep the constraints' 5% early and late derates on the
 block instance. The views' clock-to-output arcs are written without
 them, while their setup and hold arcs include them, and the timer does
-not derate checks. For ``wbus_out[6]`` at the slow corner the view gives
-a minimum delay of 2.052 ns with the derate and 2.160 ns without it, and
-flat timing gives 2.052 ns.
+not derate checks. For ``wbus_out[6]`` at the slow corner, on the top's
+layout before run 15, the view gives a minimum delay of 2.052 ns with the
+derate and 2.160 ns without it, and flat timing gives 2.052 ns.
 
 9.4 What the chip must time flat
 --------------------------------
@@ -486,25 +486,25 @@ the skew that the top leaves between each partition's two clock pins
 10 Antennas at the edge
 =======================
 
-Both levels were checked with a strict copy of the kit's antenna deck,
+Both levels are checked with a strict copy of the kit's antenna deck,
 which counts a diffusion only where it joins the gate on the same or a
 lower metal. A driver behind a partition pin then no longer protects a
 top-level wire that reaches it only through a higher metal. Neither
-level had a marker at the kit's limit of 200 (run 10). The figures are
-listed below.
+level had a marker at the kit's limit of 200 in run 10 or in run 15. The
+table gives the figures of both runs.
 
-=========================================  ==================================  =====
-Figure                                     Value                               Run
-=========================================  ==================================  =====
-Markers over the metal limit of 200        0 on both levels                    10
-Worst metal ratio, top                     199.8 (``net11251``, top only)      10
-Worst metal ratio, partition               160.2 (internal net)                10
-Worst net from a top input port            195.4 (``scan_in[4]``, Metal5)      10
-Worst via ratio                            below 10 on both levels             10
-Diodes at partition pins                   428                                 10
-Diodes at partition pins                   407, then 49 after the last repair  15
-Router's antenna check, top                0 net and 0 pin violations          15
-=========================================  ==================================  =====
+=============================================  ==============================  ==============================
+Figure                                         Run 10                          Run 15
+=============================================  ==============================  ==============================
+Markers over the metal limit of 200            0 on both levels                0 on both levels
+Nets listed from ratio 100, top                186                             190
+Worst metal ratio, top                         199.8 (``net11251``)            198.1 (``net9843``)
+Worst net from a top input port                195.4 (``scan_in[4]``, Metal5)  195.2 (``scan_in[4]``, Metal5)
+Listed nets between top and partition pins     19, worst 195.8                 none
+Worst metal ratio, partition                   160.2 (internal net)            160.2 (internal net)
+Worst via ratio                                below 10 on both levels         below 10 on both levels
+Diodes at partition pins                       428                             407, and 49 after the last repair
+=============================================  ==============================  ==============================
 
 A diode is placed beside each partition input and beside each top gate
 that a partition output drives. In run 10, 35 nets from partition
@@ -512,10 +512,11 @@ outputs to top gates and one net into a partition held no diode, because
 the last repair at global route had split them after the diodes were
 placed. They stood at 195.8 at most, protected by their drivers. The
 diode pass now runs again after the last repair and adds a diode only
-where a partition pin or a driven gate has none beside it, which placed
-49 more in run 15. The margin of the top to the limit was 0.2 on
-``net11251`` in run 10, so the strict check must be run on each new GDS
-of the top.
+where a partition pin or a driven gate has none beside it. In run 15 it
+placed 49 more, and no net between the top and a partition pin was
+listed from ratio 100. The router's own antenna check of the top found
+no violation (run 15). The top's worst net stands 1.9 below the limit
+(run 15), so the strict check must be run on each new GDS of the top.
 
 The chip's wires add to the ratios of the gates behind the block's input
 pins. Each of the 424 signal pins of the hand-off LEF carries its antenna
@@ -607,9 +608,9 @@ which hold one nominal model. The slow corner takes the extracted
 capacitance times 1.12 and the fast corner times 0.88, with resistance
 as extracted, which is how the sign-off command derives its corners from
 the same rules. The kit also ships minimum, nominal and maximum rules for
-another flow (``libs.tech/librelane/openrcx``). On ``rdc_pair`` they gave
-180.3, 205.8 and 229.7 pF of net capacitance in all, against 86.4 pF from
-the platform's rules. The layout and the sign-off both use the platform's
+another flow (``libs.tech/librelane/openrcx``). On the partition's
+layout before run 15 they gave 180.3, 205.8 and 229.7 pF of net
+capacitance in all, against 86.4 pF from the platform's rules. The layout and the sign-off both use the platform's
 rules, so the hand-off does too.
 
 11.5 Timing views
