@@ -169,14 +169,16 @@ block's two levels, counted from the TopMetal2 pins down, so the limits
 leave none of it to the chip, and the chip's drop to those pins adds to
 the block's. The measured drops are listed below.
 
-=============================  ==========  ============  =====
-Share                          Limit       Measured      Run
-=============================  ==========  ============  =====
-Inside a partition             1.5%        0.087%        07
-Top, pins to partition pins    1.5%        0.42%         07
-=============================  ==========  ============  =====
+=============================  ==========  ==========  ==========
+Share                          Limit       Run 07      Run 15
+=============================  ==========  ==========  ==========
+Inside a partition             1.5%        0.087%      0.087%
+Top, pins to partition pins    1.5%        0.42%       0.515%
+=============================  ==========  ==========  ==========
 
-The block drew 158.6 mW in the workload run (run 07).
+The top's drop of run 15 is 6.2 mV. The block drew 157.5 mW in the
+workload run of run 15 (158.6 mW in run 07), of which the SRAMs took
+133.6 mW.
 
 4 Clocks
 ========
@@ -203,26 +205,33 @@ Port            Period    Edge    Slow (fF)   Typ (fF)   Fast (fF)
 ==============  ========  ======  ==========  =========  =========
 
 The insertion counts from the port to the latest register clock pin, and
-the skew is the spread of the registers' mean arrivals within a domain,
-both from the flat clock report of both levels at the slow corner. The
-figures are listed below.
+the skew is the spread of the registers' mean arrivals within a domain.
+Both come from the flat clock report of both levels in run 15, at the
+slow and fast corners, and are listed below with their limits.
 
-==================================  ==========  ========  =====
-Figure                              Measured    Limit     Run
-==================================  ==========  ========  =====
-Insertion, ``clk_smp0`` to ``3``    2.316 ns    4.6 ns    07
-Insertion, ``clk_ring``             2.155 ns    4.6 ns    07
-Insertion, ``clk_fmt``              1.445 ns    2.7 ns    07
-Skew, worst domain (``clk_smp3``)   0.510 ns    0.7 ns    07
-Clock slew, typical corner          107.5 ps    n/a       07
-==================================  ==========  ========  =====
+==============  ==========  ==========  ==========  ==========  ========  ==========
+Port            Insertion   Insertion   Skew        Skew        Limit     Limit
+                slow        fast        slow        fast        skew      insertion
+==============  ==========  ==========  ==========  ==========  ========  ==========
+``clk_smp0``    2.099 ns    0.862 ns    0.443 ns    0.104 ns    0.7 ns    4.6 ns
+``clk_smp1``    2.281 ns    0.902 ns    0.328 ns    0.090 ns    0.7 ns    4.6 ns
+``clk_smp2``    2.216 ns    0.936 ns    0.256 ns    0.090 ns    0.7 ns    4.6 ns
+``clk_smp3``    2.586 ns    1.057 ns    0.533 ns    0.172 ns    0.7 ns    4.6 ns
+``clk_fmt``     1.385 ns    0.581 ns    0.296 ns    0.153 ns    0.7 ns    2.7 ns
+``clk_ring``    2.352 ns    0.990 ns    0.363 ns    0.143 ns    0.7 ns    4.6 ns
+==============  ==========  ==========  ==========  ==========  ========  ==========
 
-The insertion of the sample clocks is the worst of the four. Each port's
-tree is the top's tree to its buffers and registers with the partitions'
-own trees behind it. The top balances its tree to the buffer column
-against the tree inside the partition, and it delays the earlier of each
-partition's two clock pins until both arrive within half a buffer stage
-at the slow corner (run 05).
+In run 07 the worst figures at the slow corner were 2.316 ns of insertion
+on the sample clocks, 2.155 ns on ``clk_ring`` and 1.445 ns on
+``clk_fmt``, and 0.510 ns of skew on ``clk_smp3``. The typical clock
+slew at the top was 123.1 ps in the sign-off of run 15 (107.5 ps in
+run 07).
+
+Each port's tree is the top's tree to its buffers and registers with the
+partitions' own trees behind it. The top balances its tree to the buffer
+column against the tree inside the partition, and it delays the earlier
+of each partition's two clock pins until both arrive within half a buffer
+stage at the slow corner (run 05).
 
 4.2 Shift mode
 --------------
@@ -233,24 +242,29 @@ and ``rst_n`` high. The chains then cross between the six trees, so the
 chip must bring the test clock to the six ports with no more skew than
 the block assumed. The shift constraints give ``clk_test`` 0.05 ns of
 hold uncertainty, and that is the whole allowance for skew between the
-ports. The thinnest flat shift hold figures are listed below.
+ports. The thinnest flat shift hold figures at the fast corner are
+listed below. They already count the 0.05 ns.
 
-=============================================  ===========  =====
-Path                                           Hold slack   Run
-=============================================  ===========  =====
-Between two ports' trees, any path             +0.030 ns    13
-Scan chain (``SCD`` pin), any path             +0.112 ns    13
-=============================================  ===========  =====
+=============================================  ==========================  ==========================
+Path                                           Run 13                      Run 15
+=============================================  ==========================  ==========================
+``D`` pin between two ports' trees             +0.030 ns (``u_pair2``)     -0.004 ns (``u_pair3``)
+Every path that shift uses                     not reported                +0.109 ns
+Scan chain (``SCD`` pin)                       +0.112 ns                   +0.114 ns
+=============================================  ==========================  ==========================
 
-The +0.030 ns path runs inside ``u_pair2`` from ``u_trk0_loader.pending_q``
-on ``clk_smp2`` to the ``D`` pin of the first stage of the station's
+The ``D`` path runs inside a partition from ``u_trk0_loader.pending_q``
+on ``clk_smp`` k to the ``D`` pin of the first stage of the station's
 ``clk_ring`` synchronizer. That flop does not capture ``D`` while
-``scan_en`` holds the chains in shift, so the thinnest path that shift
-relies on is the chain path at +0.112 ns. Both figures come from the
-own check ``check-hierarchy-hold`` and flat timing of run 13, and they
-already count the 0.05 ns. A chip whose test clock reaches the six ports
-more than 0.05 ns apart at the fast corner must time the block flat in
-shift mode with its own arrivals (section 9.4).
+``scan_en`` holds the chains in shift, so the path matters only in a
+capture cycle, which shift mode does not time, and the flat check of
+run 15 reports it apart without judging it. The thinnest path that shift
+relies on is the chain path. The ``D`` and chain figures of run 13 come
+from flat timing and from the own check ``check-hierarchy-hold``, and
+those of run 15 from the same checks on the final layouts. A chip whose
+test clock reaches the six ports more than 0.05 ns apart at the fast
+corner must time the block flat in shift mode with its own arrivals
+(section 9.4).
 
 5 Reset and clock stop
 ======================
@@ -676,9 +690,9 @@ Each port's setup slack from the view must lie within 25 ps of flat
 timing, and its hold slack within 15 ps, in either direction. The two
 sides differ only in the timer, in the views' table interpolation and in
 the partition's view inside the top's, because the views are written by
-the layout tool and the flat design is timed by another. The bounds stay
-well inside the top's sign-off margins of +0.750 ns for setup and
-+0.105 ns for hold (run 07). The faults that the check exists for are far
+the layout tool and the flat design is timed by another. The top's
+functional sign-off margins are +0.527 ns for setup and +0.111 ns for
+hold (run 15), against +0.750 ns and +0.105 ns in run 07. The faults that the check exists for are far
 larger. With the slow view given as the fast one, ``afe_sample0[0]``
 moved by 65 ps in setup and 0.40 ns in hold, and other ports by up to
 4.0 ns.
