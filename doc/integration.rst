@@ -375,13 +375,13 @@ partitions 1 to 3, runs on Metal5 over the partitions on its way to its
 partition, for which the top keeps up to 1.5 ns. The partition is
 therefore given 4.8 ns outside its own pins (3.3 ns and 1.5 ns).
 
-The formatter and write-data budgets are the formatter's figures, as the
-Interface Specification (section 2) gives them. The formatter port's
-outputs are registered, and no output depends combinationally on
-``fmt_ready``. The ring budgets give the chip 16 ns of the 40 ns ring
-period on each side. Inside the block, each partition
-keeps 16 ns of the ring period at its pins, with 24 ns outside it for the
-stations on either side and the wire between them.
+The formatter and write-data budgets are those of the Interface
+Specification, section 2, and are not split further inside the block.
+The formatter port's outputs are registered, and no output depends
+combinationally on ``fmt_ready``. The ring budgets give the chip 16 ns
+of the 40 ns ring period on each side. Inside the block, each partition
+keeps 16 ns of the ring period at its pins, with 24 ns outside it for
+the stations on either side and the wire between them.
 
 ``rst_n`` clears all six reset synchronizers at once and each releases in
 its own domain, so only a bound of one sample period is kept. ``quiesce``
