@@ -65,6 +65,14 @@ $(TOP_DIR)/6_final.png: $(TOP_FINAL)/holbeach_rdc.def $(TOP_SCRIPTS)/picture.tcl
 	  $(VIEWER) -no_splash -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1 || \
 	  { tail -20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
 
+# The README's picture, small, from the signed-off layout
+runs/holbeach_rdc_routed.png: $(TOP_ECO)/holbeach_rdc.def $(TOP_SCRIPTS)/picture.tcl $(FLOW_DIR)/common/picture.tcl
+	@echo "layout: $@"
+	@FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  BLOCK_LEFS=$(PAIR_VIEWS)/rdc_pair.lef \
+	  $(VIEWER) -no_splash -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_DIR)/logs/picture_readme.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/picture_readme.log; exit 1; }
+
 # Overflow of the last global route over the floorplan
 CONGESTION_LEFS = $(PAIR_VIEWS)/rdc_pair.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
@@ -93,6 +101,8 @@ TOP_ROUTED_VIEWS = $(TOP_VIEWS)/holbeach_rdc.lef $(addprefix $(TOP_VIEWS)/holbea
 .PHONY: cts-top route-top parasitics-top eco-top gds-top views-top picture-top-final congestion-top
 
 congestion-top: $(TOP_DIR)/5_1_grt_congestion.png
+
+picture-readme: runs/holbeach_rdc_routed.png
 
 cts-top: $(TOP_DIR)/4_cts.odb
 
