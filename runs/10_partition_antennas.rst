@@ -30,13 +30,13 @@ the check above the limits in the table below.
 ==========================  ==========  =============================
 Rule                        Kit limit   Limit of the check
 ==========================  ==========  =============================
-Cumulative metal (Ant.b)    200         220
+Cumulative metal (Ant.b)    200         200
 Cumulative via (Ant.d)      20          20
 Every other antenna rule    none        no marker
 ==========================  ==========  =============================
 
-The sign-off command's notes on closing (section ihp-sg13g2) allow a
-metal ratio up to 220 to stand for this deck. The check also fails when
+The check keeps the kit's limits, although the sign-off command's notes
+on closing allow a ratio up to 220 for this deck. The check also fails when
 KLayout, the kit's deck or its rule values, the GDS or the report is
 missing, when an edit of the deck matches nothing, or when the deck
 stops before its last rule.
@@ -106,17 +106,21 @@ too.
 
 The table compares the markers of the layouts that were checked.
 
-==================================  ================  ================  ===========
-Layout                              Markers over 200  Markers over 220  Worst ratio
-==================================  ================  ================  ===========
-rdc_pair                            0                 0                 160.2
-holbeach_rdc before commit 63db585  0                 0                 199.2
-holbeach_rdc at commit 63db585      0                 0                 199.8
-==================================  ================  ================  ===========
+==================================  ================  ===========
+Layout                              Markers over 200  Worst ratio
+==================================  ================  ===========
+rdc_pair                            0                 160.2
+holbeach_rdc before commit 63db585  0                 199.2
+holbeach_rdc at commit 63db585      0                 199.8
+holbeach_rdc of run 15              0                 198.1
+==================================  ================  ===========
 
 The older top was checked by hand with the same deck, before the check
-had its make targets. The allowance up to 220 is not used, and the ratio
-that stands is 199.8 on a top-level net.
+had its make targets. The layout of run 15 has the partition diodes
+placed again after the last repair at global route (commit a9d5ae9):
+407 diodes before global routing and 49 after the last repair. Its worst
+net is a net of the top alone, at 198.1, and no net between a partition
+pin and a top gate is listed without a diode.
 
 5 Run time
 ==========
@@ -128,20 +132,15 @@ With both levels side by side, the deck took 240 s on ``rdc_pair`` and
 6 Not run or open
 =================
 
-The margin to the kit's limit is 0.2 on ``net11251`` and 0.4 on
-``_0282_``, both nets of the top alone. A later change of the top's
-routing can move them over 200, so the check must be run on each new
-top GDS.
+The margin to the kit's limit is small on nets of the top alone: 0.2 on
+``net11251`` at commit 63db585 and 1.9 on the worst net of run 15. A later
+change of the top's routing can move such a net over 200, so the check
+runs in ``make signoff`` on each new top GDS.
 
-The partition antenna section places its diodes before the repairs at
-global route, and the buffers that those repairs insert after a
-partition pin split its net. In the final top, 35 nets from partition
-outputs to top gates and one net into a partition (``net11065`` to
-``u_pair3/quiesce``) hold no diode, so only the drivers protect them.
-They stand at 195.8 at most today, below the router's limit, so its
-repair added none. Placing the partition diodes again after the last
-repair would restore them, which lies outside the partition antenna
-section and was not tried.
+The partition antenna section placed its diodes before the repairs at
+global route only, so the buffers of those repairs split 36 nets at
+partition pins from their diodes (195.8 at most). The section now runs
+again after the last repair, and the layout of run 15 has no such net.
 
 The SRAM's gates are named by instance only, since the check maps pins
 for the kit's standard cells. No layout was rebuilt for this run, and
