@@ -463,13 +463,16 @@ mode, where the six clocks are asynchronous.
 ----------------------------------
 
 The top was laid out and timed against the partitions' Liberty views,
-which give each pin's hold as one figure. The partition keeps 0.12 ns of
-hold at its pins in the views for the difference between the views and
-flat timing, which was measured at 0.109 ns at most (run 09). The own check
-``check-hierarchy-hold`` times every partition pin at the fast corner in
-both modes with the views and flat, and fails if flat hold is missed, if
-the views show less than the 0.12 ns or if flat falls more than that
-below the views.
+which give each pin's hold as one figure. At the sample inputs of a
+partition the views read hold up to 0.139 ns better than flat timing
+(run 15, ``u_pair3/afe_sample[4]``), since the capture registers sit
+behind the partition's clock tree. Timed from the views alone, the top
+must therefore keep 0.15 ns of hold at the partition pins. The top does
+not keep it in shift mode at every pin, so its hold is judged flat. The
+own check ``check-hierarchy-hold`` times every partition pin at the fast
+corner in both modes with the views and flat, and fails if flat hold is
+missed at a pin or if flat falls more than 0.15 ns below the views. In
+run 15 flat hold at the pins was +0.207 ns (func) and +0.200 ns (shift).
 
 9.3 Derates and views
 ---------------------

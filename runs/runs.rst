@@ -29,7 +29,21 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 07     4bb2f1c   holbeach_rdc  sign-off PASS   +0.750     0      +0.105    174       0     4.129
 07     4bb2f1c   flat          flat timing     +0.650     0      +0.026    n/a       n/a   n/a
 08     e5f2c4f   both          release PASS    as run 07  0      as 07     174       0     as 07
+09     f77f56e   bench         stop_restart    n/a        n/a    n/a       n/a       n/a   n/a
+10     63db585   both          strict antenna  n/a        n/a    n/a       n/a       0     n/a
+11     63db585   holbeach_rdc  routed          +0.492 e   0      +0.258 e  0         0     4.129
+12     6dc3772   both          mutants         n/a        n/a    n/a       n/a       n/a   n/a
+13     590235d   flat          hold, views     n/a        n/a    +0.213    n/a       n/a   n/a
+14     25d0317   both          faults          n/a        n/a    n/a       n/a       n/a   n/a
+15     993078b   rdc_pair      sign-off OPEN   +1.394     0      +0.085    0         0     0.586
+15     9ea37f6   holbeach_rdc  sign-off FAIL   +0.527     0      +0.012    0         0     4.129
+15     9ea37f6   flat          flat timing     +0.336     0      +0.094    n/a       n/a   n/a
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
-hold was -0.136 ns at 157 endpoints.
+hold was -0.136 ns at 157 endpoints. Runs 09, 12 and 14 concern the
+testbench and the deliberate faults, and run 13 the hold at the partition
+pins (flat, fast corner). The top's sign-off of run 15 failed only on its
+``levels`` item, which read a first partition report that said FAIL before
+the open items were complete, and its other open items all follow from
+``stop_restart`` seed 32 (run 09).
