@@ -58,10 +58,8 @@ margin short of the views. It passed on the layouts of run 15, and fails
 on ``tests/cases/hold_pair_capture_late.tcl``, which delays the clk_smp
 root of ``u_pair0`` in flat timing only::
 
-    FAIL  func u_pair0/rst_smp_n: flat hold 0.276 ns below the views, more than the 0.120 ns margin
+    FAIL  func u_pair0/rst_smp_n: flat hold 0.270 ns below the views, more than the 0.150 ns margin
     hierarchy hold: FAIL
-
-(seen with the earlier margin of 0.12 ns).
 
 3 The flat shift margin
 =======================
