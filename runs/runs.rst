@@ -38,6 +38,7 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 15     993078b   rdc_pair      sign-off OPEN   +1.394     0      +0.085    0         0     0.586
 15     9ea37f6   holbeach_rdc  sign-off FAIL   +0.527     0      +0.012    0         0     4.129
 15     9ea37f6   flat          flat timing     +0.336     0      +0.094    n/a       n/a   n/a
+16     86c9c38   both          release OPEN    as run 15  0      as 15     0         0     as 15
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
