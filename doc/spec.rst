@@ -950,9 +950,16 @@ Scan shift                 ``make scan-shift-pair``,       every chain of both l
                            ``make scan-shift-top``
 Four-state reset run       ``make xreset``                 no control output unknown after reset
 Reset-domain report        ``make check-resets``           each flop reset by one synchronizer output of its own clock
-Flat timing                ``make check-flat-timing``      both levels timed together, in both modes
+Flat timing                ``make check-flat-timing``      both levels timed together, in both modes; in shift mode the
+                                                           data pins of scan flops are reported apart
+Flat clocks                ``make check-clocks-flat``      skew and insertion of every domain over both levels
+Hierarchy hold             ``make check-hierarchy-hold``   flat hold met at every partition pin, and no more than 0.15 ns
+                                                           below the partition views
 Floorplan check            ``make check-floorplan``        pin sides, keep-outs, channels of at most 40 um, west band,
                                                            utilization, scan chains
+Strict antenna deck        ``make antenna``                no marker over the kit's limits, a diode counted only where it
+                                                           joins on the same or a lower metal
+Hand-off views             ``make check-views``            the top's LEF against its DEF, its Liberty against flat timing
 =========================  ==============================  ==================================================================
 
 -------------
