@@ -970,5 +970,7 @@ Hand-off views             ``make check-views``            the top's LEF against
 ----------------
 
 RTL freeze is declared at commit 5a74903, with ``FIR_TAPS`` at 6. The outline
-of 2,570.40 um x 1,606.50 um (section 8.1) is proposed with it. After the
+of 2,570.40 um x 1,606.50 um (section 8.1) was fixed with it, and the
+specification's limits hold it, and the partition's 384.48 um x
+1,523.34 um, as die-area goals. After the
 freeze an RTL change needs a reason from a report, a review or a failing test.
