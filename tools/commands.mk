@@ -65,6 +65,12 @@ $(LINT_INPUTS): $(CELL_MODEL) $(SRAM_MODEL)
 SIM_LIBS ?=
 simulate  = $(POPPY) sim --threads $(THREADS) $(SIM_LIBS) -f $(1) --top $(2) --seed $(3) $(4)
 
+# $(call verilate,FILE_LIST,TOP,OBJ_DIR)
+# A compiled two-state testbench for long runs, OBJ_DIR/bench
+verilate  = $(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MODDUP --x-initial unique --x-assign unique \
+            -DUNIT_DELAY= --Mdir $(3) --top-module $(2) -o bench -j $(THREADS) -f $(1)
+
 # ------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------
