@@ -32,6 +32,7 @@ package rdc_track_model_pkg;
     longint error;
     longint wraps;
     longint floors;
+    int     phase;
   } rdc_loop_state_t;
 
   function automatic rdc_settings_t rdc_default_settings();
@@ -129,6 +130,7 @@ package rdc_track_model_pkg;
     longint z_pipe [3];
     bit     zv_pipe [3];
     int     zm_pipe [3];
+    int     zp_pipe [3];
 
     // gain
     int     gain_id;
@@ -136,6 +138,7 @@ package rdc_track_model_pkg;
     longint y_pipe [2];
     bit     yv_pipe [2];
     int     ym_pipe [2];
+    int     yp_pipe [2];
 
     // timing detector and loop filter
     longint y_prev;
@@ -209,12 +212,14 @@ package rdc_track_model_pkg;
         z_pipe[i]  = 0;
         zv_pipe[i] = 0;
         zm_pipe[i] = 0;
+        zp_pipe[i] = 0;
       end
       gain = 65536;
       foreach (y_pipe[i]) begin
         y_pipe[i]  = 0;
         yv_pipe[i] = 0;
         ym_pipe[i] = 0;
+        yp_pipe[i] = 0;
       end
       y_prev = 0;
       d_prev = 0;
@@ -285,10 +290,12 @@ package rdc_track_model_pkg;
       longint z_out;
       bit     zv_out;
       int     zm_out;
+      int     zp_out;
       longint y_new;
       longint y_out;
       bit     yv_out;
       int     ym_out;
+      int     yp_out;
       longint e_new;
       bit     ev_new;
       int     em_new;
@@ -364,6 +371,10 @@ package rdc_track_model_pkg;
       zm_pipe[0] = zm_pipe[1];
       zm_pipe[1] = zm_pipe[2];
       zm_pipe[2] = z_new_mark;
+      zp_out = zp_pipe[0];
+      zp_pipe[0] = zp_pipe[1];
+      zp_pipe[1] = zp_pipe[2];
+      zp_pipe[2] = phase;
 
       // gain
       y_new  = rdc_sat(rdc_rnd(z_out * (gain >> 8), 8), 8);
@@ -376,6 +387,9 @@ package rdc_track_model_pkg;
       yv_pipe[1] = zv_out;
       ym_pipe[0] = ym_pipe[1];
       ym_pipe[1] = zm_out;
+      yp_out = yp_pipe[0];
+      yp_pipe[0] = yp_pipe[1];
+      yp_pipe[1] = zp_out;
 
       // gain update, slicer and timing detector
       e_new  = 0;
@@ -408,7 +422,7 @@ package rdc_track_model_pkg;
       if (yv_out)
         detect(y_out, ym_out);
       if (yv_out && keep_trace)
-        trace_loop(y_out, e_new);
+        trace_loop(y_out, e_new, yp_out);
 
       // phase accumulator
       phase_acc = tau + (delta_valid ? delta : 0);
@@ -447,7 +461,7 @@ package rdc_track_model_pkg;
       sample_count++;
     endfunction
 
-    function void trace_loop(longint y_out, longint e_new);
+    function void trace_loop(longint y_out, longint e_new, int phase_index);
       rdc_loop_state_t state;
       state.sample = sample_count;
       state.tau    = tau;
@@ -457,6 +471,7 @@ package rdc_track_model_pkg;
       state.error  = e_new;
       state.wraps  = phase_wrap_count;
       state.floors = phase_floor_count;
+      state.phase  = phase_index;
       loop_trace.push_back(state);
     endfunction
 

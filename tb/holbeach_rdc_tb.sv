@@ -122,6 +122,10 @@ module holbeach_rdc_tb;
   event             burst_started;
   int               pooled_errors [8];
   int               pooled_bits [8];
+  longint           run_phase_count [32];
+  longint           run_phase_sum [32];
+  longint           run_phase_squares [32];
+  int               run_phase_peak [32];
   real              smp_edge_time [4];
   int               lead_low;
   int               lead_high;
@@ -295,6 +299,8 @@ module holbeach_rdc_tb;
     bits = track_check[t].decided.size() - 2000;
     if (track_check[t].trace_loops)
       loop_report(t, lag, errs);
+    if (track_check[t].keep_figures && errs >= 0 && errs < track_check[t].decided.size())
+      channel_report(t, lag);
     if ($test$plusargs("list_errors"))
       foreach (track_check[t].error_bits[i])
         $display("track %0d: bit error at decided bit %0d of %0d, offset %0.5f", t, track_check[t].error_bits[i],
@@ -322,6 +328,30 @@ module holbeach_rdc_tb;
     else
       $display("track %0d: %0d of %0d decided bits after lock differ from the written bits, all epochs",
                t, pooled_errors[t], pooled_bits[t]);
+  endfunction
+
+  // +channel_report: error events, slips and lock per track, and the
+  // slicer deviation by interpolator phase over the run
+  function automatic void channel_report(int t, longint lag);
+    track_check[t].channel_figures(gen[t], lag, 2000);
+    $display("track %0d: channel %0d bits, %0d errors, %0d events, %0d bursts, %0d slips, longest %0d, lock at output %0d, offset %0.5f",
+             t, track_check[t].figure_bits, track_check[t].figure_errors, track_check[t].figure_events,
+             track_check[t].figure_bursts, track_check[t].figure_slips, track_check[t].figure_longest,
+             track_check[t].figure_lock, 1.0 / gen[t].ratio - 1.0);
+    for (int p = 0; p < 32; p++) begin
+      run_phase_count[p]   += track_check[t].phase_count[p];
+      run_phase_sum[p]     += track_check[t].phase_sum[p];
+      run_phase_squares[p] += track_check[t].phase_squares[p];
+      if (track_check[t].phase_peak[p] > run_phase_peak[p])
+        run_phase_peak[p] = track_check[t].phase_peak[p];
+    end
+  endfunction
+
+  function automatic void phase_report();
+    for (int p = 0; p < 32; p++)
+      $display("phase %2d: %0d outputs, sum %0d, squares %0d, peak %0d, rms %0.2f", p, run_phase_count[p],
+               run_phase_sum[p], run_phase_squares[p], run_phase_peak[p],
+               (run_phase_count[p] > 0) ? $sqrt(real'(run_phase_squares[p]) / real'(run_phase_count[p])) : 0.0);
   endfunction
 
   // Loop state of the aligned model over the epoch and around each bit
@@ -1971,6 +2001,12 @@ module holbeach_rdc_tb;
       pooled_errors[t] = 0;
       pooled_bits[t] = 0;
     end
+    for (int p = 0; p < 32; p++) begin
+      run_phase_count[p] = 0;
+      run_phase_sum[p] = 0;
+      run_phase_squares[p] = 0;
+      run_phase_peak[p] = 0;
+    end
 
     // read signal of each track
     for (int t = 0; t < 8; t++) begin
@@ -1995,6 +2031,7 @@ module holbeach_rdc_tb;
         gen[t].add_asperity(4000 + 97 * t, 200, (t % 2) ? -10.0 : 10.0);
       track_check[t] = new(t, 10, START_WINDOW);
       track_check[t].trace_loops = (trace_track == t || trace_track == 8);
+      track_check[t].keep_figures = $test$plusargs("channel_report");
       held[t] = rdc_default_settings();
       check_bits[t] = (test_name == "workload" || test_name == "dr1_offsets" || test_name == "stop_restart" || test_name == "reset"
                        || test_name == "channel");
@@ -2072,6 +2109,8 @@ module holbeach_rdc_tb;
       $display("track %0d: %0d words checked in %0d epochs, %0d marks", t, track_check[t].total_words, track_check[t].epochs, track_check[t].marks_checked);
     end
     $display("%0d track stops checked for owed words, %0d marks seen in flight", stops_counted, marks_seen_busy);
+    if ($test$plusargs("channel_report"))
+      phase_report();
   endtask
 
   // Between seeds every bench process ends, the clocks stop at 0 and the

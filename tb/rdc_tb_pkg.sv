@@ -192,6 +192,7 @@ package rdc_tb_pkg;
     int            start_seen;
     string         name;
     bit            trace_loops;
+    bit            keep_figures;
     int            error_bits [$];
 
     function new(int index, int taps, int start_window);
@@ -228,7 +229,7 @@ package rdc_tb_pkg;
       for (int s = 0; s < window; s++) begin
         c = new();
         c.model = new(fir_taps, settings);
-        c.model.keep_trace = trace_loops;
+        c.model.keep_trace = trace_loops || keep_figures;
         c.start = epoch_base + s;
         c.next  = epoch_base + s;
         candidates.push_back(c);
@@ -529,6 +530,148 @@ package rdc_tb_pkg;
                  (k + 30 < decided.size() && decided[k + 30] <= 1) ? $sformatf(" bit %0d", decided[k + 30]) : "",
                  (k + 30 < decided.size() && decided[k + 30] <= 1 && bit_index < gen.written.size()
                   && decided[k + 30] != byte'(gen.written[bit_index])) ? " ERROR" : "");
+      end
+    endfunction
+
+    // Error events, bursts, slips and lock of one channel epoch, and the
+    // slicer deviation of the aligned model by interpolator phase. A slip
+    // is taken where the 256 bits after an error match at another lag.
+    int     figure_bits;
+    int     figure_errors;
+    int     figure_events;
+    int     figure_bursts;
+    int     figure_slips;
+    int     figure_longest;
+    int     figure_lock;
+    longint phase_count [32];
+    longint phase_sum [32];
+    longint phase_squares [32];
+    int     phase_peak [32];
+
+    function int lag_mismatches(rdc_signal_gen gen, int first, longint at_lag);
+      int e;
+      e = 0;
+      for (int i = first; i < first + 256 && i < decided.size(); i++)
+        if (decided[i] <= 1 && (i + at_lag >= gen.written.size() || decided[i] != byte'(gen.written[i + at_lag])))
+          e++;
+      return e;
+    endfunction
+
+    function void channel_figures(rdc_signal_gen gen, longint lag, int first_bit);
+      longint bit_lag [];
+      longint now_lag;
+      int     last_error;
+      int     event_errors;
+      int     here;
+      int     best;
+      longint best_lag;
+      rdc_loop_state_t state;
+      int     ideal;
+      int     deviation;
+      longint bit_index;
+      int     window_errors;
+      longint window_squares;
+      int     k;
+
+      figure_bits    = 0;
+      figure_errors  = 0;
+      figure_events  = 0;
+      figure_bursts  = 0;
+      figure_slips   = 0;
+      figure_longest = 0;
+      figure_lock    = -1;
+      foreach (phase_count[p]) begin
+        phase_count[p]   = 0;
+        phase_sum[p]     = 0;
+        phase_squares[p] = 0;
+        phase_peak[p]    = 0;
+      end
+      if (candidates.size() == 0)
+        return;
+
+      // errors, events and slips
+      bit_lag = new[decided.size()];
+      now_lag = lag;
+      last_error = -1000;
+      event_errors = 0;
+      for (int i = 0; i < decided.size(); i++) begin
+        bit_lag[i] = now_lag;
+        if (i < first_bit || decided[i] > 1)
+          continue;
+        if (i + now_lag >= gen.written.size())
+          break;
+        figure_bits++;
+        if (decided[i] == byte'(gen.written[i + now_lag]))
+          continue;
+        here = lag_mismatches(gen, i, now_lag);
+        if (here > 64) begin
+          best = here;
+          best_lag = now_lag;
+          for (longint l = now_lag - 3; l <= now_lag + 3; l++)
+            if (l != now_lag && lag_mismatches(gen, i, l) < best) begin
+              best = lag_mismatches(gen, i, l);
+              best_lag = l;
+            end
+          if (best <= 16) begin
+            figure_slips++;
+            $display("%s: slip at decided bit %0d, lag %0d to %0d", name, i, now_lag, best_lag);
+            now_lag = best_lag;
+            bit_lag[i] = now_lag;
+            if (decided[i] == byte'(gen.written[i + now_lag]))
+              continue;
+          end
+        end
+        figure_errors++;
+        if (i - last_error >= 16) begin
+          if (event_errors > 8)
+            figure_bursts++;
+          figure_events++;
+          event_errors = 0;
+        end
+        event_errors++;
+        if (event_errors > figure_longest)
+          figure_longest = event_errors;
+        last_error = i;
+      end
+      if (event_errors > 8)
+        figure_bursts++;
+
+      // deviation by phase after bit first_bit, and the first output of
+      // 256 in a row below 8 rms with no bit error
+      window_errors = 0;
+      window_squares = 0;
+      for (k = 0; k < candidates[0].model.loop_trace.size(); k++) begin
+        if (k + 30 >= decided.size())
+          break;
+        state = candidates[0].model.loop_trace[k];
+        bit_index = k + 30 + bit_lag[k + 30];
+        if (bit_index >= gen.written.size())
+          break;
+        ideal = (bit_index >= 2) ? 32 * (int'(gen.written[bit_index]) - int'(gen.written[bit_index - 2])) : 0;
+        deviation = int'(state.y) - ideal;
+        if (k + 30 >= first_bit) begin
+          phase_count[state.phase]++;
+          phase_sum[state.phase] += deviation;
+          phase_squares[state.phase] += deviation * deviation;
+          if (deviation > phase_peak[state.phase] || -deviation > phase_peak[state.phase])
+            phase_peak[state.phase] = (deviation < 0) ? -deviation : deviation;
+        end
+        if (figure_lock < 0) begin
+          window_squares += deviation * deviation;
+          if (decided[k + 30] <= 1 && decided[k + 30] != byte'(gen.written[bit_index]))
+            window_errors++;
+          if (k >= 256) begin
+            state = candidates[0].model.loop_trace[k - 256];
+            bit_index = k - 256 + 30 + bit_lag[k - 256 + 30];
+            ideal = (bit_index >= 2) ? 32 * (int'(gen.written[bit_index]) - int'(gen.written[bit_index - 2])) : 0;
+            deviation = int'(state.y) - ideal;
+            window_squares -= deviation * deviation;
+            if (decided[k - 256 + 30] <= 1 && bit_index >= 0 && decided[k - 256 + 30] != byte'(gen.written[bit_index]))
+              window_errors--;
+          end
+          if (k >= 255 && window_errors == 0 && window_squares < 64 * 256)
+            figure_lock = k - 255;
+        end
       end
     endfunction
 

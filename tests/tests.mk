@@ -13,7 +13,7 @@ SCAN_TOP_NETLIST  ?= $(BUILD)/holbeach_rdc/7_eco.v
 SCAN_PAIR_LOG     ?= $(BUILD)/rdc_pair/logs/3_2_scan_stitch.log
 SCAN_TOP_LOG      ?= $(BUILD)/holbeach_rdc/logs/3_2_scan_stitch.log
 
-.PHONY: tests scan-shift-pair scan-shift-top xreset
+.PHONY: tests scan-shift-pair scan-shift-top xreset channel-figures
 .PHONY: scan-shift-pair-bad scan-shift-top-bad xreset-bad antenna-bad
 
 tests: scan-shift-pair scan-shift-top xreset
@@ -123,3 +123,23 @@ antenna-bad: $(CASE_BUILD)/antenna_case.gds
 .PHONY: antenna-case
 antenna-case:
 	$(call antenna_check,antenna_case,$(CASE_BUILD)/antenna_case.gds,$(TEST_BUILD)/antenna_case,)
+
+# ------------------------------------------------------------
+# Channel figures
+# ------------------------------------------------------------
+# One run of the channel without stops per seed, eight tracks each. A
+# failing run is counted in the figures, not taken as a failure here.
+CHANNEL_SEEDS ?= $(shell seq 121 240)
+CHANNEL_BITS  ?= 100000
+CHANNEL_JOBS  ?= 12
+CHANNEL_BUILD := $(TEST_BUILD)/channel
+
+channel-figures:
+	@rm -rf $(CHANNEL_BUILD) && mkdir -p $(CHANNEL_BUILD)/runs
+	@$(call verilate,$(TB_FILES),$(TB_TOP),$(CHANNEL_BUILD)/obj) > $(CHANNEL_BUILD)/build.log 2>&1 || \
+	  { tail -20 $(CHANNEL_BUILD)/build.log; echo "channel figures: FAIL  the testbench did not build"; exit 1; }
+	@printf '%s\n' $(CHANNEL_SEEDS) | xargs -P $(CHANNEL_JOBS) -I{} sh -c \
+	  'prlimit --stack=1000000000 $(CHANNEL_BUILD)/obj/bench +test=channel +seed={} +bits=$(CHANNEL_BITS) \
+	   +channel_report > $(CHANNEL_BUILD)/runs/seed{}.log 2>&1'
+	@$(TEST_PYTHON) tests/channel/channel_figures.py $(CHANNEL_BUILD)/runs/seed*.log | tee $(CHANNEL_BUILD)/figures.txt; \
+	  exit $${PIPESTATUS[0]}
