@@ -4,6 +4,7 @@
     "rtl/common/rdc_sync.sv",
     "rtl/common/rdc_clock_gate.sv",
     "rtl/pair/rdc_fir.sv",
+    "rtl/pair/rdc_interp_taps.sv",
     "rtl/pair/rdc_interp.sv",
     "rtl/pair/rdc_gain.sv",
     "rtl/pair/rdc_timing.sv",

@@ -64,7 +64,7 @@ the stages after it advance on a valid bit. The units are listed below.
 Unit              Cycles       Function
 ================  ===========  ======================================================
 ``rdc_fir``       3            ``FIR_TAPS``-tap equalizer, coefficients from the ring
-``rdc_interp``    3            4-tap, 32-phase cubic interpolator
+``rdc_interp``    3            4-tap, 32-phase interpolator     
 ``rdc_gain``      2            decision-directed gain
 ``rdc_timing``    2 + 1 + 1    slicer and Mueller-Muller detector, loop filter, phase
 ``rdc_viterbi``   fixed        two interleaved two-state detectors, 16-bit paths
@@ -123,16 +123,80 @@ is p = tau[15:11] (0 to 31). The taps are chosen as follows::
     I = 1:  (a, b, c, d) = (w3, w2, w1, w0)
     I = 0:  (a, b, c, d) = (w4, w3, w2, w1)
 
-The point lies between b and c at the fraction p/32. The coefficients are the
-Catmull-Rom cubic at scale 64, computed at elaboration for m = p::
-
-    h0(m) = rdiv( -m^3 +  64 m^2 - 1024 m,          1024 )
-    h1(m) = rdiv( 3 m^3 - 160 m^2          + 65536, 1024 )
-    h2(m) = rdiv( -3 m^3 + 128 m^2 + 1024 m,        1024 )
-    h3(m) = rdiv(  m^3 -  32 m^2,                   1024 )
-    rdiv(v, 1024) = (v + 512) >>> 10
+The point lies between b and c at the fraction p/32 of a sample, and the
+output is::
 
     z = sat( rnd( h0 a + h1 b + h2 c + h3 d, 6 ), 8 )
+
+The coefficients are the least-squares taps for the PR4 read signal that
+the FIR delivers. The signal is modelled as random, equiprobable bits v(k)
+through 1 - D^2, band-limited at half the bit rate, with time t in samples::
+
+    s(t)   = sum[k] ( v(k) - v(k-2) ) sinc(t - k)
+    R(tau) = 1/2 sinc(tau) - 1/4 sinc(tau - 2) - 1/4 sinc(tau + 2)
+
+R is the autocorrelation of s. The offset of up to 1% between the sample
+and bit rates is neglected. For the point u = p/32 and the tap positions
+t = (-1, 0, 1, 2) of a to d, the taps minimize the mean square error of
+the estimate of s(u), which gives four normal equations::
+
+    sum[j=0..3] R(t(i) - t(j)) g(j) = R(u - t(i))      i = 0..3
+    h(i) = round( 64 g(i) )
+
+The rounding is to the nearest integer, and no value of 64 g lies within
+10^-6 of a half. At p = 0 the taps are (0, 64, 0, 0), so the sample passes
+unchanged. The table is listed below, with the rms error of the estimate on
+the noiseless signal in unit levels. It is written into
+``rtl/pair/rdc_interp_taps.sv`` by ``scripts/interp_taps.tcl``, and the
+reference model solves the same equations in its own arithmetic.
+
+=====  =====  =====  =====  =====  =========
+p      h0     h1     h2     h3     rms error
+=====  =====  =====  =====  =====  =========
+0          0     64      0      0      0.000
+1         -2     63      2     -1      0.012
+2         -3     63      4     -2      0.021
+3         -5     62      6     -3      0.031
+4         -6     61      8     -4      0.041
+5         -7     59     10     -5      0.050
+6         -9     58     12     -6      0.059
+7         -9     56     15     -7      0.067
+8        -10     55     17     -8      0.074
+9        -11     53     20     -9      0.081
+10       -12     51     22     -9      0.087
+11       -12     49     25    -10      0.092
+12       -12     47     27    -11      0.096
+13       -13     44     30    -11      0.099
+14       -13     42     32    -12      0.101
+15       -13     40     35    -12      0.103
+16       -12     37     37    -12      0.104
+17       -12     35     40    -13      0.103
+18       -12     32     42    -13      0.101
+19       -11     30     44    -13      0.099
+20       -11     27     47    -12      0.096
+21       -10     25     49    -12      0.092
+22        -9     22     51    -12      0.087
+23        -9     20     53    -11      0.081
+24        -8     17     55    -10      0.074
+25        -7     15     56     -9      0.067
+26        -6     12     58     -9      0.059
+27        -5     10     59     -7      0.050
+28        -4      8     61     -6      0.041
+29        -3      6     62     -5      0.031
+30        -2      4     63     -3      0.021
+31        -1      2     63     -2      0.012
+=====  =====  =====  =====  =====  =========
+
+The outer taps h0 and h3 lie in [-13, 0] and are held in 5 bits, and the
+inner taps h1 and h2 lie in [0, 64] and are held in 8 bits. With 8-bit
+samples the products take 13 and 16 bits. The sum of the tap magnitudes is
+at most 98 (p = 16), so the sum of products lies within +-12,544 and fits
+the 18-bit adder.
+
+On the noiseless signal the error at p = 8 and 16 is 0.074 and 0.104 rms
+of the unit level, and at most 0.267 and 0.371 over 20,000 random bits
+(``scripts/interp_taps.tcl errors``). At the gain output, where the unit
+level is 32, the peak at p = 16 is 12 against the slicer threshold of 16.
 
 The output z and its valid bit zv of cycle m appear at the interpolator output
 in cycle m+3. zv is the phase accumulator's valid flag of cycle m

@@ -83,8 +83,63 @@ package rdc_track_model_pkg;
     return 0;
   endfunction
 
-  function automatic longint rdc_rdiv(longint v);
-    return (v + 512) >>> 10;
+  // ------------------------------------------------------------
+  // Interpolator taps, least squares for the PR4 signal
+  // ------------------------------------------------------------
+
+  function automatic real rdc_sinc(real x);
+    real pi;
+    pi = 3.14159265358979323846;
+    if (x < 1.0e-12 && x > -1.0e-12)
+      return 1.0;
+    return $sin(pi * x) / (pi * x);
+  endfunction
+
+  // random bits through 1 - D^2, band-limited at half the bit rate
+  function automatic real rdc_pr4_correlation(real tau);
+    return 0.5 * rdc_sinc(tau) - 0.25 * rdc_sinc(tau - 2.0) - 0.25 * rdc_sinc(tau + 2.0);
+  endfunction
+
+  // Taps at -1, 0, 1 and 2 samples for the point p/32, at scale 64. The
+  // cast to int rounds to the nearest integer, halves away from zero.
+  function automatic int rdc_interp_tap(int p, int index);
+    real equations [4][5];
+    real factor;
+    real swap;
+    real size;
+    real largest;
+    int  pivot;
+
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++)
+        equations[i][j] = rdc_pr4_correlation(real'(i - j));
+      equations[i][4] = rdc_pr4_correlation(real'(p) / 32.0 - real'(i - 1));
+    end
+
+    // Gauss-Jordan elimination with partial pivoting
+    for (int col = 0; col < 4; col++) begin
+      pivot = col;
+      largest = 0.0;
+      for (int row = col; row < 4; row++) begin
+        size = (equations[row][col] < 0.0) ? -equations[row][col] : equations[row][col];
+        if (size > largest) begin
+          largest = size;
+          pivot = row;
+        end
+      end
+      for (int k = 0; k < 5; k++) begin
+        swap = equations[col][k];
+        equations[col][k] = equations[pivot][k];
+        equations[pivot][k] = swap;
+      end
+      for (int row = 0; row < 4; row++)
+        if (row != col) begin
+          factor = equations[row][col] / equations[col][col];
+          for (int k = col; k < 5; k++)
+            equations[row][k] -= factor * equations[col][k];
+        end
+    end
+    return int'(64.0 * equations[index][4] / equations[index][index]);
   endfunction
 
   // ------------------------------------------------------------
@@ -178,12 +233,9 @@ package rdc_track_model_pkg;
     function new(int taps, rdc_settings_t initial_settings);
       fir_taps = taps;
       settings.push_back(initial_settings);
-      for (int m = 0; m < 32; m++) begin
-        h_table[m][0] = int'(rdc_rdiv(-m*m*m + 64*m*m - 1024*m));
-        h_table[m][1] = int'(rdc_rdiv(3*m*m*m - 160*m*m + 65536));
-        h_table[m][2] = int'(rdc_rdiv(-3*m*m*m + 128*m*m + 1024*m));
-        h_table[m][3] = int'(rdc_rdiv(m*m*m - 32*m*m));
-      end
+      for (int p = 0; p < 32; p++)
+        for (int i = 0; i < 4; i++)
+          h_table[p][i] = rdc_interp_tap(p, i);
       reset();
     endfunction
 

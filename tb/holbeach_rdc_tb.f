@@ -10,6 +10,7 @@ rtl/common/rdc_reset_sync.sv
 rtl/common/rdc_clock_gate.sv
 rtl/common/rdc_buffer_ram.sv
 rtl/pair/rdc_fir.sv
+rtl/pair/rdc_interp_taps.sv
 rtl/pair/rdc_interp.sv
 rtl/pair/rdc_gain.sv
 rtl/pair/rdc_timing.sv

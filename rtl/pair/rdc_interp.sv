@@ -1,5 +1,5 @@
 // ------------------------------------------------------------
-// rdc_interp.sv   cubic interpolator, 32 phases
+// rdc_interp.sv   4-tap interpolator, 32 phases
 // ------------------------------------------------------------
 
 module rdc_interp (
@@ -13,29 +13,6 @@ module rdc_interp (
   output logic              z_valid,
   output logic              z_mark
 );
-
-  // ------------------------------------------------------------
-  // Coefficient table
-  // ------------------------------------------------------------
-
-  // Row m holds {h3, h2, h1, h0}, 8 bits each, Catmull-Rom at m/32 with gain 64.
-  function automatic logic [7:0] scaled(input int value);
-    return 8'((value + 512) >>> 10);
-  endfunction
-
-  function automatic logic [32*32-1:0] build_table();
-    logic [32*32-1:0] table_bits;
-    table_bits = '0;
-    for (int m = 0; m < 32; m++) begin
-      table_bits[32*m +: 8]      = scaled(-m*m*m + 64*m*m - 1024*m);
-      table_bits[32*m + 8 +: 8]  = scaled(3*m*m*m - 160*m*m + 65536);
-      table_bits[32*m + 16 +: 8] = scaled(-3*m*m*m + 128*m*m + 1024*m);
-      table_bits[32*m + 24 +: 8] = scaled(m*m*m - 32*m*m);
-    end
-    return table_bits;
-  endfunction
-
-  localparam logic [32*32-1:0] COEF_TABLE = build_table();
 
   // ------------------------------------------------------------
   // Delay line of equalizer outputs
@@ -73,16 +50,21 @@ module rdc_interp (
   logic signed [7:0]  tap_b;
   logic signed [7:0]  tap_c;
   logic signed [7:0]  tap_d;
-  logic signed [3:0]  coef_a;
+  logic signed [4:0]  coef_a;
   logic signed [7:0]  coef_b;
   logic signed [7:0]  coef_c;
-  logic signed [3:0]  coef_d;
+  logic signed [4:0]  coef_d;
   logic               valid_1;
   logic               mark_1;
   logic               mark_pending;
   logic               running;
 
-  assign row     = COEF_TABLE[32*phase_select[4:0] +: 32];
+  // The outer taps lie in [-13, 0], so five bits hold them.
+  rdc_interp_taps u_taps (
+    .phase (phase_select[4:0]),
+    .row   (row)
+  );
+
   assign mark_in = fir_mark || mark_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,10 +93,10 @@ module rdc_interp (
         tap_c <= w2;
         tap_d <= w1;
       end
-      coef_a       <= 4'(row[7:0]);
+      coef_a       <= 5'(row[7:0]);
       coef_b       <= row[15:8];
       coef_c       <= row[23:16];
-      coef_d       <= 4'(row[31:24]);
+      coef_d       <= 5'(row[31:24]);
       valid_1      <= phase_valid && running;
       mark_1       <= mark_in && phase_valid;
       mark_pending <= mark_in && !phase_valid;
@@ -126,10 +108,10 @@ module rdc_interp (
   // Stage 2: products
   // ------------------------------------------------------------
 
-  logic signed [11:0] product_a;
+  logic signed [12:0] product_a;
   logic signed [15:0] product_b;
   logic signed [15:0] product_c;
-  logic signed [11:0] product_d;
+  logic signed [12:0] product_d;
   logic               valid_2;
   logic               mark_2;
 
