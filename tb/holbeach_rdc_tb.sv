@@ -1203,13 +1203,16 @@ module holbeach_rdc_tb;
         fail($sformatf("back-to-back frame symbol %0d came back %03h, expected %03h", i, got[i], want[i]));
   endtask
 
-  // steps of the read signal's phase drive the interpolator phase to its
-  // floor at 0 and back across the forward wrap
+  // Steps of the read signal's phase drive the interpolator phase across
+  // the forward wrap and then down to its floor at 0. Each step is 0.3 bit,
+  // so that the loop follows it in its own direction rather than across the
+  // half-bit point, and eight in a row span the phase range of 2.0. The
+  // sample and bit rates are equal, so no drift works against the steps.
   task automatic test_phase_steps();
     longint floors;
     longint wraps;
     set_ready(1);
-    wait_words(15600 / 16, 200000);
+    wait_words(23200 / 16, 300000);
     floors = 0;
     wraps  = 0;
     for (int t = 0; t < 8; t++)
@@ -2015,17 +2018,17 @@ module holbeach_rdc_tb;
       if (test_name == "dr1_offsets")
         offset = (t < 4) ? 0.001 : 0.01;
       if (test_name == "r21_phase_steps")
-        offset = real'(rng.range(0, 100)) * 1.0e-5;
+        offset = 0.0;
       if (test_name == "dr3_asperity") begin
         offset = 0.0;
         phase  = 0.5;
       end
       gen[t] = new(longint'(seed) * 1000 + t, offset, phase, 17.0 + real'(rng.range(0, 20)) / 10.0, 0.6);
       if (test_name == "r21_phase_steps") begin
-        for (int n = 0; n < 6; n++)
-          gen[t].add_phase_step(longint'(2500 + 1200 * n + 37 * t), 0.42);
-        for (int n = 0; n < 4; n++)
-          gen[t].add_phase_step(longint'(10000 + 1200 * n + 37 * t), -0.47);
+        for (int n = 0; n < 8; n++)
+          gen[t].add_phase_step(longint'(2500 + 1200 * n + 37 * t), -0.3);
+        for (int n = 0; n < 8; n++)
+          gen[t].add_phase_step(longint'(12100 + 1200 * n + 37 * t), 0.3);
       end
       if (test_name == "dr3_asperity" && t >= 4)
         gen[t].add_asperity(4000 + 97 * t, 200, (t % 2) ? -10.0 : 10.0);
@@ -2191,7 +2194,7 @@ module holbeach_rdc_tb;
       "stop_restart": limit_us = 350.0;
       "overflow":  limit_us = 250.0;
       "registers": limit_us = 400.0;
-      "r21_phase_steps": limit_us = 150.0;
+      "r21_phase_steps": limit_us = 250.0;
       "dr1_offsets": limit_us = 800.0;
       "channel":   limit_us = 800.0;
       "dr3_asperity": limit_us = 120.0;
