@@ -14,7 +14,7 @@ SCAN_PAIR_LOG     ?= $(BUILD)/rdc_pair/logs/3_2_scan_stitch.log
 SCAN_TOP_LOG      ?= $(BUILD)/holbeach_rdc/logs/3_2_scan_stitch.log
 
 .PHONY: tests scan-shift-pair scan-shift-top xreset channel-figures
-.PHONY: scan-shift-pair-bad scan-shift-top-bad xreset-bad antenna-bad
+.PHONY: scan-shift-pair-bad scan-shift-top-bad xreset-bad antenna-bad bound-bad
 
 tests: scan-shift-pair scan-shift-top xreset
 
@@ -123,6 +123,27 @@ antenna-bad: $(CASE_BUILD)/antenna_case.gds
 .PHONY: antenna-case
 antenna-case:
 	$(call antenna_check,antenna_case,$(CASE_BUILD)/antenna_case.gds,$(TEST_BUILD)/antenna_case,)
+
+# The bound on decided bits is taken over all compared epochs of a track
+# in a run. Track 0 goes dark 2,600 samples into each epoch after a
+# restart, so it loses lock and does not lock again, and the run must
+# fail on that bound.
+BOUND_CASE := $(CASE_BUILD)/bound
+
+bound-bad: tests/cases/bound_track_dark.patch
+	@rm -rf $(BOUND_CASE) && mkdir -p $(BOUND_CASE)
+	@cp -r tb $(BOUND_CASE)/tb
+	@patch -s -p1 -d $(BOUND_CASE) < $< || { echo "bound-bad: FAIL  the patch did not apply"; exit 1; }
+	@sed 's|^tb/|$(BOUND_CASE)/tb/|' $(TB_FILES) > $(BOUND_CASE)/bench.f
+	@$(call verilate,$(BOUND_CASE)/bench.f,$(TB_TOP),$(BOUND_CASE)/obj) > $(BOUND_CASE)/build.log 2>&1 || \
+	  { tail -20 $(BOUND_CASE)/build.log; echo "bound-bad: FAIL  the testbench did not build"; exit 1; }
+	@prlimit --stack=1000000000 $(BOUND_CASE)/obj/bench +test=stop_restart +seed=3 > $(BOUND_CASE)/sim.log 2>&1; \
+	  if grep -E '^ERROR .*track 0: [0-9]+ of [0-9]+ decided bits differ from the written bits after lock' $(BOUND_CASE)/sim.log && \
+	     grep -q '^BENCH FAIL' $(BOUND_CASE)/sim.log; then \
+	    echo "bound-bad: PASS  the bound failed as expected"; \
+	  else \
+	    tail -20 $(BOUND_CASE)/sim.log; echo "bound-bad: FAIL  the run did not fail on the bound"; exit 1; \
+	  fi
 
 # ------------------------------------------------------------
 # Channel figures
