@@ -44,14 +44,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_area [expr {$cell_area / $utilization}]
 
 set b [expr {$top_fixed + 4 * 2 * $margin_x - 1.6 * (2 * $top_band + 2 * $margin_y)}]
-set core_height [expr {($b + sqrt($b * $b + 4 * 1.6 * 4 * $core_area)) / (2 * 1.6)}]
-set core_height [snap $core_height $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+set sized_height [snap [expr {($b + sqrt($b * $b + 4 * 1.6 * 4 * $core_area)) / (2 * 1.6)}] $row_height]
+set sized_width  [snap [expr {$core_area / $sized_height}] $site_width]
+
+# The outline was fixed at RTL freeze (commit 5a74903), where the rule
+# above gave this core. Later netlists keep it, and their utilization is
+# reported.
+set core_width  374.88
+set core_height 1508.22
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
-puts [format "floorplan: cells %.0f um2 with scan, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2 with scan, sized core %.2f x %.2f um" $cell_area $sized_width $sized_height]
+puts [format "floorplan: frozen core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
