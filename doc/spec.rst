@@ -39,7 +39,7 @@ Sample format                   6-bit two's complement, one per cycle
 Word format                     [15:0] bits, bit 0 earliest, [31:16] flags
 Buffer per track                256 x 32 two-port SRAM
 Formatter port rate             one word per ``clk_fmt`` cycle
-Cells                           76,120 (4 x 17,142 + 7,552)
+Cells                           77,272 (4 x 17,427 + 7,564)
 Outline                         2,570.40 um x 1,606.50 um
 ==============================  =========================================
 
@@ -638,7 +638,10 @@ is the partition height plus a band of 41.58 um (11 rows) along the south and
 north edges, and it is 1.6 times as wide as it is tall. The core height is
 solved so that the top keeps this ratio with the regions listed further
 below. It is then rounded to whole rows, and the core width to whole sites.
-The steps are given in the table below.
+The steps are given in the table below. The outline was fixed at RTL
+freeze with these figures. The netlist after the change of the
+interpolator's taps (commit a474fcd) holds 330,947 um2 with its flops as
+scan twins, 58.5% of the same core.
 
 ===================================================  ====================================
 Step                                                 Value
@@ -876,13 +879,15 @@ partition holds 3,155 registers in 281,902 um2.
 
 The measured counts are listed below. The units of the track were counted at
 eight taps, so ``rdc_fir`` is smaller at six. The counts of the top are those
-of its netlist at commit 5a74903.
+of its netlist at commit 5a74903. ``rdc_interp`` and the partition total are
+counted at commit a474fcd, after the interpolator's taps changed (section
+2.3).
 
 ============================  ==========  ============  ===============
 Unit                          Instances   Plan (each)   Measured (each)
 ============================  ==========  ============  ===============
 ``rdc_fir``                   8           2,400         2,176
-``rdc_interp``                8           1,800         1,249
+``rdc_interp``                8           1,800         1,379
 ``rdc_gain``                  8           650           687
 ``rdc_timing``                8           850           1,003
 ``rdc_viterbi``               8           800           495
@@ -892,7 +897,7 @@ Unit                          Instances   Plan (each)   Measured (each)
 ``rdc_track`` own logic       8           n/a           158
 ``rdc_ring_station``          4           500           1,271
 ``rdc_pair`` own logic        4           n/a           279
-``rdc_pair`` total, six taps  4           16,500        17,142
+``rdc_pair`` total, six taps  4           16,500        17,427
 ``rdc_buffer_wr``             8           part of top   about 238
 ``rdc_buffer_rd``             8           part of top   about 178
 ``rdc_fmt_port``              1           part of top   about 1,780
@@ -955,7 +960,8 @@ Run                     Stimulus                                                
                         on the last bit of the word where a stop takes effect, or a    and 12 tries
                         load ends in the cycle before ``quiesce`` arrives at a word
                         boundary
-``r21_phase_steps``     forward and backward phase steps in the AFE signal             phase held at 0 and wrapped forward, every bit against the model
+``r21_phase_steps``     eight steps of 0.3 bit each way in the AFE signal, at equal    phase held at 0 and wrapped forward, every bit against the model
+                        sample and bit rates
 ======================  =============================================================  ====================================================================
 
 12.2  Decided bits against written bits
@@ -964,12 +970,12 @@ Run                     Stimulus                                                
 In ``workload``, ``reset``, ``stop_restart`` and ``dr1_offsets`` the decided
 bits of every track are also compared with the written bits. Each reset or
 restart of a track begins an epoch with the loops at their reset values.
-The timing and gain loops lock within 1,250 valid outputs, the longest
-acquisition seen in 654 epochs of ``stop_restart`` seeds 13 to 61 at offsets
-up to 1%, where lock means 256 outputs in a row with a slicer deviation
-below 8 rms and no bit error. The frequency register settles more slowly
-and reaches 90% of its final value after about 2,700 outputs at offsets
-above 0.9%, with no rise of the error rate after bit 2,000.
+The timing and gain loops lock within 967 valid outputs, the longest
+acquisition in 960 tracks of the channel runs below at offsets up to 1%,
+where lock means 256 outputs in a row with a slicer deviation below 8 rms
+and no bit error. The median is 207 outputs. The frequency register settles
+more slowly and reached 90% of its final value after about 2,700 outputs at
+offsets above 0.9% (run 09, with the earlier taps).
 
 The comparison therefore starts at decided bit 2,000 of an epoch, and an
 epoch is compared only if it holds at least 2,600 decided bits. The lag
@@ -977,30 +983,35 @@ between decided and written bits is the one that matches bits 2,000 to
 2,255 with at most 16 differences. The bound is at most 1 error in 1,000
 bits, taken over all compared epochs of a track in one run, because an
 epoch cut short by a stop can hold fewer compared bits than one error
-event spans.
+event spans. A track that loses lock after a restart still fails it
+(``make bound-bad``).
 
 The error figures of the test channel are listed below. They were measured
-over 120 seeds of a run of 100,000 bits per track without stops
-(``+test=channel``), with the track at its default settings.
+by ``make channel-figures`` over seeds 121 to 240, each a run of 100,000
+bits per track without stops (``+test=channel +channel_report``), with every
+track at its default settings (run 17). An error event ends 16 bits after
+its last error, a burst is an event of more than 8 errors, and a slip is
+taken where the 256 bits after an error match at another lag.
 
 ==================================  ==============================================
 Item                                Value
 ==================================  ==============================================
-Bit errors                          792 in 94.3 million bits (8.4 x 10^-6)
-Error events of 1 to 8 bits         238, each within one interleave
-Bursts of 9 to 42 errors            5, the loop recovering without a slip
-Cycle slips                         1 (seed 94, track 5, offset 0.45%)
-Events at offsets of 0.8% to 1%     166 of 243
+Compared bits                       94.45 million, 960 tracks
+Bit errors                          0
+Error events, bursts, slips         0, 0, 0
+Lock                                at most 967 outputs, median 207
+Slicer deviation at p = 0           1.47 rms, peak 11
+Slicer deviation at p = 16          3.60 rms, peak 14
+Largest deviation, any phase        3.63 rms (p = 15, 17), peak 15
 ==================================  ==============================================
 
-An error event starts with a slicer deviation of 14 to 18, mostly where the
-interpolator phase lies near half a sample, and is one dicode error event
-of one Viterbi detector. A burst is a phase excursion of 60 to 250 outputs,
-in which the slicer deviation rises to between 7 and 24 rms before the loop
-returns to its former alignment. One event stays within the bound in every
-run, while a burst or a slip can exceed it.
-Seed 32 of ``stop_restart`` holds such a burst on track 2, 30 errors in
-11,824 bits, and is listed as a known miss.
+The slicer deviation is y - 32 d, with d the ideal PR4 symbol from the
+written bits, taken after decided bit 2,000. With the Catmull-Rom taps of
+the first design the same runs gave 726 errors in 235 events, 2 bursts and
+1 slip, and a deviation of 5.15 rms at p = 16 against 3.00 at p = 0. Each
+event then started from a deviation of 14 to 18 near half a sample, where a
+few wrong slicer decisions pushed the timing loop off its alignment
+(design review R3-1).
 
 12.3  Own checks
 ----------------
@@ -1024,6 +1035,8 @@ Floorplan check            ``make check-floorplan``        pin sides, keep-outs,
 Strict antenna deck        ``make antenna``                no marker over the kit's limits, a diode counted only where it
                                                            joins on the same or a lower metal
 Hand-off views             ``make check-views``            the top's LEF against its DEF, its Liberty against flat timing
+Channel figures            ``make channel-figures``        errors, events, bursts, slips, lock and slicer deviation by
+                                                           interpolator phase over channel seeds 121 to 240
 =========================  ==============================  ==================================================================
 
 -------------
@@ -1038,3 +1051,6 @@ of 2,570.40 um x 1,606.50 um (section 8.1) was fixed with it, and the
 specification's limits hold it, and the partition's 384.48 um x
 1,523.34 um, as die-area goals. After the
 freeze an RTL change needs a reason from a report, a review or a failing test.
+One such change was made: the interpolator's tap table (section 2.3, commit
+a474fcd), for the failing run ``stop_restart`` seed 32 (design review R3-1).
+Its ports, its structure and the outline are unchanged.

@@ -39,9 +39,11 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 15     9ea37f6   holbeach_rdc  sign-off FAIL   +0.527     0      +0.012    0         0     4.129
 15     9ea37f6   flat          flat timing     +0.336     0      +0.094    n/a       n/a   n/a
 16     86c9c38   both          release OPEN    as run 15  0      as 15     0         0     as 15
+17     717aae2   bench         channel runs    n/a        n/a    n/a       n/a       n/a   n/a
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
-Run 05 gives flat hold in shift mode after the fix; before it, flat shift
+Run 17 measured the test channel by interpolator phase before and after
+the change of the interpolator's taps. Run 05 gives flat hold in shift mode after the fix; before it, flat shift
 hold was -0.136 ns at 157 endpoints. Runs 09, 12 and 14 concern the
 testbench and the deliberate faults, and run 13 the hold at the partition
 pins (flat, fast corner). The top's sign-off of run 15 failed only on its
