@@ -42,11 +42,12 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 17     717aae2   bench         channel runs    n/a        n/a    n/a       n/a       n/a   n/a
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
-Run 17 measured the test channel by interpolator phase before and after
-the change of the interpolator's taps. Run 05 gives flat hold in shift mode after the fix; before it, flat shift
+Run 05 gives flat hold in shift mode after the fix; before it, flat shift
 hold was -0.136 ns at 157 endpoints. Runs 09, 12 and 14 concern the
 testbench and the deliberate faults, and run 13 the hold at the partition
 pins (flat, fast corner). The top's sign-off of run 15 failed only on its
 ``levels`` item, which read a first partition report that said FAIL before
 the open items were complete, and its other open items all follow from
-``stop_restart`` seed 32 (run 09).
+``stop_restart`` seed 32 (run 09). Run 17 measured the test channel by
+interpolator phase before and after the change of the interpolator's taps,
+which removed the errors of seed 32.
