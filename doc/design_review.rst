@@ -320,9 +320,9 @@ mode.
        mutant holds it and STATUS[2] reads 1 during the drain.
 
 With the timed COMMITs the partition catches 30 of 30 mutants and 20 of 20
-control mutants, against 18 of 20 before. The check was run on a copy of
-the partition's sign-off configuration without the ``stop_restart`` run of
-seed 32, because it stops when any run fails with no mutant on, and that
-run is a listed known miss. The top was not checked again, and with the
-earlier runs it caught 28 of 30 mutants and 19 of 20 control mutants. The
-bars are 85% and 70%.
+control mutants, against 18 of 20 before. After the change of the
+interpolator's taps every listed run passes, and the sign-off's mutant
+check ran on both levels in full (run 18). The partition caught 30 of 30
+mutants and 20 of 20 control mutants. The top caught 28 of 30 and 19 of
+20, and its survivors were mutants 10, 16 and 99 above, argued
+equivalent and not proved. The bars are 85% and 70%.

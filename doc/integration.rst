@@ -17,9 +17,11 @@ block flat. The ports, the ring protocol and the registers are given in
 the Holbeach-RDC Interface Specification, and the function in the
 Holbeach-RDC Read Channel Specification.
 
-Each figure names the run it comes from. Run 07 is the recorded sign-off
-of both levels, and run 15 is the final rebuild of both levels through
-sign-off, whose figures are used where its build had written them.
+Each figure names the run it comes from. Run 07 is an earlier recorded
+sign-off of both levels. Run 18 rebuilt both levels after the change of
+the interpolator's taps, and its whole sign-off passed at both levels on
+commit 7bfb537. Its figures are used wherever its reports give them, and
+the other figures keep the run that made them.
 
 1 Outline and pins
 ==================
@@ -33,7 +35,7 @@ main figures are listed below.
 ==============================  ===================================================
 Item                            Value
 ==============================  ===================================================
-Size                            2,570.40 um x 1,606.50 um (4.129 mm2), run 07
+Size                            2,570.40 um x 1,606.50 um (4.129 mm2), run 18
 Aspect                          1.6 : 1, wider than tall
 Rows and sites                  3.78 um rows, 0.48 um sites (``CoreSite``)
 Signal routing                  Metal1 to Metal5
@@ -56,7 +58,7 @@ faces the logic that uses it. Pins on the west and east edges are Metal3
 shapes of 0.72 um x 0.2 um, and pins on the south and north edges are
 Metal4 shapes of 0.2 um x 0.72 um, all at the die edge. The table gives
 each group with the span that its pins take along the edge, measured
-from the south-west corner, as the hand-off LEF of run 15 gives them.
+from the south-west corner, as the hand-off LEF of run 18 gives them.
 
 ==========  =================================================  ======  ============================
 Edge        Ports                                              Layer   Span (um)
@@ -112,7 +114,7 @@ Ring, reset, test and ``clk_ring``         y 823.25 to 963.25, east
 
 The block leaves no layer free above it. Its LEF closes every layer from
 Metal1 to TopMetal2 over the whole outline, and only the pins are open
-(run 15). Inside the block Metal5 carries the AFE samples and the
+(run 18). Inside the block Metal5 carries the AFE samples and the
 partitions' words east-west over the partitions, and TopMetal1 and
 TopMetal2 carry the block's grid. Chip wires must therefore go around
 the block, and they reach it at its pins alone. The write-data pins leave
@@ -139,7 +141,7 @@ TopMetal1     north-south  2.2 um, VSS 22.2 um east of VDD, one pair every 75.6 
 TopMetal2     east-west    2.2 um, VSS 22.2 um north of VDD, one pair every 75.6 um
 ============  ===========  ===========================================================
 
-The supply pins are listed below, as the hand-off LEF of run 15 gives
+The supply pins are listed below, as the hand-off LEF of run 18 gives
 them.
 
 =====  ==========  ======================================  =============================================
@@ -170,15 +172,16 @@ leave none of it to the chip, and the chip's drop to those pins adds to
 the block's. The measured drops are listed below.
 
 =============================  ==========  ==========  ==========
-Share                          Limit       Run 07      Run 15
+Share                          Limit       Run 07      Run 18
 =============================  ==========  ==========  ==========
-Inside a partition             1.5%        0.087%      0.087%
-Top, pins to partition pins    1.5%        0.42%       0.515%
+Inside a partition             1.5%        0.087%      0.075%
+Top, pins to partition pins    1.5%        0.42%       0.627%
 =============================  ==========  ==========  ==========
 
-The top's drop of run 15 is 6.2 mV. The block drew 157.5 mW in the
-workload run of run 15 (158.6 mW in run 07), of which the SRAMs took
-133.6 mW.
+The top's drop of run 18 is 7.5 mV. The block drew 161.8 mW in the
+workload run of run 18 (158.6 mW in run 07). Of this, the four
+partitions took 137.5 mW, each counted at the 34.36 mW of its own run,
+and the eight SRAMs 0.36 mW.
 
 4 Clocks
 ========
@@ -189,42 +192,42 @@ workload run of run 15 (158.6 mW in run 07), of which the SRAMs took
 Six clock ports enter the block. In functional mode they are mutually
 asynchronous, and each sample clock may be stopped by the AFE (section
 5.2). The table gives each port's load, which is the capacitance of its
-clock pin in the hand-off Liberty views of run 15 at the slow, typical
+clock pin in the hand-off Liberty views of run 18 at the slow, typical
 and fast corners. The view lumps the wire behind the pin into this
 figure.
 
 ==============  ========  ======  ==========  =========  =========
 Port            Period    Edge    Slow (fF)   Typ (fF)   Fast (fF)
 ==============  ========  ======  ==========  =========  =========
-``clk_smp0``    7.35 ns   west    52.5        47.8       43.3
-``clk_smp1``    7.35 ns   west    141.5       128.4      115.6
-``clk_smp2``    7.35 ns   west    18.9        20.0       21.4
-``clk_smp3``    7.35 ns   west    18.6        19.7       21.1
-``clk_fmt``     7.518 ns  east    18.1        19.3       20.7
-``clk_ring``    40 ns     east    18.4        19.5       21.0
+``clk_smp0``    7.35 ns   west    69.3        63.1       57.1
+``clk_smp1``    7.35 ns   west    91.0        83.5       76.1
+``clk_smp2``    7.35 ns   west    28.1        28.2       28.6
+``clk_smp3``    7.35 ns   west    9.0         9.6        10.4
+``clk_fmt``     7.518 ns  east    121.1       111.2      101.6
+``clk_ring``    40 ns     east    11.7        12.0       12.5
 ==============  ========  ======  ==========  =========  =========
 
 The insertion counts from the port to the latest register clock pin, and
 the skew is the spread of the registers' mean arrivals within a domain.
-Both come from the flat clock report of both levels in run 15, at the
+Both come from the flat clock report of both levels in run 18, at the
 slow and fast corners, and are listed below with their limits.
 
 ==============  ==========  ==========  ==========  ==========  ========  ==========
 Port            Insertion   Insertion   Skew        Skew        Limit     Limit
                 slow        fast        slow        fast        skew      insertion
 ==============  ==========  ==========  ==========  ==========  ========  ==========
-``clk_smp0``    2.099 ns    0.862 ns    0.443 ns    0.104 ns    0.7 ns    4.6 ns
-``clk_smp1``    2.281 ns    0.902 ns    0.328 ns    0.090 ns    0.7 ns    4.6 ns
-``clk_smp2``    2.216 ns    0.936 ns    0.256 ns    0.090 ns    0.7 ns    4.6 ns
-``clk_smp3``    2.586 ns    1.057 ns    0.533 ns    0.172 ns    0.7 ns    4.6 ns
-``clk_fmt``     1.385 ns    0.581 ns    0.296 ns    0.153 ns    0.7 ns    2.7 ns
-``clk_ring``    2.352 ns    0.990 ns    0.363 ns    0.143 ns    0.7 ns    4.6 ns
+``clk_smp0``    2.048 ns    0.855 ns    0.340 ns    0.090 ns    0.7 ns    4.6 ns
+``clk_smp1``    2.082 ns    0.884 ns    0.203 ns    0.100 ns    0.7 ns    4.6 ns
+``clk_smp2``    2.563 ns    1.030 ns    0.365 ns    0.129 ns    0.7 ns    4.6 ns
+``clk_smp3``    2.469 ns    1.066 ns    0.467 ns    0.189 ns    0.7 ns    4.6 ns
+``clk_fmt``     1.427 ns    0.638 ns    0.322 ns    0.162 ns    0.7 ns    2.7 ns
+``clk_ring``    2.357 ns    0.989 ns    0.320 ns    0.103 ns    0.7 ns    4.6 ns
 ==============  ==========  ==========  ==========  ==========  ========  ==========
 
 In run 07 the worst figures at the slow corner were 2.316 ns of insertion
 on the sample clocks, 2.155 ns on ``clk_ring`` and 1.445 ns on
 ``clk_fmt``, and 0.510 ns of skew on ``clk_smp3``. The typical clock
-slew at the top was 123.1 ps in the sign-off of run 15 (107.5 ps in
+slew at the top was 110.0 ps in the sign-off of run 18 (107.5 ps in
 run 07).
 
 Each port's tree is the top's tree to its buffers and registers with the
@@ -246,22 +249,23 @@ ports. The thinnest flat shift hold figures at the fast corner are
 listed below. They already count the 0.05 ns.
 
 =============================================  ==========================  ==========================
-Path                                           Run 13                      Run 15
+Path                                           Run 13                      Run 18
 =============================================  ==========================  ==========================
-``D`` pin between two ports' trees             +0.030 ns (``u_pair2``)     -0.004 ns (``u_pair3``)
-Every path that shift uses                     not reported                +0.109 ns
-Scan chain (``SCD`` pin)                       +0.112 ns                   +0.114 ns
+``D`` pin between two ports' trees             +0.030 ns (``u_pair2``)     -0.040 ns (``u_pair1``)
+Every path that shift uses                     not reported                +0.094 ns
+Scan chain (``SCD`` pin)                       +0.112 ns                   +0.122 ns
 =============================================  ==========================  ==========================
 
-The ``D`` path runs inside a partition from ``u_trk0_loader.pending_q``
-on ``clk_smp`` k to the ``D`` pin of the first stage of the station's
-``clk_ring`` synchronizer. That flop does not capture ``D`` while
-``scan_en`` holds the chains in shift, so the path matters only in a
-capture cycle, which shift mode does not time, and the flat check of
-run 15 reports it apart without judging it. The thinnest path that shift
-relies on is the chain path. The ``D`` and chain figures of run 13 come
+The ``D`` path runs inside a partition from the ``pending_q`` of a track
+loader on ``clk_smp`` k (``u_trk1_loader`` in run 18) to the ``D`` pin of
+the first stage of the station's ``clk_ring`` synchronizer. That flop
+does not capture ``D`` while ``scan_en`` holds the chains in shift, so
+the path matters only in a capture cycle, which shift mode does not
+time, and the flat check of run 18 reports it apart without judging it.
+The thinnest path that shift relies on is the chain path. The ``D`` and
+chain figures of run 13 come
 from flat timing and from the own check ``check-hierarchy-hold``, and
-those of run 15 from the same checks on the final layouts. A chip whose
+those of run 18 from the same checks on the final layouts. A chip whose
 test clock reaches the six ports more than 0.05 ns apart at the fast
 corner must time the block flat in shift mode with its own arrivals
 (section 9.4).
@@ -423,7 +427,7 @@ captured, and it appears on ``wbus_out`` after the fourth edge.
 The formatter port offers one word a cycle on ``clk_fmt``. A word
 transfers on a rising edge at which ``fmt_valid`` and ``fmt_ready`` are
 both 1, and the outputs hold while ``fmt_ready`` is 0. The workload run
-gave 1,000 words in the first 1,000 cycles (run 07). The register ring
+gave 1,000 words in the first 1,000 cycles (run 18). The register ring
 enters at ``ring_in`` and leaves at ``ring_out`` five ``clk_ring`` cycles
 later, in 9-bit symbols. The frame format and the register map are given
 in the Interface Specification, sections 6 to 8.
@@ -439,7 +443,7 @@ the setup and hold of each input, the delay to each output and the
 clock tree delay of each clock pin, from the functional constraints at
 that corner's parasitics. The paths inside the block are not in the
 views, and neither are the constraints that apply to them alone. The
-block was signed off with these inside, at both levels and flat (run 07),
+block was signed off with these inside, at both levels and flat (run 18),
 and they are listed below.
 
 =======================================================  ====================  ==================
@@ -464,15 +468,15 @@ mode, where the six clocks are asynchronous.
 
 The top was laid out and timed against the partitions' Liberty views,
 which give each pin's hold as one figure. At the sample inputs of a
-partition the views read hold up to 0.139 ns better than flat timing
-(run 15, ``u_pair3/afe_sample[4]``), since the capture registers sit
+partition the views read hold up to 0.138 ns better than flat timing
+(run 18, ``u_pair3/afe_sample[10]``), since the capture registers sit
 behind the partition's clock tree. Timed from the views alone, the top
 must therefore keep 0.15 ns of hold at the partition pins. The top does
 not keep it in shift mode at every pin, so its hold is judged flat. The
 own check ``check-hierarchy-hold`` times every partition pin at the fast
 corner in both modes with the views and flat, and fails if flat hold is
 missed at a pin or if flat falls more than 0.15 ns below the views. In
-run 15 flat hold at the pins was +0.207 ns (func) and +0.200 ns (shift).
+run 18 flat hold at the pins was +0.162 ns (func) and +0.176 ns (shift).
 
 9.3 Derates and views
 ---------------------
@@ -507,20 +511,20 @@ Both levels are checked with a strict copy of the kit's antenna deck,
 which counts a diffusion only where it joins the gate on the same or a
 lower metal. A driver behind a partition pin then no longer protects a
 top-level wire that reaches it only through a higher metal. Neither
-level had a marker at the kit's limit of 200 in run 10 or in run 15. The
+level had a marker at the kit's limit of 200 in run 10 or in run 18. The
 table gives the figures of both runs.
 
 =============================================  ==============================  ==============================
-Figure                                         Run 10                          Run 15
+Figure                                         Run 10                          Run 18
 =============================================  ==============================  ==============================
 Markers over the metal limit of 200            0 on both levels                0 on both levels
-Nets listed from ratio 100, top                186                             190
-Worst metal ratio, top                         199.8 (``net11251``)            198.1 (``net9843``)
-Worst net from a top input port                195.4 (``scan_in[4]``, Metal5)  195.2 (``scan_in[4]``, Metal5)
-Listed nets between top and partition pins     19, worst 195.8                 none
-Worst metal ratio, partition                   160.2 (internal net)            160.2 (internal net)
+Nets listed from ratio 100, top                186                             180
+Worst metal ratio, top                         199.8 (``net11251``)            198.6 (``net5987``)
+Worst net from a top input port                195.4 (``scan_in[4]``, Metal5)  186.8 (``test_mode``, Metal3)
+Listed nets between top and partition pins     19, worst 195.8                 3, worst 177.4
+Worst metal ratio, partition                   160.2 (internal net)            190.0 (internal net)
 Worst via ratio                                below 10 on both levels         below 10 on both levels
-Diodes at partition pins                       428                             407, and 49 after the last repair
+Diodes at partition pins                       428                             417, and 33 after the last repair
 =============================================  ==============================  ==============================
 
 A diode is placed beside each partition input and beside each top gate
@@ -529,15 +533,16 @@ outputs to top gates and one net into a partition held no diode, because
 the last repair at global route had split them after the diodes were
 placed. They stood at 195.8 at most, protected by their drivers. The
 diode pass now runs again after the last repair and adds a diode only
-where a partition pin or a driven gate has none beside it. In run 15 it
-placed 49 more, and no net between the top and a partition pin was
-listed from ratio 100. The router's own antenna check of the top found
-no violation (run 15). The top's worst net stands 1.9 below the limit
-(run 15), so the strict check must be run on each new GDS of the top.
+where a partition pin or a driven gate has none beside it. In run 18 it
+placed 33 more, and three nets between the top and a partition pin were
+listed from ratio 100, the worst at 177.4 (into ``u_pair3/ring_in[6]``).
+The router's own antenna check of the top found no violation (run 18).
+The top's worst net stands 1.4 below the limit (run 18), so the strict
+check must be run on each new GDS of the top.
 
 The chip's wires add to the ratios of the gates behind the block's input
 pins. Each of the 424 signal pins of the hand-off LEF carries its antenna
-areas (run 15), gate area from the inputs and diffusion area from the
+areas (run 18), gate area from the inputs and diffusion area from the
 outputs and diodes on its net, one value per layer. The chip's router
 must check its nets to the block's pins against these areas.
 
@@ -579,22 +584,21 @@ file was made.
 
 ``make handoff`` writes each folder afresh and then its manifest from the
 copied files, so a manifest never lists a file that the folder lacks.
-The manifest of the top on the top's layout before run 15 reads as
-follows.
+The manifest of the top on the layout of run 18 reads as follows.
 
 ::
 
     file                         corner or mode  stage                       bytes
-    holbeach_rdc.gds             -               8_gds                    43450826
-    holbeach_rdc.lef             -               8_views_lef                192046
-    holbeach_rdc_slow.lib        slow            8_views_slow              1450013
-    holbeach_rdc_typ.lib         typ             8_views_typ               1456688
-    holbeach_rdc_fast.lib        fast            8_views_fast              1455707
-    holbeach_rdc.v               -               7_eco                     2007815
-    holbeach_rdc.pg.v            -               7_eco                     2447619
-    holbeach_rdc_slow_rcmax.spef slow/rcmax      7_eco_parasitics         22819112
-    holbeach_rdc_fast_rcmin.spef fast/rcmin      7_eco_parasitics         22833651
-    holbeach_rdc.func.sdc        func            7_eco                      184479
+    holbeach_rdc.gds             -               8_gds                    43947094
+    holbeach_rdc.lef             -               8_views_lef                190158
+    holbeach_rdc_slow.lib        slow            8_views_slow              1439306
+    holbeach_rdc_typ.lib         typ             8_views_typ               1483625
+    holbeach_rdc_fast.lib        fast            8_views_fast              1469766
+    holbeach_rdc.v               -               7_eco                     2036803
+    holbeach_rdc.pg.v            -               7_eco                     2486717
+    holbeach_rdc_slow_rcmax.spef slow/rcmax      7_eco_parasitics         23339245
+    holbeach_rdc_fast_rcmin.spef fast/rcmin      7_eco_parasitics         23354672
+    holbeach_rdc.func.sdc        func            7_eco                      179869
     holbeach_rdc.shift.sdc       shift           7_eco                      171920
 
 11.3 Rebuilding a view
@@ -694,30 +698,31 @@ timing, and its hold slack within 15 ps, in either direction. The two
 sides differ only in the timer, in the views' table interpolation and in
 the partition's view inside the top's, because the views are written by
 the layout tool and the flat design is timed by another. The top's
-functional sign-off margins are +0.527 ns for setup and +0.111 ns for
-hold (run 15), against +0.750 ns and +0.105 ns in run 07. The faults that the check exists for are far
-larger. With the slow view given as the fast one, ``afe_sample0[0]``
-moved by 65 ps in setup and 0.40 ns in hold, and other ports by up to
-4.0 ns.
+functional sign-off margins are +1.044 ns for setup and +0.111 ns for
+hold (run 18), against +0.750 ns and +0.105 ns in run 07. The faults
+that the check exists for are far larger. With the slow view given as
+the fast one, ``afe_sample0[0]`` moved by 65 ps in setup and 0.40 ns in
+hold, and other ports by up to 4.0 ns.
 
 The ports are judged with ideal inputs, as the views were written.
-Behind the SDC's driving cells the differences reached 50 ps in setup and
-40 ps in hold at the slow corner, mostly on the pessimistic side, because
-the view lumps each port's wire into its pin capacitance and takes a
-sharp edge at its clock pins. Those figures are reported but not judged.
+Behind the SDC's driving cells the differences reached 29.1 ps in setup
+and 24.8 ps in hold at the slow corner (run 18), in both directions,
+because the view lumps each port's wire into its pin capacitance and
+takes a sharp edge at its clock pins. Those figures are reported but
+not judged.
 
 12.3 Results
 ------------
 
-The table gives the check's figures on the top's layout before run 15,
+The table gives the check's figures on the top's layout of run 18,
 with the worst port slack of each side and the largest difference of any
 port. A difference above 0 means that the view is optimistic.
 
 ======  ==========  ==========  ==============================  ==========  ==========  ================================
 Corner  Setup flat  Setup view  Largest setup difference        Hold flat   Hold view   Largest hold difference
 ======  ==========  ==========  ==============================  ==========  ==========  ================================
-slow    2.2656 ns   2.2494 ns   -17.0 ps (``scan_out[1]``)      -0.9160 ns  -0.9160 ns  +8.7 ps (``ring_out[1]``)
-fast    5.4105 ns   5.4063 ns   -7.9 ps (``fmt_data[19]``)      -0.4098 ns  -0.4100 ns  -6.9 ps (``fmt_stop_req[0]``)
+slow    2.2524 ns   2.2325 ns   -19.9 ps (``scan_out[0]``)      -1.0147 ns  -1.0121 ns  +10.3 ps (``scan_out[0]``)
+fast    5.4064 ns   5.4007 ns   -6.1 ps (``scan_out[1]``)       -0.4566 ns  -0.4562 ns  -3.2 ps (``afe_sample1[5]``)
 ======  ==========  ==========  ==============================  ==========  ==========  ================================
 
 The LEF and the DEF agreed on a size of 2,570.400 x 1,606.500 um and on
@@ -775,25 +780,25 @@ nothing to repair, these are the final files unchanged.
 13.2 Final layouts
 ------------------
 
-On the final layouts of run 15 the stage found nothing to repair at
+On the final layouts of run 18 the stage found nothing to repair at
 either level. Its log lines were these, for the partition and then the
 top.
 
 ::
 
-    eco: before  setup at the slow corner   1.028 ns (func_slow), hold at the fast corner   0.049 ns (func_fast)
+    eco: before  setup at the slow corner   1.183 ns (func_slow), hold at the fast corner   0.039 ns (func_fast)
     eco: margins, setup 0.000 ns, hold 0.000 ns
     eco: no setup violation at the slow corner and no hold violation at the fast corner
     eco: nothing repaired, no cell or wire changed: build/rdc_pair/eco/rdc_pair.def is final/rdc_pair.def unchanged
 
-    eco: before  setup at the slow corner   0.949 ns (func_slow), hold at the fast corner   0.107 ns (shift_fast)
+    eco: before  setup at the slow corner   0.892 ns (func_slow), hold at the fast corner   0.095 ns (func_fast)
     eco: margins, setup 0.000 ns, hold 0.000 ns
     eco: no setup violation at the slow corner and no hold violation at the fast corner
     eco: nothing repaired, no cell or wire changed: build/holbeach_rdc/eco/holbeach_rdc.def is final/holbeach_rdc.def unchanged
 
 The stage's own timing reads lower than the sign-off's. On the same
-partition the sign-off command gave setup +1.394 ns and hold +0.085 ns
-(run 07), so the stage may repair where the sign-off would not object.
+partition the sign-off command gave setup +1.436 ns and hold +0.090 ns
+(run 18), so the stage may repair where the sign-off would not object.
 
 13.3 Repair trial
 -----------------

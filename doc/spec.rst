@@ -39,7 +39,7 @@ Sample format                   6-bit two's complement, one per cycle
 Word format                     [15:0] bits, bit 0 earliest, [31:16] flags
 Buffer per track                256 x 32 two-port SRAM
 Formatter port rate             one word per ``clk_fmt`` cycle
-Cells                           77,272 (4 x 17,427 + 7,564)
+Cells                           77,260 (4 x 17,427 + 7,552)
 Outline                         2,570.40 um x 1,606.50 um
 ==============================  =========================================
 

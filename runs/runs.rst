@@ -40,6 +40,10 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 15     9ea37f6   flat          flat timing     +0.336     0      +0.094    n/a       n/a   n/a
 16     86c9c38   both          release OPEN    as run 15  0      as 15     0         0     as 15
 17     717aae2   bench         channel runs    n/a        n/a    n/a       n/a       n/a   n/a
+18     717aae2   rdc_pair      sign-off FAIL   +1.368     0      +0.085    0         0     0.592
+18     7bfb537   rdc_pair      sign-off PASS   +1.436     0      +0.087    0         0     0.586
+18     7bfb537   holbeach_rdc  sign-off PASS   +1.044     0      +0.034    0         0     4.129
+18     7bfb537   flat          flat timing     +0.923     0      +0.094    n/a       n/a   n/a
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
@@ -50,4 +54,6 @@ pins (flat, fast corner). The top's sign-off of run 15 failed only on its
 the open items were complete, and its other open items all follow from
 ``stop_restart`` seed 32 (run 09). Run 17 measured the test channel by
 interpolator phase before and after the change of the interpolator's taps,
-which removed the errors of seed 32.
+which removed the errors of seed 32. The first partition run of run 18
+failed only on its die-area goal, since the floorplan still sized the
+outline from the larger netlist.

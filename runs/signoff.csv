@@ -1,29 +1,29 @@
 name,figure,value
 holbeach_rdc,bench_fmt_words_per_kcycle,1000
-holbeach_rdc,cell_area_um2,276397
+holbeach_rdc,cell_area_um2,277752
 holbeach_rdc,core_area_um2,4.10685e+06
 holbeach_rdc,die_area_um2,4.12935e+06
 holbeach_rdc,excepted_endpoints,704
 holbeach_rdc,exceptions,21
-holbeach_rdc,hold_slack_ns,0.012423
+holbeach_rdc,hold_slack_ns,0.03364
 holbeach_rdc,max_delays_ns,19.218
 holbeach_rdc,period_ns,7.35
-holbeach_rdc,power_mw,157.464
-holbeach_rdc,setup_slack_ns,0.526716
+holbeach_rdc,power_mw,161.784
+holbeach_rdc,setup_slack_ns,1.04417
 holbeach_rdc,synth_cells,7552
 holbeach_rdc,timed_endpoints,14125
-holbeach_rdc,wire_length_um,1.60205e+06
+holbeach_rdc,wire_length_um,1.6124e+06
 rdc_pair,bench_fmt_words_per_kcycle,1000
-rdc_pair,cell_area_um2,343894
+rdc_pair,cell_area_um2,348131
 rdc_pair,core_area_um2,565402
 rdc_pair,die_area_um2,585694
 rdc_pair,excepted_endpoints,442
 rdc_pair,exceptions,12
-rdc_pair,hold_slack_ns,0.084518
+rdc_pair,hold_slack_ns,0.086558
 rdc_pair,max_delays_ns,10.35
 rdc_pair,period_ns,7.35
-rdc_pair,power_mw,33.3114
-rdc_pair,setup_slack_ns,1.39376
-rdc_pair,synth_cells,17142
-rdc_pair,timed_endpoints,15929
-rdc_pair,wire_length_um,584168
+rdc_pair,power_mw,34.3641
+rdc_pair,setup_slack_ns,1.43617
+rdc_pair,synth_cells,17427
+rdc_pair,timed_endpoints,15965
+rdc_pair,wire_length_um,595264
