@@ -1,5 +1,5 @@
 # ------------------------------------------------------------
-# tests.mk   scan shift, reset and antenna checks
+# tests.mk   scan shift, reset, antenna and channel runs
 # ------------------------------------------------------------
 
 TEST_BUILD        := $(BUILD)/tests
@@ -80,8 +80,9 @@ xreset:
 # Bad inputs
 # ------------------------------------------------------------
 # Each must fail: a chain length one short, the pair reset 0 of the top
-# left free in shift mode, a formatter flop without reset, and a gate
-# whose diode joins only above its long wire.
+# left free in shift mode, a formatter flop without reset, a gate whose
+# diode joins only above its long wire, and a track that goes dark after
+# a restart.
 CASE_BUILD := $(TEST_BUILD)/cases
 
 scan-shift-pair-bad:
