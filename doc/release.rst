@@ -8,10 +8,11 @@ Holbeach-RDC release note
 
 Holbeach-RDC is handed to chip integration as the hard macro
 ``holbeach_rdc``, which holds four placements of the hardened partition
-``rdc_pair`` and eight SRAMs. Release 1.0 is not declared: one listed
-testbench run fails, so the sign-off command reports SIGNOFF OPEN at both
-levels and its release bars cannot pass. This note describes the
-candidate that the release run (run 16) rebuilt from a fresh clone.
+``rdc_pair`` and eight SRAMs. Release 1.0 is the commit tagged ``v1.0``.
+Both levels give SIGNOFF PASS in the whole sign-off runs of run 18 and
+pass the sign-off command's release bars (run 19), and the project's own
+checks pass on the same layouts. ``make signoff`` from a fresh clone of
+the release commit is the release's last step (run 20).
 
 1 Contents
 ==========
@@ -31,41 +32,57 @@ SPEF                        slow with maximum RC, fast with minimum RC
 SDC                         func (six clocks) and shift
 ==========================  =================================================
 
-The layouts are those of run 15, laid out from the RTL frozen at commit
-5a74903 in the locked outline of 2,570.40 by 1,606.50 um, and each
-level's ECO stage ran on them without a change. doc/integration.rst
-gives the pins, supplies, clocks, resets and budgets.
+The layouts are those of run 18, laid out from the RTL of commit a474fcd
+in the locked outline of 2,570.40 by 1,606.50 um, and each level's ECO
+stage ran on them without a change. The RTL was frozen at commit 5a74903,
+and the one later change is the interpolator's tap table (design review
+R3-1). doc/integration.rst gives the pins, supplies, clocks, resets and
+budgets.
 
 2 Targets and results
 =====================
 
-The main figures of run 15 are listed below against the specification's
+The main figures of run 18 are listed below against the specification's
 limits. The README's table gives the rest.
 
 ==================================  ===================  ===================
 Figure                              rdc_pair             holbeach_rdc
 ==================================  ===================  ===================
-Setup slack, slow corner            +1.394 ns            +0.527 ns
-Hold slack, fast corner, func       +0.085 ns            +0.111 ns
-Hold slack, fast corner, shift      +0.090 ns            +0.012 ns
-Flat hold, fast corner              flat                 +0.094 ns (func), +0.109 ns (shift)
-Static IR drop (limit 1.5%)         0.087%               0.52%
+Setup slack, slow corner            +1.436 ns            +1.044 ns
+Hold slack, fast corner, func       +0.090 ns            +0.111 ns
+Hold slack, fast corner, shift      +0.087 ns            +0.034 ns
+Flat setup and hold                 flat                 +0.923 ns, +0.094 ns (func)
+Flat skew, worst domain (0.7 ns)    flat                 0.467 ns
+Static IR drop (limit 1.5%)         0.075%               0.63%
 DRC, LVS, router violations         clean, clean, 0      clean, clean, 0
-Strict antenna deck (limit 200)     160.2                198.1
+Strict antenna deck (limit 200)     190.0                198.6
 Last global route overflow          0                    0
+Listed testbench runs               16 of 16             20 of 20
+Coverage, lines and branches        96.1%, 95.2%         97.2%, 95.9%
+Mutants, all and control            30/30, 20/20         28/30, 19/20
+Deliberate faults caught            4 of 4               9 of 9
 ==================================  ===================  ===================
+
+Over channel seeds 121 to 240, 100,000 bits per track without stops, no
+bit error was seen in 94.45 million compared bits (run 17). Before the
+change of the taps the same runs gave 726 errors in 235 events, with 2
+bursts and a cycle slip, where a few wrong slicer decisions near half a
+sample pushed the timing loop off its alignment.
 
 3 Known limitations
 ===================
 
-* ``stop_restart`` seed 32 fails the bench's bound of 1 bit error in
-  1,000 bits with 30 errors on track 2, in a phase excursion of the timing
-  loop 11,400 outputs after a restart, under the test channel's noise. The
-  RTL equals the reference model there. While it is listed, the sign-off
-  command cannot measure coverage or mutants (run 09).
-* The partition's timing views read hold up to 0.139 ns better than flat
+* In shift mode, the data pin of a synchronizer's first stage in
+  ``u_pair1`` (``u_station.u_loader_sync``) has a flat hold slack of
+  -0.040 ns at the fast corner (run 18; -0.004 ns in ``u_pair3`` in run
+  15). The chains do not use that pin, so only a capture cycle in scan
+  test would, and neither required mode does.
+* The partition's timing views read hold up to 0.138 ns better than flat
   timing at the sample inputs, so the block must be timed flat with both
-  netlists and their parasitics (run 13).
+  netlists and their parasitics (runs 13 and 18).
 * In shift mode the test clock must reach the six clock ports within the
   0.05 ns hold uncertainty of the shift constraints (run 13).
+* The top's three surviving mutants are argued equivalent, not proved
+  (design review, section 2).
 * DRC density was not checked.
+* The test channel's figures hold for the track's default settings only.
