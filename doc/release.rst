@@ -8,11 +8,13 @@ Holbeach-RDC release note
 
 Holbeach-RDC is handed to chip integration as the hard macro
 ``holbeach_rdc``, which holds four placements of the hardened partition
-``rdc_pair`` and eight SRAMs. Release 1.0 is the commit tagged ``v1.0``.
+``rdc_pair`` and eight SRAMs. Release 1.0 is commit a5ea828 (tag ``v1.0``).
 Both levels give SIGNOFF PASS in the whole sign-off runs of run 18 and
 pass the sign-off command's release bars (run 19), and the project's own
 checks pass on the same layouts. ``make signoff`` from a fresh clone of
-the release commit is the release's last step (run 20).
+the release commit with an empty build folder passed all 13 steps in 81
+minutes, gave SIGNOFF PASS at both levels and rebuilt both final DEFs
+byte for byte (run 20).
 
 1 Contents
 ==========

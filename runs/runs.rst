@@ -45,6 +45,7 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 18     7bfb537   holbeach_rdc  sign-off PASS   +1.044     0      +0.034    0         0     4.129
 18     7bfb537   flat          flat timing     +0.923     0      +0.094    n/a       n/a   n/a
 19     4e7eaf4   both          release PASS    as run 18  0      as 18     0         0     as 18
+20     a5ea828   both          release PASS    as run 18  0      as 18     0         0     as 18
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
