@@ -73,15 +73,26 @@ equiv-pair-placed: $(BUILD)/rdc_pair/3_2_scan_stitch.odb
 # Early sign-off of the constraints on each synthesized netlist
 # ------------------------------------------------------------
 early-pair: $(PAIR_SYNTH)/rdc_pair.v
-	signoff run signoff/rdc_pair.toml --early $< --out $(BUILD)/signoff_early_rdc_pair
+	signoff run signoff/rdc_pair_eco.toml --early $< --out $(BUILD)/signoff_early_rdc_pair
 
 early-top: $(TOP_SYNTH)/holbeach_rdc.v
-	signoff run signoff/holbeach_rdc.toml --early $< --out $(BUILD)/signoff_early_holbeach_rdc
+	signoff run signoff/holbeach_rdc_eco.toml --early $< --out $(BUILD)/signoff_early_holbeach_rdc
 
 # ------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------
+# The layouts of the current release, which the project's own checks,
+# the tests on netlists and the hand-off read: release 1.1, the capture
+# ECO of both levels. FINAL_STAGE=7_eco FINAL_FOLDER=eco FINAL_VIEWS=views
+# SIGNOFF_SUFFIX= names release 1.0's instead.
+FINAL_STAGE    ?= 8_capture
+FINAL_FOLDER   ?= capture
+FINAL_VIEWS    ?= views_capture
+SIGNOFF_SUFFIX ?= _eco
+
 -include flow/flow.mk
+-include flow/capture.mk
+-include flow/handoff.mk
 -include flow/checks/checks.mk
 -include tests/tests.mk
 

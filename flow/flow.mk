@@ -161,8 +161,3 @@ ci-place: synth-pair
 # ------------------------------------------------------------
 -include $(FLOW_DIR)/rdc_pair/backend.mk
 -include $(FLOW_DIR)/holbeach_rdc/backend.mk
-
-# ------------------------------------------------------------
-# hand-off views of both levels
-# ------------------------------------------------------------
--include $(FLOW_DIR)/handoff.mk

@@ -9,18 +9,22 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 # ------------------------------------------------------------
 # One entry a file: source, name in the hand-off folder, corner or
 # mode, and the stage whose log (logs/STAGE.log) tells how it was made.
+# The files are those of the current release (FINAL_*, set in the
+# Makefile): release 1.1's capture ECO, its views and its constraints
+# of the three modes.
 define handoff_entries
-$(2)/eco/$(1).gds:$(1).gds:-:8_gds \
-$(2)/views/$(1).lef:$(1).lef:-:8_views_lef \
-$(2)/views/$(1)_slow.lib:$(1)_slow.lib:slow:8_views_slow \
-$(2)/views/$(1)_typ.lib:$(1)_typ.lib:typ:8_views_typ \
-$(2)/views/$(1)_fast.lib:$(1)_fast.lib:fast:8_views_fast \
-$(2)/eco/$(1).v:$(1).v:-:7_eco \
-$(2)/eco/$(1).pg.v:$(1).pg.v:-:7_eco \
-$(2)/parasitics/7_eco_slow.spef:$(1)_slow_rcmax.spef:slow/rcmax:7_eco_parasitics \
-$(2)/parasitics/7_eco_fast.spef:$(1)_fast_rcmin.spef:fast/rcmin:7_eco_parasitics \
-$(2)/eco/$(1).func.sdc:$(1).func.sdc:func:7_eco \
-$(2)/eco/$(1).shift.sdc:$(1).shift.sdc:shift:7_eco
+$(2)/capture/$(1).gds:$(1).gds:-:9_capture_gds \
+$(2)/views_capture/$(1).lef:$(1).lef:-:9_capture_views_lef \
+$(2)/views_capture/$(1)_slow.lib:$(1)_slow.lib:slow:9_capture_views_slow \
+$(2)/views_capture/$(1)_typ.lib:$(1)_typ.lib:typ:9_capture_views_typ \
+$(2)/views_capture/$(1)_fast.lib:$(1)_fast.lib:fast:9_capture_views_fast \
+$(2)/capture/$(1).v:$(1).v:-:8_capture \
+$(2)/capture/$(1).pg.v:$(1).pg.v:-:8_capture \
+$(2)/parasitics/8_capture_slow.spef:$(1)_slow_rcmax.spef:slow/rcmax:8_capture \
+$(2)/parasitics/8_capture_fast.spef:$(1)_fast_rcmin.spef:fast/rcmin:8_capture \
+$(2)/capture/$(1).func.sdc:$(1).func.sdc:func:8_capture \
+$(2)/capture/$(1).shift.sdc:$(1).shift.sdc:shift:8_capture \
+$(2)/capture/$(1).capture.sdc:$(1).capture.sdc:capture:8_capture
 endef
 
 PAIR_HANDOFF = $(call handoff_entries,rdc_pair,$(PAIR_DIR))
@@ -46,14 +50,10 @@ endef
 # ------------------------------------------------------------
 # folders
 # ------------------------------------------------------------
-# The partition's routed views are stamped, since the placed views'
-# rules own their file names.
-$(HANDOFF_DIR)/rdc_pair/manifest.txt: $(PAIR_ECO)/rdc_pair.gds $(PAIR_ECO_FILES) $(PAIR_ROUTED_VIEWS) \
-    $(PAIR_SPEF)/7_eco_slow.spef $(PAIR_SPEF)/7_eco_fast.spef
+$(HANDOFF_DIR)/rdc_pair/manifest.txt: $(PAIR_CAPTURE)/rdc_pair.gds $(PAIR_CAPTURE_FILES) $(PAIR_CAPTURE_VIEW_FILES)
 	$(call handoff_level,$(@D),$(PAIR_HANDOFF))
 
-$(HANDOFF_DIR)/holbeach_rdc/manifest.txt: $(TOP_ECO)/holbeach_rdc.gds $(TOP_ECO_FILES) $(TOP_ROUTED_VIEWS) \
-    $(TOP_SPEF)/7_eco_slow.spef $(TOP_SPEF)/7_eco_fast.spef
+$(HANDOFF_DIR)/holbeach_rdc/manifest.txt: $(TOP_CAPTURE)/holbeach_rdc.gds $(TOP_CAPTURE_FILES) $(TOP_CAPTURE_VIEW_FILES)
 	$(call handoff_level,$(@D),$(TOP_HANDOFF))
 
 .PHONY: handoff handoff-pair handoff-top
