@@ -8,8 +8,8 @@ SCAN_SCRIPT       := tests/scan/scan_chains.py
 SCAN_TB           := tests/scan/scan_shift_tb.sv
 XRESET_TB         := tests/xreset/xreset_tb.sv
 
-SCAN_PAIR_NETLIST ?= $(BUILD)/rdc_pair/7_eco.v
-SCAN_TOP_NETLIST  ?= $(BUILD)/holbeach_rdc/7_eco.v
+SCAN_PAIR_NETLIST ?= $(BUILD)/rdc_pair/$(or $(FINAL_STAGE),8_capture).v
+SCAN_TOP_NETLIST  ?= $(BUILD)/holbeach_rdc/$(or $(FINAL_STAGE),8_capture).v
 SCAN_PAIR_LOG     ?= $(BUILD)/rdc_pair/logs/3_2_scan_stitch.log
 SCAN_TOP_LOG      ?= $(BUILD)/holbeach_rdc/logs/3_2_scan_stitch.log
 

@@ -16,10 +16,15 @@ CHECKS_DIR    ?= $(BUILD)/checks
 
 PAIR_DIR      ?= $(BUILD)/rdc_pair
 TOP_DIR       ?= $(BUILD)/holbeach_rdc
-PAIR_SIGNOFF  ?= $(BUILD)/signoff/rdc_pair
-TOP_SIGNOFF   ?= $(BUILD)/signoff/holbeach_rdc
+FINAL_STAGE   ?= 8_capture
+FINAL_FOLDER  ?= capture
+FINAL_VIEWS   ?= views_capture
+SIGNOFF_SUFFIX ?= _eco
+PAIR_SIGNOFF  ?= $(BUILD)/signoff/rdc_pair$(SIGNOFF_SUFFIX)
+TOP_SIGNOFF   ?= $(BUILD)/signoff/holbeach_rdc$(SIGNOFF_SUFFIX)
 FUNC_SDC      ?= constraints/holbeach_rdc.func.sdc
 SHIFT_SDC     ?= constraints/holbeach_rdc.shift.sdc
+CAPTURE_SDC   ?= constraints/holbeach_rdc.capture.sdc
 
 # A case file from tests/cases edits the linked design to show a failure
 RESET_CASE    ?=
@@ -36,20 +41,20 @@ PAIR_HOLD_MARGIN ?= 0.15
 FLAT_EXTRACT  ?=
 
 CHECK_ENV = PDK_ROOT=$(PDK_ROOT) THREADS=$(CHECK_THREADS) STA=$(STA) OPENROAD=$(OPENROAD) \
-            TOP_FINAL_NETLIST=$(TOP_DIR)/7_eco.v PAIR_FINAL_NETLIST=$(PAIR_DIR)/7_eco.v \
-            TOP_FINAL_DEF=$(TOP_DIR)/eco/holbeach_rdc.def PAIR_FINAL_DEF=$(PAIR_DIR)/eco/rdc_pair.def \
-            PAIR_LEF=$(PAIR_DIR)/views/rdc_pair.lef \
+            TOP_FINAL_NETLIST=$(TOP_DIR)/$(FINAL_STAGE).v PAIR_FINAL_NETLIST=$(PAIR_DIR)/$(FINAL_STAGE).v \
+            TOP_FINAL_DEF=$(TOP_DIR)/$(FINAL_FOLDER)/holbeach_rdc.def PAIR_FINAL_DEF=$(PAIR_DIR)/$(FINAL_FOLDER)/rdc_pair.def \
+            PAIR_LEF=$(PAIR_DIR)/$(FINAL_VIEWS)/rdc_pair.lef \
             TOP_SPEF_DIR=$(TOP_SIGNOFF)/parasitics PAIR_SPEF_DIR=$(PAIR_SIGNOFF)/parasitics \
-            FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) FLAT_EXTRACT=$(FLAT_EXTRACT) FLOW_HOME=$(FLOW_HOME)
+            FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) FLAT_EXTRACT=$(FLAT_EXTRACT) FLOW_HOME=$(FLOW_HOME)
 
 STA_CHECK = $(STA) -threads $(CHECK_THREADS) -no_splash -exit
 
 # ------------------------------------------------------------
 # targets
 # ------------------------------------------------------------
-.PHONY: own-checks check-resets check-flat-timing check-clocks-flat check-hierarchy-hold check-views
+.PHONY: own-checks check-resets check-flat-timing check-clocks-flat check-hierarchy-hold check-views check-flat-capture-bad check-shift-ports check-shift-ports-bad
 
-own-checks: check-resets check-flat-timing check-clocks-flat check-hierarchy-hold
+own-checks: check-resets check-flat-timing check-clocks-flat check-hierarchy-hold check-shift-ports
 
 check-resets:
 	@mkdir -p $(CHECKS_DIR)/resets
@@ -58,10 +63,41 @@ check-resets:
 	  grep -v '^Warning' ; exit $${PIPESTATUS[0]}
 
 # Each mode and corner is a session of its own, timing and utilization
+FLAT_MODES ?= func shift capture
+
 check-flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@$(CHECK_ENV) CHECK_DIR=$(CHECKS_DIR)/flat FLAT_CASE=$(FLAT_CASE) FLAT_CHECKS="timing utilization" \
-	  $(STA_CHECK) $(FLOW_DIR)/checks/flat_timing.tcl
+	  FLAT_MODES="$(FLAT_MODES)" $(STA_CHECK) $(FLOW_DIR)/checks/flat_timing.tcl
+
+# The capture check's bad input: the layouts of release 1.0, before the
+# capture ECO, with their own sign-off parasitics. This target passes
+# only where the flat check fails on them.
+check-flat-capture-bad:
+	@if $(MAKE) --no-print-directory check-flat-timing FLAT_MODES=capture \
+	    FINAL_STAGE=7_eco FINAL_FOLDER=eco FINAL_VIEWS=views SIGNOFF_SUFFIX= \
+	    CHECKS_DIR=$(CHECKS_DIR)/release_1_0; then \
+	  echo "check-flat-capture-bad: FAIL  the capture check passed release 1.0's layouts"; exit 1; \
+	else \
+	  echo "check-flat-capture-bad: PASS  the capture check fails on release 1.0's layouts"; \
+	fi
+
+# Whether any shift path runs between two clock ports' trees; the case
+# file makes one chain do so, and the check must then fail.
+SHIFT_PORTS_CASE ?=
+
+check-shift-ports:
+	@mkdir -p $(CHECKS_DIR)/shift_ports
+	@$(CHECK_ENV) CHECK_DIR=$(CHECKS_DIR)/shift_ports SHIFT_PORTS_CASE=$(SHIFT_PORTS_CASE) \
+	  $(STA_CHECK) $(FLOW_DIR)/checks/shift_ports.tcl 2>&1 | grep '^shift ports:' ; exit $${PIPESTATUS[0]}
+
+check-shift-ports-bad:
+	@if $(MAKE) --no-print-directory check-shift-ports SHIFT_PORTS_CASE=tests/cases/shift_chain_mixed.tcl \
+	    CHECKS_DIR=$(CHECKS_DIR)/shift_ports_bad; then \
+	  echo "check-shift-ports-bad: FAIL  the check passed a chain that mixes two ports"; exit 1; \
+	else \
+	  echo "check-shift-ports-bad: PASS  the check fails on a chain that mixes two ports"; \
+	fi
 
 check-clocks-flat:
 	@mkdir -p $(CHECKS_DIR)/clocks
@@ -72,7 +108,7 @@ check-clocks-flat:
 check-hierarchy-hold:
 	@mkdir -p $(CHECKS_DIR)/hold
 	@$(CHECK_ENV) CHECK_DIR=$(CHECKS_DIR)/hold HOLD_CASE=$(HOLD_CASE) PAIR_HOLD_MARGIN=$(PAIR_HOLD_MARGIN) \
-	  PAIR_VIEW_FAST=$(PAIR_DIR)/views/rdc_pair_fast.lib \
+	  PAIR_VIEW_FAST=$(PAIR_DIR)/$(FINAL_VIEWS)/rdc_pair_fast.lib \
 	  $(STA_CHECK) $(FLOW_DIR)/checks/hierarchy_hold.tcl 2>&1 | grep -v '^Warning' ; exit $${PIPESTATUS[0]}
 
 # ------------------------------------------------------------
@@ -84,8 +120,8 @@ ANTENNA_DIR       ?= $(CHECKS_DIR)/antenna
 ANTENNA_THREADS   ?= 2
 KIT_ANTENNA_DECK  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 KIT_REF           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-ANTENNA_PAIR_GDS  ?= $(PAIR_DIR)/eco/rdc_pair.gds
-ANTENNA_TOP_GDS   ?= $(TOP_DIR)/eco/holbeach_rdc.gds
+ANTENNA_PAIR_GDS  ?= $(PAIR_DIR)/$(FINAL_FOLDER)/rdc_pair.gds
+ANTENNA_TOP_GDS   ?= $(TOP_DIR)/$(FINAL_FOLDER)/holbeach_rdc.gds
 
 # The kit's limits stand: a cumulative ratio of 200 on metal and 20 on
 # vias, and no marker of any other rule.
@@ -142,11 +178,11 @@ endef
 antenna: antenna-pair antenna-top
 
 antenna-pair:
-	$(call antenna_check,rdc_pair,$(ANTENNA_PAIR_GDS),$(ANTENNA_DIR),--def $(PAIR_DIR)/eco/rdc_pair.def)
+	$(call antenna_check,rdc_pair,$(ANTENNA_PAIR_GDS),$(ANTENNA_DIR),--def $(PAIR_DIR)/$(FINAL_FOLDER)/rdc_pair.def)
 
 antenna-top:
-	$(call antenna_check,holbeach_rdc,$(ANTENNA_TOP_GDS),$(ANTENNA_DIR),--def $(TOP_DIR)/eco/holbeach_rdc.def \
-	  --lef $(PAIR_DIR)/views/rdc_pair.lef --block rdc_pair=$(PAIR_DIR)/eco/rdc_pair.def)
+	$(call antenna_check,holbeach_rdc,$(ANTENNA_TOP_GDS),$(ANTENNA_DIR),--def $(TOP_DIR)/$(FINAL_FOLDER)/holbeach_rdc.def \
+	  --lef $(PAIR_DIR)/$(FINAL_VIEWS)/rdc_pair.lef --block rdc_pair=$(PAIR_DIR)/$(FINAL_FOLDER)/rdc_pair.def)
 
 # ------------------------------------------------------------
 # hand-off views of the top
@@ -160,7 +196,7 @@ VIEWS_FAST_LIB ?=
 VIEWS_DIR      ?= $(CHECKS_DIR)/views
 VIEWS_ENV       = PDK_ROOT=$(PDK_ROOT) THREADS=$(CHECK_THREADS) STA=$(STA) OPENROAD=$(OPENROAD) \
                   TOP_HANDOFF=$(HANDOFF_DIR)/holbeach_rdc PAIR_HANDOFF=$(HANDOFF_DIR)/rdc_pair \
-                  TOP_DEF=$(TOP_DIR)/eco/holbeach_rdc.def VIEWS_LEF=$(VIEWS_LEF) VIEWS_FAST_LIB=$(VIEWS_FAST_LIB)
+                  TOP_DEF=$(TOP_DIR)/$(FINAL_FOLDER)/holbeach_rdc.def VIEWS_LEF=$(VIEWS_LEF) VIEWS_FAST_LIB=$(VIEWS_FAST_LIB)
 
 check-views:
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)

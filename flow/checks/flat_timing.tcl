@@ -13,10 +13,10 @@ set top_spef_dir $::env(TOP_SPEF_DIR)
 set pair_spef_dir $::env(PAIR_SPEF_DIR)
 set case_file    [expr {[info exists ::env(FLAT_CASE)] ? $::env(FLAT_CASE) : ""}]
 set checks       [expr {[info exists ::env(FLAT_CHECKS)] ? $::env(FLAT_CHECKS) : "timing clocks utilization"}]
-set modes        [expr {[info exists ::env(FLAT_MODES)] ? $::env(FLAT_MODES) : "func shift"}]
+set modes        [expr {[info exists ::env(FLAT_MODES)] ? $::env(FLAT_MODES) : "func shift capture"}]
 set corners      [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : "slow fast"}]
 
-array set mode_sdc [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+array set mode_sdc [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC) capture $::env(CAPTURE_SDC)]
 
 array set corner_name {
   slow  slow_1p08V_125C
@@ -159,8 +159,9 @@ proc time_session {mode corner parts} {
     dict set result hold_fails [sta::endpoint_violation_count min]
 
     # While the chains shift, a scan flop takes SCD, and the hold of its D
-    # pin matters only in a capture cycle, which this mode does not time.
-    # Those pins are judged apart, and every other endpoint as before.
+    # pin matters only in a capture cycle, which the capture mode times
+    # with the skew allowed between the clock ports. Here those pins are
+    # reported apart, and every other endpoint is judged.
     if {$mode eq "shift"} {
       set capture_pins {}
       foreach register [all_registers -cells] {
@@ -197,6 +198,27 @@ proc time_session {mode corner parts} {
       dict set result hold_wns [format %.3f $shift_worst]
       dict set result hold_fails [expr {$shift_worst < 0 ? "some" : 0}]
       dict set result hold_tns -
+    }
+
+    # In capture mode every endpoint is judged. The thinnest hold paths
+    # are listed with their launch and capture clocks, so that each miss
+    # can be traced to the trees it runs between.
+    if {$mode eq "capture"} {
+      set listed 0
+      set channel [open $report_dir/${name}_hold_endpoints.txt w]
+      puts $channel "# slack launch capture startpoint endpoint, hold below 0.3 ns"
+      foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max 0.3 -sort_by_slack] {
+        set start [get_property $path startpoint]
+        set launch [get_property $path startpoint_clock]
+        set capture [get_property $path endpoint_clock]
+        puts $channel [format "%7.3f %-14s %-14s %s %s" [get_property $path slack] \
+          [expr {$launch eq "" ? "-" : [get_name $launch]}] [expr {$capture eq "" ? "-" : [get_name $capture]}] \
+          [get_full_name $start] [get_full_name [get_property $path endpoint]]]
+        incr listed
+      }
+      close $channel
+      dict set result hold_listed $listed
     }
 
     # Every reset pin that is not held by case analysis must carry a
@@ -465,7 +487,7 @@ if {[llength $timed]} {
     }
   }
   puts "In shift mode the hold figures leave out the data pins of scan flops, which the"
-  puts "chains do not use; their worst hold, for a capture cycle, is reported and not judged:"
+  puts "chains do not use; their worst hold there is reported, and judged in capture mode:"
   foreach name $timed {
     set result $results($name)
     if {[dict exists $result capture_hold_wns]} {
