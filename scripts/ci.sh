@@ -45,10 +45,10 @@ signoff_step() {
 # ------------------------------------------------------------
 # The two function runs take most of the time, so they run beside the
 # flow steps, each on a share of the cores, and are judged at the end.
-signoff run signoff/rdc_pair.toml --only lock,design,bench,coverage,mutants -j 5 \
+signoff run signoff/rdc_pair_eco.toml --only lock,design,bench,coverage,mutants -j 5 \
   --out $BUILD/ci/signoff_function_rdc_pair > $LOGS/function-rdc_pair.log.full 2>&1 &
 pair_job=$!
-signoff run signoff/holbeach_rdc.toml --only lock,design,bench,coverage,mutants -j 5 \
+signoff run signoff/holbeach_rdc_eco.toml --only lock,design,bench,coverage,mutants -j 5 \
   --out $BUILD/ci/signoff_function_holbeach_rdc > $LOGS/function-holbeach_rdc.log.full 2>&1 &
 top_job=$!
 
@@ -73,10 +73,10 @@ step equiv-placed-rdc_pair make equiv-pair-placed
 # Constraints before routing
 # ------------------------------------------------------------
 step early-rdc_pair        signoff_step $LOGS/early-rdc_pair \
-     signoff/rdc_pair.toml --early $BUILD/rdc_pair/3_2_scan_stitch.def --out $BUILD/ci/signoff_early_rdc_pair
+     signoff/rdc_pair_eco.toml --early $BUILD/rdc_pair/3_2_scan_stitch.def --out $BUILD/ci/signoff_early_rdc_pair
 step synth-holbeach_rdc    make synth-top
 step early-holbeach_rdc    signoff_step $LOGS/early-holbeach_rdc \
-     signoff/holbeach_rdc.toml --early $BUILD/holbeach_rdc/synth/holbeach_rdc.v --out $BUILD/ci/signoff_early_holbeach_rdc
+     signoff/holbeach_rdc_eco.toml --early $BUILD/holbeach_rdc/synth/holbeach_rdc.v --out $BUILD/ci/signoff_early_holbeach_rdc
 
 # ------------------------------------------------------------
 # Documents

@@ -19,25 +19,29 @@ step() {
   local start=$SECONDS
   if "$@" > "$LOGS/$name.log" 2>&1; then
     passed=$((passed + 1))
-    printf 'PASS  %-24s %5d s\n' "$name" $((SECONDS - start))
+    printf 'PASS  %-26s %5d s\n' "$name" $((SECONDS - start))
   else
     failed=$((failed + 1))
-    printf 'FAIL  %-24s %5d s\n' "$name" $((SECONDS - start))
+    printf 'FAIL  %-26s %5d s\n' "$name" $((SECONDS - start))
   fi
-  grep -E '^SIGNOFF|passed, [0-9]+ failed|^eco: (nothing repaired|after)|^views check:' "$LOGS/$name.log" | \
+  grep -E '^SIGNOFF|passed, [0-9]+ failed|^eco: (nothing repaired|after)|^capture eco: [0-9]+ delay|^views check:|^check-flat-capture-bad:' "$LOGS/$name.log" | \
     tail -1 | sed 's/^/      /'
 }
 
 # ------------------------------------------------------------
 # Partition, then top
 # ------------------------------------------------------------
-# The ECO stage runs on each routed level, and its output is signed off.
-step build-rdc_pair       make synth-pair route-pair picture-pair-final
-step eco-rdc_pair         make eco-pair gds-pair views-pair
-step signoff-rdc_pair     signoff run signoff/rdc_pair.toml -j "$JOBS"
-step build-holbeach_rdc   make synth-top route-top picture-top-final
-step eco-holbeach_rdc     make eco-top gds-top views-top
-step signoff-holbeach_rdc signoff run signoff/holbeach_rdc.toml -j "$JOBS"
+# Release 1.0 is rebuilt as it was, with its ECO stage on each routed
+# level. Release 1.1's capture ECO then runs on each level's released
+# database, and its output is signed off with the ECO configuration.
+step build-rdc_pair         make synth-pair route-pair picture-pair-final
+step eco-rdc_pair           make eco-pair gds-pair views-pair
+step capture-rdc_pair       make capture-pair
+step signoff-rdc_pair_eco   signoff run signoff/rdc_pair_eco.toml -j "$JOBS"
+step build-holbeach_rdc     make synth-top route-top picture-top-final
+step eco-holbeach_rdc       make eco-top gds-top views-top
+step capture-holbeach_rdc   make capture-top
+step signoff-holbeach_rdc_eco signoff run signoff/holbeach_rdc_eco.toml -j "$JOBS"
 
 # ------------------------------------------------------------
 # The project's own checks
@@ -46,6 +50,9 @@ step scan-shift           make scan-shift-pair scan-shift-top
 step xreset               make xreset
 step floorplan            make check-floorplan
 step own-checks           make own-checks
+
+# The capture check must fail on release 1.0's layouts, extracted here
+step capture-bad          make check-flat-capture-bad FLAT_EXTRACT=1
 
 # The two levels run side by side, each deck on two threads, and the top
 # alone takes near ten minutes; no time limit is set.

@@ -2,7 +2,7 @@
 # holbeach_rdc.toml   sign-off configuration of holbeach_rdc
 # ------------------------------------------------------------
 
-include = "signoff/holbeach_rdc.limits.toml"
+include = ["signoff/holbeach_rdc.limits.toml", "signoff/holbeach_rdc.common.toml"]
 design  = "designs/holbeach_rdc.json"
 
 [[macro]]
@@ -38,112 +38,3 @@ sdc  = ["constraints/holbeach_rdc.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/holbeach_rdc.shift.sdc"]
-
-# ------------------------------------------------------------
-# Scan added by the layout flow
-# ------------------------------------------------------------
-
-[[inserted]]
-ports  = ["scan_in*", "scan_out*"]
-hold   = { scan_en = 0, test_mode = 0, "u_pair*/scan_in*" = 0 }
-stage  = "layout"
-reason = "scan chains are stitched after placement and are held off in functional mode; the partitions' scan inputs, tied low in the RTL, join the chains in the layout and are unused while scan_en is 0"
-
-# ------------------------------------------------------------
-# Port budgets beyond the locked ones
-# ------------------------------------------------------------
-
-[[timing.port]]
-name      = ["scan_*"]
-modes     = ["func"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name      = ["*"]
-modes     = ["shift"]
-input_ns  = [0.0, 16.0]
-output_ns = [0.0, 16.0]
-
-[[timing.port]]
-name    = ["*"]
-driver  = "sg13g2_buf_4"
-load_ff = 10
-
-# ------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_buffer*.u_rd.rd_gray_q", "u_buffer*.u_wr.closed_q", "u_buffer*.u_wr.ovf_q", "u_buffer*.u_wr.wr_gray_q",
-          "u_ring_ctrl.stop_q", "u_stop_ctrl.gen_pair[*].parked_q", "u_stop_ctrl.gen_pair[*].reset_q",
-          "u_stop_ctrl.gen_pair[*].toggle_q"]
-reason = "Gray pointers of the elastic buffers, closed and overflow levels, stop requests, parked and pair-reset levels and the discard toggle, each through two flops"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["rst_n"]
-to     = ["u_reset_ctrl.gen_smp[*].u_sync.chain_q", "u_reset_ctrl.u_fmt_sync.chain_q", "u_reset_ctrl.u_ring_sync.chain_q"]
-reason = "chip reset, asserted asynchronously and released through one synchronizer per clock"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["u_stop_ctrl.gen_pair[*].reset_q"]
-reason = "pair reset from the stop controller, released through the clk_smp synchronizer of its pair"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_stop_ctrl.gen_pair[*].discard_q"]
-to     = ["u_ring_ctrl.gen_discard[*].value_q"]
-reason = "discard count, unchanged for many cycles after its toggle, added on the synchronized toggle"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_stop_ctrl.gen_pair[*].quiesce_q"]
-to     = ["u_pair*.quiesce"]
-reason = "stop level into the partition, synchronized inside rdc_pair by u_quiesce_sync, whose structure the partition's own crossing check covers"
-
-# ------------------------------------------------------------
-# Deliberate faults of the design review
-# ------------------------------------------------------------
-# Each patch restores the failing case of one finding, and the run
-# that the review names for it must fail.
-
-[[fault]]
-patch = "tests/faults/dr1_phase_five_bits.patch"
-fails = "bench:run/test=dr1_offsets,seed=6"
-
-[[fault]]
-patch = "tests/faults/dr2_two_credits.patch"
-fails = "bench:run/test=workload,seed=1"
-
-[[fault]]
-patch = "tests/faults/dr3_residual_at_equalizer.patch"
-fails = "bench:run/test=dr3_asperity,seed=7"
-
-[[fault]]
-patch = "tests/faults/dr5_drain_read_in_flight.patch"
-fails = "bench:run/test=stop_restart,seed=3"
-
-[[fault]]
-patch = "tests/faults/dr6_restart_on_defaults.patch"
-fails = "bench:run/test=dr6_restart_config,seed=11"
-
-[[fault]]
-patch = "tests/faults/dr7_sync_input_free.patch"
-fails = "bench:run/test=reset,seed=2"
-
-[[fault]]
-patch = "tests/faults/r21_backward_wrap.patch"
-fails = "bench:run/test=r21_phase_steps,seed=12"
-
-[[fault]]
-patch = "tests/faults/r22_parked_with_words.patch"
-fails = "bench:run/test=overflow,seed=4"
-
-[[fault]]
-patch = "tests/faults/r24_short_stop.patch"
-fails = "bench:run/test=stop_restart,seed=3"
