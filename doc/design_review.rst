@@ -7,7 +7,7 @@ Holbeach-RDC Design Review
 --------------------
 
 The plan was reviewed against the requirements before design work, in two
-rounds. Two later findings, R3-1 and R3-2, came from failing runs after RTL
+rounds. Three later findings, R3-1 to R3-3, came from failing runs after RTL
 freeze and are given in the same form. Each finding below was shown with a failing case. The fixes are part
 of the Read Channel Specification (RCS) and the Interface Specification (IS),
 whose sections are given. The last column names the testbench run or the
@@ -234,6 +234,26 @@ project, and the run named above it must fail.
        7,952 bits wrong (run 17)
 
        No fault, a minor finding
+   * - R3-3
+     - Scan capture was not timed. Run 18's flat shift timing reported the
+       data pin of the first stage of ``u_pair1/u_station.u_loader_sync``
+       at -0.040 ns without judging it: in a capture cycle the
+       ``clk_smp`` to ``clk_ring`` crossings are paths of one clock. Timed
+       in capture mode with the chip's 0.20 ns between clock ports, the
+       layouts of release 1.0 miss hold at 474 endpoints, worst -0.240 ns,
+       at the fast corner (run 21).
+     - major
+     - Capture constraints at both levels with the skew allowed between
+       the clock ports (RCS 3.1, 3.2), and an ECO on the released
+       layouts: 254 delay cells in the partition and 61 at the top,
+       placement, clock tree and outline kept (release 1.1). The RTL is
+       unchanged.
+     - Capture mode in the sign-off of ``rdc_pair_eco`` and
+       ``holbeach_rdc_eco`` and in the flat check (run 22);
+       ``make check-flat-capture-bad`` fails on the layouts of release 1.0
+
+       No fault, since the RTL is unchanged; the released layouts are the
+       bad input
 
 ---------------------
 2  Mutant survivors

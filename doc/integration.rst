@@ -241,34 +241,54 @@ stage at the slow corner (run 05).
 
 In shift mode the tester drives one 25 MHz test clock (``clk_test``,
 40 ns) onto all six clock ports, with ``scan_en`` and ``test_mode`` high
-and ``rst_n`` high. The chains then cross between the six trees, so the
-chip must bring the test clock to the six ports with no more skew than
-the block assumed. The shift constraints give ``clk_test`` 0.05 ns of
-hold uncertainty, and that is the whole allowance for skew between the
-ports. The thinnest flat shift hold figures at the fast corner are
-listed below. They already count the 0.05 ns.
+and ``rst_n`` high. No chain mixes the trees of two clock ports: timed
+flat with one test clock per port, no path that the chains use runs
+between two ports' trees, so shift does not depend on the skew between
+the ports (own check ``check-shift-ports``, run 21: 30,963 endpoints at
+the fast corner, none between two ports apart from 1,092 data pins of
+scan flops, which only a capture cycle uses). Earlier editions of these
+notes said that the chains cross between the trees; the paths behind
+that statement (run 05, run 18) were such data pins. The thinnest flat
+shift hold figures at the fast corner are listed below, with the 0.05 ns
+of hold uncertainty counted.
 
 =============================================  ==========================  ==========================
-Path                                           Run 13                      Run 18
+Path                                           Run 18 (release 1.0)        Run 22 (release 1.1)
 =============================================  ==========================  ==========================
-``D`` pin between two ports' trees             +0.030 ns (``u_pair2``)     -0.040 ns (``u_pair1``)
-Every path that shift uses                     not reported                +0.094 ns
-Scan chain (``SCD`` pin)                       +0.112 ns                   +0.122 ns
+Every path that shift uses                     +0.094 ns                   +0.094 ns
+Scan chain (``SCD`` pin)                       +0.122 ns                   +0.122 ns
 =============================================  ==========================  ==========================
 
-The ``D`` path runs inside a partition from the ``pending_q`` of a track
-loader on ``clk_smp`` k (``u_trk1_loader`` in run 18) to the ``D`` pin of
-the first stage of the station's ``clk_ring`` synchronizer. That flop
-does not capture ``D`` while ``scan_en`` holds the chains in shift, so
-the path matters only in a capture cycle, which shift mode does not
-time, and the flat check of run 18 reports it apart without judging it.
-The thinnest path that shift relies on is the chain path. The ``D`` and
-chain figures of run 13 come
-from flat timing and from the own check ``check-hierarchy-hold``, and
-those of run 18 from the same checks on the final layouts. A chip whose
-test clock reaches the six ports more than 0.05 ns apart at the fast
-corner must time the block flat in shift mode with its own arrivals
-(section 9.4).
+4.3 Capture mode
+----------------
+
+A capture cycle is one pulse of the test clock on all six clock ports with
+``scan_en`` low, ``test_mode`` high and ``rst_n`` high. Every register is
+a scan flop and loads its functional input; clock gates follow their
+functional enables; the SRAMs are clocked and act on the shifted state
+(specification section 3.1). The capture constraints of each level
+(``NAME.capture.sdc`` in the hand-off) create one 40 ns test clock on each
+clock port.
+
+The chip may bring the test clock to any two of the six clock ports up to
+**0.20 ns** apart, at either corner and in either direction (specification
+section 3.2). The block is timed with that allowance between every two
+ports' clocks, flat and at each level, and its capture hold is met with it
+(run 22). A chip that cannot hold its test clock ports within 0.20 ns of
+each other must time the block flat in capture mode with its own
+arrivals. Shift mode needs no such allowance (section 4.2).
+
+ATPG must mask one set of captures: the 32 read-data capture registers of
+each SRAM, ``u_buffer*.u_rd.capture_q``, which load the SRAM's ``B_DOUT``
+and so a value that the chains do not set. The constraints have no false
+or multicycle path in this mode.
+
+=============================================  ==========================  ==========================
+Capture hold, flat, both levels                Release 1.0 (run 21)        Release 1.1 (run 22)
+=============================================  ==========================  ==========================
+Fast corner                                    -0.240 ns, 474 endpoints    +0.040 ns, none failing
+Slow corner                                    -0.085 ns, 8 endpoints      +0.212 ns, none failing
+=============================================  ==========================  ==========================
 
 5 Reset and clock stop
 ======================
@@ -494,15 +514,17 @@ derate and 2.160 ns without it, and flat timing gives 2.052 ns.
 The chip times the block with its Liberty views in functional mode,
 where the views check (section 12) holds each port within 25 ps of flat
 timing in setup and 15 ps in hold. The views are written from the
-functional constraints alone and do not model ``clk_test``, so shift
-mode must be timed flat, with both hand-off netlists, their SPEF and the
-hand-off shift SDC. This is needed in particular where the test clock
-reaches the six ports more than 0.05 ns apart (section 4.2). The flat
-timing of both levels must also be run again after any change to the
-top's clock trees, because the hold of the partitions' own paths between
-their ``clk_smp`` and ``clk_ring`` registers in shift mode depends on
-the skew that the top leaves between each partition's two clock pins
-(run 05).
+functional constraints alone and do not model the test clocks, so shift
+and capture must be timed flat, with both hand-off netlists, their SPEF
+and the hand-off shift and capture SDC. Capture needs it in particular
+where the test clock reaches two clock ports more than 0.20 ns apart
+(section 4.3). The flat timing of both levels must also be run again
+after any change to the top's clock trees, because the capture hold of
+the partitions' own paths between their ``clk_smp`` and ``clk_ring``
+registers depends on the skew that the top leaves between each
+partition's two clock pins, which the partition's capture constraints
+budget at 0.12 ns (run 21). Shift paths do not cross between the pins
+(section 4.2).
 
 10 Antennas at the edge
 =======================

@@ -415,14 +415,85 @@ Hold uncertainty is 50 ps on all clocks, and skew is at most 0.7 ns within a
 domain. Timing is closed at the slow corner (1.08 V, 125 C) and, for hold,
 also at the fast corner, with 5% OCV.
 
-The block has two modes, ``func`` and ``shift``. In ``shift`` the chip drives
-the 25 MHz test clock onto all six clock ports, and the shift constraints
-create one 40 ns clock on them with 1.2 ns of setup uncertainty. ``scan_en`` is
-1, which opens the clock gates through their test enable, and ``test_mode``
-holds all resets inactive. The top has six chains (0 to 3 on ``clk_smp`` k,
-4 on ``clk_fmt``, 5 on ``clk_ring``) and each partition has five (0 to 3 on
-``clk_smp``, 4 on ``clk_ring``). No chain mixes functional domains, and the
-block has no clock multiplexers.
+The block has three modes, ``func``, ``shift`` and ``capture``. In ``shift``
+the chip drives the 25 MHz test clock onto all six clock ports, and the
+shift constraints create one 40 ns clock on them with 1.2 ns of setup
+uncertainty. ``scan_en`` is 1, which opens the clock gates through their
+test enable, and ``test_mode`` holds all resets inactive. The top has six
+chains (0 to 3 on ``clk_smp`` k, 4 on ``clk_fmt``, 5 on ``clk_ring``) and
+each partition has five (0 to 3 on ``clk_smp``, 4 on ``clk_ring``). No chain
+mixes functional domains, and the block has no clock multiplexers. Every
+shift path therefore starts and ends on the tree of one clock port: in flat
+timing with one test clock per port, no path that the chains use runs
+between two ports' trees (own check ``check-shift-ports``, run 21), so
+shift does not depend on the skew between the ports.
+
+3.1  Scan capture
+-----------------
+
+A capture cycle is one pulse of the test clock on all six clock ports with
+``scan_en`` at 0. The tester holds the following while it lasts.
+
+=================  =====  ===========================================================
+Port               Value  Effect
+=================  =====  ===========================================================
+``scan_en``        0      every scan flop loads its functional ``D`` input
+``test_mode``      1      the reset synchronizers' outputs stay high (inactive)
+``rst_n``          1      no reset is asserted
+clock ports        pulse  the same test clock edge on all six, within section 3.2
+=================  =====  ===========================================================
+
+Every register of the block is a scan flop and captures. The clock gates of
+the partitions take ``scan_en`` as their test enable, so in capture they
+pass the pulse only where their functional enable is set, as in functional
+mode, and the registers behind a closed gate keep their value. The eight
+SRAMs are clocked by the same pulse on ``A_CLK`` (the write side's
+``clk_smp`` k) and ``B_CLK`` (``clk_fmt``) and act on whatever enables the
+shifted state gives them. They are not in a chain. The 32 read-data capture
+registers of each SRAM (``u_buffer*.u_rd.capture_q``) load ``B_DOUT``,
+which a pattern generator cannot predict from the chains, so their captured
+value must be masked; this is the only path that the test program must
+mask. Paths that cross domains in ``func`` (synchronizer first stages, the
+qualified configuration and status words, the Gray pointers, ``quiesce``)
+are paths of one clock here and carry full setup and hold checks. The
+capture constraints have no false path, multicycle path or disabled arc;
+their only exceptions are the three case analyses above, each with its
+reason in the SDC.
+
+3.2  Skew between the test clock ports
+--------------------------------------
+
+In ``capture`` the chip brings the test clock to six ports up to 2.6 mm
+apart, each through its own branch behind the chip's test clock mux. The
+allowance is the difference between the arrivals at any two ports, at
+either corner and in either direction. It is derived below.
+
+=============================================================  ==========
+Item                                                           ns
+=============================================================  ==========
+Unshared branch to one port, at most 2.0 mm of buffered
+clock wire at the slow corner (this block's own top carries
+``clk_ring`` about 1.5 mm to a partition pin in 0.60 to
+0.84 ns, run 21)                                               1.0
+On-chip variation on two such branches, 5% early on one and
+5% late on the other                                           0.10
+Balance left by the chip's tree builder, half a buffer stage
+at the slow corner                                             0.10
+Allowance between any two clock ports                          0.20
+=============================================================  ==========
+
+At the fast corner the same branch is about 0.4 ns and the sum is under
+0.1 ns, so 0.20 ns covers both corners. The capture constraints of the top
+add it to the hold and setup uncertainty of every path between two ports'
+clocks (inter-clock uncertainty, 0.25 ns of hold in all). A partition sees
+the chip's allowance and, on top of it, the skew that the top's trees leave
+between its ``clk_smp`` and ``clk_ring`` pins. The top delivers each
+partition's two pins within 0.10 ns of each other at either corner (run 21:
+0.065 ns at most at the fast corner, 0.10 ns at the slow corner, both at
+``u_pair1``), and the partition's capture constraints budget 0.12 ns for it,
+so its paths between the two pins carry 0.05 + 0.20 + 0.12 = 0.37 ns of hold
+uncertainty. ``quiesce``, which the top launches on ``clk_fmt``, may arrive
+0.20 ns before the mean ``clk_smp`` arrival at the partition.
 
 -------------------------
 4  Reset and clock stop
@@ -1025,8 +1096,12 @@ Scan shift                 ``make scan-shift-pair``,       every chain of both l
                            ``make scan-shift-top``
 Four-state reset run       ``make xreset``                 no control output unknown after reset
 Reset-domain report        ``make check-resets``           each flop reset by one synchronizer output of its own clock
-Flat timing                ``make check-flat-timing``      both levels timed together, in both modes; in shift mode the
-                                                           data pins of scan flops are reported apart
+Flat timing                ``make check-flat-timing``      both levels timed together, in all three modes; in shift mode
+                                                           the data pins of scan flops are reported apart and judged in
+                                                           capture mode; ``make check-flat-capture-bad`` must fail it on
+                                                           the layouts of release 1.0
+Shift between ports        ``make check-shift-ports``      no shift path between two clock ports' trees, flat, one test
+                                                           clock per port
 Flat clocks                ``make check-clocks-flat``      skew and insertion of every domain over both levels
 Hierarchy hold             ``make check-hierarchy-hold``   flat hold met at every partition pin, and no more than 0.15 ns
                                                            below the partition views
@@ -1054,3 +1129,18 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 One such change was made: the interpolator's tap table (section 2.3, commit
 a474fcd), for the failing run ``stop_restart`` seed 32 (design review R3-1).
 Its ports, its structure and the outline are unchanged.
+
+13.2  Release 1.1
+-----------------
+
+Release 1.0 timed ``func`` and ``shift``. Release 1.1 adds the capture mode
+(sections 3.1 and 3.2) and repairs its hold by an ECO on the layouts of
+release 1.0 (design review R3-3): delay cells before the capturing flops, 254
+in the partition and 61 at the top, with ports, pins, outline, placement and
+clock tree kept. The RTL, and the scripts that build release 1.0's
+databases, are unchanged, so ``make`` rebuilds release 1.0 and applies the
+ECO to it (``flow/capture.mk``). Each changed level has its own sign-off
+configuration, ``signoff/rdc_pair_eco.toml`` and
+``signoff/holbeach_rdc_eco.toml``, with the same locked limits, the three
+modes, a frozen table whose start is the released layout, and targets for
+capture hold at both corners and for the cells added.

@@ -46,6 +46,12 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 18     7bfb537   flat          flat timing     +0.923     0      +0.094    n/a       n/a   n/a
 19     4e7eaf4   both          release PASS    as run 18  0      as 18     0         0     as 18
 20     a5ea828   both          release PASS    as run 18  0      as 18     0         0     as 18
+21     7bcb903   flat          capture, 1.0    +15.011    0      -0.240    n/a       n/a   n/a
+21     5ac900f   rdc_pair      capture ECO     +1.183 e   0      +0.047 e  n/a       0     0.586
+21     5ac900f   holbeach_rdc  capture ECO     +0.892 e   0      +0.042 e  n/a       0     4.129
+22     4002ea3   rdc_pair      sign-off PASS   +1.332     0      +0.099    0         0     0.586
+22     4002ea3   holbeach_rdc  sign-off PASS   +1.044     0      +0.034    0         0     4.129
+22     4002ea3   flat          flat timing     +0.923     0      +0.040    n/a       n/a   n/a
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
@@ -58,4 +64,9 @@ the open items were complete, and its other open items all follow from
 interpolator phase before and after the change of the interpolator's taps,
 which removed the errors of seed 32. The first partition run of run 18
 failed only on its die-area goal, since the floorplan still sized the
-outline from the larger netlist.
+outline from the larger netlist. Run 21 timed scan capture, which release
+1.0 did not, on its layouts (the flat row gives capture setup at the slow
+corner and hold at the fast one), found that the shift paths of runs 05 and
+18 between two clock trees were capture paths, and ran the capture ECO at
+both levels (flow estimates, marked e). Run 22 signed off the ECO at both
+levels; its flat row gives functional setup and capture hold.

@@ -13,6 +13,20 @@ holbeach_rdc,setup_slack_ns,1.04417
 holbeach_rdc,synth_cells,7552
 holbeach_rdc,timed_endpoints,14125
 holbeach_rdc,wire_length_um,1.6124e+06
+holbeach_rdc_eco,bench_fmt_words_per_kcycle,1000
+holbeach_rdc_eco,cell_area_um2,278639
+holbeach_rdc_eco,core_area_um2,4.10685e+06
+holbeach_rdc_eco,die_area_um2,4.12935e+06
+holbeach_rdc_eco,excepted_endpoints,704
+holbeach_rdc_eco,exceptions,24
+holbeach_rdc_eco,hold_slack_ns,0.033537
+holbeach_rdc_eco,max_delays_ns,19.218
+holbeach_rdc_eco,period_ns,7.35
+holbeach_rdc_eco,power_mw,161.797
+holbeach_rdc_eco,setup_slack_ns,1.04407
+holbeach_rdc_eco,synth_cells,7552
+holbeach_rdc_eco,timed_endpoints,19916
+holbeach_rdc_eco,wire_length_um,1.61337e+06
 rdc_pair,bench_fmt_words_per_kcycle,1000
 rdc_pair,cell_area_um2,348131
 rdc_pair,core_area_um2,565402
@@ -27,3 +41,17 @@ rdc_pair,setup_slack_ns,1.43617
 rdc_pair,synth_cells,17427
 rdc_pair,timed_endpoints,15965
 rdc_pair,wire_length_um,595264
+rdc_pair_eco,bench_fmt_words_per_kcycle,1000
+rdc_pair_eco,cell_area_um2,352211
+rdc_pair_eco,core_area_um2,565402
+rdc_pair_eco,die_area_um2,585694
+rdc_pair_eco,excepted_endpoints,442
+rdc_pair_eco,exceptions,16
+rdc_pair_eco,hold_slack_ns,0.098779
+rdc_pair_eco,max_delays_ns,10.35
+rdc_pair_eco,period_ns,7.35
+rdc_pair_eco,power_mw,34.3669
+rdc_pair_eco,setup_slack_ns,1.33185
+rdc_pair_eco,synth_cells,17427
+rdc_pair_eco,timed_endpoints,22366
+rdc_pair_eco,wire_length_um,597725
