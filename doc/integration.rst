@@ -11,7 +11,8 @@ Holbeach-RDC Integration Datasheet
 ``u_pair0`` to ``u_pair3``, the column of eight two-port SRAMs and the
 top's own logic, and it has its own power grid up to TopMetal2. Every
 view that the chip needs stands in ``build/handoff/holbeach_rdc/``
-(section 11), all taken from the output of the ECO stage. The
+(section 11), all taken from the output of release 1.1's capture ECO
+stage (section 13.5). The
 partition's folder ``build/handoff/rdc_pair/`` is needed only to time the
 block flat. The ports, the ring protocol and the registers are given in
 the Holbeach-RDC Interface Specification, and the function in the
@@ -20,8 +21,12 @@ Holbeach-RDC Read Channel Specification.
 Each figure names the run it comes from. Run 07 is an earlier recorded
 sign-off of both levels. Run 18 rebuilt both levels after the change of
 the interpolator's taps, and its whole sign-off passed at both levels on
-commit 7bfb537. Its figures are used wherever its reports give them, and
-the other figures keep the run that made them.
+commit 7bfb537; those are release 1.0's layouts. Release 1.1 added delay
+cells to them by the capture ECO and kept ports, pins, supplies, outline,
+placement and clock trees, so run 18's figures of these stand for release
+1.1 too. Runs 21 and 22 measured what the ECO changed: capture timing,
+hold and setup at both levels, the views check and the manifest. The other
+figures keep the run that made them.
 
 1 Outline and pins
 ==================
@@ -575,8 +580,8 @@ must check its nets to the block's pins against these areas.
 -------------
 
 Each level, the partition ``rdc_pair`` and the top ``holbeach_rdc``, is
-handed off as one folder of views, all taken from the output of its ECO
-stage, the last layout stage. ``make handoff`` writes
+handed off as one folder of views, all taken from the output of its
+capture ECO stage (``8_capture``), the last layout stage of release 1.1. ``make handoff`` writes
 ``build/handoff/rdc_pair/`` and ``build/handoff/holbeach_rdc/``.
 Netlists, SPEF and GDS are build products and are never committed. Each
 folder holds the files below, named after its level (``LEVEL``).
@@ -584,17 +589,18 @@ folder holds the files below, named after its level (``LEVEL``).
 ===========================  =================================================  ================
 File                         Content                                            Stage
 ===========================  =================================================  ================
-``LEVEL.gds``                layout, kit cells and the partitions merged        ``8_gds``
-``LEVEL.lef``                abstract: size, pins, obstructions, antenna areas  ``8_views_lef``
-``LEVEL_slow.lib``           timing view, 1.08 V, 125 C                         ``8_views_slow``
-``LEVEL_typ.lib``            timing view, 1.20 V, 25 C                          ``8_views_typ``
-``LEVEL_fast.lib``           timing view, 1.32 V, -40 C                         ``8_views_fast``
-``LEVEL.v``                  netlist without supply pins, fill left out         ``7_eco``
-``LEVEL.pg.v``               netlist with supply pins, fill left out            ``7_eco``
-``LEVEL_slow_rcmax.spef``    parasitics, slow corner, maximum RC                ``7_eco_parasitics``
-``LEVEL_fast_rcmin.spef``    parasitics, fast corner, minimum RC                ``7_eco_parasitics``
-``LEVEL.func.sdc``           constraints, functional mode                       ``7_eco``
-``LEVEL.shift.sdc``          constraints, scan shift mode                       ``7_eco``
+``LEVEL.gds``                layout, kit cells and the partitions merged        ``9_capture_gds``
+``LEVEL.lef``                abstract: size, pins, obstructions, antenna areas  ``9_capture_views_lef``
+``LEVEL_slow.lib``           timing view, 1.08 V, 125 C                         ``9_capture_views_slow``
+``LEVEL_typ.lib``            timing view, 1.20 V, 25 C                          ``9_capture_views_typ``
+``LEVEL_fast.lib``           timing view, 1.32 V, -40 C                         ``9_capture_views_fast``
+``LEVEL.v``                  netlist without supply pins, fill left out         ``8_capture``
+``LEVEL.pg.v``               netlist with supply pins, fill left out            ``8_capture``
+``LEVEL_slow_rcmax.spef``    parasitics, slow corner, maximum RC                ``8_capture``
+``LEVEL_fast_rcmin.spef``    parasitics, fast corner, minimum RC                ``8_capture``
+``LEVEL.func.sdc``           constraints, functional mode                       ``8_capture``
+``LEVEL.shift.sdc``          constraints, scan shift mode                       ``8_capture``
+``LEVEL.capture.sdc``        constraints, scan capture mode                     ``8_capture``
 ``manifest.txt``             file, corner or mode, stage and size of each file  ``make handoff``
 ===========================  =================================================  ================
 
@@ -606,22 +612,23 @@ file was made.
 
 ``make handoff`` writes each folder afresh and then its manifest from the
 copied files, so a manifest never lists a file that the folder lacks.
-The manifest of the top on the layout of run 18 reads as follows.
+The manifest of the top on the layout of run 22 reads as follows.
 
 ::
 
     file                         corner or mode  stage                       bytes
-    holbeach_rdc.gds             -               8_gds                    43947094
-    holbeach_rdc.lef             -               8_views_lef                190158
-    holbeach_rdc_slow.lib        slow            8_views_slow              1439306
-    holbeach_rdc_typ.lib         typ             8_views_typ               1483625
-    holbeach_rdc_fast.lib        fast            8_views_fast              1469766
-    holbeach_rdc.v               -               7_eco                     2036803
-    holbeach_rdc.pg.v            -               7_eco                     2486717
-    holbeach_rdc_slow_rcmax.spef slow/rcmax      7_eco_parasitics         23339245
-    holbeach_rdc_fast_rcmin.spef fast/rcmin      7_eco_parasitics         23354672
-    holbeach_rdc.func.sdc        func            7_eco                      179869
-    holbeach_rdc.shift.sdc       shift           7_eco                      171920
+    holbeach_rdc.gds             -               9_capture_gds            44105358
+    holbeach_rdc.lef             -               9_capture_views_lef        190158
+    holbeach_rdc_slow.lib        slow            9_capture_views_slow      1439407
+    holbeach_rdc_typ.lib         typ             9_capture_views_typ       1483758
+    holbeach_rdc_fast.lib        fast            9_capture_views_fast      1469689
+    holbeach_rdc.v               -               8_capture                 2041805
+    holbeach_rdc.pg.v            -               8_capture                 2493549
+    holbeach_rdc_slow_rcmax.spef slow/rcmax      8_capture                23389792
+    holbeach_rdc_fast_rcmin.spef fast/rcmin      8_capture                23405155
+    holbeach_rdc.func.sdc        func            8_capture                  179869
+    holbeach_rdc.shift.sdc       shift           8_capture                  171920
+    holbeach_rdc.capture.sdc     capture         8_capture                  210267
 
 11.3 Rebuilding a view
 ----------------------
@@ -633,15 +640,14 @@ the top places, times and streams the partition by them.
 =================================  =============================  =====================================
 View                               Partition                      Top
 =================================  =============================  =====================================
-ECO stage, netlists, SDC           ``make eco-pair``              ``make eco-top``
-GDS                                ``make gds-pair``              ``make gds-top``
-LEF and Liberty                    ``make views-pair``            ``make views-top``
-SPEF of 6_final and 7_eco          ``make parasitics-pair``       ``make parasitics-top``
+Release 1.0's ECO stage            ``make eco-pair``              ``make eco-top``
+Release 1.0's GDS, views, SPEF     ``make gds-pair views-pair``   ``make gds-top views-top``
+Capture ECO, GDS, views, SPEF      ``make capture-pair``          ``make capture-top``
 Hand-off folder                    ``make handoff-pair``          ``make handoff-top``
 =================================  =============================  =====================================
 
-``make signoff`` runs the ECO stage of each level before its sign-off,
-then ``make handoff`` and the views check.
+``make signoff`` rebuilds release 1.0 and runs the capture ECO of each
+level before its sign-off, then ``make handoff`` and the views check.
 
 11.4 Parasitic corners
 ----------------------
@@ -690,8 +696,10 @@ the sign-off command is sourced. The writer binds each driving cell to
 the slow library, and that binding is taken out, so that a session at
 any corner drives the ports with its own ``sg13g2_buf_4``. The functional
 SDC of the top has the six clocks ``clk_smp0`` to ``clk_smp3``,
-``clk_fmt`` and ``clk_ring``, and the shift SDC has ``clk_test`` on those
-six ports.
+``clk_fmt`` and ``clk_ring``, the shift SDC has ``clk_test`` on those
+six ports, and the capture SDC has one test clock on each of them
+(``test_clk_smp0`` to ``test_clk_ring``), with 0.25 ns of hold and
+1.40 ns of setup uncertainty between any two of them (section 4.3).
 
 12 Views check
 ==============
@@ -728,7 +736,8 @@ hold, and other ports by up to 4.0 ns.
 
 The ports are judged with ideal inputs, as the views were written.
 Behind the SDC's driving cells the differences reached 29.1 ps in setup
-and 24.8 ps in hold at the slow corner (run 18), in both directions,
+and 24.7 ps in hold at the slow corner (run 22; 24.8 ps in run 18), in
+both directions,
 because the view lumps each port's wire into its pin capacitance and
 takes a sharp edge at its clock pins. Those figures are reported but
 not judged.
@@ -736,15 +745,17 @@ not judged.
 12.3 Results
 ------------
 
-The table gives the check's figures on the top's layout of run 18,
-with the worst port slack of each side and the largest difference of any
-port. A difference above 0 means that the view is optimistic.
+The table gives the check's figures on the top's hand-off of release 1.1
+(run 22), with the worst port slack of each side and the largest
+difference of any port. A difference above 0 means that the view is
+optimistic. Release 1.0's figures (run 18) differed from these by 0.5 ps
+at most.
 
 ======  ==========  ==========  ==============================  ==========  ==========  ================================
 Corner  Setup flat  Setup view  Largest setup difference        Hold flat   Hold view   Largest hold difference
 ======  ==========  ==========  ==============================  ==========  ==========  ================================
-slow    2.2524 ns   2.2325 ns   -19.9 ps (``scan_out[0]``)      -1.0147 ns  -1.0121 ns  +10.3 ps (``scan_out[0]``)
-fast    5.4064 ns   5.4007 ns   -6.1 ps (``scan_out[1]``)       -0.4566 ns  -0.4562 ns  -3.2 ps (``afe_sample1[5]``)
+slow    2.2519 ns   2.2320 ns   -19.9 ps (``scan_out[0]``)      -1.0151 ns  -1.0125 ns  +10.3 ps (``scan_out[0]``)
+fast    5.4062 ns   5.4005 ns   -6.1 ps (``scan_out[1]``)       -0.4567 ns  -0.4563 ns  -3.2 ps (``afe_sample1[5]``)
 ======  ==========  ==========  ==============================  ==========  ==========  ================================
 
 The LEF and the DEF agreed on a size of 2,570.400 x 1,606.500 um and on
@@ -875,3 +886,30 @@ changed registers' fan-in cones copied into the database, since no tool
 computes the patch, and the sign-off's equivalence check then takes the
 new netlist as ``files.synth``. A change to the top's clock trees must be
 followed by flat timing of both levels in both modes (section 9.4).
+
+The capture ECO of release 1.1 (section 13.5) changed no RTL and no test,
+so it carries no patch: it is a stage of its own after each level's ECO
+stage, in the same build, on the released databases, which ``make``
+still rebuilds unchanged.
+
+13.5 Capture ECO stage
+----------------------
+
+``flow/capture.mk`` runs the stage ``8_capture`` on each level's
+``7_eco.odb`` (``flow/common/capture_eco.tcl``): the partition first, then
+the top with the partition's new views. It loads func, shift and capture
+at the slow and fast corners with the flow's extraction of ``7_eco``, holds
+every start cell as it is, allows only the kit's three delay cells, and
+repairs hold to a margin of 0.04 ns (``CAPTURE_HOLD_MARGIN``). It fails if
+a start cell was resized or removed, if any other cell was added, or if
+nothing was below the margin. The rest follows the ECO stage: start cells
+locked while the new ones are legalized, only nets whose pins changed
+routed again, antenna rounds, fill, the rule and antenna checks, and a
+new extraction on which every mode must meet hold. Its files are
+``8_capture.odb`` and ``capture/LEVEL.def``, ``.v``, ``.pg.v`` and the SDC
+of the three modes, with GDS, views and SPEF beside them
+(``capture/``, ``views_capture/``, ``parasitics/8_capture_*.spef``).
+``build/LEVEL/reports/8_capture_cells.txt`` lists every added cell with
+its place and load, and ``8_capture_misses_before.txt`` the endpoints it
+started from. On release 1.0's layouts it added 254 cells in the
+partition and 61 at the top (run 21).

@@ -8,13 +8,9 @@ Holbeach-RDC release note
 
 Holbeach-RDC is handed to chip integration as the hard macro
 ``holbeach_rdc``, which holds four placements of the hardened partition
-``rdc_pair`` and eight SRAMs. Release 1.0 is commit a5ea828 (tag ``v1.0``).
-Both levels give SIGNOFF PASS in the whole sign-off runs of run 18 and
-pass the sign-off command's release bars (run 19), and the project's own
-checks pass on the same layouts. ``make signoff`` from a fresh clone of
-the release commit with an empty build folder passed all 13 steps in 81
-minutes, gave SIGNOFF PASS at both levels and rebuilt both final DEFs
-byte for byte (run 20).
+``rdc_pair`` and eight SRAMs. The current release is 1.1, the commit
+tagged ``v1.1``. Release 1.0 is commit a5ea828 (tag
+``v1.0``); section 4 keeps its note.
 
 1 Contents
 ==========
@@ -31,39 +27,97 @@ LEF abstract                pins, obstructions by layer, antenna values
 Liberty timing model        slow (1.08 V, 125 C), typical, fast
 Verilog netlist             with and without supply pins
 SPEF                        slow with maximum RC, fast with minimum RC
-SDC                         func (six clocks) and shift
+SDC                         func (six clocks), shift, capture (one test clock a port)
 ==========================  =================================================
 
-The layouts are those of run 18, laid out from the RTL of commit a474fcd
-in the locked outline of 2,570.40 by 1,606.50 um, and each level's ECO
-stage ran on them without a change. The RTL was frozen at commit 5a74903,
-and the one later change is the interpolator's tap table (design review
-R3-1). doc/integration.rst gives the pins, supplies, clocks, resets and
-budgets.
+The files are those of release 1.1: the layouts of release 1.0 after the
+capture ECO of each level, their views, netlists and parasitics, and the
+constraints of the three modes. Release 1.0's layouts are those of run 18,
+laid out from the RTL of commit a474fcd in the locked outline of 2,570.40
+by 1,606.50 um. The RTL was frozen at commit 5a74903, and the one later
+change is the interpolator's tap table (design review R3-1).
+doc/integration.rst gives the pins, supplies, clocks, resets and budgets.
 
-2 Targets and results
+2 Release 1.1
+=============
+
+2.1 What changed and why
+------------------------
+
+Release 1.0 timed two modes, ``func`` and ``shift``. Scan test also
+captures: one test clock pulse with ``scan_en`` low loads every scan flop
+from its functional input, so every path that crosses domains in functional
+mode becomes a path of one clock, and its hold must be met or the pattern
+fails on the tester. Run 18 had reported the worst such hold, -0.040 ns,
+without judging it. Release 1.1 adds the capture mode at both levels
+(specification sections 3.1 and 3.2), with 0.20 ns allowed between any two
+of the chip's clock ports and 0.12 ns more between a partition's two clock
+pins. Timed so, the layouts of release 1.0 fail flat at 474 endpoints, worst
+-0.240 ns at the fast corner (run 21). Of the 471 that its listing
+names, 431 lie between the partition's ``clk_smp`` and ``clk_ring``
+registers, 39 at the top's write-side synchronizers of the read pointers
+and one at ``quiesce``.
+
+The repair is an ECO on each level's released database (design review
+R3-3): 254 delay cells in the partition and 61 at the top, before the
+capturing flops, in free sites, with no start cell moved, resized or
+removed, only the touched nets routed again, then fill, GDS and views. The
+partition changes in all four placements, and the top takes its new views.
+The RTL and the scripts that build release 1.0 are unchanged; ``make``
+rebuilds release 1.0 and applies the ECO.
+
+The integration notes said that the scan chains cross between the six
+clock trees, so that shift hold depended on the skew between the ports.
+The chains do not: timed flat with one test clock per port, no shift path
+runs between two ports' trees (run 21), and the paths behind that statement
+were capture paths. The notes are corrected (sections 4.2, 4.3 and 9.4).
+
+2.2 Frozen figures
+------------------
+
+Each changed level has its own sign-off configuration with the locked
+limits, ``signoff/rdc_pair_eco.toml`` and ``signoff/holbeach_rdc_eco.toml``.
+Their frozen tables compare the final layout with release 1.0's: ports,
+pins, outline, placement and clock tree are kept, and the logic differs by
+buffers alone. Both give SIGNOFF PASS with ``--record`` (run 22) and pass
+the release bars (run 23).
+
+==================================  ===================  ===================
+Figure (run 22)                     rdc_pair             holbeach_rdc
+==================================  ===================  ===================
+Cells added, moved, removed         254, 0, 0            61, 0, 0
+Cells resized                       0                    0
+Nets rerouted                       554                  138
+Capture hold, fast / slow corner    +0.099 / +0.337 ns   +0.063 / +0.224 ns
+Flat capture hold, fast / slow      flat                 +0.040 / +0.212 ns
+==================================  ===================  ===================
+
+3 Targets and results
 =====================
 
-The main figures of run 18 are listed below against the specification's
-limits. The README's table gives the rest.
+The main figures of release 1.1 (run 22) are listed below against the
+specification's limits, with release 1.0's (run 18) where they differ. The
+README's table gives the rest.
 
-==================================  ===================  ===================
-Figure                              rdc_pair             holbeach_rdc
-==================================  ===================  ===================
-Setup slack, slow corner            +1.436 ns            +1.044 ns
-Hold slack, fast corner, func       +0.090 ns            +0.111 ns
-Hold slack, fast corner, shift      +0.087 ns            +0.034 ns
-Flat setup and hold                 flat                 +0.923 ns, +0.094 ns (func)
-Flat skew, worst domain (0.7 ns)    flat                 0.467 ns
-Static IR drop (limit 1.5%)         0.075%               0.63%
-DRC, LVS, router violations         clean, clean, 0      clean, clean, 0
-Strict antenna deck (limit 200)     190.0                198.6
-Last global route overflow          0                    0
-Listed testbench runs               16 of 16             20 of 20
-Coverage, lines and branches        96.1%, 95.2%         97.2%, 95.9%
-Mutants, all and control            30/30, 20/20         28/30, 19/20
-Deliberate faults caught            4 of 4               9 of 9
-==================================  ===================  ===================
+==================================  =========================  =========================
+Figure                              rdc_pair                   holbeach_rdc
+==================================  =========================  =========================
+Setup slack, slow corner            +1.332 ns (1.0: +1.436)    +1.044 ns
+Hold slack, fast corner, func       +0.099 ns (1.0: +0.090)    +0.111 ns
+Hold slack, fast corner, shift      +0.100 ns (1.0: +0.087)    +0.034 ns
+Hold slack, capture, fast / slow    +0.099 / +0.337 ns         +0.063 / +0.224 ns
+Flat setup and hold (func)          flat                       +0.923 ns, +0.094 ns
+Flat capture hold, fast / slow      flat                       +0.040 / +0.212 ns
+Flat skew, worst domain (0.7 ns)    flat                       0.466 ns
+Static IR drop (limit 1.5%)         0.075%                     0.63%
+DRC, LVS, router violations         clean, clean, 0            clean, clean, 0
+Strict antenna deck (limit 200)     190.0                      198.6
+Last global route overflow          0 (release 1.0)            0 (release 1.0)
+Listed testbench runs               16 of 16                   20 of 20
+Coverage, lines and branches        96.1%, 95.2%               97.2%, 95.9%
+Mutants, all and control            30/30, 20/20               28/30, 19/20
+Deliberate faults caught            4 of 4                     9 of 9
+==================================  =========================  =========================
 
 Over channel seeds 121 to 240, 100,000 bits per track without stops, no
 bit error was seen in 94.45 million compared bits (run 17). Before the
@@ -71,20 +125,43 @@ change of the taps the same runs gave 726 errors in 235 events, with 2
 bursts and a cycle slip, where a few wrong slicer decisions near half a
 sample pushed the timing loop off its alignment.
 
-3 Known limitations
+4 Known limitations
 ===================
 
-* In shift mode, the data pin of a synchronizer's first stage in
-  ``u_pair1`` (``u_station.u_loader_sync``) has a flat hold slack of
-  -0.040 ns at the fast corner (run 18; -0.004 ns in ``u_pair3`` in run
-  15). The chains do not use that pin, so only a capture cycle in scan
-  test would, and neither required mode does.
-* The partition's timing views read hold up to 0.138 ns better than flat
-  timing at the sample inputs, so the block must be timed flat with both
-  netlists and their parasitics (runs 13 and 18).
-* In shift mode the test clock must reach the six clock ports within the
-  0.05 ns hold uncertainty of the shift constraints (run 13).
+* Capture hold holds with 0.20 ns between any two clock ports at either
+  corner. A chip that leaves more must time the block flat in capture
+  mode with its own arrivals.
+* ATPG must mask the 32 read-data capture registers of each SRAM
+  (``u_buffer*.u_rd.capture_q``), which load ``B_DOUT`` in a capture cycle.
+* One of the partition's 254 delay cells went on a functional path
+  (``afe_sample[10]`` to ``u_trk1.sample_q[4]``) whose functional hold was
+  below the ECO's margin, and took 0.104 ns of that path's setup (run 22).
+* The partition's timing views read hold up to 0.137 ns better than flat
+  timing at the sample inputs and give no hold arc at ``quiesce``, so the
+  block must be timed flat with both netlists and their parasitics (runs
+  13 and 22).
 * The top's three surviving mutants are argued equivalent, not proved
   (design review, section 2).
 * DRC density was not checked.
 * The test channel's figures hold for the track's default settings only.
+
+5 Release 1.0
+=============
+
+Release 1.0 is commit a5ea828 (tag ``v1.0``). Both levels gave SIGNOFF PASS
+in the whole sign-off runs of run 18 and passed the release bars (run 19),
+and the own checks passed on the same layouts. ``make signoff`` from a
+fresh clone of the release commit with an empty build folder passed all 13
+steps in 81 minutes, gave SIGNOFF PASS at both levels and rebuilt both final
+DEFs byte for byte (run 20). Its limitations, as released, were these:
+
+* In shift mode the data pin of a synchronizer's first stage in
+  ``u_pair1`` had a flat hold slack of -0.040 ns at the fast corner (run
+  18). The chains do not use that pin; a capture cycle does, and release
+  1.1 times and repairs it.
+* The notes asked for the test clock to reach the six clock ports within
+  0.05 ns in shift mode. Run 21 showed that shift does not depend on the
+  skew between the ports.
+* The partition views read hold up to 0.138 ns better than flat timing.
+* The top's three surviving mutants were argued, not proved; DRC density
+  was not checked; the channel figures hold for default settings only.
