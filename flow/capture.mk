@@ -105,3 +105,22 @@ capture-pair: $(PAIR_DIR)/8_capture.odb $(PAIR_CAPTURE)/rdc_pair.gds $(PAIR_CAPT
 capture-top: $(TOP_DIR)/8_capture.odb $(TOP_CAPTURE)/holbeach_rdc.gds $(TOP_CAPTURE_VIEW_FILES)
 
 capture-eco: capture-pair capture-top
+
+# ------------------------------------------------------------
+# pictures of the added cells, for runs/
+# ------------------------------------------------------------
+CAPTURE_MAP   = $(FLOW_DIR)/common/capture_map.py $(FLOW_DIR)/common/congestion_map.py
+KIT_CELL_LEF  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_SRAM_LEF  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+runs/rdc_pair_capture_cells.png: $(PAIR_CAPTURE)/rdc_pair.def $(PAIR_DIR)/reports/8_capture_cells.txt $(CAPTURE_MAP)
+	@python3 $(FLOW_DIR)/common/capture_map.py --def $< --cells $(PAIR_DIR)/reports/8_capture_cells.txt \
+	  --lef $(KIT_CELL_LEF) --width 200 --out $@
+
+runs/holbeach_rdc_capture_cells.png: $(TOP_CAPTURE)/holbeach_rdc.def $(TOP_DIR)/reports/8_capture_cells.txt $(CAPTURE_MAP) \
+    $(PAIR_CAPTURE_VIEWS)/rdc_pair.lef
+	@python3 $(FLOW_DIR)/common/capture_map.py --def $< --cells $(TOP_DIR)/reports/8_capture_cells.txt \
+	  --lef $(KIT_CELL_LEF) --lef $(KIT_SRAM_LEF) --lef $(PAIR_CAPTURE_VIEWS)/rdc_pair.lef --width 480 --out $@
+
+.PHONY: picture-capture
+picture-capture: runs/rdc_pair_capture_cells.png runs/holbeach_rdc_capture_cells.png

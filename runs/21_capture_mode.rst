@@ -175,7 +175,22 @@ holbeach_rdc  61           1 ``dlygate4sd3_1``, 29 ``dlygate4sd2_1``, 31 ``sd1_1
 ============  ===========  =========================================================  ==============
 
 No start cell was resized, moved or removed, one antenna round sufficed at
-each level, and the rule check found no violation. The stage's closing
+each level, and the rule check found no violation. The pictures show the
+added cells in red over each level's placement (``make picture-capture``,
+``flow/common/capture_map.py``, from the stage's list of added cells). In
+the partition they stand around the ring station and the two loaders in
+the middle of the block, with one near the west edge on the
+``afe_sample[10]`` path (run 22); at the top, in the channels between the
+SRAMs beside the write sides' synchronizers and in the ring controller at
+the east edge.
+
+.. image:: rdc_pair_capture_cells.png
+   :alt: partition placement, the capture ECO's delay cells in red
+   :width: 100
+
+.. image:: holbeach_rdc_capture_cells.png
+   :alt: top placement, the capture ECO's delay cells in red
+   :width: 480 The stage's closing
 report (flow extraction of the new layout):
 
 =============  ===================================  ===================================
