@@ -190,8 +190,9 @@ the east edge.
 
 .. image:: holbeach_rdc_capture_cells.png
    :alt: top placement, the capture ECO's delay cells in red
-   :width: 480 The stage's closing
-report (flow extraction of the new layout):
+   :width: 480
+
+The stage's closing report (flow extraction of the new layout):
 
 =============  ===================================  ===================================
 Level          before: func / shift / capture       after: func / shift / capture
