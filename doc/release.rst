@@ -8,8 +8,11 @@ Holbeach-RDC release note
 
 Holbeach-RDC is handed to chip integration as the hard macro
 ``holbeach_rdc``, which holds four placements of the hardened partition
-``rdc_pair`` and eight SRAMs. The current release is 1.1, the commit
-tagged ``v1.1``. Release 1.0 is commit a5ea828 (tag
+``rdc_pair`` and eight SRAMs. The current release is 1.1, commit
+343cc9a (tag ``v1.1``). ``make signoff`` from a fresh clone of that commit
+with an empty build folder passed all 16 steps in 91 minutes, gave SIGNOFF
+PASS at both ECO configurations and rebuilt every final DEF byte for byte
+(run 24). Release 1.0 is commit a5ea828 (tag
 ``v1.0``); section 4 keeps its note.
 
 1 Contents

@@ -53,6 +53,7 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 22     4002ea3   holbeach_rdc  sign-off PASS   +1.044     0      +0.034    0         0     4.129
 22     4002ea3   flat          flat timing     +0.923     0      +0.040    n/a       n/a   n/a
 23     65442aa   both          release PASS    as run 22  0      as 22     0         0     as 22
+24     343cc9a   both          release PASS    as run 22  0      as 22     0         0     as 22
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
@@ -71,4 +72,5 @@ corner and hold at the fast one), found that the shift paths of runs 05 and
 18 between two clock trees were capture paths, and ran the capture ECO at
 both levels (flow estimates, marked e). Run 22 signed off the ECO at both
 levels; its flat row gives functional setup and capture hold. Run 23
-passed the release bars with both ECO configurations.
+passed the release bars with both ECO configurations, and run 24 rebuilt
+release 1.1 from a fresh clone of its commit.
