@@ -13,9 +13,10 @@ module holbeach_rdc_tb;
   // Constants
   // ------------------------------------------------------------
 
-  localparam real SMP_PERIOD  = 7.35;
-  localparam real FMT_PERIOD  = 7.518;
-  localparam real RING_PERIOD = 40.0;
+  // defaults of +period_ns, +fmt_period_ns and +ring_period_ns
+  localparam real SMP_PERIOD   = 7.35;
+  localparam real FMT_PERIOD   = 7.518;
+  localparam real RING_PERIOD  = 40.0;
   localparam int  START_WINDOW = 160;
 
   localparam bit [7:0] REG_STOP_REQ = 8'h00;
@@ -130,10 +131,77 @@ module holbeach_rdc_tb;
   int               lead_low;
   int               lead_high;
   int               handshake_misses;
+  real              smp_period;
+  real              fmt_period;
+  real              ring_period;
+  int               start_window;
 
   function automatic void fail(string message);
     $display("ERROR %0t: %s", $time, message);
     errors++;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Clock periods
+  // ------------------------------------------------------------
+
+  function automatic void read_periods();
+    if (!$value$plusargs("period_ns=%f", smp_period))
+      smp_period = SMP_PERIOD;
+    if (!$value$plusargs("fmt_period_ns=%f", fmt_period))
+      fmt_period = FMT_PERIOD;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period))
+      ring_period = RING_PERIOD;
+
+    // A track starts once the first load has crossed to the station and
+    // back, so the window of possible starts is mostly clk_ring cycles.
+    start_window = stretch(START_WINDOW, ring_per_smp());
+  endfunction
+
+  // Each ratio is exactly 1.0 at the default periods, so that the counts
+  // and delays below keep their default values there.
+  function automatic real smp_scale();
+    return smp_period / SMP_PERIOD;
+  endfunction
+
+  function automatic real fmt_scale();
+    return fmt_period / FMT_PERIOD;
+  endfunction
+
+  function automatic real ring_scale();
+    return ring_period / RING_PERIOD;
+  endfunction
+
+  function automatic real smp_per_fmt();
+    return (smp_period / fmt_period) / (SMP_PERIOD / FMT_PERIOD);
+  endfunction
+
+  function automatic real smp_per_ring();
+    return (smp_period / ring_period) / (SMP_PERIOD / RING_PERIOD);
+  endfunction
+
+  function automatic real ring_per_smp();
+    return (ring_period / smp_period) / (RING_PERIOD / SMP_PERIOD);
+  endfunction
+
+  // largest slowdown of the three clocks, at least 1
+  function automatic real slow_scale();
+    real scale;
+    scale = 1.0;
+    if (smp_scale() > scale)
+      scale = smp_scale();
+    if (fmt_scale() > scale)
+      scale = fmt_scale();
+    if (ring_scale() > scale)
+      scale = ring_scale();
+    return scale;
+  endfunction
+
+  // A count of cycles sized at the default periods that also covers cycles
+  // of another clock grows with the ratio of the two periods. It is never
+  // shortened, since no shorter count was tried at the default periods.
+  function automatic int stretch(int cycles, real ratio);
+    return (ratio > 1.0) ? int'($ceil(real'(cycles) * ratio)) : cycles;
   endfunction
 
   // ------------------------------------------------------------
@@ -146,9 +214,9 @@ module holbeach_rdc_tb;
     forever begin
       if (smp_run[k]) begin
         clk_smp[k] = 1;
-        #(SMP_PERIOD / 2.0);
+        #(smp_period / 2.0);
         clk_smp[k] = 0;
-        #(SMP_PERIOD / 2.0);
+        #(smp_period / 2.0);
       end
       else begin
         wait (smp_run[k]);
@@ -162,9 +230,9 @@ module holbeach_rdc_tb;
     #(phase);
     forever begin
       clk_fmt = 1;
-      #(FMT_PERIOD / 2.0);
+      #(fmt_period / 2.0);
       clk_fmt = 0;
-      #(FMT_PERIOD / 2.0);
+      #(fmt_period / 2.0);
     end
   endtask
 
@@ -173,9 +241,9 @@ module holbeach_rdc_tb;
     #(phase);
     forever begin
       clk_ring = 1;
-      #(RING_PERIOD / 2.0);
+      #(ring_period / 2.0);
       clk_ring = 0;
-      #(RING_PERIOD / 2.0);
+      #(ring_period / 2.0);
     end
   endtask
 
@@ -606,7 +674,7 @@ module holbeach_rdc_tb;
     end
 
     waited = 0;
-    while (!fmt_pair_parked[k] && waited < 12000) begin
+    while (!fmt_pair_parked[k] && waited < stretch(12000, smp_per_fmt())) begin
       @(posedge clk_fmt);
       waited++;
     end
@@ -648,11 +716,12 @@ module holbeach_rdc_tb;
 
   // quiesce crosses to clk_smp, the tracks stop and quiesce_done is
   // registered, and closed follows two clk_smp cycles later and crosses
-  // back, so afe_clk_stop cannot rise within six clk_fmt cycles
+  // back. That is more than five clk_smp and three clk_fmt cycles, of
+  // which one clk_smp cycle is given up for edges that fall together.
   task automatic watch_stop_latency(int k);
     forever begin
       @(posedge afe_clk_stop[k]);
-      if (stop_request_time[k] >= 0.0 && $realtime - stop_request_time[k] < 6.0 * FMT_PERIOD)
+      if (stop_request_time[k] >= 0.0 && $realtime - stop_request_time[k] < 3.0 * fmt_period + 4.0 * smp_period)
         fail($sformatf("afe_clk_stop %0d rose %0.1f ns after the stop request, before the tracks could close",
                        k, $realtime - stop_request_time[k]));
       stop_request_time[k] = -1.0;
@@ -727,6 +796,7 @@ module holbeach_rdc_tb;
     int waited;
     done = 0;
     waited = 0;
+    limit_cycles = stretch(limit_cycles, smp_per_fmt());
     while (!done && waited < limit_cycles) begin
       @(posedge clk_fmt);
       waited++;
@@ -750,7 +820,7 @@ module holbeach_rdc_tb;
     int     burst;
 
     set_ready(0);
-    wait_epoch_samples(START_WINDOW + 2700);
+    wait_epoch_samples(start_window + 2700);
     if (fmt_valid !== 1'b1)
       fail("skid buffer empty after the buffers filled");
 
@@ -787,7 +857,7 @@ module holbeach_rdc_tb;
 
     // chip reset asserted between clock edges
     @(negedge clk_smp[2]);
-    #(1.3);
+    #(1.3 * smp_scale());
     in_reset = 1;
     apply_reset(real'(rng.range(30, 200)));
     quiet_ring = 1;
@@ -874,7 +944,7 @@ module holbeach_rdc_tb;
     rst_n = 0;
     #(real'(rng.range(100, 300)));
     rst_n = 1;
-    #(real'(rng.range(20, 80)));
+    #(real'(rng.range(20, 80)) * smp_scale());
     test_mode = 0;
     wait_words(words + 8, 30000);
   endtask
@@ -946,7 +1016,7 @@ module holbeach_rdc_tb;
       track_check[t].gaps = 0;
       track_check[t].allow_gap = 1;
     end
-    wait_fmt(int'((START_WINDOW + 5400) * SMP_PERIOD / FMT_PERIOD));
+    wait_fmt(int'((start_window + 5400) * smp_period / fmt_period));
     ring_read(0, REG_OVERFLOW, value);
     if (value !== 8'hFF)
       fail($sformatf("OVERFLOW reads %02h with every buffer full", value));
@@ -1277,6 +1347,12 @@ module holbeach_rdc_tb;
     int        order [8];
     bit [39:0] load_before [8];
     bit [39:0] load_after;
+
+    // The COMMIT burst reads STATUS at least every second frame, so a mark
+    // in flight for 45 outputs must outlast two frames at these periods.
+    if (45.0 * smp_period <= 6.0 * ring_period)
+      fail($sformatf("a mark in flight lasts %0.1f ns, shorter than the %0.1f ns between STATUS reads",
+                     45.0 * smp_period, 6.0 * ring_period));
     set_ready(1);
     repeat (4) @(negedge clk_ring);
     probe_fir_taps();
@@ -1541,8 +1617,8 @@ module holbeach_rdc_tb;
       ring_burst(burst, reply);
       begin
         @(burst_started);
-        commit_edge = $realtime + (2.5 + real'(hop)) * RING_PERIOD;
-        #(commit_edge - $realtime - 1.5 * FMT_PERIOD - 0.5);
+        commit_edge = $realtime + (2.5 + real'(hop)) * ring_period;
+        #(commit_edge - $realtime - 1.5 * fmt_period - 0.5);
         raise_fmt_stop(k);
       end
     join
@@ -1566,19 +1642,21 @@ module holbeach_rdc_tb;
 
   // history index of the n-th clk_smp edge of pair k after a time to come
   function automatic int edge_after(int k, real when, int n);
-    return track_check[2*k].history.size() - 1 + int'($floor((when - smp_edge_time[k]) / SMP_PERIOD)) + n;
+    return track_check[2*k].history.size() - 1 + int'($floor((when - smp_edge_time[k]) / smp_period)) + n;
   endfunction
 
   // waits for a track that runs with its start found and no word held back
   task automatic wait_aligned(int t);
     int waited;
+    int limit;
     waited = 0;
+    limit = stretch(20000, smp_per_fmt());
     while ((track_check[t].candidates.size() != 1 || track_check[t].epoch_words < 3 || track_check[t].waiting.size() != 0)
-           && waited < 20000) begin
+           && waited < limit) begin
       @(posedge clk_fmt);
       waited++;
     end
-    if (waited >= 20000)
+    if (waited >= limit)
       fail($sformatf("track %0d did not line up with the model after a restart", t));
   endtask
 
@@ -1587,7 +1665,7 @@ module holbeach_rdc_tb;
   // and the acknowledge needs two clk_smp edges (e1, e2). The load ends in
   // the cycle after e2, mark_q is set at e3 and e4 takes the marked sample.
   function automatic real freeze_edge(real header_time, int hop);
-    return header_time + (5.5 + real'(hop)) * RING_PERIOD;
+    return header_time + (5.5 + real'(hop)) * ring_period;
   endfunction
 
   task automatic commit_frame(int t);
@@ -1632,10 +1710,10 @@ module holbeach_rdc_tb;
     #1;
     now_index  = track_check[t].history.size() - 1;
     bits_now   = track_check[t].model_bits_after(now_index);
-    mark_index = edge_after(k, freeze_edge($realtime - 1.0 + RING_PERIOD, k + 1), 4);
+    mark_index = edge_after(k, freeze_edge($realtime - 1.0 + ring_period, k + 1), 4);
     skips      = skips_ahead(t, mark_index + 8 - now_index);
     commit_frame(t);
-    repeat (16) @(negedge clk_ring);
+    repeat (stretch(16, smp_per_ring())) @(negedge clk_ring);
     read_load_registers(t, load_after);
     if (load_after == load_before || bits_now < 0)
       fail($sformatf("track %0d: no mark after a timed COMMIT", t));
@@ -1712,7 +1790,7 @@ module holbeach_rdc_tb;
     for (int tries = 0; tries < 64; tries++) begin
       @(negedge clk_ring);
       #1;
-      header_time = $realtime - 1.0 + RING_PERIOD;
+      header_time = $realtime - 1.0 + ring_period;
       now_index   = track_check[t].history.size() - 1;
       bits_now    = track_check[t].model_bits_after(now_index);
       mark_index  = edge_after(k, freeze_edge(header_time, k + 1), 4);
@@ -1736,7 +1814,7 @@ module holbeach_rdc_tb;
         @(posedge clk_smp[k]);
       raise_fmt_stop(k);
     end
-    repeat (12) @(negedge clk_ring);
+    repeat (stretch(12, smp_per_ring())) @(negedge clk_ring);
 
     read_load_registers(t, load_stop);
     if (load_stop != load_before) begin
@@ -1806,7 +1884,7 @@ module holbeach_rdc_tb;
     for (int tries = 0; tries < 64; tries++) begin
       @(negedge clk_ring);
       #1;
-      header_time = $realtime - 1.0 + RING_PERIOD;
+      header_time = $realtime - 1.0 + ring_period;
       now_index   = track_check[t].history.size() - 1;
       bits_now    = track_check[t].model_bits_after(now_index);
       e3_index    = edge_after(k, freeze_edge(header_time, k + 1), 3);
@@ -1830,14 +1908,14 @@ module holbeach_rdc_tb;
           stop_armed[k] = 0;
           stopping = 1;
           @(posedge clk_fmt);
-          timed = $realtime < e1_time + SMP_PERIOD - 0.01;
+          timed = $realtime < e1_time + smp_period - 0.01;
         end
       end
     join
 
     if (!stopping) begin
       // an ordinary mark, which also confirms the handshake timing
-      repeat (12) @(negedge clk_ring);
+      repeat (stretch(12, smp_per_ring())) @(negedge clk_ring);
       read_load_registers(t, load_after);
       if (load_after == load_before)
         fail($sformatf("track %0d: no mark after a timed COMMIT", t));
@@ -1853,7 +1931,7 @@ module holbeach_rdc_tb;
       return;
     end
 
-    repeat (6) @(negedge clk_ring);
+    repeat (stretch(6, smp_per_ring())) @(negedge clk_ring);
     ring_read(k + 1, 8'((t % 2) * 32) + REG_STATUS, status);
     track_check[t].release_hold();
     set_ready(1);
@@ -2032,7 +2110,7 @@ module holbeach_rdc_tb;
       end
       if (test_name == "dr3_asperity" && t >= 4)
         gen[t].add_asperity(4000 + 97 * t, 200, (t % 2) ? -10.0 : 10.0);
-      track_check[t] = new(t, 10, START_WINDOW);
+      track_check[t] = new(t, 10, start_window);
       track_check[t].trace_loops = (trace_track == t || trace_track == 8);
       track_check[t].keep_figures = $test$plusargs("channel_report");
       held[t] = rdc_default_settings();
@@ -2058,12 +2136,12 @@ module holbeach_rdc_tb;
     for (int k = 0; k < 4; k++)
       smp_run[k] = 1;
     fork
-      run_smp_clock(0, real'(rng.range(0, 7000)) / 1000.0);
-      run_smp_clock(1, real'(rng.range(0, 7000)) / 1000.0);
-      run_smp_clock(2, real'(rng.range(0, 7000)) / 1000.0);
-      run_smp_clock(3, real'(rng.range(0, 7000)) / 1000.0);
-      run_clock_fmt(real'(rng.range(0, 7000)) / 1000.0);
-      run_clock_ring(real'(rng.range(0, 39000)) / 1000.0);
+      run_smp_clock(0, real'(rng.range(0, 7000)) / 1000.0 * smp_scale());
+      run_smp_clock(1, real'(rng.range(0, 7000)) / 1000.0 * smp_scale());
+      run_smp_clock(2, real'(rng.range(0, 7000)) / 1000.0 * smp_scale());
+      run_smp_clock(3, real'(rng.range(0, 7000)) / 1000.0 * smp_scale());
+      run_clock_fmt(real'(rng.range(0, 7000)) / 1000.0 * fmt_scale());
+      run_clock_ring(real'(rng.range(0, 39000)) / 1000.0 * ring_scale());
       drive_samples(0);
       drive_samples(1);
       drive_samples(2);
@@ -2098,7 +2176,7 @@ module holbeach_rdc_tb;
     rst_n = 0;
     #(40.0);
     rst_n = 1;
-    #(200.0 + real'(rng.range(0, 40)));
+    #(200.0 * slow_scale() + real'(rng.range(0, 40)));
     apply_reset(60.0 + real'(rng.range(0, 40)));
     reset_done = 1;
   endtask
@@ -2134,6 +2212,7 @@ module holbeach_rdc_tb;
     int    trace_track;
     string trace_text;
 
+    read_periods();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     read_seeds(seeds);
@@ -2181,7 +2260,7 @@ module holbeach_rdc_tb;
   // Watchdog
   // ------------------------------------------------------------
 
-  // about twice the simulated time of each seed
+  // about twice the simulated time of each seed at the default periods
   initial begin
     real   limit_us;
     string name;
@@ -2202,6 +2281,8 @@ module holbeach_rdc_tb;
       "dr6_restart_config": limit_us = 200.0;
       default:     limit_us = 100.0;
     endcase
+    read_periods();
+    limit_us *= slow_scale();
     void'($value$plusargs("limit_us=%f", limit_us));
     read_seeds(seeds);
     limit_us *= seeds.size();
