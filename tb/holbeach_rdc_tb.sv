@@ -183,13 +183,23 @@ module holbeach_rdc_tb;
   // AFE samples, one process per pair
   // ------------------------------------------------------------
 
+  // converter offset in codes, +afe_offset=N
+  int afe_offset;
+
+  initial
+    if (!$value$plusargs("afe_offset=%d", afe_offset))
+      afe_offset = 0;
+
+  // The offset is added to codes that the signal source has already
+  // clipped, and the sum is clipped again to the 6-bit range, as the
+  // converter's own range would clip it.
   task automatic drive_samples(int k);
     int low;
     int high;
     forever begin
       @(negedge clk_smp[k]);
-      low  = gen[2*k].next_sample();
-      high = gen[2*k+1].next_sample();
+      low  = int'(rdc_sat(gen[2*k].next_sample() + afe_offset, 6));
+      high = int'(rdc_sat(gen[2*k+1].next_sample() + afe_offset, 6));
       afe_sample[k] = {6'(high), 6'(low)};
     end
   endtask
