@@ -126,6 +126,9 @@ module holbeach_rdc_tb;
   longint           run_phase_sum [32];
   longint           run_phase_squares [32];
   int               run_phase_peak [32];
+  longint           run_phase_errors [32];
+  longint           run_phase_events [32];
+  longint           run_phase_gain [32];
   real              smp_edge_time [4];
   int               lead_low;
   int               lead_high;
@@ -309,8 +312,8 @@ module holbeach_rdc_tb;
     bits = track_check[t].decided.size() - 2000;
     if (track_check[t].trace_loops)
       loop_report(t, lag, errs);
-    if (track_check[t].keep_figures && errs >= 0 && errs < track_check[t].decided.size())
-      channel_report(t, lag);
+    if (track_check[t].keep_figures && errs >= 0)
+      channel_report(t, (errs < track_check[t].decided.size()) ? lag : track_check[t].lag_at_end(gen[t]));
     if ($test$plusargs("list_errors"))
       foreach (track_check[t].error_bits[i])
         $display("track %0d: bit error at decided bit %0d of %0d, offset %0.5f", t, track_check[t].error_bits[i],
@@ -341,7 +344,8 @@ module holbeach_rdc_tb;
   endfunction
 
   // +channel_report: error events, slips and lock per track, and the
-  // slicer deviation by interpolator phase over the run
+  // slicer deviation, bit errors, events and gain by interpolator phase
+  // over the run
   function automatic void channel_report(int t, longint lag);
     track_check[t].channel_figures(gen[t], lag, 2000);
     $display("track %0d: channel %0d bits, %0d errors, %0d events, %0d bursts, %0d slips, longest %0d, lock at output %0d, offset %0.5f",
@@ -354,14 +358,21 @@ module holbeach_rdc_tb;
       run_phase_squares[p] += track_check[t].phase_squares[p];
       if (track_check[t].phase_peak[p] > run_phase_peak[p])
         run_phase_peak[p] = track_check[t].phase_peak[p];
+      run_phase_errors[p]  += track_check[t].phase_errors[p];
+      run_phase_events[p]  += track_check[t].phase_events[p];
+      run_phase_gain[p]    += track_check[t].phase_gain[p];
     end
   endfunction
 
   function automatic void phase_report();
+    $display("afe offset %0d codes", afe_offset);
     for (int p = 0; p < 32; p++)
       $display("phase %2d: %0d outputs, sum %0d, squares %0d, peak %0d, rms %0.2f", p, run_phase_count[p],
                run_phase_sum[p], run_phase_squares[p], run_phase_peak[p],
                (run_phase_count[p] > 0) ? $sqrt(real'(run_phase_squares[p]) / real'(run_phase_count[p])) : 0.0);
+    for (int p = 0; p < 32; p++)
+      $display("phase %2d: %0d bit errors, %0d events, gain sum %0d", p, run_phase_errors[p], run_phase_events[p],
+               run_phase_gain[p]);
   endfunction
 
   // Loop state of the aligned model over the epoch and around each bit
@@ -2019,6 +2030,9 @@ module holbeach_rdc_tb;
       run_phase_sum[p] = 0;
       run_phase_squares[p] = 0;
       run_phase_peak[p] = 0;
+      run_phase_errors[p] = 0;
+      run_phase_events[p] = 0;
+      run_phase_gain[p] = 0;
     end
 
     // read signal of each track

@@ -536,6 +536,8 @@ package rdc_tb_pkg;
     // Error events, bursts, slips and lock of one channel epoch, and the
     // slicer deviation of the aligned model by interpolator phase. A slip
     // is taken where the 256 bits after an error match at another lag.
+    // Each wrong bit is counted at the phase of the output it was decided
+    // for, and each event at the phase of its first wrong bit.
     int     figure_bits;
     int     figure_errors;
     int     figure_events;
@@ -547,6 +549,9 @@ package rdc_tb_pkg;
     longint phase_sum [32];
     longint phase_squares [32];
     int     phase_peak [32];
+    longint phase_errors [32];
+    longint phase_events [32];
+    longint phase_gain [32];
 
     function int lag_mismatches(rdc_signal_gen gen, int first, longint at_lag);
       int e;
@@ -555,6 +560,27 @@ package rdc_tb_pkg;
         if (decided[i] <= 1 && (i + at_lag >= gen.written.size() || decided[i] != byte'(gen.written[i + at_lag])))
           e++;
       return e;
+    endfunction
+
+    // Lag that lines up the last 256 decided bits. It stands in for the lag
+    // at the first compared bit where a track locked only after that bit,
+    // so the bits before its lock are counted as errors.
+    function longint lag_at_end(rdc_signal_gen gen);
+      int     first;
+      int     best;
+      int     here;
+      longint best_lag;
+      first = decided.size() - 256;
+      best = 257;
+      best_lag = 0;
+      for (longint l = -2000; l <= 2000 && best > 0; l++) begin
+        here = lag_mismatches(gen, first, l);
+        if (here < best) begin
+          best = here;
+          best_lag = l;
+        end
+      end
+      return best_lag;
     endfunction
 
     function void channel_figures(rdc_signal_gen gen, longint lag, int first_bit);
@@ -572,6 +598,7 @@ package rdc_tb_pkg;
       int     window_errors;
       longint window_squares;
       int     k;
+      int     error_phase;
 
       figure_bits    = 0;
       figure_errors  = 0;
@@ -585,6 +612,9 @@ package rdc_tb_pkg;
         phase_sum[p]     = 0;
         phase_squares[p] = 0;
         phase_peak[p]    = 0;
+        phase_errors[p]  = 0;
+        phase_events[p]  = 0;
+        phase_gain[p]    = 0;
       end
       if (candidates.size() == 0)
         return;
@@ -622,10 +652,15 @@ package rdc_tb_pkg;
           end
         end
         figure_errors++;
+        error_phase = (i - 30 < candidates[0].model.loop_trace.size()) ? candidates[0].model.loop_trace[i - 30].phase : -1;
+        if (error_phase >= 0)
+          phase_errors[error_phase]++;
         if (i - last_error >= 16) begin
           if (event_errors > 8)
             figure_bursts++;
           figure_events++;
+          if (error_phase >= 0)
+            phase_events[error_phase]++;
           event_errors = 0;
         end
         event_errors++;
@@ -653,6 +688,7 @@ package rdc_tb_pkg;
           phase_count[state.phase]++;
           phase_sum[state.phase] += deviation;
           phase_squares[state.phase] += deviation * deviation;
+          phase_gain[state.phase] += state.gain >> 8;
           if (deviation > phase_peak[state.phase] || -deviation > phase_peak[state.phase])
             phase_peak[state.phase] = (deviation < 0) ? -deviation : deviation;
         end
