@@ -151,17 +151,22 @@ bound-bad: tests/cases/bound_track_dark.patch
 # ------------------------------------------------------------
 # One run of the channel without stops per seed, eight tracks each. A
 # failing run is counted in the figures, not taken as a failure here.
-CHANNEL_SEEDS ?= $(shell seq 121 240)
-CHANNEL_BITS  ?= 100000
-CHANNEL_JOBS  ?= 12
-CHANNEL_BUILD := $(TEST_BUILD)/channel
+# CHANNEL_OFFSET is the converter offset in ADC codes, and each offset
+# keeps its own folder.
+CHANNEL_SEEDS  ?= $(shell seq 121 240)
+CHANNEL_BITS   ?= 100000
+CHANNEL_JOBS   ?= 12
+CHANNEL_OFFSET ?= 0
+CHANNEL_BUILD  := $(TEST_BUILD)/channel/offset$(CHANNEL_OFFSET)
 
 channel-figures:
+	@[[ "$(CHANNEL_OFFSET)" =~ ^-?[0-9]+$$ ]] || \
+	  { echo "channel figures: FAIL  CHANNEL_OFFSET must be a whole number of codes, such as 2 or -2"; exit 1; }
 	@rm -rf $(CHANNEL_BUILD) && mkdir -p $(CHANNEL_BUILD)/runs
 	@$(call verilate,$(TB_FILES),$(TB_TOP),$(CHANNEL_BUILD)/obj) > $(CHANNEL_BUILD)/build.log 2>&1 || \
 	  { tail -20 $(CHANNEL_BUILD)/build.log; echo "channel figures: FAIL  the testbench did not build"; exit 1; }
 	@printf '%s\n' $(CHANNEL_SEEDS) | xargs -P $(CHANNEL_JOBS) -I{} sh -c \
 	  'prlimit --stack=1000000000 $(CHANNEL_BUILD)/obj/bench +test=channel +seed={} +bits=$(CHANNEL_BITS) \
-	   +channel_report > $(CHANNEL_BUILD)/runs/seed{}.log 2>&1'
+	   +channel_report +afe_offset=$(CHANNEL_OFFSET) > $(CHANNEL_BUILD)/runs/seed{}.log 2>&1'
 	@$(TEST_PYTHON) tests/channel/channel_figures.py $(CHANNEL_BUILD)/runs/seed*.log | tee $(CHANNEL_BUILD)/figures.txt; \
 	  exit $${PIPESTATUS[0]}
