@@ -143,6 +143,83 @@ define equivalence_scan
 endef
 
 # ------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------
+# $(call mutant_inputs,UNIT,PROOF_DIR,ORIGINAL_FILES,MUTANT_FILES,CLOCK,LOW_INPUTS)
+# The original is the reference. The mutant is read into generic gates
+# and first held against its own RTL register by register, so that the
+# proof compares the mutant as written. The proof job starts both from
+# rst_n low for one tick of CLOCK, leaves rst_n free afterwards and holds
+# LOW_INPUTS at 0.
+MUTANT_WALL ?= 600
+
+define mutant_inputs
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(GATESYN) ref --top $(1) --lib $(CELL_LIB) --lib $(SRAM_LIB) --findings $(2)/in/original_findings.txt \
+	  -o $(2)/in/original.v $(3) > $(2)/original.log 2>&1 || { tail -20 $(2)/original.log; exit 1; }
+	$(GATESYN) ref --top $(1) --lib $(CELL_LIB) --lib $(SRAM_LIB) --findings $(2)/in/mutant_findings.txt \
+	  -o $(2)/in/mutant.v $(4) > $(2)/mutant.log 2>&1 || { tail -20 $(2)/mutant.log; exit 1; }
+	CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) $(GATESYN) tools/gates.tcl $(1) $(2)/in/mutant.gates.v $(4) \
+	  > $(2)/gates.log 2>&1 || { tail -20 $(2)/gates.log; exit 1; }
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/mutant.v', 'in/mutant.v.boxes']" \
+	  "  - ['in/mutant.gates.v', 'in/mutant.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: ['$(CELL_LIB)', '$(SRAM_LIB)']" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "fine_cells: both" \
+	  "clock: ['$(5)']" \
+	  "budget_wall_s: $(MUTANT_WALL)" \
+	  "threads: $(THREADS)" \
+	  "report_json: own_report.json" \
+	  "log_file: own.log" > $(2)/own.yaml
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/original.v', 'in/original.v.boxes']" \
+	  "  - ['in/mutant.gates.v', 'in/original.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: ['$(CELL_LIB)', '$(SRAM_LIB)']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "fine_cells: both" \
+	  "clock: ['$(5)']" \
+	  "reset: {rst_n: 0}" \
+	  "reset_cycles: 1" \
+	  $(if $(6),"constants: {$(subst :,: ,$(subst $(space),$(comma) ,$(addsuffix :0,$(strip $(6)))))}") \
+	  "budget_wall_s: $(MUTANT_WALL)" \
+	  "threads: $(THREADS)" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" \
+	  "trace_vcd: difference.vcd" > $(2)/proof.yaml
+	cd "$$(realpath $(2))" && $(EQCHECK) --config own.yaml > own.out 2>&1 || \
+	  { cat own.out; echo "$(1): FAIL  the gates of the mutant differ from its RTL"; exit 1; }
+	grep 'Verdict' $(2)/own.out
+endef
+
+# $(call mutant_proof,...) passes only on exit status 0
+define mutant_proof
+	$(call mutant_inputs,$(1),$(2),$(3),$(4),$(5),$(6))
+	cd "$$(realpath $(2))" && $(EQCHECK) --config proof.yaml
+endef
+
+# $(call mutant_refute,...) passes only on exit status 1, a difference
+# shown by a trace; no answer (2) and a refused job (3 to 5) fail.
+define mutant_refute
+	$(call mutant_inputs,$(1),$(2),$(3),$(4),$(5),$(6))
+	cd "$$(realpath $(2))" && { $(EQCHECK) --config proof.yaml; status=$$?; }; \
+	  if [ $$status -eq 1 ] && [ -s difference.vcd ]; then \
+	    echo "$(1): the checker found the difference, trace $(2)/difference.vcd"; \
+	  else \
+	    echo "$(1): FAIL  the checker ended with status $$status and no trace"; exit 1; \
+	  fi
+endef
+
+# ------------------------------------------------------------
 # Test simulations
 # ------------------------------------------------------------
 # $(call simulate_cells,RUN_DIR,TOP,FILES)
