@@ -1,5 +1,5 @@
 # ------------------------------------------------------------
-# tests.mk   scan shift, reset, antenna and channel runs
+# tests.mk   scan, reset, antenna, channel runs and mutant proofs
 # ------------------------------------------------------------
 
 TEST_BUILD        := $(BUILD)/tests
@@ -165,3 +165,46 @@ channel-figures:
 	   +channel_report > $(CHANNEL_BUILD)/runs/seed{}.log 2>&1'
 	@$(TEST_PYTHON) tests/channel/channel_figures.py $(CHANNEL_BUILD)/runs/seed*.log | tee $(CHANNEL_BUILD)/figures.txt; \
 	  exit $${PIPESTATUS[0]}
+
+# ------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------
+# Each mutant is patched into its own copy of the RTL and proved against
+# the original on the smallest unit that holds it. Mutant 10 needs the
+# stop controller in its unit, because the read side's empty flag is
+# combinational from wr_bin_q and differs while rst_fmt_n is low.
+MUTANT_BUILD := $(BUILD)/mutants
+MUTANT_UNITS := tests/mutants/proof_read_side.sv tests/mutants/proof_read_stop.sv
+MUTANT_FILES  = $(addprefix $(MUTANT_BUILD)/$(1)/,$(RTL_FILES)) $(MUTANT_UNITS)
+
+.PHONY: mutant-proofs mutant-proof-top10 mutant-proof-top16 mutant-proof-top99 mutant-proof-bad
+
+mutant-proofs: mutant-proof-top10 mutant-proof-top16 mutant-proof-top99
+
+# $(call mutant_rtl,NAME,PATCH)
+define mutant_rtl
+	@rm -rf $(MUTANT_BUILD)/$(1) && mkdir -p $(MUTANT_BUILD)/$(1)
+	@cp -r rtl $(MUTANT_BUILD)/$(1)/rtl
+	@patch -s -p1 -d $(MUTANT_BUILD)/$(1) < $(2) || { echo "mutant $(1): FAIL  the patch did not apply"; exit 1; }
+endef
+
+mutant-proof-top10: tests/mutants/top10_wr_bin_q_no_reset.patch
+	$(call mutant_rtl,top10,$<)
+	$(call mutant_proof,proof_read_stop,$(MUTANT_BUILD)/top10/proof,$(RTL_FILES) $(MUTANT_UNITS),$(call MUTANT_FILES,top10),clk_fmt,test_mode)
+	@echo "mutant top10: PASS  equivalent to the original"
+
+mutant-proof-top16: tests/mutants/top16_wr_ptr_sync_no_reset.patch
+	$(call mutant_rtl,top16,$<)
+	$(call mutant_proof,proof_read_side,$(MUTANT_BUILD)/top16/proof,$(RTL_FILES) $(MUTANT_UNITS),$(call MUTANT_FILES,top16),clk_fmt,test_mode)
+	@echo "mutant top16: PASS  equivalent to the original"
+
+mutant-proof-top99: tests/mutants/top99_valid_1_no_reset.patch
+	$(call mutant_rtl,top99,$<)
+	$(call mutant_proof,rdc_timing,$(MUTANT_BUILD)/top99/proof,$(RTL_FILES) $(MUTANT_UNITS),$(call MUTANT_FILES,top99),clk,)
+	@echo "mutant top99: PASS  equivalent to the original"
+
+# Mutant 90, which the testbench kills, must be found to differ
+mutant-proof-bad: tests/mutants/top90_commit_under_quiesce.patch
+	$(call mutant_rtl,top90,$<)
+	$(call mutant_refute,rdc_config_loader,$(MUTANT_BUILD)/top90/proof,$(RTL_FILES) $(MUTANT_UNITS),$(call MUTANT_FILES,top90),clk,)
+	@echo "mutant-proof-bad: PASS  the proof failed as expected"
