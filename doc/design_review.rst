@@ -280,18 +280,22 @@ mode.
      - ``rdc_buffer_rd``
      - 68
      - ``wr_bin_q`` of ``u_buffer5`` loses its reset
-     - Equivalent. The read side is reset by ``rst_fmt_n`` alone, which is
-       released only by the second ``clk_fmt`` edge of its synchronizer.
-       At every ``clk_fmt`` edge in reset the flop loads ``wr_bin``, which
-       is 0 because ``u_wr_ptr_sync`` is in reset. Before the first such
-       edge the old value reaches only ``level`` and ``empty``, and every
-       register they feed (``avail_q``, ``fill_q`` and the stop
-       controller's state) is held in the same reset.
+     - Proved equivalent in run 28, on the read side with its reset
+       synchronizer and the stop controller, ``test_mode`` at 0. The read
+       side is reset by ``rst_fmt_n`` alone, which is released only by the
+       second ``clk_fmt`` edge of its synchronizer. At every ``clk_fmt``
+       edge in reset the flop loads ``wr_bin``, which is 0 because
+       ``u_wr_ptr_sync`` is in reset. Before the first such edge the old
+       value reaches only ``level`` and ``empty``, and every register they
+       feed (``avail_q``, ``fill_q`` and the stop controller's state) is
+       held in the same reset. On the read side alone the proof fails at
+       ``empty``, which is combinational.
    * - top 16
      - ``rdc_sync``
      - 18
      - last stage of ``u_buffer4.u_rd.u_wr_ptr_sync`` loses its reset
-     - Equivalent, for the same reason. The stage loads the first stage,
+     - Proved equivalent in run 28, on the read side with its reset
+       synchronizer, ``test_mode`` at 0. The stage loads the first stage,
        which is in reset, at every ``clk_fmt`` edge in reset, and before
        the first edge its old value reaches only ``wr_bin_q`` and
        ``wr_zero_q``, which are in reset.
@@ -309,12 +313,13 @@ mode.
      - ``rdc_timing``
      - 57
      - ``valid_1`` of ``u_pair0.u_trk0.u_timing`` loses its reset
-     - Equivalent. ``valid_1`` drives only ``valid_2``, which selects the
-       update of the loop filter. The track clock is gated from the reset
-       until the first load, and the first gated edge loads ``error_ki``
-       and ``error_kp`` from ``error_1``, which is reset to 0. An old
-       ``valid_1`` then enables one update, which writes 0 to
-       ``frequency`` and ``delta``, the values they already hold.
+     - Proved equivalent in run 28, on ``rdc_timing`` with every input
+       free. ``valid_1`` drives only ``valid_2``, which selects the update
+       of the loop filter. An old ``valid_1`` enables one update, which
+       adds ``error_ki`` to ``frequency`` and ``error_kp`` to ``delta``.
+       Both are loaded from ``error_1``, which is reset to 0, so
+       ``frequency`` and ``delta`` keep 0, with or without the track's
+       clock gate.
    * - pair 91
      - ``rdc_config_loader``
      - 186
@@ -344,5 +349,9 @@ control mutants, against 18 of 20 before. After the change of the
 interpolator's taps every listed run passes, and the sign-off's mutant
 check ran on both levels in full (run 18). The partition caught 30 of 30
 mutants and 20 of 20 control mutants. The top caught 28 of 30 and 19 of
-20, and its survivors were mutants 10, 16 and 99 above, argued
-equivalent and not proved. The bars are 85% and 70%.
+20, and its survivors were mutants 10, 16 and 99 above. Run 28 (commit
+db385f9) proved the three equivalent to the original RTL with the
+equivalence checker, each on the smallest unit that holds it and in
+functional mode, and the same set-up found mutant 90 to differ. The
+sign-off's check still counts them as survivors, since it does not read
+these proofs. The bars are 85% and 70%.
