@@ -419,6 +419,19 @@ synchronizer, and its 7.35 ns crossing bound is split into 4.35 ns in the
 top and 3.0 ns from the partition pin to the first stage, both inside
 the block.
 
+6.3 Converter offset
+--------------------
+
+The block has no offset loop, so the DC offset of each track's converter,
+in codes at ``afe_sample``, must stay within plus or minus 3 codes.
+Within that range every track of the channel runs kept the bound of 1 bit
+error in 1,000 decided bits, with no slip (run 26). At 4 codes tracks at
+bit-rate offsets near 1% took more than 2,000 bits to lock after a start,
+and 44 of 1,920 tracks failed the bound, one of which never locked
+(run 26). The figure holds for the default equalizer, whose taps sum to
+64. Taps with another sum scale the offset that reaches the slicer in the
+same proportion.
+
 7 Write-data bus
 ================
 

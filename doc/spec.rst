@@ -1074,6 +1074,7 @@ Lock                                at most 967 outputs, median 207
 Slicer deviation at p = 0           1.47 rms, peak 11
 Slicer deviation at p = 16          3.60 rms, peak 14
 Largest deviation, any phase        3.63 rms (p = 15, 17), peak 15
+Converter offset tolerated          plus or minus 3 ADC codes (run 26)
 ==================================  ==============================================
 
 The slicer deviation is y - 32 d, with d the ideal PR4 symbol from the
@@ -1083,6 +1084,11 @@ the first design the same runs gave 726 errors in 235 events, 2 bursts and
 event then started from a deviation of 14 to 18 near half a sample, where a
 few wrong slicer decisions pushed the timing loop off its alignment
 (design review R3-1).
+
+The converter offset is the largest DC offset of the samples at which every
+track of the same runs kept the bound, with no slip and no track left
+without lock (run 26). At 4 codes some tracks at bit-rate offsets near 1%
+were still acquiring at decided bit 2,000 and failed the bound.
 
 12.3  Own checks
 ----------------
