@@ -1,5 +1,5 @@
 # ------------------------------------------------------------
-# tests.mk   scan shift, reset, antenna and channel runs
+# tests.mk   scan shift, reset, antenna, channel and clock runs
 # ------------------------------------------------------------
 
 TEST_BUILD        := $(BUILD)/tests
@@ -165,3 +165,57 @@ channel-figures:
 	   +channel_report > $(CHANNEL_BUILD)/runs/seed{}.log 2>&1'
 	@$(TEST_PYTHON) tests/channel/channel_figures.py $(CHANNEL_BUILD)/runs/seed*.log | tee $(CHANNEL_BUILD)/figures.txt; \
 	  exit $${PIPESTATUS[0]}
+
+# ------------------------------------------------------------
+# Testbench at 6.25 ns sample clocks
+# ------------------------------------------------------------
+# The sign-off command's design and bench checks on copies of the design
+# files with 160 MHz sample clocks. CLOCKS_CHECKS=design,bench,gatesim
+# adds the netlist runs, which read build/rdc_pair and build/holbeach_rdc.
+# The top's configuration reads the report of the partition's run.
+CLOCKS_BUILD   := $(TEST_BUILD)/clocks
+CLOCKS_CHECKS  ?= design,bench
+CLOCKS_RELEASE ?= 343cc9a
+CLOCKS_OLD     := $(CLOCKS_BUILD)/release_1_1
+
+.PHONY: bench-clocks-pair bench-clocks-top bench-clocks-pair-bad bench-clocks-top-bad
+
+bench-clocks-pair:
+	signoff run tests/clocks/rdc_pair_160mhz.toml --only $(CLOCKS_CHECKS) --out $(CLOCKS_BUILD)/rdc_pair
+
+bench-clocks-top:
+	signoff run tests/clocks/holbeach_rdc_160mhz.toml --only $(CLOCKS_CHECKS) --out $(CLOCKS_BUILD)/holbeach_rdc
+
+# Release 1.1's testbench fixed its periods, so the bench check must fail
+# on the sample clock. Its files are taken from the release commit, and a
+# design file and configuration of the build folder point at them.
+$(CLOCKS_OLD)/bench.stamp:
+	@rm -rf $(CLOCKS_OLD) && mkdir -p $(CLOCKS_OLD)/tb $(CLOCKS_OLD)/model
+	@for file in tb/holbeach_rdc_tb.sv tb/rdc_tb_pkg.sv model/rdc_track_model.sv; do \
+	  git show $(CLOCKS_RELEASE):$$file > $(CLOCKS_OLD)/$$file || exit 1; \
+	done
+	@touch $@
+
+# $(call clocks_bad,TOP)
+define clocks_bad
+	@sed -e 's|"tb/|"$(CLOCKS_OLD)/tb/|g' -e '/"model": /!s|"model/|"$(CLOCKS_OLD)/model/|g' \
+	  tests/clocks/$(1)_160mhz.json > $(CLOCKS_OLD)/$(1).json
+	@sed -e 's|^design *=.*|design  = "$(CLOCKS_OLD)/$(1).json"|' tests/clocks/$(1)_160mhz.toml > $(CLOCKS_OLD)/$(1).toml
+	@grep -q '$(CLOCKS_OLD)/tb/holbeach_rdc_tb.sv' $(CLOCKS_OLD)/$(1).json || \
+	  { echo "$(1) clocks bad: FAIL  the design file does not name release 1.1's testbench"; exit 1; }
+	@if signoff run $(CLOCKS_OLD)/$(1).toml --only design,bench --out $(CLOCKS_OLD)/$(1) > $(CLOCKS_OLD)/$(1).log 2>&1; then \
+	  cat $(CLOCKS_OLD)/$(1).log; echo "$(1) clocks bad: FAIL  the bench check passed release 1.1's testbench"; exit 1; \
+	fi; \
+	cat $(CLOCKS_OLD)/$(1).log; \
+	$(TEST_PYTHON) -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["bench"]["items"]; \
+	  bad = [i for i in items if i["name"].startswith("clock/clk_smp") and i["status"] == "fail"]; \
+	  [print(i["name"] + ": " + i["text"]) for i in bad]; sys.exit(0 if bad else 1)' $(CLOCKS_OLD)/$(1)/report.json || \
+	  { echo "$(1) clocks bad: FAIL  the bench check did not fail on the sample clock"; exit 1; }; \
+	echo "$(1) clocks bad: PASS  the bench check failed as expected"
+endef
+
+bench-clocks-pair-bad: $(CLOCKS_OLD)/bench.stamp
+	$(call clocks_bad,rdc_pair)
+
+bench-clocks-top-bad: $(CLOCKS_OLD)/bench.stamp
+	$(call clocks_bad,holbeach_rdc)
