@@ -135,6 +135,7 @@ module holbeach_rdc_tb;
   real              fmt_period;
   real              ring_period;
   int               start_window;
+  int               restarts [4];
 
   function automatic void fail(string message);
     $display("ERROR %0t: %s", $time, message);
@@ -311,6 +312,7 @@ module holbeach_rdc_tb;
   task automatic watch_restart(int k);
     forever begin
       @(negedge afe_clk_stop[k]);
+      restarts[k]++;
       if (!rst_n || !reset_done)
         continue;
       if (stop_high_cycles[k] < 64)
@@ -664,6 +666,7 @@ module holbeach_rdc_tb;
   // request withdrawn after one cycle, 4 a formatter request already raised
   task automatic stop_pair(int k, int source, int hold_cycles);
     int waited;
+    int restarts_before;
     if (source == 0 || source == 2 || source == 3)
       raise_fmt_stop(k);
     if (source == 1 || source == 2)
@@ -686,6 +689,7 @@ module holbeach_rdc_tb;
       fail($sformatf("pair %0d parked with afe_clk_stop low", k));
     if (source != 3)
       repeat (hold_cycles) @(posedge clk_fmt);
+    restarts_before = restarts[k];
 
     // each source keeps the pair parked until both are withdrawn
     if (source == 2) begin
@@ -703,14 +707,17 @@ module holbeach_rdc_tb;
       fmt_stop_req[k] = 0;
     end
 
+    // The restart is taken from the falling edge, since a new request can
+    // stop the pair again before a ring write that withdrew the old one has
+    // returned. How soon depends on the ratio of the clock periods.
     waited = 0;
-    while (afe_clk_stop[k] && waited < 2000) begin
+    while (restarts[k] == restarts_before && waited < 2000) begin
       @(posedge clk_fmt);
       waited++;
     end
-    if (afe_clk_stop[k])
+    if (restarts[k] == restarts_before)
       fail($sformatf("pair %0d did not restart", k));
-    if (fmt_pair_parked[k])
+    else if (!afe_clk_stop[k] && fmt_pair_parked[k])
       fail($sformatf("pair %0d still parked after afe_clk_stop fell", k));
   endtask
 
