@@ -79,6 +79,14 @@ step early-holbeach_rdc    signoff_step $LOGS/early-holbeach_rdc \
      signoff/holbeach_rdc_eco.toml --early $BUILD/holbeach_rdc/synth/holbeach_rdc.v --out $BUILD/ci/signoff_early_holbeach_rdc
 
 # ------------------------------------------------------------
+# Testbench at 6.25 ns sample clocks
+# ------------------------------------------------------------
+# The bench check must see the period applied, and must fail with the
+# testbench of release 1.1, which fixed its periods.
+step bench-clocks          make bench-clocks-pair bench-clocks-top
+step bench-clocks-bad      make bench-clocks-pair-bad bench-clocks-top-bad
+
+# ------------------------------------------------------------
 # Documents
 # ------------------------------------------------------------
 step documents             make docs
