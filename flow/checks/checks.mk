@@ -216,3 +216,53 @@ check-views-bad-lef: $(BUILD)/tests/cases/holbeach_rdc.lef
 
 check-views-bad-lib: tests/cases/views_fast_is_slow.env
 	@$(MAKE) --no-print-directory check-views VIEWS_DIR=$(CHECKS_DIR)/views_bad_lib $$(grep -v '^#' $<)
+
+# ------------------------------------------------------------
+# sample clock study
+# ------------------------------------------------------------
+# The final layouts timed at other sample periods, func mode, slow
+# corner, per level and flat, with the sign-off command's cell library
+# and with the kit's. Timing results are figures, not a verdict: the
+# target fails only where an input or a report is missing, a constraint
+# other than the sample clocks moved, or the reference at 7.35 ns departs
+# from the figures of run 22: the sign-off command's at each level, which
+# reads the platform's cell library, and the own flat check's, which
+# reads the kit's.
+STUDY_DIR        ?= $(BUILD)/study
+STUDY_LEVELS     ?= pair top flat
+STUDY_PERIODS    ?= 7.35 6.25
+STUDY_LIBRARIES  ?= signoff kit
+STUDY_REFERENCES ?= pair signoff 1.332 top signoff 1.044 flat kit 0.923
+STUDY_PAIR_SPEF  ?= $(PAIR_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+STUDY_TOP_SPEF   ?= $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+STUDY_KIT_LIB    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+STUDY_ENV = STA=$(STA) THREADS=$(CHECK_THREADS) STUDY_DIR=$(STUDY_DIR) \
+            PAIR_FINAL_NETLIST=$(PAIR_DIR)/$(FINAL_STAGE).v TOP_FINAL_NETLIST=$(TOP_DIR)/$(FINAL_STAGE).v \
+            PAIR_SPEF=$(STUDY_PAIR_SPEF) TOP_SPEF=$(STUDY_TOP_SPEF) \
+            PAIR_VIEW_SLOW=$(PAIR_DIR)/$(FINAL_VIEWS)/rdc_pair_slow.lib \
+            SRAM_LIB_SLOW=$(STUDY_KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+            KIT_CELL_LIB=$(STUDY_KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            SIGNOFF_CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            PAIR_FUNC_SDC=constraints/rdc_pair.func.sdc TOP_FUNC_SDC=$(FUNC_SDC) \
+            STUDY_LEVELS="$(STUDY_LEVELS)" STUDY_PERIODS="$(STUDY_PERIODS)" \
+            STUDY_LIBRARIES="$(STUDY_LIBRARIES)" STUDY_REFERENCES="$(STUDY_REFERENCES)"
+
+.PHONY: study-160 study-160-bad
+
+study-160:
+	@rm -rf $(STUDY_DIR) && mkdir -p $(STUDY_DIR)
+	@$(STUDY_ENV) $(STA_CHECK) scripts/sample_clock_study.tcl
+
+# The study's bad input: the partition's parasitics missing. This
+# target passes only where the study then fails, and on that file.
+study-160-bad:
+	@mkdir -p $(STUDY_DIR)_bad
+	@if $(MAKE) --no-print-directory study-160 STUDY_PAIR_SPEF=$(STUDY_DIR)_bad/missing.spef \
+	    STUDY_DIR=$(STUDY_DIR)_bad > $(STUDY_DIR)_bad.log 2>&1; then \
+	  cat $(STUDY_DIR)_bad.log; echo "study-160-bad: FAIL  the study ran without the partition's parasitics"; exit 1; \
+	fi
+	@cat $(STUDY_DIR)_bad.log
+	@grep -q '^sample clock study: FAIL  missing .*/missing.spef' $(STUDY_DIR)_bad.log || \
+	  { echo "study-160-bad: FAIL  the study stopped for another reason"; exit 1; }
+	@echo "study-160-bad: PASS  the study fails without the partition's parasitics"
