@@ -289,9 +289,10 @@ proc path_points {level path} {
 # path to the endpoint, whose slack must be the path's. The start's own
 # delay (clock to output, or the port's drive) is what the first point
 # adds to them.
-proc path_terms {entry} {
+proc path_terms {entry channel} {
   set end [dict get $entry end_pin]
   with_output_to_variable text [list report_checks -path_delay max -to $end -format full -digits 4]
+  puts $channel $text
   set latencies {}
   set external 0.0
   set pessimism 0.0
@@ -406,7 +407,10 @@ proc class_table {level period name} {
   }
   set count [llength $paths]
   set described [lmap path [lrange $paths 0 19] {path_points $level $path}]
-  set worst_paths [lmap entry $described {path_terms $entry}]
+  set reports [open $study_dir/$name.paths w]
+  puts $reports "# the 20 worst setup paths as the timer reports them, by scripts/sample_clock_study.tcl"
+  set worst_paths [lmap entry $described {path_terms $entry $reports}]
+  close $reports
   return [list classes [lsort -real -index 4 $rows] worst_paths $worst_paths \
     sample_worst [figure $sample_worst] tied_worst [figure $tied_worst] tied_path $tied_text \
     endpoints $count]
