@@ -358,7 +358,7 @@ proc class_table {level period name} {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     if {![dict exists $classes $class]} {
-      dict set classes $class [dict create endpoints 0 fails 0 thin 0 worst $slack example "$start to $end" scaled 0]
+      dict set classes $class [dict create endpoints 0 fails 0 thin 0 worst $slack example "$start to $end" scaled ""]
     }
     dict update classes $class entry {
       dict incr entry endpoints
@@ -377,7 +377,10 @@ proc class_table {level period name} {
     # Checks that the sample period scales: a sample clock at the
     # capture side and no bound of its own
     if {![$path is_path_delay] && [is_sample_clock $capture]} {
-      dict set classes $class scaled 1
+      set scaled [dict get $classes $class scaled]
+      if {$scaled eq "" || $slack < $scaled} {
+        dict set classes $class scaled $slack
+      }
       if {$sample_worst eq "" || $slack < $sample_worst} {
         set sample_worst $slack
       }
@@ -799,13 +802,13 @@ foreach period $periods {
       }
       out "Table $index. Setup endpoints by class, $level, $library library, $period ns, from $generator."
       out "Each endpoint counts once, in the class of its worst path. Thin is below $thin_slack ns. Limit is the period at which"
-      out "the class's worst check reaches zero, for classes captured by a sample clock (slack falls 0.97 ns per ns of period)."
+      out "the class's worst check captured by a sample clock, bounds aside, reaches zero (0.97 ns of slack per ns of period)."
       out [format "%-44s %9s %6s %6s %8s %7s  %s" class endpoints fails thin worst limit "worst path"]
       foreach row $rows {
         lassign $row class endpoints fails thin worst scaled path
         set limit -
-        if {$scaled} {
-          set limit [format %.3f [expr {$period - $worst / 0.97}]]
+        if {$scaled ne ""} {
+          set limit [format %.3f [expr {$period - $scaled / 0.97}]]
         }
         out [format "%-44s %9s %6s %6s %8s %7s  %s" $class $endpoints $fails $thin $worst $limit $path]
       }
