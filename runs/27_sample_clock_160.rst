@@ -23,7 +23,14 @@ The scripts are those of commit 3b1cae3. ``make study-160`` runs
 with ``PAIR_DIR``, ``TOP_DIR``, ``PAIR_SIGNOFF`` and ``TOP_SIGNOFF`` set
 to the databases and sign-off parasitics of release 1.1. It writes 22
 tables to ``build/study/sample_clock_study.txt``, and every figure below
-comes from them (study table numbers in parentheses).
+comes from them (study table numbers in parentheses). The study fails
+where an input is missing, a session does not run, a report it reads is
+empty or not understood, a constraint other than the sample clocks moves,
+or the reference at 7.35 ns departs from run 22. ``make study-160-bad``
+gives it a missing partition SPEF and passed, the study having stopped at
+once with this line::
+
+    sample clock study: FAIL  missing build/study_bad/missing.spef
 
 1 Constraints at 6.25 ns
 ========================
