@@ -8,7 +8,8 @@ Holbeach-RDC Design Review
 
 The plan was reviewed against the requirements before design work, in two
 rounds. Three later findings, R3-1 to R3-3, came from failing runs after RTL
-freeze and are given in the same form. Each finding below was shown with a failing case. The fixes are part
+freeze, and R4-1 to R4-3 from the testbench and channel work of release
+1.2; all are given in the same form. Each finding below was shown with a failing case. The fixes are part
 of the Read Channel Specification (RCS) and the Interface Specification (IS),
 whose sections are given. The last column names the testbench run or the
 project check that covers each finding. For each major finding in the RTL it
@@ -254,6 +255,57 @@ project, and the run named above it must fail.
 
        No fault, since the RTL is unchanged; the released layouts are the
        bad input
+   * - R4-1
+     - The testbench fixed its periods at 7.35, 7.518 and 40 ns and did not
+       read the ``+period_ns`` that the sign-off command passes, so a
+       design file with 6.25 ns sample clocks was still simulated at
+       7.35 ns. With a 50 ns ring clock, ``reset`` seed 2 then failed
+       with "pair 3 did not restart": a new stop parked the pair before
+       the ring write that had withdrawn the old one returned (run 25).
+     - minor
+     - The periods are plusargs (``+period_ns``, ``+fmt_period_ns``,
+       ``+ring_period_ns``) with the old values as defaults, and every
+       wait, window and watchdog follows them. A restart is taken from
+       the falling edge of ``afe_clk_stop``. No RTL change.
+     - ``make bench-clocks-pair``, ``bench-clocks-top``: the bench check
+       sees 6.25 ns applied; every listed run passes at 6.25 ns on the
+       RTL and on both levels' netlists (run 25)
+
+       Bad input: ``make bench-clocks-pair-bad``, ``bench-clocks-top-bad``
+       with release 1.1's testbench, which fail on the sample clock
+   * - R4-2
+     - The datasheet gave no converter offset. The interpolator rows sum
+       to 64 at p = 0 and to 50 at p = 16, and nothing removes DC, so an
+       offset reaches the slicer scaled by phase. At 4 codes, 44 of 1,920
+       tracks over channel seeds 121 to 240 failed the bound of 1 error
+       in 1,000 bits, one never locked, and 25 slips occurred at +4
+       (run 26).
+     - minor
+     - The converter must hold its offset within plus or minus 3 codes,
+       where no error, slip or lock loss was seen (RCS 12.2, integration
+       notes 6.3). An offset loop or new taps would be a functional
+       change of a later release.
+     - ``make channel-figures CHANNEL_OFFSET=N`` at 0, 1, 2, 3 and 4
+       codes of either sign (run 26)
+
+       No fault, since the RTL is unchanged
+   * - R4-3
+     - Timed at 6.25 ns sample clocks, the released layouts read different
+       setup slack with the two standard-cell libraries on the machine.
+       The sign-off command reads the platform's Liberty (revision 0.1.3),
+       the layout flow and the flat check the kit's (revision 0.1.4),
+       whose pin capacitance ranges part launch and capture clocks
+       further: 0.03 to 0.24 ns less setup slack at each level and flat
+       (run 27). No endpoint fails with either at 6.25 ns.
+     - minor
+     - None in this release. The flat check keeps the kit's library, the
+       lower of the two for setup, and the integration notes give both.
+       Hold was not compared between the two libraries.
+     - ``make study-160`` times each level and flat with both libraries
+       at 7.35 and 6.25 ns (run 27); ``make study-160-bad`` fails on a
+       missing SPEF
+
+       No fault, a finding of the timing data
 
 ---------------------
 2  Mutant survivors

@@ -544,6 +544,28 @@ partition's two clock pins, which the partition's capture constraints
 budget at 0.12 ns (run 21). Shift paths do not cross between the pins
 (section 4.2).
 
+9.5 Cell libraries and faster sample clocks
+-------------------------------------------
+
+The layout flow, the views and the own flat check read the kit's
+standard-cell Liberty (revision 0.1.4). The sign-off command reads the
+platform's copy (revision 0.1.3), which gives each input pin one
+capacitance where the kit's gives a range. With the kit's library setup
+slack reads 0.03 to 0.24 ns lower at each level and flat (run 27), so the
+chip should time the block with the kit's library, as the views were
+made.
+
+The hand-off views and constraints are those of the 7.35 ns sample
+clock. Run 27 timed the released layouts with the sample clocks at
+6.25 ns, setup uncertainty 0.188 ns and every other constraint as
+released, at the slow corner: no endpoint fails, and flat setup slack is
++0.207 ns with the kit's library. The partition's view carries a minimum
+period of 6.167 ns on ``clk_smp``, taken from its internal setup slack at
+7.35 ns. A chip that runs the sample clocks faster than 7.35 ns must time
+the block flat at its own period (``scripts/sample_clock_sdc.tcl`` writes
+such constraints from the released ones), since no release has been
+signed off there and run 27 timed only setup at the slow corner.
+
 10 Antennas at the edge
 =======================
 
