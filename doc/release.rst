@@ -8,12 +8,12 @@ Holbeach-RDC release note
 
 Holbeach-RDC is handed to chip integration as the hard macro
 ``holbeach_rdc``, which holds four placements of the hardened partition
-``rdc_pair`` and eight SRAMs. The current release is 1.1, commit
-343cc9a (tag ``v1.1``). ``make signoff`` from a fresh clone of that commit
-with an empty build folder passed all 16 steps in 91 minutes, gave SIGNOFF
-PASS at both ECO configurations and rebuilt every final DEF byte for byte
-(run 24). Release 1.0 is commit a5ea828 (tag
-``v1.0``); section 4 keeps its note.
+``rdc_pair`` and eight SRAMs. The current release is 1.2, the commit
+tagged ``v1.2``. Its RTL, constraints and layouts are those
+of release 1.1, commit 343cc9a (tag ``v1.1``), which ``make signoff``
+rebuilt byte for byte from a fresh clone (run 24). Release 1.0 is commit
+a5ea828 (tag ``v1.0``). Sections 3 and 6 keep the notes of the earlier
+releases.
 
 1 Contents
 ==========
@@ -33,7 +33,7 @@ SPEF                        slow with maximum RC, fast with minimum RC
 SDC                         func (six clocks), shift, capture (one test clock a port)
 ==========================  =================================================
 
-The files are those of release 1.1: the layouts of release 1.0 after the
+The files are those of release 1.1, which release 1.2 keeps: the layouts of release 1.0 after the
 capture ECO of each level, their views, netlists and parasitics, and the
 constraints of the three modes. Release 1.0's layouts are those of run 18,
 laid out from the RTL of commit a474fcd in the locked outline of 2,570.40
@@ -41,10 +41,68 @@ by 1,606.50 um. The RTL was frozen at commit 5a74903, and the one later
 change is the interpolator's tap table (design review R3-1).
 doc/integration.rst gives the pins, supplies, clocks, resets and budgets.
 
-2 Release 1.1
+2 Release 1.2
 =============
 
 2.1 What changed and why
+------------------------
+
+Release 1.2 changes no RTL, constraint or layout. It prepares a faster
+speed grade, with the sample clocks at 160 MHz, and completes the
+datasheet.
+
+The testbench of release 1.1 fixed its clock periods and did not read the
+``+period_ns`` that the sign-off command passes. It now takes the sample
+period from ``+period_ns``, the formatter's from ``+fmt_period_ns`` and the
+ring's from ``+ring_period_ns``, with the old values as defaults, and
+every wait, window and watchdog follows them (run 25, design review R4-1).
+At the default periods the twelve listed runs print the same 408 lines as
+with release 1.1's testbench. At 6.25 ns sample clocks every listed run
+passes on the RTL and on the synthesized and final netlists of both
+levels, where the buffers overflow under back-pressure, the formatter port
+carries 1,000 words per 1,000 cycles and each partition is stopped and
+restarted four times under load. Copies of the design files with 6.25 ns
+sample clocks lie under ``tests/clocks/``, and the sign-off command's bench
+check passes on them and fails with release 1.1's testbench.
+
+The testbench also takes a converter offset (``+afe_offset=N``) and
+reports errors by interpolator phase. The channel keeps the bound of 1 bit
+error in 1,000 per track at offsets up to plus or minus 3 codes (run 26,
+design review R4-2), which the specification's datasheet (section 12.2)
+and the integration notes (section 6.3) now give.
+
+Release 1.1's layouts were timed with the sample clocks at 6.25 ns and
+every other constraint as released (run 27). No endpoint fails at either
+level or flat, and the block as laid out meets 165.6 MHz flat and
+162.1 MHz at each level. The study found that the sign-off command and the
+flow read two revisions of the standard-cell library (design review R4-3,
+integration notes section 9.5). The top's three surviving mutants are
+proved equivalent on their units by the equivalence checker (run 28,
+design review section 2).
+
+2.2 Figures
+-----------
+
+Both ECO configurations were signed off whole with the new testbench
+(run 29) and passed the release bars (run 30). The figures below compare
+them with release 1.1's.
+
+==================================  =========================  =========================
+Figure                              rdc_pair                   holbeach_rdc
+==================================  =========================  =========================
+Verdict, run 29                     SIGNOFF PASS, 31 passed    SIGNOFF PASS, 33 passed
+Record check                        16 of 16 within 2%         16 of 16 within 2%
+Setup, hold func, hold shift        as run 22                  as run 22
+Listed runs, RTL and gates          16 of 16, 24 of 24         20 of 20, 24 of 24
+Listed runs at 6.25 ns (run 25)     12 of 12, 4 starts each    12 of 12, 4 starts each
+Setup at 6.25 ns (run 27)           +0.150 ns                  +0.104 ns, flat +0.207 ns
+Converter offset (run 26)           n/a                        plus or minus 3 codes
+==================================  =========================  =========================
+
+3 Release 1.1
+=============
+
+3.1 What changed and why
 ------------------------
 
 Release 1.0 timed two modes, ``func`` and ``shift``. Scan test also
@@ -75,7 +133,7 @@ The chains do not: timed flat with one test clock per port, no shift path
 runs between two ports' trees (run 21), and the paths behind that statement
 were capture paths. The notes are corrected (sections 4.2, 4.3 and 9.4).
 
-2.2 Frozen figures
+3.2 Frozen figures
 ------------------
 
 Each changed level has its own sign-off configuration with the locked
@@ -95,11 +153,12 @@ Capture hold, fast / slow corner    +0.099 / +0.337 ns   +0.063 / +0.224 ns
 Flat capture hold, fast / slow      flat                 +0.040 / +0.212 ns
 ==================================  ===================  ===================
 
-3 Targets and results
+4 Targets and results
 =====================
 
 The main figures of release 1.1 (run 22) are listed below against the
-specification's limits, with release 1.0's (run 18) where they differ. The
+specification's limits, with release 1.0's (run 18) where they differ.
+Release 1.2 gave the same figures with its testbench (run 29). The
 README's table gives the rest.
 
 ==================================  =========================  =========================
@@ -128,7 +187,7 @@ change of the taps the same runs gave 726 errors in 235 events, with 2
 bursts and a cycle slip, where a few wrong slicer decisions near half a
 sample pushed the timing loop off its alignment.
 
-4 Known limitations
+5 Known limitations
 ===================
 
 * Capture hold holds with 0.20 ns between any two clock ports at either
@@ -143,12 +202,21 @@ sample pushed the timing loop off its alignment.
   timing at the sample inputs and give no hold arc at ``quiesce``, so the
   block must be timed flat with both netlists and their parasitics (runs
   13 and 22).
-* The top's three surviving mutants are argued equivalent, not proved
-  (design review, section 2).
+* The top's three surviving mutants are proved equivalent in functional
+  mode on their units (run 28), but the sign-off mutant check, which does
+  not read the proofs, still counts them as survivors.
+* The sign-off command and the flow read two revisions of the
+  standard-cell library, which differ by up to 0.24 ns in setup (run 27).
+* The converter must hold its offset within plus or minus 3 codes, since
+  the block has no offset loop (run 26).
+* Timing at 160 MHz sample clocks is a study of setup at the slow corner
+  (run 27), not a sign-off at that clock.
 * DRC density was not checked.
 * The test channel's figures hold for the track's default settings only.
+* The testbench's COMMIT run needs sample periods above 5.33 ns at a
+  40 ns ring clock (run 25).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit a5ea828 (tag ``v1.0``). Both levels gave SIGNOFF PASS

@@ -54,6 +54,15 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 22     4002ea3   flat          flat timing     +0.923     0      +0.040    n/a       n/a   n/a
 23     65442aa   both          release PASS    as run 22  0      as 22     0         0     as 22
 24     343cc9a   both          release PASS    as run 22  0      as 22     0         0     as 22
+25     6c84b7b   bench         6.25 ns runs    n/a        n/a    n/a       n/a       n/a   n/a
+26     dc1ee58   bench         offset runs     n/a        n/a    n/a       n/a       n/a   n/a
+27     3b1cae3   rdc_pair      study 6.25 ns   +0.150     0      n/a       n/a       n/a   0.586
+27     3b1cae3   holbeach_rdc  study 6.25 ns   +0.104     0      n/a       n/a       n/a   4.129
+27     3b1cae3   flat          study 6.25 ns   +0.207     0      n/a       n/a       n/a   n/a
+28     db385f9   top RTL       mutant proofs   n/a        n/a    n/a       n/a       n/a   n/a
+29     e2f3c7e   rdc_pair      sign-off PASS   +1.332     0      +0.099    0         0     0.586
+29     eab18c7   holbeach_rdc  sign-off PASS   +1.044     0      +0.034    0         0     4.129
+30     896d872   both          release PASS    as run 29  0      as 29     0         0     as 29
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
@@ -73,4 +82,12 @@ corner and hold at the fast one), found that the shift paths of runs 05 and
 both levels (flow estimates, marked e). Run 22 signed off the ECO at both
 levels; its flat row gives functional setup and capture hold. Run 23
 passed the release bars with both ECO configurations, and run 24 rebuilt
-release 1.1 from a fresh clone of its commit.
+release 1.1 from a fresh clone of its commit. Run 25 made the testbench
+take its clock periods from plusargs and ran every listed run at 6.25 ns
+sample clocks, and run 26 measured the channel at converter offsets of up
+to 4 codes. Run 27 timed release 1.1's layouts at 6.25 ns sample clocks,
+slow corner, with the kit's cell library (the sign-off command's library
+reads +0.265, +0.138 and +0.450 ns). Run 28 proved the top's three
+surviving mutants equivalent. Run 29 signed off both ECO configurations
+with the new testbench, with every figure equal to run 22's, and run 30
+passed the release bars with them.
