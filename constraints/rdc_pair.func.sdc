@@ -3,12 +3,34 @@
 # ------------------------------------------------------------
 
 # ------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------
+# The sample period and its setup uncertainty (3% of the period,
+# rounded up) are set here and nowhere else in the partition's
+# constraints; every bound below that follows the sample clock is taken
+# from them. GRADE, a variable of the timer's session or of its
+# environment, chooses the grade: s160 runs the sample clock at 6.25 ns,
+# and an empty or missing GRADE gives the 136 MHz grade at 7.35 ns.
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+} else {
+  set grade ""
+}
+switch -- $grade {
+  ""      { set sample_period 7.350; set sample_setup_uncertainty 0.221 }
+  s160    { set sample_period 6.250; set sample_setup_uncertainty 0.188 }
+  default { error "rdc_pair.func.sdc: unknown speed grade '$grade'" }
+}
+
+# ------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------
-create_clock -name clk_smp  -period  7.350 [get_ports clk_smp]
+create_clock -name clk_smp  -period $sample_period [get_ports clk_smp]
 create_clock -name clk_ring -period 40.000 [get_ports clk_ring]
 
-set_clock_uncertainty -setup 0.221 [get_clocks clk_smp]
+set_clock_uncertainty -setup $sample_setup_uncertainty [get_clocks clk_smp]
 set_clock_uncertainty -setup 1.200 [get_clocks clk_ring]
 set_clock_uncertainty -hold  0.050 [get_clocks {clk_smp clk_ring}]
 
@@ -73,8 +95,9 @@ set_output_delay {*}$outside -min  0.0 $ring_outputs
 # Asynchronous inputs
 # ------------------------------------------------------------
 # quiesce is a clk_fmt level that u_quiesce_sync takes into clk_smp.
-# Its 7.35 ns crossing bound is split into 4.35 ns at the top and
-# 3.0 ns from the pin to the first synchronizer stage here.
+# Its crossing bound of one sample period is split into 3.0 ns from the
+# pin to the first synchronizer stage here and the rest at the top
+# (4.35 ns at 7.35 ns, 3.25 ns at 6.25 ns).
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports quiesce]
 set_false_path -hold -from [get_ports quiesce]
 
@@ -84,7 +107,7 @@ set_false_path -hold -from [get_ports quiesce]
 # The station handshake and its held values cross between clk_ring and
 # clk_smp through two-stage synchronizers or under a synchronized
 # qualifier. One clk_smp period bounds the skew between bits of a word.
-set_max_delay 7.35 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
-set_max_delay 7.35 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
+set_max_delay $sample_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
+set_max_delay $sample_period -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_ring]

@@ -7,6 +7,7 @@
 # ------------------------------------------------------------
 SHELL         := /bin/bash
 BUILD         ?= build
+GRADE_DIR     ?= $(BUILD)
 FLOW_DIR      ?= flow
 PDK_ROOT      ?= /opt/pdk
 STA           ?= sta
@@ -14,8 +15,8 @@ OPENROAD      ?= openroad
 CHECK_THREADS ?= 4
 CHECKS_DIR    ?= $(BUILD)/checks
 
-PAIR_DIR      ?= $(BUILD)/rdc_pair
-TOP_DIR       ?= $(BUILD)/holbeach_rdc
+PAIR_DIR      ?= $(GRADE_DIR)/rdc_pair
+TOP_DIR       ?= $(GRADE_DIR)/holbeach_rdc
 FINAL_STAGE   ?= 8_capture
 FINAL_FOLDER  ?= capture
 FINAL_VIEWS   ?= views_capture
@@ -52,6 +53,7 @@ STA_CHECK = $(STA) -threads $(CHECK_THREADS) -no_splash -exit
 # ------------------------------------------------------------
 # targets
 # ------------------------------------------------------------
+.PHONY: check-sdc-136 check-sdc-136-bad
 .PHONY: own-checks check-resets check-flat-timing check-clocks-flat check-hierarchy-hold check-views check-flat-capture-bad check-shift-ports check-shift-ports-bad
 
 own-checks: check-resets check-flat-timing check-clocks-flat check-hierarchy-hold check-shift-ports
@@ -266,3 +268,56 @@ study-160-bad:
 	@grep -q '^sample clock study: FAIL  missing .*/missing.spef' $(STUDY_DIR)_bad.log || \
 	  { echo "study-160-bad: FAIL  the study stopped for another reason"; exit 1; }
 	@echo "study-160-bad: PASS  the study fails without the partition's parasitics"
+
+# ------------------------------------------------------------
+# the 136 MHz grade's constraints as written back by the timer
+# ------------------------------------------------------------
+# Each mode of each level is read on the level's synthesized netlist and
+# written back with write_sdc, once from the working copy and once from
+# release 1.2 (SDC_REFERENCE), and the two written files must be equal.
+# SDC_GRADE chooses the grade that the working copy is read in; the bad
+# input reads it in the 160 MHz grade, which must differ.
+SDC_REFERENCE   ?= ee10662
+SDC_GRADE       ?=
+SDC_CHECK_DIR   ?= $(CHECKS_DIR)/sdc_136$(if $(SDC_GRADE),_$(SDC_GRADE))
+SDC_PAIR_NET    ?= $(BUILD)/rdc_pair/synth/rdc_pair.v
+SDC_TOP_NET     ?= $(BUILD)/holbeach_rdc/synth/holbeach_rdc.v
+SDC_WRITTEN_TCL  = $(FLOW_DIR)/checks/sdc_written.tcl
+
+check-sdc-136: $(SDC_PAIR_NET) $(SDC_TOP_NET) $(SDC_WRITTEN_TCL)
+	@rm -rf $(SDC_CHECK_DIR) && mkdir -p $(SDC_CHECK_DIR)/reference; \
+	failed=0; \
+	for level in rdc_pair holbeach_rdc; do \
+	  if [ $$level = rdc_pair ]; then nets="$(SDC_PAIR_NET)"; else nets="$(SDC_PAIR_NET) $(SDC_TOP_NET)"; fi; \
+	  for mode in func shift capture; do \
+	    file=constraints/$$level.$$mode.sdc; \
+	    git show $(SDC_REFERENCE):$$file > $(SDC_CHECK_DIR)/reference/$$level.$$mode.sdc || exit 1; \
+	    GRADE= DESIGN=$$level NETLIST="$$nets" SDC_IN=$(SDC_CHECK_DIR)/reference/$$level.$$mode.sdc \
+	      SDC_OUT=$(SDC_CHECK_DIR)/$$level.$$mode.reference.sdc \
+	      $(PNR_RUN) $(SDC_WRITTEN_TCL) > $(SDC_CHECK_DIR)/$$level.$$mode.reference.log 2>&1 || \
+	      { tail -5 $(SDC_CHECK_DIR)/$$level.$$mode.reference.log; exit 1; }; \
+	    GRADE=$(SDC_GRADE) DESIGN=$$level NETLIST="$$nets" SDC_IN=$$file \
+	      SDC_OUT=$(SDC_CHECK_DIR)/$$level.$$mode.working.sdc \
+	      $(PNR_RUN) $(SDC_WRITTEN_TCL) > $(SDC_CHECK_DIR)/$$level.$$mode.working.log 2>&1 || \
+	      { tail -5 $(SDC_CHECK_DIR)/$$level.$$mode.working.log; exit 1; }; \
+	    lines=$$(grep -c . $(SDC_CHECK_DIR)/$$level.$$mode.working.sdc); \
+	    if [ "$$lines" -lt 10 ]; then \
+	      echo "FAIL  $$file: only $$lines lines written"; failed=1; \
+	    elif diff $(SDC_CHECK_DIR)/$$level.$$mode.reference.sdc $(SDC_CHECK_DIR)/$$level.$$mode.working.sdc \
+	        > $(SDC_CHECK_DIR)/$$level.$$mode.diff; then \
+	      echo "PASS  $$file: $$lines lines written, equal to $(SDC_REFERENCE)'s"; \
+	    else \
+	      echo "FAIL  $$file: $$(grep -c '^[<>]' $(SDC_CHECK_DIR)/$$level.$$mode.diff) lines differ from $(SDC_REFERENCE)'s"; \
+	      head -6 $(SDC_CHECK_DIR)/$$level.$$mode.diff; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Read in the 160 MHz grade, the functional constraints must differ
+check-sdc-136-bad:
+	@if $(MAKE) --no-print-directory check-sdc-136 SDC_GRADE=s160; then \
+	  echo "check-sdc-136-bad: FAIL  the comparison passed the 160 MHz grade's constraints"; exit 1; \
+	else \
+	  echo "check-sdc-136-bad: PASS  the comparison fails on the 160 MHz grade's constraints"; \
+	fi
