@@ -5,6 +5,20 @@
 SHELL := /bin/bash
 BUILD := build
 
+# ------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------
+# GRADE chooses the grade: empty for the 136 MHz grade, as released,
+# or s160 for the 160 MHz grade, whose files lie in a build folder of
+# their own. The constraints read it from the environment.
+GRADE ?=
+export GRADE
+ifeq ($(filter-out s160,$(GRADE)),)
+GRADE_DIR := $(if $(GRADE),$(BUILD)/$(GRADE),$(BUILD))
+else
+$(error GRADE is '$(GRADE)'; it is empty or s160)
+endif
+
 
 .PHONY: docs ci signoff
 .PHONY: all synth-pair synth-top lint sim equiv-pair equiv-top equiv-pair-placed early-pair early-top clean
@@ -26,11 +40,11 @@ include tools/commands.mk
 # ------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------
-PAIR_SYNTH := $(BUILD)/rdc_pair/synth
-TOP_SYNTH  := $(BUILD)/holbeach_rdc/synth
+PAIR_SYNTH := $(GRADE_DIR)/rdc_pair/synth
+TOP_SYNTH  := $(GRADE_DIR)/holbeach_rdc/synth
 
 # The top takes the partition's placed slow view once layout has written it
-PAIR_LIB   ?= $(wildcard $(BUILD)/rdc_pair/views/rdc_pair_slow.lib)
+PAIR_LIB   ?= $(wildcard $(GRADE_DIR)/rdc_pair/views/rdc_pair_slow.lib)
 
 synth-pair: $(PAIR_SYNTH)/rdc_pair.v
 synth-top:  $(TOP_SYNTH)/holbeach_rdc.v
@@ -60,14 +74,14 @@ sim:
 # Equivalence of the synthesized netlists
 # ------------------------------------------------------------
 equiv-pair: $(PAIR_SYNTH)/rdc_pair.v
-	$(call equivalence,rdc_pair,$(PAIR_SYNTH),$(BUILD)/rdc_pair/equiv,$(COMMON_RTL) $(PAIR_RTL),clk_smp clk_ring,)
+	$(call equivalence,rdc_pair,$(PAIR_SYNTH),$(GRADE_DIR)/rdc_pair/equiv,$(COMMON_RTL) $(PAIR_RTL),clk_smp clk_ring,)
 
 equiv-top: $(TOP_SYNTH)/holbeach_rdc.v
-	$(call equivalence,holbeach_rdc,$(TOP_SYNTH),$(BUILD)/holbeach_rdc/equiv,$(COMMON_RTL) rtl/pair/rdc_pair.sv $(TOP_RTL),clk_smp0 clk_smp1 clk_smp2 clk_smp3 clk_fmt clk_ring,rdc_pair)
+	$(call equivalence,holbeach_rdc,$(TOP_SYNTH),$(GRADE_DIR)/holbeach_rdc/equiv,$(COMMON_RTL) rtl/pair/rdc_pair.sv $(TOP_RTL),clk_smp0 clk_smp1 clk_smp2 clk_smp3 clk_fmt clk_ring,rdc_pair)
 
 # The placed partition, chains stitched, against the RTL
-equiv-pair-placed: $(BUILD)/rdc_pair/3_2_scan_stitch.odb
-	$(call equivalence_scan,rdc_pair,$(BUILD)/rdc_pair/3_2_scan_stitch.v,$(PAIR_SYNTH),$(BUILD)/rdc_pair/equiv_placed,$(COMMON_RTL) $(PAIR_RTL),clk_smp clk_ring,)
+equiv-pair-placed: $(GRADE_DIR)/rdc_pair/3_2_scan_stitch.odb
+	$(call equivalence_scan,rdc_pair,$(GRADE_DIR)/rdc_pair/3_2_scan_stitch.v,$(PAIR_SYNTH),$(GRADE_DIR)/rdc_pair/equiv_placed,$(COMMON_RTL) $(PAIR_RTL),clk_smp clk_ring,)
 
 # ------------------------------------------------------------
 # Early sign-off of the constraints on each synthesized netlist
@@ -84,7 +98,16 @@ early-top: $(TOP_SYNTH)/holbeach_rdc.v
 # The layouts of the current release, which the project's own checks,
 # the tests on netlists and the hand-off read: release 1.1, the capture
 # ECO of both levels. FINAL_STAGE=7_eco FINAL_FOLDER=eco FINAL_VIEWS=views
-# SIGNOFF_SUFFIX= names release 1.0's instead.
+# SIGNOFF_SUFFIX= names release 1.0's instead. The 160 MHz grade has no
+# capture ECO: its last repair stage, 7_eco, times every mode at both
+# corners, and its configurations are NAME_s160.
+ifeq ($(GRADE),s160)
+FINAL_STAGE    ?= 7_eco
+FINAL_FOLDER   ?= eco
+FINAL_VIEWS    ?= views
+SIGNOFF_SUFFIX ?= _s160
+CHECKS_DIR     ?= $(GRADE_DIR)/checks
+endif
 FINAL_STAGE    ?= 8_capture
 FINAL_FOLDER   ?= capture
 FINAL_VIEWS    ?= views_capture
@@ -114,4 +137,4 @@ signoff:
 	scripts/signoff.sh
 
 clean:
-	rm -rf $(BUILD)/rdc_pair $(BUILD)/holbeach_rdc
+	rm -rf $(GRADE_DIR)/rdc_pair $(GRADE_DIR)/holbeach_rdc

@@ -11,17 +11,25 @@ PNR_THREADS  ?= 4
 PNR_RUN       = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 VIEWER       ?= openroad
 BUILD        ?= build
+GRADE_DIR    ?= $(BUILD)
 FLOW_DIR     ?= flow
 
-PAIR_DIR     ?= $(BUILD)/rdc_pair
-PAIR_NETLIST ?= $(BUILD)/rdc_pair/synth/rdc_pair.v
+PAIR_DIR     ?= $(GRADE_DIR)/rdc_pair
+PAIR_NETLIST ?= $(GRADE_DIR)/rdc_pair/synth/rdc_pair.v
 PAIR_SDC     ?= constraints/rdc_pair.func.sdc
 PAIR_LAYERS  ?= Metal2-Metal4
 
-TOP_DIR      ?= $(BUILD)/holbeach_rdc
-TOP_NETLIST  ?= $(BUILD)/holbeach_rdc/synth/holbeach_rdc.v
+TOP_DIR      ?= $(GRADE_DIR)/holbeach_rdc
+TOP_NETLIST  ?= $(GRADE_DIR)/holbeach_rdc/synth/holbeach_rdc.v
 TOP_SDC      ?= constraints/holbeach_rdc.func.sdc
 TOP_LAYERS   ?= Metal2-Metal5
+
+# The 160 MHz grade repairs scan capture hold in the flow: its clock
+# tree, routing and last repair stages time the capture mode too.
+PAIR_GRADE_SDC := $(if $(GRADE),constraints/rdc_pair.capture.sdc)
+TOP_GRADE_SDC  := $(if $(GRADE),constraints/holbeach_rdc.capture.sdc)
+PAIR_GRADE_ENV  = $(if $(GRADE),CAPTURE_SDC=$(PAIR_GRADE_SDC))
+TOP_GRADE_ENV   = $(if $(GRADE),CAPTURE_SDC=$(TOP_GRADE_SDC))
 
 COMMON_TCL     = $(addprefix $(FLOW_DIR)/common/,setup.tcl tracks.tcl scan.tcl checks.tcl reports.tcl)
 PARASITICS_TCL = $(addprefix $(FLOW_DIR)/common/,parasitics.tcl corners.tcl)
@@ -161,3 +169,21 @@ ci-place: synth-pair
 # ------------------------------------------------------------
 -include $(FLOW_DIR)/rdc_pair/backend.mk
 -include $(FLOW_DIR)/holbeach_rdc/backend.mk
+
+# ------------------------------------------------------------
+# setup endpoints of a placed level by class
+# ------------------------------------------------------------
+CLASS_STAGE ?= 3_place
+CLASS_TCL    = scripts/placement_classes.tcl scripts/path_classes.tcl
+
+.PHONY: classes-pair classes-top
+
+classes-pair: $(PAIR_DIR)/$(CLASS_STAGE).odb $(CLASS_TCL)
+	@$(PAIR_ENV) STAGE=$(CLASS_STAGE) $(PNR_RUN) scripts/placement_classes.tcl \
+	  > $(PAIR_DIR)/logs/classes_$(CLASS_STAGE).log 2>&1 || { tail -20 $(PAIR_DIR)/logs/classes_$(CLASS_STAGE).log; exit 1; }
+	@grep '^placement classes:' $(PAIR_DIR)/logs/classes_$(CLASS_STAGE).log
+
+classes-top: $(TOP_DIR)/$(CLASS_STAGE).odb $(CLASS_TCL)
+	@$(TOP_ENV) STAGE=$(CLASS_STAGE) $(PNR_RUN) scripts/placement_classes.tcl \
+	  > $(TOP_DIR)/logs/classes_$(CLASS_STAGE).log 2>&1 || { tail -20 $(TOP_DIR)/logs/classes_$(CLASS_STAGE).log; exit 1; }
+	@grep '^placement classes:' $(TOP_DIR)/logs/classes_$(CLASS_STAGE).log

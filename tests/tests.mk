@@ -2,16 +2,16 @@
 # tests.mk   scan, reset, channel, clock runs and mutant proofs
 # ------------------------------------------------------------
 
-TEST_BUILD        := $(BUILD)/tests
+TEST_BUILD        := $(GRADE_DIR)/tests
 TEST_PYTHON       ?= python3
 SCAN_SCRIPT       := tests/scan/scan_chains.py
 SCAN_TB           := tests/scan/scan_shift_tb.sv
 XRESET_TB         := tests/xreset/xreset_tb.sv
 
-SCAN_PAIR_NETLIST ?= $(BUILD)/rdc_pair/$(or $(FINAL_STAGE),8_capture).v
-SCAN_TOP_NETLIST  ?= $(BUILD)/holbeach_rdc/$(or $(FINAL_STAGE),8_capture).v
-SCAN_PAIR_LOG     ?= $(BUILD)/rdc_pair/logs/3_2_scan_stitch.log
-SCAN_TOP_LOG      ?= $(BUILD)/holbeach_rdc/logs/3_2_scan_stitch.log
+SCAN_PAIR_NETLIST ?= $(GRADE_DIR)/rdc_pair/$(or $(FINAL_STAGE),8_capture).v
+SCAN_TOP_NETLIST  ?= $(GRADE_DIR)/holbeach_rdc/$(or $(FINAL_STAGE),8_capture).v
+SCAN_PAIR_LOG     ?= $(GRADE_DIR)/rdc_pair/logs/3_2_scan_stitch.log
+SCAN_TOP_LOG      ?= $(GRADE_DIR)/holbeach_rdc/logs/3_2_scan_stitch.log
 
 .PHONY: tests scan-shift-pair scan-shift-top xreset channel-figures
 .PHONY: scan-shift-pair-bad scan-shift-top-bad xreset-bad antenna-bad bound-bad

@@ -10,6 +10,30 @@ set report_dir   $layout_dir/reports
 set spef_dir     $layout_dir/parasitics
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+# The stage starts from the finished layout, or from ECO_START (a stage
+# whose DEF is ECO_START_DEF), and writes that layout unchanged where
+# nothing misses.
+set start_stage  [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_final"}]
+set start_def    [expr {[info exists ::env(ECO_START_DEF)] ? $::env(ECO_START_DEF) : "$layout_dir/final/$design.def"}]
+set start_spef   [expr {[info exists ::env(ECO_START_SPEF)] ? $::env(ECO_START_SPEF) : "$layout_dir/parasitics/6_final"}]
+
+# The modes: functional and shift, with setup judged at the slow corner
+# and hold at the fast one; where CAPTURE_SDC names the capture-mode
+# constraints (the 160 MHz grade), scan capture too, and every mode's
+# setup and hold at both corners.
+set eco_modes {func shift}
+set setup_scenes {func_slow shift_slow}
+set hold_scenes  {func_fast shift_fast}
+set all_corners  0
+if {[env_list CAPTURE_SDC] ne ""} {
+  lappend eco_modes capture
+  set setup_scenes {}
+  foreach mode $eco_modes {
+    lappend setup_scenes ${mode}_slow ${mode}_fast
+  }
+  set hold_scenes $setup_scenes
+  set all_corners 1
+}
 set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell   sg13g2_antennanp
 file mkdir $eco_dir $report_dir
@@ -39,7 +63,7 @@ proc save_eco {} {
   write_def $eco_dir/$design.def
   write_verilog -remove_cells $fill_cells $eco_dir/$design.v
   write_verilog -remove_cells $fill_cells -include_pwr_gnd $eco_dir/$design.pg.v
-  foreach mode {func shift} {
+  foreach mode $::eco_modes {
     set sdc_file $eco_dir/$design.$mode.sdc
     write_sdc -mode $mode $sdc_file
     set channel [open $sdc_file]
@@ -52,10 +76,15 @@ proc save_eco {} {
 }
 
 proc report_slack {when} {
-  set setup [worst_slack_in {func_slow shift_slow} max]
-  set hold  [worst_slack_in {func_fast shift_fast} min]
-  puts [format "eco: %-7s setup at the slow corner %7.3f ns (%s), hold at the fast corner %7.3f ns (%s)" \
-    $when {*}$setup {*}$hold]
+  set setup [worst_slack_in $::setup_scenes max]
+  set hold  [worst_slack_in $::hold_scenes min]
+  if {$::all_corners} {
+    puts [format "eco: %-7s setup %7.3f ns (%s), hold %7.3f ns (%s), every mode at both corners" \
+      $when {*}$setup {*}$hold]
+  } else {
+    puts [format "eco: %-7s setup at the slow corner %7.3f ns (%s), hold at the fast corner %7.3f ns (%s)" \
+      $when {*}$setup {*}$hold]
+  }
   return [list [lindex $setup 0] [lindex $hold 0]]
 }
 
@@ -78,13 +107,13 @@ foreach corner {slow fast} {
     read_liberty $lib
   }
 }
-read_db $layout_dir/6_final.odb
+read_db $layout_dir/$start_stage.odb
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
-  read_spef -name $corner $spef_dir/6_final_$corner.spef
+  read_spef -name $corner ${start_spef}_$corner.spef
 }
-foreach mode {func shift} {
+foreach mode $eco_modes {
   set_mode $mode
   foreach corner {slow fast} {
     define_scene ${mode}_$corner -mode $mode -liberty $libs($corner) -spef $corner
@@ -94,7 +123,10 @@ foreach mode {func shift} {
 set ::clock_tree_built 1
 read_sdc -mode func  $::env(SDC_FILE)
 read_sdc -mode shift $::env(SHIFT_SDC)
-foreach mode {shift func} {
+if {"capture" in $eco_modes} {
+  read_sdc -mode capture $::env(CAPTURE_SDC)
+}
+foreach mode [lreverse $eco_modes] {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
@@ -109,14 +141,19 @@ puts [format "eco: margins, setup %.3f ns, hold %.3f ns" $setup_margin $hold_mar
 # The DEF is compared before the database is written, so that make does
 # not take a failed stage as done.
 if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
-  puts "eco: no setup violation at the slow corner and no hold violation at the fast corner"
+  if {$all_corners} {
+    puts "eco: no setup or hold violation in any mode at either corner"
+  } else {
+    puts "eco: no setup violation at the slow corner and no hold violation at the fast corner"
+  }
   write_def $eco_dir/$design.def
-  if {[catch {exec cmp -s $eco_dir/$design.def $layout_dir/final/$design.def}]} {
+  if {[catch {exec cmp -s $eco_dir/$design.def $start_def}]} {
     file delete $eco_dir/$design.def
-    error "eco: nothing was repaired, yet the DEF differs from final/$design.def"
+    error "eco: nothing was repaired, yet the DEF differs from $start_def"
   }
   save_eco
-  puts "eco: nothing repaired, no cell or wire changed: $eco_dir/$design.def is final/$design.def unchanged"
+  puts "eco: nothing repaired, no cell or wire changed: $eco_dir/$design.def is\
+    [file tail [file dirname $start_def]]/[file tail $start_def] unchanged"
   exit
 }
 

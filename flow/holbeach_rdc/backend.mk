@@ -7,14 +7,14 @@ TOP_FINAL   = $(TOP_DIR)/final
 TOP_ECO     = $(TOP_DIR)/eco
 TOP_SPEF    = $(TOP_DIR)/parasitics
 TOP_VIEWS   = $(TOP_DIR)/views
-TOP_SHIFT   = SHIFT_SDC_FILE=constraints/holbeach_rdc.shift.sdc
+TOP_SHIFT   = SHIFT_SDC_FILE=constraints/holbeach_rdc.shift.sdc $(TOP_GRADE_ENV)
 PAIR_GDS    = $(wildcard $(PAIR_DIR)/eco/rdc_pair.gds)
 
 # ------------------------------------------------------------
 # stages
 # ------------------------------------------------------------
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(PAIR_VIEWS)/rdc_pair_fast.lib $(TOP_SCRIPTS)/cts.tcl \
-                      constraints/holbeach_rdc.shift.sdc
+                      constraints/holbeach_rdc.shift.sdc $(TOP_GRADE_SDC)
 	$(call run_stage,$(TOP_ENV) $(TOP_SHIFT),$(TOP_SCRIPTS)/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(TOP_SCRIPTS)/route.tcl
@@ -38,12 +38,12 @@ $(TOP_SPEF)/%_slow.spef $(TOP_SPEF)/%_typ.spef $(TOP_SPEF)/%_fast.spef: $(TOP_DI
 # ------------------------------------------------------------
 # Late setup and hold violations are repaired on the routed database.
 # Where there are none, the stage writes the final layout unchanged.
-TOP_ECO_FILES = $(addprefix $(TOP_ECO)/holbeach_rdc,.def .v .pg.v .func.sdc .shift.sdc)
+TOP_ECO_FILES = $(addprefix $(TOP_ECO)/holbeach_rdc,.def .v .pg.v .func.sdc .shift.sdc $(if $(GRADE),.capture.sdc))
 
 $(TOP_DIR)/7_eco.odb $(TOP_ECO_FILES) &: $(TOP_DIR)/6_final.odb $(TOP_FINAL)/holbeach_rdc.def \
     $(TOP_SPEF)/6_final_slow.spef $(TOP_SPEF)/6_final_fast.spef $(TOP_SCRIPTS)/eco.tcl $(ECO_TCL) \
-    constraints/holbeach_rdc.shift.sdc
-	$(call run_stage,$(TOP_ENV) SHIFT_SDC=constraints/holbeach_rdc.shift.sdc ECO_DIR=$(TOP_ECO),$(TOP_SCRIPTS)/eco.tcl,$(TOP_DIR)/logs/7_eco.log)
+    constraints/holbeach_rdc.shift.sdc $(TOP_GRADE_SDC)
+	$(call run_stage,$(TOP_ENV) SHIFT_SDC=constraints/holbeach_rdc.shift.sdc $(TOP_GRADE_ENV) ECO_DIR=$(TOP_ECO),$(TOP_SCRIPTS)/eco.tcl,$(TOP_DIR)/logs/7_eco.log)
 	@grep '^eco:' $(TOP_DIR)/logs/7_eco.log
 
 # ------------------------------------------------------------

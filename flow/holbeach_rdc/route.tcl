@@ -36,15 +36,37 @@ lappend fast_libs {*}[env_list BLOCK_LIBS_FAST]
 foreach lib $fast_libs {
   read_liberty $lib
 }
-set_mode func
-read_sdc -mode func  $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-define_scene slow       -mode func  -liberty $slow_libs
-define_scene fast       -mode func  -liberty $fast_libs
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-set_mode func
-set_propagated_clock [all_clocks]
+if {[env_list CAPTURE_SDC] eq ""} {
+  set_mode func
+  read_sdc -mode func  $::env(SDC_FILE)
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  define_scene slow       -mode func  -liberty $slow_libs
+  define_scene fast       -mode func  -liberty $fast_libs
+  define_scene shift_slow -mode shift -liberty $slow_libs
+  define_scene shift_fast -mode shift -liberty $fast_libs
+  set flow_scenes {slow fast shift_slow shift_fast}
+  set_mode func
+  set_propagated_clock [all_clocks]
+} else {
+  # Scan capture joins them where CAPTURE_SDC names its constraints (the
+  # 160 MHz grade, which repairs capture-mode hold in the flow). The
+  # scenes come before the constraints, since port delays look up the
+  # trees' mean arrival in them, and every mode's clocks are propagated.
+  set flow_scenes {}
+  foreach {mode slow_scene fast_scene} {func slow fast shift shift_slow shift_fast capture capture_slow capture_fast} {
+    set_mode $mode
+    define_scene $slow_scene -mode $mode -liberty $slow_libs
+    define_scene $fast_scene -mode $mode -liberty $fast_libs
+    lappend flow_scenes $slow_scene $fast_scene
+  }
+  read_sdc -mode func    $::env(SDC_FILE)
+  read_sdc -mode shift   $::env(SHIFT_SDC_FILE)
+  read_sdc -mode capture $::env(CAPTURE_SDC)
+  foreach mode {capture shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
 
 # ------------------------------------------------------------
 # partition antenna diodes
@@ -208,7 +230,7 @@ check_antennas -report_file $layout_dir/reports/5_1_grt_antenna.rpt
 estimate_parasitics -global_routing
 set report_dir $layout_dir/reports
 set summary [open $report_dir/5_1_grt_summary.rpt w]
-foreach scene {slow fast shift_slow shift_fast} {
+foreach scene $flow_scenes {
   report_checks -scenes $scene -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew capacitance fanout} > $report_dir/5_1_grt_${scene}_setup.rpt
   report_checks -scenes $scene -path_delay min -group_path_count 20 -format full_clock_expanded \

@@ -6,14 +6,15 @@ PAIR_FINAL      = $(PAIR_DIR)/final
 PAIR_ECO        = $(PAIR_DIR)/eco
 PAIR_SPEF       = $(PAIR_DIR)/parasitics
 PAIR_SHIFT_SDC ?= constraints/rdc_pair.shift.sdc
-PAIR_MODES_ENV  = $(PAIR_ENV) SHIFT_SDC=$(PAIR_SHIFT_SDC)
+PAIR_MODES_ENV  = $(PAIR_ENV) SHIFT_SDC=$(PAIR_SHIFT_SDC) $(PAIR_GRADE_ENV)
 CLOCK_REPORT    = $(FLOW_DIR)/checks/clock_report.tcl
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # ------------------------------------------------------------
 # stages
 # ------------------------------------------------------------
-$(PAIR_DIR)/4_cts.odb: $(PAIR_DIR)/3_place.odb $(PAIR_SCRIPTS)/cts.tcl $(CLOCK_REPORT) $(PAIR_SDC) $(PAIR_SHIFT_SDC)
+$(PAIR_DIR)/4_cts.odb: $(PAIR_DIR)/3_place.odb $(PAIR_SCRIPTS)/cts.tcl $(CLOCK_REPORT) $(PAIR_SDC) $(PAIR_SHIFT_SDC) \
+    $(PAIR_GRADE_SDC)
 	$(call run_stage,$(PAIR_MODES_ENV),$(PAIR_SCRIPTS)/cts.tcl,$(PAIR_DIR)/logs/4_cts.log)
 
 $(PAIR_DIR)/5_1_grt.odb: $(PAIR_DIR)/4_cts.odb $(PAIR_SCRIPTS)/route.tcl
@@ -39,10 +40,10 @@ $(PAIR_SPEF)/%_slow.spef $(PAIR_SPEF)/%_typ.spef $(PAIR_SPEF)/%_fast.spef: $(PAI
 # ------------------------------------------------------------
 # Late setup and hold violations are repaired on the routed database.
 # Where there are none, the stage writes the final layout unchanged.
-PAIR_ECO_FILES = $(addprefix $(PAIR_ECO)/rdc_pair,.def .v .pg.v .func.sdc .shift.sdc)
+PAIR_ECO_FILES = $(addprefix $(PAIR_ECO)/rdc_pair,.def .v .pg.v .func.sdc .shift.sdc $(if $(GRADE),.capture.sdc))
 
 $(PAIR_DIR)/7_eco.odb $(PAIR_ECO_FILES) &: $(PAIR_DIR)/6_final.odb $(PAIR_FINAL)/rdc_pair.def \
-    $(PAIR_SPEF)/6_final_slow.spef $(PAIR_SPEF)/6_final_fast.spef $(PAIR_SCRIPTS)/eco.tcl $(ECO_TCL)
+    $(PAIR_SPEF)/6_final_slow.spef $(PAIR_SPEF)/6_final_fast.spef $(PAIR_SCRIPTS)/eco.tcl $(ECO_TCL) $(PAIR_GRADE_SDC)
 	$(call run_stage,$(PAIR_MODES_ENV) ECO_DIR=$(PAIR_ECO),$(PAIR_SCRIPTS)/eco.tcl,$(PAIR_DIR)/logs/7_eco.log)
 	@grep '^eco:' $(PAIR_DIR)/logs/7_eco.log
 

@@ -8,9 +8,20 @@ source $::env(FLOW_DIR)/checks/clock_report.tcl
 set report_dir $layout_dir/reports
 file mkdir $report_dir
 
+# The modes timed together: functional and shift, and scan capture too
+# where CAPTURE_SDC names its constraints (the 160 MHz grade, which
+# repairs capture-mode hold in the flow).
+set flow_modes {func shift}
+if {[env_list CAPTURE_SDC] ne ""} {
+  lappend flow_modes capture
+}
+
 proc read_modes {} {
   read_sdc -mode func  $::env(SDC_FILE)
   read_sdc -mode shift $::env(SHIFT_SDC)
+  if {"capture" in $::flow_modes} {
+    read_sdc -mode capture $::env(CAPTURE_SDC)
+  }
   set_mode func
 }
 
@@ -22,16 +33,32 @@ proc worst_slack_at {scene side} {
   return [get_property [lindex $paths 0] slack]
 }
 
+proc all_flow_scenes {} {
+  set scenes {}
+  foreach mode $::flow_modes {
+    lappend scenes ${mode}_slow ${mode}_fast
+  }
+  return $scenes
+}
+
+# Hold is reported at the fast corner, and with capture at both.
+proc hold_scenes {} {
+  if {"capture" ni $::flow_modes} {
+    return {func_fast shift_fast}
+  }
+  return [all_flow_scenes]
+}
+
 proc report_scenes {stage} {
   set report_dir $::layout_dir/reports
   report_checks -path_delay max -scenes func_slow -group_path_count 20 -format full_clock_expanded \
     -fields {slew capacitance fanout} > $report_dir/${stage}_setup.rpt
-  report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 20 \
+  report_checks -path_delay min -scenes [hold_scenes] -group_path_count 20 \
     -format full_clock_expanded > $report_dir/${stage}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.rpt
 
   set lines {}
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
+  foreach scene [all_flow_scenes] {
     lappend lines [format "%-10s setup wns (ns) %7.3f   hold wns (ns) %7.3f" $scene \
       [worst_slack_at $scene max] [worst_slack_at $scene min]]
   }
@@ -54,7 +81,7 @@ foreach corner {slow fast} {
   read_liberty $cell_dir/lib/$cell_corner($corner).lib
 }
 read_db $layout_dir/3_place.odb
-foreach mode {func shift} {
+foreach mode $flow_modes {
   set_mode $mode
   foreach corner {slow fast} {
     define_scene ${mode}_$corner -mode $mode -liberty $cell_corner($corner)
@@ -70,10 +97,21 @@ set_wire_values
 # Leaves take 8 sinks at most, since the cells' fanout limit of 8 holds
 # on clock nets too. The skew bound keeps the builder from spending skew
 # on timing, and leaves room for routing under the 0.7 ns domain limit.
+# With capture mode loaded (the 160 MHz grade), the builder keeps to
+# one buffer family for like ways to the registers, which added 39% to
+# the latency (0.5 ns at the slow corner) and with it the hold that the
+# partition's input pins ask of the top. The cells of the 136 MHz
+# grade's tree, inverters and buffers, are named for it.
+set tree_cells {}
+if {"capture" in $flow_modes} {
+  set tree_cells [list -buf_list {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+                                  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+}
 clock_tree_synthesis \
   -sink_clustering_size      8 \
   -distance_between_buffers  160 \
-  -max_skew                  0.30
+  -max_skew                  0.30 \
+  {*}$tree_cells
 
 report_cts -out_file $report_dir/4_cts_tree.rpt
 estimate_parasitics -placement
@@ -109,7 +147,7 @@ puts [format "cts: %d stages on clk_ring, gap to clk_smp %.3f ns slow, %.3f ns f
 # mean arrival of the built trees.
 set ::clock_tree_built 1
 read_modes
-foreach mode {shift func} {
+foreach mode [lreverse $flow_modes] {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }

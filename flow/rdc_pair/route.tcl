@@ -8,10 +8,21 @@ source $::env(FLOW_DIR)/checks/clock_report.tcl
 set report_dir $layout_dir/reports
 file mkdir $report_dir
 
+# The modes timed together: functional and shift, and scan capture too
+# where CAPTURE_SDC names its constraints (the 160 MHz grade, which
+# repairs capture-mode hold in the flow).
+set flow_modes {func shift}
+if {[env_list CAPTURE_SDC] ne ""} {
+  lappend flow_modes capture
+}
+
 proc read_modes {} {
   read_sdc -mode func  $::env(SDC_FILE)
   read_sdc -mode shift $::env(SHIFT_SDC)
-  foreach mode {shift func} {
+  if {"capture" in $::flow_modes} {
+    read_sdc -mode capture $::env(CAPTURE_SDC)
+  }
+  foreach mode [lreverse $::flow_modes] {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }
@@ -25,16 +36,32 @@ proc worst_slack_at {scene side} {
   return [get_property [lindex $paths 0] slack]
 }
 
+proc all_flow_scenes {} {
+  set scenes {}
+  foreach mode $::flow_modes {
+    lappend scenes ${mode}_slow ${mode}_fast
+  }
+  return $scenes
+}
+
+# Hold is reported at the fast corner, and with capture at both.
+proc hold_scenes {} {
+  if {"capture" ni $::flow_modes} {
+    return {func_fast shift_fast}
+  }
+  return [all_flow_scenes]
+}
+
 proc report_scenes {stage} {
   set report_dir $::layout_dir/reports
   report_checks -path_delay max -scenes func_slow -group_path_count 20 -format full_clock_expanded \
     -fields {slew capacitance fanout} > $report_dir/${stage}_setup.rpt
-  report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 20 \
+  report_checks -path_delay min -scenes [hold_scenes] -group_path_count 20 \
     -format full_clock_expanded > $report_dir/${stage}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.rpt
 
   set lines {}
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
+  foreach scene [all_flow_scenes] {
     lappend lines [format "%-10s setup wns (ns) %7.3f   hold wns (ns) %7.3f" $scene \
       [worst_slack_at $scene max] [worst_slack_at $scene min]]
   }
@@ -59,7 +86,7 @@ foreach corner {slow fast} {
 proc load_scenes {stage} {
   global cell_corner
   read_db $::layout_dir/$stage.odb
-  foreach mode {func shift} {
+  foreach mode $::flow_modes {
     set_mode $mode
     foreach corner {slow fast} {
       define_scene ${mode}_$corner -mode $mode -liberty $cell_corner($corner)
@@ -102,7 +129,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # global_route refuses to end with, and with timing nearly met. A
   # failed stage leaves only a DEF to look at.
   set setup_worst [worst_slack_at func_slow max]
-  set hold_worst  [tcl::mathfunc::min [worst_slack_at func_fast min] [worst_slack_at shift_fast min]]
+  set hold_worst  [tcl::mathfunc::min {*}[lmap scene [hold_scenes] {worst_slack_at $scene min}]]
   if {$setup_worst < -0.05 || $hold_worst < -0.02} {
     write_def $layout_dir/5_1_grt_failed.def
     error [format "timing at global route: setup %.3f ns, hold %.3f ns" $setup_worst $hold_worst]
