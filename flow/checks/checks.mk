@@ -37,6 +37,11 @@ HOLD_CASE     ?=
 # most, run 13)
 PAIR_HOLD_MARGIN ?= 0.15
 
+# The cells' Liberty of the flat check: kit (the kit's, which the flow
+# reads) or signoff (the revision that the sign-off command reads)
+FLAT_LIBRARY  ?= kit
+FLAT_CELL_LIB_DIR = $(if $(filter signoff,$(FLAT_LIBRARY)),$(FLOW_HOME)/platforms/ihp-sg13g2/lib,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib)
+
 # Set to 1 to extract both levels here when the sign-off parasitics are
 # older than the final layouts
 FLAT_EXTRACT  ?=
@@ -46,7 +51,8 @@ CHECK_ENV = PDK_ROOT=$(PDK_ROOT) THREADS=$(CHECK_THREADS) STA=$(STA) OPENROAD=$(
             TOP_FINAL_DEF=$(TOP_DIR)/$(FINAL_FOLDER)/holbeach_rdc.def PAIR_FINAL_DEF=$(PAIR_DIR)/$(FINAL_FOLDER)/rdc_pair.def \
             PAIR_LEF=$(PAIR_DIR)/$(FINAL_VIEWS)/rdc_pair.lef \
             TOP_SPEF_DIR=$(TOP_SIGNOFF)/parasitics PAIR_SPEF_DIR=$(PAIR_SIGNOFF)/parasitics \
-            FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) FLAT_EXTRACT=$(FLAT_EXTRACT) FLOW_HOME=$(FLOW_HOME)
+            FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) FLAT_EXTRACT=$(FLAT_EXTRACT) FLOW_HOME=$(FLOW_HOME) \
+            FLAT_CELL_LIB_DIR=$(FLAT_CELL_LIB_DIR)
 
 STA_CHECK = $(STA) -threads $(CHECK_THREADS) -no_splash -exit
 
@@ -54,9 +60,12 @@ STA_CHECK = $(STA) -threads $(CHECK_THREADS) -no_splash -exit
 # targets
 # ------------------------------------------------------------
 .PHONY: check-sdc-136 check-sdc-136-bad
+.PHONY: check-flat-signoff-library
 .PHONY: own-checks check-resets check-flat-timing check-clocks-flat check-hierarchy-hold check-views check-flat-capture-bad check-shift-ports check-shift-ports-bad
 
-own-checks: check-resets check-flat-timing check-clocks-flat check-hierarchy-hold check-shift-ports
+# The 160 MHz grade is timed flat with both cell library revisions.
+own-checks: check-resets check-flat-timing check-clocks-flat check-hierarchy-hold check-shift-ports \
+            $(if $(GRADE),check-flat-signoff-library)
 
 check-resets:
 	@mkdir -p $(CHECKS_DIR)/resets
@@ -67,10 +76,16 @@ check-resets:
 # Each mode and corner is a session of its own, timing and utilization
 FLAT_MODES ?= func shift capture
 
+FLAT_DIR ?= $(CHECKS_DIR)/flat$(if $(filter signoff,$(FLAT_LIBRARY)),_signoff_library)
+
 check-flat-timing:
-	@mkdir -p $(CHECKS_DIR)/flat
-	@$(CHECK_ENV) CHECK_DIR=$(CHECKS_DIR)/flat FLAT_CASE=$(FLAT_CASE) FLAT_CHECKS="timing utilization" \
+	@mkdir -p $(FLAT_DIR)
+	@$(CHECK_ENV) CHECK_DIR=$(FLAT_DIR) FLAT_CASE=$(FLAT_CASE) FLAT_CHECKS="timing utilization" \
 	  FLAT_MODES="$(FLAT_MODES)" $(STA_CHECK) $(FLOW_DIR)/checks/flat_timing.tcl
+
+# The flat check with the cells' Liberty that the sign-off command reads
+check-flat-signoff-library:
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_LIBRARY=signoff
 
 # The capture check's bad input: the layouts of release 1.0, before the
 # capture ECO, with their own sign-off parasitics. This target passes
@@ -192,7 +207,7 @@ antenna-top:
 # The LEF against the layout's DEF, and the Liberty views against flat
 # timing of both levels at the slow and fast corners. VIEWS_LEF and
 # VIEWS_FAST_LIB can name a bad input in place of the hand-off's.
-HANDOFF_DIR    ?= $(BUILD)/handoff
+HANDOFF_DIR    ?= $(GRADE_DIR)/handoff
 VIEWS_LEF      ?=
 VIEWS_FAST_LIB ?=
 VIEWS_DIR      ?= $(CHECKS_DIR)/views

@@ -6,6 +6,10 @@
 # inputs
 # ------------------------------------------------------------
 set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The cells' Liberty: the kit's, or another revision's folder (the one
+# that the sign-off command reads) where FLAT_CELL_LIB_DIR names it.
+set cell_lib_dir [expr {[info exists ::env(FLAT_CELL_LIB_DIR)] && $::env(FLAT_CELL_LIB_DIR) ne "" ? \
+                   $::env(FLAT_CELL_LIB_DIR) : "$kit_dir/sg13g2_stdcell/lib"}]
 set report_dir   $::env(CHECK_DIR)
 set top_netlist  $::env(TOP_FINAL_NETLIST)
 set pair_netlist $::env(PAIR_FINAL_NETLIST)
@@ -82,17 +86,18 @@ proc endpoint_checks {pins delay} {
 
 proc time_session {mode corner parts} {
   global kit_dir report_dir top_netlist pair_netlist top_spef_dir pair_spef_dir
-  global case_file mode_sdc corner_name sram_corner sram_name
+  global case_file mode_sdc corner_name sram_corner sram_name cell_lib_dir
   set name ${mode}_$corner
   set top_spef  $top_spef_dir/$corner_name($corner).spef
   set pair_spef $pair_spef_dir/$corner_name($corner).spef
-  foreach file [list $top_netlist $pair_netlist $mode_sdc($mode) $top_spef $pair_spef] {
+  set cell_lib $cell_lib_dir/sg13g2_stdcell_$corner_name($corner).lib
+  foreach file [list $top_netlist $pair_netlist $mode_sdc($mode) $top_spef $pair_spef $cell_lib] {
     if {![file readable $file]} {
       error "missing $file"
     }
   }
 
-  read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name($corner).lib
+  read_liberty $cell_lib
   read_liberty $kit_dir/sg13g2_sram/lib/${sram_name}_$sram_corner($corner).lib
   read_verilog $pair_netlist
   read_verilog $top_netlist
@@ -576,5 +581,5 @@ if {[llength $broken]} {
   puts "flat timing: FAIL  [llength $broken] findings, reports in $report_dir"
   exit 1
 }
-puts "flat timing: PASS  [join $checks {, }] in [llength $sessions] sessions, parasitics from $::env(TOP_SPEF_DIR) and $::env(PAIR_SPEF_DIR)"
+puts "flat timing: PASS  [join $checks {, }] in [llength $sessions] sessions, parasitics from $::env(TOP_SPEF_DIR) and $::env(PAIR_SPEF_DIR), cells from $cell_lib_dir"
 exit 0
