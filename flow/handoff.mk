@@ -2,7 +2,7 @@
 # handoff.mk   hand-off views of rdc_pair and holbeach_rdc
 # ------------------------------------------------------------
 
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(GRADE_DIR)/handoff
 
 # ------------------------------------------------------------
 # contents
@@ -27,8 +27,36 @@ $(2)/capture/$(1).shift.sdc:$(1).shift.sdc:shift:8_capture \
 $(2)/capture/$(1).capture.sdc:$(1).capture.sdc:capture:8_capture
 endef
 
+# The 160 MHz grade's files are those of its last repair stage, 7_eco,
+# which times all three modes, with the views written from it.
+define grade_handoff_entries
+$(2)/eco/$(1).gds:$(1).gds:-:8_gds \
+$(2)/views/$(1).lef:$(1).lef:-:8_views_lef \
+$(2)/views/$(1)_slow.lib:$(1)_slow.lib:slow:8_views_slow \
+$(2)/views/$(1)_typ.lib:$(1)_typ.lib:typ:8_views_typ \
+$(2)/views/$(1)_fast.lib:$(1)_fast.lib:fast:8_views_fast \
+$(2)/eco/$(1).v:$(1).v:-:7_eco \
+$(2)/eco/$(1).pg.v:$(1).pg.v:-:7_eco \
+$(2)/parasitics/7_eco_slow.spef:$(1)_slow_rcmax.spef:slow/rcmax:7_eco_parasitics \
+$(2)/parasitics/7_eco_fast.spef:$(1)_fast_rcmin.spef:fast/rcmin:7_eco_parasitics \
+$(2)/eco/$(1).func.sdc:$(1).func.sdc:func:7_eco \
+$(2)/eco/$(1).shift.sdc:$(1).shift.sdc:shift:7_eco \
+$(2)/eco/$(1).capture.sdc:$(1).capture.sdc:capture:7_eco
+endef
+
+ifeq ($(GRADE),s160)
+PAIR_HANDOFF = $(call grade_handoff_entries,rdc_pair,$(PAIR_DIR))
+TOP_HANDOFF  = $(call grade_handoff_entries,holbeach_rdc,$(TOP_DIR))
+PAIR_HANDOFF_FILES = $(PAIR_DIR)/eco/rdc_pair.gds $(PAIR_ECO_FILES) $(PAIR_ROUTED_VIEWS) \
+                     $(PAIR_DIR)/parasitics/7_eco_slow.spef $(PAIR_DIR)/parasitics/7_eco_fast.spef
+TOP_HANDOFF_FILES  = $(TOP_DIR)/eco/holbeach_rdc.gds $(TOP_ECO_FILES) $(TOP_ROUTED_VIEWS) \
+                     $(TOP_DIR)/parasitics/7_eco_slow.spef $(TOP_DIR)/parasitics/7_eco_fast.spef
+else
 PAIR_HANDOFF = $(call handoff_entries,rdc_pair,$(PAIR_DIR))
 TOP_HANDOFF  = $(call handoff_entries,holbeach_rdc,$(TOP_DIR))
+PAIR_HANDOFF_FILES = $(PAIR_CAPTURE)/rdc_pair.gds $(PAIR_CAPTURE_FILES) $(PAIR_CAPTURE_VIEW_FILES)
+TOP_HANDOFF_FILES  = $(TOP_CAPTURE)/holbeach_rdc.gds $(TOP_CAPTURE_FILES) $(TOP_CAPTURE_VIEW_FILES)
+endif
 
 # The folder is written afresh, then its manifest from what was copied.
 # $(call handoff_level,FOLDER,ENTRIES)
@@ -50,10 +78,10 @@ endef
 # ------------------------------------------------------------
 # folders
 # ------------------------------------------------------------
-$(HANDOFF_DIR)/rdc_pair/manifest.txt: $(PAIR_CAPTURE)/rdc_pair.gds $(PAIR_CAPTURE_FILES) $(PAIR_CAPTURE_VIEW_FILES)
+$(HANDOFF_DIR)/rdc_pair/manifest.txt: $(PAIR_HANDOFF_FILES)
 	$(call handoff_level,$(@D),$(PAIR_HANDOFF))
 
-$(HANDOFF_DIR)/holbeach_rdc/manifest.txt: $(TOP_CAPTURE)/holbeach_rdc.gds $(TOP_CAPTURE_FILES) $(TOP_CAPTURE_VIEW_FILES)
+$(HANDOFF_DIR)/holbeach_rdc/manifest.txt: $(TOP_HANDOFF_FILES)
 	$(call handoff_level,$(@D),$(TOP_HANDOFF))
 
 .PHONY: handoff handoff-pair handoff-top

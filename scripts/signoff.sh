@@ -5,10 +5,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# GRADE chooses the speed grade: empty for the 136 MHz grade, s160 for
+# the 160 MHz grade. SIGNOFF_FLAGS is handed to each sign-off run, such
+# as --release or --record.
 BUILD=build
-LOGS=$BUILD/release
+GRADE=${GRADE:-}
+export GRADE
+LOGS=$BUILD/${GRADE:+$GRADE/}release
 mkdir -p "$LOGS"
 JOBS=${SIGNOFF_JOBS:-8}
+FLAGS=${SIGNOFF_FLAGS:-}
 
 passed=0
 failed=0
@@ -31,32 +37,49 @@ step() {
 # ------------------------------------------------------------
 # Partition, then top
 # ------------------------------------------------------------
-# Release 1.0 is rebuilt as it was, with its ECO stage on each routed
-# level. Release 1.1's capture ECO then runs on each level's released
-# database, and its output is signed off with the ECO configuration.
-step build-rdc_pair         make synth-pair route-pair picture-pair-final
-step eco-rdc_pair           make eco-pair gds-pair views-pair
-step capture-rdc_pair       make capture-pair
-step signoff-rdc_pair_eco   signoff run signoff/rdc_pair_eco.toml -j "$JOBS"
-step build-holbeach_rdc     make synth-top route-top picture-top-final
-step eco-holbeach_rdc       make eco-top gds-top views-top
-step capture-holbeach_rdc   make capture-top
-step signoff-holbeach_rdc_eco signoff run signoff/holbeach_rdc_eco.toml -j "$JOBS"
+if [ "$GRADE" = s160 ]; then
+  # The 160 MHz grade: each level's last repair stage times every mode
+  # at both corners, and its output is signed off; no capture ECO.
+  step build-rdc_pair            make synth-pair route-pair picture-pair-final
+  step eco-rdc_pair              make eco-pair gds-pair views-pair
+  step signoff-rdc_pair_s160     signoff run signoff/rdc_pair_s160.toml -j "$JOBS" $FLAGS
+  step build-holbeach_rdc        make synth-top route-top picture-top-final
+  step eco-holbeach_rdc          make eco-top gds-top views-top
+  step signoff-holbeach_rdc_s160 signoff run signoff/holbeach_rdc_s160.toml -j "$JOBS" $FLAGS
 
-# ------------------------------------------------------------
-# The project's own checks
-# ------------------------------------------------------------
-step scan-shift           make scan-shift-pair scan-shift-top
-step xreset               make xreset
-step floorplan            make check-floorplan
-step own-checks           make own-checks
+  step scan-shift           make scan-shift-pair scan-shift-top
+  step xreset               make xreset
+  step floorplan            make check-floorplan
+  step own-checks           make own-checks
+  step antenna              make -j 2 antenna ANTENNA_THREADS=2
+else
+  # Release 1.0 is rebuilt as it was, with its ECO stage on each routed
+  # level. Release 1.1's capture ECO then runs on each level's released
+  # database, and its output is signed off with the ECO configuration.
+  step build-rdc_pair         make synth-pair route-pair picture-pair-final
+  step eco-rdc_pair           make eco-pair gds-pair views-pair
+  step capture-rdc_pair       make capture-pair
+  step signoff-rdc_pair_eco   signoff run signoff/rdc_pair_eco.toml -j "$JOBS" $FLAGS
+  step build-holbeach_rdc     make synth-top route-top picture-top-final
+  step eco-holbeach_rdc       make eco-top gds-top views-top
+  step capture-holbeach_rdc   make capture-top
+  step signoff-holbeach_rdc_eco signoff run signoff/holbeach_rdc_eco.toml -j "$JOBS" $FLAGS
 
-# The capture check must fail on release 1.0's layouts, extracted here
-step capture-bad          make check-flat-capture-bad FLAT_EXTRACT=1
+  # ------------------------------------------------------------
+  # The project's own checks
+  # ------------------------------------------------------------
+  step scan-shift           make scan-shift-pair scan-shift-top
+  step xreset               make xreset
+  step floorplan            make check-floorplan
+  step own-checks           make own-checks
 
-# The two levels run side by side, each deck on two threads, and the top
-# alone takes near ten minutes; no time limit is set.
-step antenna              make -j 2 antenna ANTENNA_THREADS=2
+  # The capture check must fail on release 1.0's layouts, extracted here
+  step capture-bad          make check-flat-capture-bad FLAT_EXTRACT=1
+
+  # The two levels run side by side, each deck on two threads, and the top
+  # alone takes near ten minutes; no time limit is set.
+  step antenna              make -j 2 antenna ANTENNA_THREADS=2
+fi
 
 # ------------------------------------------------------------
 # Hand-off views and their check
