@@ -239,3 +239,108 @@ so it says nothing about whether release 1.1's layouts meet 6.25 ns.
 Coverage, mutants and the deliberate faults were not run at 6.25 ns. The
 formatter and ring periods were changed only in the runs of section 5, not
 through the sign-off command, whose design files keep 7.518 and 40 ns.
+
+7 Configurations of this run
+============================
+
+Release 1.3 removed ``tests/clocks`` and its four make targets, since the
+160 MHz grade's own configurations (``signoff/rdc_pair_s160.toml`` and
+``signoff/holbeach_rdc_s160.toml``) now apply the 6.25 ns period, and CI
+runs their lock, design and bench checks in place of these. The files of
+this run are kept here as they were at commit 896d872. The two design
+files, ``tests/clocks/rdc_pair_160mhz.json`` and
+``tests/clocks/holbeach_rdc_160mhz.json``, were ``designs/rdc_pair.json``
+and ``designs/holbeach_rdc.json`` with ``period_ns`` and ``target_ns`` of
+the sample clocks (``clk_smp``, ``clk_smp0`` to ``3``) at 6.25 in place of
+7.35, and are equal to the grade's ``designs/rdc_pair_s160.json`` and
+``designs/holbeach_rdc_s160.json``. The configurations were as follows.
+
+``tests/clocks/rdc_pair_160mhz.toml``::
+
+    # ------------------------------------------------------------
+    # rdc_pair_160mhz.toml   rdc_pair bench and gates at 6.25 ns
+    # ------------------------------------------------------------
+    # For the design, bench and gatesim checks only. The timing limits
+    # stay those of the locked file, at 7.35 ns, and are not judged here.
+
+    include = ["signoff/rdc_pair.limits.toml", "signoff/rdc_pair.common.toml"]
+    name    = "rdc_pair_160mhz"
+    design  = "tests/clocks/rdc_pair_160mhz.json"
+
+    [[macro]]
+    name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+    # release 1.1's netlists and layout
+    [files]
+    synth = "build/rdc_pair/synth/rdc_pair.v"
+    def   = "build/rdc_pair/capture/rdc_pair.def"
+    gds   = "build/rdc_pair/capture/rdc_pair.gds"
+
+    # ------------------------------------------------------------
+    # Modes
+    # ------------------------------------------------------------
+
+    [[mode]]
+    name = "func"
+    sdc  = ["constraints/rdc_pair.func.sdc"]
+
+    [[mode]]
+    name = "shift"
+    sdc  = ["constraints/rdc_pair.shift.sdc"]
+
+``tests/clocks/holbeach_rdc_160mhz.toml``::
+
+    # ------------------------------------------------------------
+    # holbeach_rdc_160mhz.toml   holbeach_rdc bench and gates at 6.25 ns
+    # ------------------------------------------------------------
+    # For the design, bench and gatesim checks only. The timing limits
+    # stay those of the locked file, at 7.35 ns, and are not judged here.
+
+    include = ["signoff/holbeach_rdc.limits.toml", "signoff/holbeach_rdc.common.toml"]
+    name    = "holbeach_rdc_160mhz"
+    design  = "tests/clocks/holbeach_rdc_160mhz.json"
+
+    [[macro]]
+    name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+    # release 1.1's partition, with the report of its own run at 6.25 ns
+    [[macro]]
+    name   = "rdc_pair"
+    lef    = "build/rdc_pair/views_capture/rdc_pair.lef"
+    gds    = "build/rdc_pair/capture/rdc_pair.gds"
+    lib    = { slow = "build/rdc_pair/views_capture/rdc_pair_slow.lib", typical = "build/rdc_pair/views_capture/rdc_pair_typ.lib", fast = "build/rdc_pair/views_capture/rdc_pair_fast.lib" }
+    report = "build/tests/clocks/rdc_pair/report.json"
+
+    [platform]
+    lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+           "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+    # release 1.1's netlists and layout
+    [files]
+    synth = "build/holbeach_rdc/synth/holbeach_rdc.v"
+    def   = "build/holbeach_rdc/capture/holbeach_rdc.def"
+    gds   = "build/holbeach_rdc/capture/holbeach_rdc.gds"
+
+    # ------------------------------------------------------------
+    # Modes
+    # ------------------------------------------------------------
+
+    [[mode]]
+    name = "func"
+    sdc  = ["constraints/holbeach_rdc.func.sdc"]
+
+    [[mode]]
+    name = "shift"
+    sdc  = ["constraints/holbeach_rdc.shift.sdc"]
+
+``make bench-clocks-pair`` and ``make bench-clocks-top`` ran ``signoff
+run`` on these with ``--only design,bench`` (``CLOCKS_CHECKS``) and
+``--out build/tests/clocks/LEVEL``. The bad inputs
+(``make bench-clocks-pair-bad`` and ``make bench-clocks-top-bad``) took
+``tb/holbeach_rdc_tb.sv``, ``tb/rdc_tb_pkg.sv`` and
+``model/rdc_track_model.sv`` from 343cc9a by ``git show`` into
+``build/tests/clocks/release_1_1``, copied each design file there with
+its ``tb/`` and ``model/`` paths pointed at those copies, and each
+configuration with its ``design`` pointed at that copy, ran ``signoff run
+--only design,bench`` on it, and passed only where the run failed and its
+``report.json`` held a failed ``clock/clk_smp`` item (section 4).

@@ -79,12 +79,23 @@ step early-holbeach_rdc    signoff_step $LOGS/early-holbeach_rdc \
      signoff/holbeach_rdc_eco.toml --early $BUILD/holbeach_rdc/synth/holbeach_rdc.v --out $BUILD/ci/signoff_early_holbeach_rdc
 
 # ------------------------------------------------------------
-# Testbench at 6.25 ns sample clocks
+# The 160 MHz grade
 # ------------------------------------------------------------
-# The bench check must see the period applied, and must fail with the
-# testbench of release 1.1, which fixed its periods.
-step bench-clocks          make bench-clocks-pair bench-clocks-top
-step bench-clocks-bad      make bench-clocks-pair-bad bench-clocks-top-bad
+# Its configurations run the bench at 6.25 ns sample clocks, which the
+# bench check must see applied; the partition is synthesized for the
+# grade and placed through the first global placement, whose stitched
+# database its early check reads.
+step grade-bench-rdc_pair     signoff_step $LOGS/grade-bench-rdc_pair \
+     signoff/rdc_pair_s160.toml --only lock,design,bench -j 4 --out $BUILD/ci/signoff_grade_rdc_pair
+step grade-bench-holbeach_rdc signoff_step $LOGS/grade-bench-holbeach_rdc \
+     signoff/holbeach_rdc_s160.toml --only lock,design,bench -j 4 --out $BUILD/ci/signoff_grade_holbeach_rdc
+step grade-place-rdc_pair     make ci-place GRADE=s160
+step grade-early-rdc_pair     signoff_step $LOGS/grade-early-rdc_pair \
+     signoff/rdc_pair_s160.toml --early $BUILD/s160/rdc_pair/3_2_scan_stitch.def --out $BUILD/ci/signoff_grade_early_rdc_pair
+
+# The 136 MHz grade's constraints, as the timer writes them back, equal
+# release 1.2's, and the 160 MHz grade's reading of them differs.
+step sdc-136               make check-sdc-136 check-sdc-136-bad
 
 # ------------------------------------------------------------
 # Documents
