@@ -187,3 +187,51 @@ classes-top: $(TOP_DIR)/$(CLASS_STAGE).odb $(CLASS_TCL)
 	@$(TOP_ENV) STAGE=$(CLASS_STAGE) $(PNR_RUN) scripts/placement_classes.tcl \
 	  > $(TOP_DIR)/logs/classes_$(CLASS_STAGE).log 2>&1 || { tail -20 $(TOP_DIR)/logs/classes_$(CLASS_STAGE).log; exit 1; }
 	@grep '^placement classes:' $(TOP_DIR)/logs/classes_$(CLASS_STAGE).log
+
+# ------------------------------------------------------------
+# the last repair stage on a database that already meets timing
+# ------------------------------------------------------------
+# The stage is run again, in a copy of the level's folder, from its own
+# output (7_eco with its parasitics), where every mode meets setup and
+# hold at both corners. It must repair nothing and write its DEF and
+# netlists unchanged, and its constraints unchanged but for the register
+# that each port delay takes as reference, which the mean clock arrival
+# picks from the parasitics read (those of 6_final the first time). PASS_HOLD_MARGIN makes the
+# bad input: a hold margin that the database does not meet, so that the
+# stage repairs and the comparison fails.
+PASS_HOLD_MARGIN ?= 0.0
+PASS_FILES        = .def .v .pg.v .func.sdc .shift.sdc .capture.sdc
+
+# $(call eco_pass_through,LEVEL,LEVEL_DIR,ENV,SCRIPTS)
+define eco_pass_through
+	@rm -rf $(2)_pass && mkdir -p $(2)_pass/parasitics $(2)_pass/logs
+	@cp $(2)/7_eco.odb $(2)_pass/7_eco.odb
+	@for corner in slow fast; do cp $(2)/parasitics/7_eco_$$corner.spef $(2)_pass/parasitics/; done
+	@$(3) LAYOUT_DIR=$(2)_pass ECO_DIR=$(2)_pass/eco ECO_START=7_eco ECO_START_DEF=$(2)/eco/$(1).def \
+	  ECO_START_SPEF=$(2)_pass/parasitics/7_eco ECO_HOLD_MARGIN=$(PASS_HOLD_MARGIN) \
+	  $(PNR_RUN) $(4)/eco.tcl > $(2)_pass/logs/7_eco.log 2>&1 || \
+	  { tail -5 $(2)_pass/logs/7_eco.log; echo "eco pass-through $(1): FAIL  the stage stopped"; exit 1; }
+	@grep '^eco:' $(2)_pass/logs/7_eco.log
+	@for suffix in $(PASS_FILES); do \
+	  case $$suffix in \
+	    *.sdc) diff <(sed -E 's/-reference_pin \[get_pins \{[^}]*\}\]/-reference_pin REF/' $(2)/eco/$(1)$$suffix) \
+	                <(sed -E 's/-reference_pin \[get_pins \{[^}]*\}\]/-reference_pin REF/' $(2)_pass/eco/$(1)$$suffix) \
+	             > /dev/null ;; \
+	    *) cmp -s $(2)/eco/$(1)$$suffix $(2)_pass/eco/$(1)$$suffix ;; \
+	  esac || { echo "eco pass-through $(1): FAIL  $(1)$$suffix differs from the stage's first output"; exit 1; }; \
+	done
+	@echo "eco pass-through $(1): PASS  nothing repaired; $(PASS_FILES) written unchanged, the constraints but for the registers that port delays take as reference ($$(diff $(2)/eco/$(1).func.sdc $(2)_pass/eco/$(1).func.sdc | grep -c '^>') func lines name another)"
+endef
+
+.PHONY: eco-pass-through eco-pass-through-bad
+
+eco-pass-through: $(PAIR_DIR)/7_eco.odb $(TOP_DIR)/7_eco.odb
+	$(call eco_pass_through,rdc_pair,$(PAIR_DIR),$(PAIR_ENV) SHIFT_SDC=$(PAIR_SHIFT_SDC) $(PAIR_GRADE_ENV),$(PAIR_SCRIPTS))
+	$(call eco_pass_through,holbeach_rdc,$(TOP_DIR),$(TOP_ENV) SHIFT_SDC=constraints/holbeach_rdc.shift.sdc $(TOP_GRADE_ENV),$(TOP_SCRIPTS))
+
+eco-pass-through-bad: $(PAIR_DIR)/7_eco.odb
+	@if $(MAKE) --no-print-directory eco-pass-through PASS_HOLD_MARGIN=0.3 > $(PAIR_DIR)_pass_bad.log 2>&1; then \
+	  cat $(PAIR_DIR)_pass_bad.log; echo "eco-pass-through-bad: FAIL  the comparison passed a stage that repaired"; exit 1; \
+	fi
+	@grep -E '^eco|^eco pass-through' $(PAIR_DIR)_pass_bad.log
+	@echo "eco-pass-through-bad: PASS  the comparison fails where the stage repairs"
