@@ -66,7 +66,7 @@ $(TOP_DIR)/6_final.png: $(TOP_FINAL)/holbeach_rdc.def $(TOP_SCRIPTS)/picture.tcl
 	  { tail -20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
 
 # The README's picture, small, from the signed-off layout
-runs/holbeach_rdc_routed.png: $(TOP_ECO)/holbeach_rdc.def $(TOP_SCRIPTS)/picture.tcl $(FLOW_DIR)/common/picture.tcl
+runs/holbeach_rdc$(if $(GRADE),_$(GRADE))_routed.png: $(TOP_ECO)/holbeach_rdc.def $(TOP_SCRIPTS)/picture.tcl $(FLOW_DIR)/common/picture.tcl
 	@echo "layout: $@"
 	@FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  BLOCK_LEFS=$(PAIR_VIEWS)/rdc_pair.lef \
@@ -102,7 +102,7 @@ TOP_ROUTED_VIEWS = $(TOP_VIEWS)/holbeach_rdc.lef $(addprefix $(TOP_VIEWS)/holbea
 
 congestion-top: $(TOP_DIR)/5_1_grt_congestion.png
 
-picture-readme: runs/holbeach_rdc_routed.png
+picture-readme: runs/holbeach_rdc$(if $(GRADE),_$(GRADE))_routed.png
 
 cts-top: $(TOP_DIR)/4_cts.odb
 

@@ -104,14 +104,14 @@ views-pair: $(PAIR_ROUTED_VIEWS)
 picture-pair-final: $(PAIR_DIR)/6_final.png
 
 # A small picture for runs/, from the signed-off layout
-runs/rdc_pair_routed.png: $(PAIR_ECO)/rdc_pair.def $(PAIR_SCRIPTS)/picture.tcl $(FLOW_DIR)/common/picture.tcl
+runs/rdc_pair$(if $(GRADE),_$(GRADE))_routed.png: $(PAIR_ECO)/rdc_pair.def $(PAIR_SCRIPTS)/picture.tcl $(FLOW_DIR)/common/picture.tcl
 	@echo "layout: $@"
 	@FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$< PICTURE=$@ PICTURE_WIDTH=175 QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -no_splash -exit $(PAIR_SCRIPTS)/picture.tcl > $(PAIR_DIR)/logs/picture_runs.log 2>&1 || \
 	  { tail -20 $(PAIR_DIR)/logs/picture_runs.log; exit 1; }
 
 .PHONY: picture-pair-runs
-picture-pair-runs: runs/rdc_pair_routed.png
+picture-pair-runs: runs/rdc_pair$(if $(GRADE),_$(GRADE))_routed.png
 
 # Skew and insertion of each domain on one stage (CLOCK_STAGE)
 CLOCK_STAGE ?= 6_final
