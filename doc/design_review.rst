@@ -8,8 +8,9 @@ Holbeach-RDC Design Review
 
 The plan was reviewed against the requirements before design work, in two
 rounds. Three later findings, R3-1 to R3-3, came from failing runs after RTL
-freeze, and R4-1 to R4-3 from the testbench and channel work of release
-1.2; all are given in the same form. Each finding below was shown with a failing case. The fixes are part
+freeze, R4-1 to R4-3 from the testbench and channel work of release
+1.2, and S160-1 and S160-2 from the review of the plan for the 160 MHz
+grade of release 1.3; all are given in the same form. Each finding below was shown with a failing case. The fixes are part
 of the Read Channel Specification (RCS) and the Interface Specification (IS),
 whose sections are given. The last column names the testbench run or the
 project check that covers each finding. For each major finding in the RTL it
@@ -267,12 +268,14 @@ project, and the run named above it must fail.
        ``+ring_period_ns``) with the old values as defaults, and every
        wait, window and watchdog follows them. A restart is taken from
        the falling edge of ``afe_clk_stop``. No RTL change.
-     - ``make bench-clocks-pair``, ``bench-clocks-top``: the bench check
-       sees 6.25 ns applied; every listed run passes at 6.25 ns on the
-       RTL and on both levels' netlists (run 25)
+     - The bench check sees 6.25 ns applied, and every listed run passes
+       at 6.25 ns on the RTL and on both levels' netlists (run 25, then
+       ``make bench-clocks-pair`` and ``bench-clocks-top``); since
+       release 1.3 the 160 MHz grade's configurations apply the period,
+       in CI and at sign-off (run 32)
 
-       Bad input: ``make bench-clocks-pair-bad``, ``bench-clocks-top-bad``
-       with release 1.1's testbench, which fail on the sample clock
+       Bad input: release 1.1's testbench failed the bench check on the
+       sample clock (run 25, whose record keeps those targets)
    * - R4-2
      - The datasheet gave no converter offset. The interpolator rows sum
        to 64 at p = 0 and to 50 at p = 16, and nothing removes DC, so an
@@ -306,6 +309,48 @@ project, and the run named above it must fail.
        missing SPEF
 
        No fault, a finding of the timing data
+   * - S160-1
+     - The plan's last repair stage set up only ``func`` and ``shift`` and
+       judged hold at the fast corner, so a capture-mode miss like
+       release 1.0's (-0.240 ns fast, -0.085 ns slow) or a slow-corner
+       hold miss would pass through it to sign-off; and where the flow
+       met capture hold, the capture ECO stage stopped with nothing below
+       its margin and wrote no views, GDS or SPEF. In the grade's first
+       top layout the stage opened on a slow-corner shift miss of
+       -0.080 ns (run 31).
+     - major
+     - In the 160 MHz grade the clock tree, global route and last repair
+       stage (7_eco) time ``func``, ``shift`` and ``capture``, the last
+       at both corners in every mode; it repairs only what misses and
+       passes the database through unchanged where nothing does. The
+       grade's views and sign-off configurations read its outputs, and
+       the capture ECO stage of release 1.1 is not run for the grade
+       (RCS 14.4).
+     - Slack in every mode at both corners in the sign-off of
+       ``rdc_pair_s160`` and ``holbeach_rdc_s160`` (run 32);
+       ``make eco-pass-through GRADE=s160`` runs the stage on its own
+       output, which meets hold, and it repairs nothing and writes its
+       DEF and netlists unchanged (run 31)
+
+       Bad input: ``make eco-pass-through-bad`` with a hold margin the
+       database does not meet; the stage repairs and the comparison fails
+   * - S160-2
+     - The partition view's minimum period is the period less the flow's
+       slack with the kit's library (7.35 - 1.183 = 6.167 ns in release
+       1.1), while sign-off reads the platform's, up to 0.24 ns kinder. A
+       partition left at -0.10 ns in the flow could pass its own
+       sign-off and still give the top a minimum period over 6.25 ns.
+     - minor
+     - The grade's partition is closed when its flow setup slack with the
+       kit's library, from which its views are written, is at least zero,
+       so that the view's minimum period is at most 6.25 ns; the top is
+       timed against that view (RCS 14.4). Both libraries' figures are
+       recorded.
+     - The partition's flow closing report and the view's minimum period
+       in the top's sign-off timing (runs 31 and 32); the flat check with
+       both libraries (run 32)
+
+       No fault, a closing rule of the flow
 
 ---------------------
 2  Mutant survivors
