@@ -27,6 +27,28 @@ proc worst_hold {arguments} {
     "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"]
 }
 
+# The worst hold path through a pin with what depends on the session's
+# port references: the arrival at its start where it starts at a port of
+# the top (the port's reference register plus its input delay), and its
+# required time where it ends at one.
+proc pin_hold {arguments} {
+  set paths [find_timing_paths {*}$arguments -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return -
+  }
+  set path [lindex $paths 0]
+  set points [get_property $path points]
+  set first [lindex $points 0]
+  set slack [get_property $path slack]
+  set start_port [[get_property $first pin] is_top_level_port]
+  set end_port [[get_property $path endpoint] is_top_level_port]
+  # hold slack is the arrival at the end less the required time
+  set required [expr {[get_property [lindex $points end] arrival] - $slack}]
+  return [list [format %.4f $slack] \
+    [expr {$start_port ? [format %.4f [get_property $first arrival]] : "-"}] \
+    [expr {$end_port ? [format %.4f $required] : "-"}]]
+}
+
 proc hold_session {mode style} {
   global kit_dir report_dir top_netlist pair_netlist pair_view top_spef pair_spef mode_sdc case_file
   foreach file [list $top_netlist $pair_netlist $pair_view $top_spef $pair_spef $mode_sdc($mode)] {
@@ -81,14 +103,14 @@ proc hold_session {mode style} {
   set edges {}
   foreach pin $inputs {
     if {$style eq "views"} {
-      set slack [lindex [worst_hold [list -to $pin]] 0]
+      set hold [pin_hold [list -to $pin]]
     } else {
-      set slack [lindex [worst_hold [list -through $pin]] 0]
+      set hold [pin_hold [list -through $pin]]
     }
-    lappend edges [get_full_name $pin] $slack
+    lappend edges [get_full_name $pin] $hold
   }
   foreach pin $outputs {
-    lappend edges [get_full_name $pin] [lindex [worst_hold [list -through $pin]] 0]
+    lappend edges [get_full_name $pin] [pin_hold [list -through $pin]]
   }
   set result [list mode $mode style $style edges $edges]
 
@@ -158,7 +180,14 @@ foreach mode {func shift} {
 # ------------------------------------------------------------
 # At every partition pin flat hold must be met, and flat may fall short
 # of the views by no more than the margin that an integrator keeps when
-# timing the top from the views alone.
+# timing the top from the views alone. Port delays count from the mean
+# clock arrival at the registers, and that mean differs between the two
+# sessions, since the views hide the partitions' registers. A path that
+# starts at a port of the top is therefore compared less the difference
+# of its start's arrival, and one that ends at a port less the difference
+# of its required time, so that the difference is the views' own: on the
+# 160 MHz grade's layouts the references alone moved paths to the top's
+# ports by up to 0.157 ns (run 32). Flat hold itself is judged as timed.
 set failures $broken
 puts "Hold at the fast corner at the partition pins (ns), from the partition views and flat:"
 puts [format "%-6s %6s %6s %8s %8s %9s   %s" mode pins unseen views flat flat-views "pin of the largest difference"]
@@ -172,10 +201,12 @@ foreach mode {func shift} {
   set worst_difference ""
   set worst_view ""
   set worst_flat ""
-  foreach {pin flat_slack} [dict get $results(${mode}_flat) edges] {
-    if {$flat_slack eq "-"} {
+  set references 0
+  foreach {pin flat_hold} [dict get $results(${mode}_flat) edges] {
+    if {$flat_hold eq "-"} {
       continue
     }
+    lassign $flat_hold flat_slack flat_start flat_required
     if {$worst_flat eq "" || $flat_slack < $worst_flat} {
       set worst_flat $flat_slack
     }
@@ -186,10 +217,19 @@ foreach mode {func shift} {
       lappend unseen $pin
       continue
     }
+    lassign $view_slack($pin) views_slack views_start views_required
     incr compared
-    set difference [expr {$flat_slack - $view_slack($pin)}]
-    if {$worst_view eq "" || $view_slack($pin) < $worst_view} {
-      set worst_view $view_slack($pin)
+    set difference [expr {$flat_slack - $views_slack}]
+    if {$flat_start ne "-" && $views_start ne "-"} {
+      set difference [expr {$difference - ($flat_start - $views_start)}]
+      incr references
+    }
+    if {$flat_required ne "-" && $views_required ne "-"} {
+      set difference [expr {$difference + ($flat_required - $views_required)}]
+      incr references
+    }
+    if {$worst_view eq "" || $views_slack < $worst_view} {
+      set worst_view $views_slack
     }
     if {$worst_difference eq "" || $difference < $worst_difference} {
       set worst_difference $difference
@@ -207,6 +247,7 @@ foreach mode {func shift} {
   }
   puts [format "%-6s %6d %6d %8.3f %8.3f %+9.3f   %s" $mode $compared [llength $unseen] $worst_view $worst_flat \
     $worst_difference $worst_pin]
+  puts "       port references taken out at $references path ends"
   set unseen_names [lsort -unique [lmap pin $unseen {regsub {^u_pair\d/} $pin {}}]]
   if {[llength $unseen_names]} {
     puts "       checked flat only (no hold arc in the views): [join $unseen_names { }]"
