@@ -505,16 +505,20 @@ mode, where the six clocks are asynchronous.
 ----------------------------------
 
 The top was laid out and timed against the partitions' Liberty views,
-which give each pin's hold as one figure. At the sample inputs of a
-partition the views read hold up to 0.138 ns better than flat timing
-(run 18, ``u_pair3/afe_sample[10]``), since the capture registers sit
-behind the partition's clock tree. Timed from the views alone, the top
-must therefore keep 0.15 ns of hold at the partition pins. The top does
-not keep it in shift mode at every pin, so its hold is judged flat. The
-own check ``check-hierarchy-hold`` times every partition pin at the fast
-corner in both modes with the views and flat, and fails if flat hold is
-missed at a pin or if flat falls more than 0.15 ns below the views. In
-run 18 flat hold at the pins was +0.162 ns (func) and +0.176 ns (shift).
+which give each pin's hold as one figure. The own check
+``check-hierarchy-hold`` times every partition pin at the fast corner in
+both modes with the views and flat, and fails if flat hold is missed at a
+pin or if flat falls more than 0.15 ns below the views. Port delays count
+from the mean clock arrival at the registers, and that mean differs
+between the two timings, since the views hide the partitions' registers;
+the check takes that difference out of paths that start or end at a port
+of the top (run 32). So compared, the views read hold at most 0.007 ns
+better than flat timing on release 1.1's layouts and 0.014 ns on the
+160 MHz grade's (run 32). The earlier figure of up to 0.138 ns at the
+sample inputs (runs 13 to 22) was that difference of references, not of
+the views. Flat hold at the pins is +0.162 ns (func) and +0.176 ns
+(shift) on release 1.1's layouts. The views give no hold arc at
+``quiesce``, which is timed flat.
 
 9.3 Derates and views
 ---------------------
@@ -555,16 +559,18 @@ slack reads 0.03 to 0.24 ns lower at each level and flat (run 27), so the
 chip should time the block with the kit's library, as the views were
 made.
 
-The hand-off views and constraints are those of the 7.35 ns sample
-clock. Run 27 timed the released layouts with the sample clocks at
+The hand-off views and constraints of the 136 MHz grade are those of the
+7.35 ns sample clock; the 160 MHz grade has views and constraints of its
+own (section 14). Run 27 timed the 136 MHz grade's layouts with the sample clocks at
 6.25 ns, setup uncertainty 0.188 ns and every other constraint as
 released, at the slow corner: no endpoint fails, and flat setup slack is
 +0.207 ns with the kit's library. The partition's view carries a minimum
 period of 6.167 ns on ``clk_smp``, taken from its internal setup slack at
-7.35 ns. A chip that runs the sample clocks faster than 7.35 ns must time
-the block flat at its own period (``scripts/sample_clock_sdc.tcl`` writes
-such constraints from the released ones), since no release has been
-signed off there and run 27 timed only setup at the slow corner.
+7.35 ns. A chip that runs the 136 MHz grade's sample clocks faster than
+7.35 ns must time the block flat at its own period
+(``scripts/sample_clock_sdc.tcl`` writes such constraints from the
+released ones), since run 27 timed only setup at the slow corner; at
+6.25 ns it should take the 160 MHz grade, which is signed off there.
 
 10 Antennas at the edge
 =======================
@@ -948,3 +954,97 @@ of the three modes, with GDS, views and SPEF beside them
 its place and load, and ``8_capture_misses_before.txt`` the endpoints it
 started from. On release 1.0's layouts it added 254 cells in the
 partition and 61 at the top (run 21).
+
+14 The 160 MHz grade
+====================
+
+14.1 What differs
+-----------------
+
+The 160 MHz grade (``s160``, release 1.3) runs the four sample clocks at
+6.25 ns. Its outline, pins, pin order, supplies, partition placements and
+SRAM column are those of the 136 MHz grade, so sections 1 to 3, 5, 7, 8
+and 10 hold for it unchanged. Both levels are laid out again, so its
+netlists, parasitics and views are its own: ``make handoff GRADE=s160``
+writes ``build/s160/handoff/rdc_pair/`` and
+``build/s160/handoff/holbeach_rdc/`` with the files and manifest of
+section 11, taken from the last repair stage, ``7_eco``, which times all
+three modes at both corners (the stage column of the manifest reads
+``7_eco``, ``8_gds`` and ``8_views_*``). The grade has no capture ECO
+stage. Its sign-off configurations are ``signoff/rdc_pair_s160.toml`` and
+``signoff/holbeach_rdc_s160.toml``; both gave SIGNOFF PASS (run 32).
+
+The constraints of both grades are the same files. The functional SDC of
+each level sets the sample period and its setup uncertainty at its head
+from the variable ``GRADE`` (``s160`` for this grade, of the timer's
+session or of its environment). The hand-off SDC of the grade are written
+by the timer with the grade's values in place, so the chip reads them as
+they are.
+
+14.2 Clocks
+-----------
+
+==============  ========  ===========  ==========  ==========  ==========  ==========  ========  ==========
+Port            Period    Setup        Load slow   Insertion   Insertion   Skew        Limit     Limit
+                          uncert.      (fF)        slow        fast        slow        skew      insertion
+==============  ========  ===========  ==========  ==========  ==========  ==========  ========  ==========
+``clk_smp0``    6.25 ns   0.188 ns     64.7        1.941 ns    0.851 ns    0.167 ns    0.7 ns    4.6 ns
+``clk_smp1``    6.25 ns   0.188 ns     91.2        1.997 ns    0.867 ns    0.194 ns    0.7 ns    4.6 ns
+``clk_smp2``    6.25 ns   0.188 ns     35.9        2.337 ns    0.963 ns    0.455 ns    0.7 ns    4.6 ns
+``clk_smp3``    6.25 ns   0.188 ns     18.6        2.352 ns    0.992 ns    0.440 ns    0.7 ns    4.6 ns
+``clk_fmt``     7.518 ns  0.226 ns     23.7        1.353 ns    0.643 ns    0.316 ns    0.7 ns    2.7 ns
+``clk_ring``    40 ns     1.2 ns       19.0        2.148 ns    0.880 ns    0.232 ns    0.7 ns    4.6 ns
+==============  ========  ===========  ==========  ==========  ==========  ==========  ========  ==========
+
+The load is the clock pin's capacitance in the grade's slow view;
+insertion and skew come from the flat clock report of both levels with
+the sign-off parasitics (run 32). Hold uncertainty is 0.05 ns on every
+clock. Shift and capture are as in sections 4.2 and 4.3, with the same
+0.20 ns allowance between the clock ports.
+
+14.3 Port budgets
+-----------------
+
+The port budgets of section 6.1 hold for the grade, counted against its
+clocks: the AFE's 3.3 ns, the formatter port's 3.0 and 3.4 ns, the
+write-data bus's 4.1 ns, the ring's 16 ns and the scan ports' 2.0 ns. The
+bounds inside the block that follow the sample period are one sample
+period: ``rst_n`` 6.25 ns; the Gray pointers and the other crossings
+between ``clk_smp`` k and ``clk_fmt`` or ``clk_ring``, 6.25 ns; ``quiesce``
+3.25 ns in the top and 3.0 ns in the partition. Inside the block an AFE
+sample still has 1.5 ns of top wire and 1.262 ns in the partition
+(specification section 14.2). ``afe_clk_stop`` keeps its bound of one
+``clk_fmt`` period, and the crossings between ``clk_ring`` and
+``clk_fmt`` keep 7.35 ns.
+
+14.4 Power
+----------
+
+The sign-off command's power check, with the activity of the workload
+run of the testbench at the grade's clocks, gives the figures below
+(run 32), beside the 136 MHz grade's (run 22).
+
+=================================  ==============  ==============
+Figure                             136 MHz grade   160 MHz grade
+=================================  ==============  ==============
+One partition, workload            34.4 mW         40.6 mW
+Top, workload, partitions in       161.8 mW        189.0 mW
+Static IR drop, partition          0.075%          0.115%
+Static IR drop, top                0.63%           0.61%
+=================================  ==============  ==============
+
+14.5 Timing and views
+---------------------
+
+The partition of the grade was closed with setup slack of at least zero
+in the flow with the kit's cell library, from which its views are
+written, and its slow view carries a ``clk_smp`` minimum period of
+6.097 ns (run 31). The sign-off command, which reads the platform's cell
+library, gave setup +0.158 ns at the partition and +0.051 ns at the top,
+and hold at least +0.097 ns in every mode at both corners (run 32). Timed
+flat with the kit's library, setup is +0.247 ns and hold +0.097 ns
+(capture, fast corner); with the sign-off command's library +0.500 ns
+and +0.119 ns (run 32). The chip should time the grade with the kit's
+library, as its views were made.
+Section 9 holds for the grade: the views model functional mode, shift and
+capture are timed flat, and ``quiesce`` has no hold arc in the views.

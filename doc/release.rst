@@ -8,19 +8,21 @@ Holbeach-RDC release note
 
 Holbeach-RDC is handed to chip integration as the hard macro
 ``holbeach_rdc``, which holds four placements of the hardened partition
-``rdc_pair`` and eight SRAMs. The current release is 1.2, the commit
-tagged ``v1.2``. Its RTL, constraints and layouts are those
-of release 1.1, commit 343cc9a (tag ``v1.1``), which ``make signoff``
-rebuilt byte for byte from a fresh clone (run 24). Release 1.0 is commit
-a5ea828 (tag ``v1.0``). Sections 3 and 6 keep the notes of the earlier
-releases.
+``rdc_pair`` and eight SRAMs. The current release is 1.3, the commit
+tagged ``v1.3``. It comes in two speed grades built from one checkout:
+the 136 MHz grade, whose RTL and layouts are those of release 1.1, commit
+343cc9a (tag ``v1.1``), and the 160 MHz grade (``s160``), laid out again
+from the same RTL with its sample clocks at 6.25 ns. Release 1.2 is
+commit ee10662 (tag ``v1.2``), release 1.0 commit a5ea828 (tag ``v1.0``).
+Sections 3, 4 and 7 keep the notes of the earlier releases.
 
 1 Contents
 ==========
 
-``make handoff`` builds one folder for each level under
-``build/handoff/`` with a generated manifest. The table lists what each
-folder holds.
+``make handoff`` builds one folder for each level of the 136 MHz grade
+under ``build/handoff/``, and ``make handoff GRADE=s160`` one for each
+level of the 160 MHz grade under ``build/s160/handoff/``, each with a
+generated manifest. The table lists what each folder holds.
 
 ==========================  =================================================
 View                        Corners or modes
@@ -33,7 +35,9 @@ SPEF                        slow with maximum RC, fast with minimum RC
 SDC                         func (six clocks), shift, capture (one test clock a port)
 ==========================  =================================================
 
-The files are those of release 1.1, which release 1.2 keeps: the layouts of release 1.0 after the
+The 160 MHz grade's files come from its last repair stage, which times
+all three modes at both corners (section 2). The 136 MHz grade's files
+are those of release 1.1, which releases 1.2 and 1.3 keep: the layouts of release 1.0 after the
 capture ECO of each level, their views, netlists and parasitics, and the
 constraints of the three modes. Release 1.0's layouts are those of run 18,
 laid out from the RTL of commit a474fcd in the locked outline of 2,570.40
@@ -41,10 +45,82 @@ by 1,606.50 um. The RTL was frozen at commit 5a74903, and the one later
 change is the interpolator's tap table (design review R3-1).
 doc/integration.rst gives the pins, supplies, clocks, resets and budgets.
 
-2 Release 1.2
+2 Release 1.3
 =============
 
 2.1 What changed and why
+------------------------
+
+Release 1.3 adds the 160 MHz grade, ``s160``, a block of its own with the
+same RTL, model and testbench, the same outline, partition placements,
+SRAM column and pins, and its four sample clocks at 6.25 ns (setup
+uncertainty 0.188 ns). Release 1.1's layouts met 6.25 ns in setup at the
+slow corner (run 27), but they were built for 7.35 ns, and hold, the fast
+corner, capture mode, IR drop and power were not timed at the faster
+clock. Both levels are therefore synthesized, placed, clock-tree
+synthesized and routed again for the grade (runs 31 and 32). The
+specification gives the grade in section 14, the integration notes in
+section 14.
+
+- Constraints. The functional SDC of each level sets the sample period
+  and its setup uncertainty in one place, chosen by ``GRADE``, and takes
+  every bound that followed 7.35 ns from it: the Gray pointer and other
+  crossings, ``rst_n`` and ``quiesce`` (3.25 ns at the top, 3.0 ns in the
+  partition). The AFE split stays 3.3 ns outside the block, 1.5 ns of top
+  wire and 1.262 ns in the partition. The 136 MHz grade's constraints, as
+  the timer writes them back, are release 1.2's in all three modes at
+  both levels (``make check-sdc-136``).
+- Flow. ``GRADE=s160`` builds the grade under ``build/s160`` from the same
+  scripts. Its clock tree, global route and last repair stage time
+  ``func``, ``shift`` and ``capture`` together, and the last repair stage
+  times every mode at both corners, repairs only what misses and passes
+  the database through unchanged otherwise (design review S160-1). The
+  capture ECO of release 1.1 is not run for the grade. The partition was
+  closed with setup slack of at least zero in the flow with the kit's
+  library, from which its views are written (S160-2); its view's minimum
+  period on ``clk_smp`` is 6.097 ns. The partition's clock tree keeps the
+  inverter and buffer cells of the 136 MHz grade's tree, and the top reads
+  its constraints after its scenes. The default grade's stages run as
+  released, and ``make signoff`` rebuilt its six final DEFs byte for byte
+  from a fresh clone (run 33).
+- Checks. The flat check reads either cell library revision, and the
+  grade's own checks run it with both. The hierarchy hold check now takes
+  the port references out of its comparison, which showed that the views'
+  hold figures were within 0.014 ns of flat timing, not 0.138 ns (run 32).
+- CI runs the grade's lock, design and bench checks, at 6.25 ns, in
+  place of the copies under ``tests/clocks``, which were removed, and
+  places the grade's partition through its first global placement with
+  its early check.
+
+2.2 Figures
+-----------
+
+The table compares the grades. The 160 MHz grade's figures come from its
+whole sign-off runs and own checks (run 32), the 136 MHz grade's from
+runs 22 and 29.
+
+==================================  =========================  =========================
+Figure                              136 MHz grade              160 MHz grade
+==================================  =========================  =========================
+Sample clock                        7.35 ns                    6.25 ns
+Verdicts, pair and top              PASS, PASS (run 29)        PASS, PASS (run 32)
+Setup, pair / top, slow corner      +1.332 / +1.044 ns         +0.158 / +0.051 ns
+Hold, pair / top, worst mode        +0.099 / +0.034 ns         +0.097 / +0.119 ns
+Flat setup / hold, kit's library    +0.923 / +0.040 ns         +0.247 / +0.097 ns
+Skew, worst domain, flat            0.466 ns                   0.455 ns
+Insertion, sample clocks, flat      2.563 ns                   2.352 ns
+Static IR drop, pair / top          0.075% / 0.63%             0.115% / 0.61%
+Power, pair / top, workload         34.4 / 161.8 mW            40.6 / 189.0 mW
+Cells after synthesis, pair / top   17,427 / 7,552             17,422 / 7,576
+Partition utilization, final        62.3%                      62.3%
+Coverage, mutants, faults           as 160 MHz                 96.1/95.2%, 97.2/95.9%;
+                                                               30/30, 28/30; 4/4, 9/9
+==================================  =========================  =========================
+
+3 Release 1.2
+=============
+
+3.1 What changed and why
 ------------------------
 
 Release 1.2 changes no RTL, constraint or layout. It prepares a faster
@@ -80,7 +156,7 @@ integration notes section 9.5). The top's three surviving mutants are
 proved equivalent on their units by the equivalence checker (run 28,
 design review section 2).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 Both ECO configurations were signed off whole with the new testbench
@@ -99,10 +175,10 @@ Setup at 6.25 ns (run 27)           +0.150 ns                  +0.104 ns, flat +
 Converter offset (run 26)           n/a                        plus or minus 3 codes
 ==================================  =========================  =========================
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 Release 1.0 timed two modes, ``func`` and ``shift``. Scan test also
@@ -133,7 +209,7 @@ The chains do not: timed flat with one test clock per port, no shift path
 runs between two ports' trees (run 21), and the paths behind that statement
 were capture paths. The notes are corrected (sections 4.2, 4.3 and 9.4).
 
-3.2 Frozen figures
+4.2 Frozen figures
 ------------------
 
 Each changed level has its own sign-off configuration with the locked
@@ -153,8 +229,8 @@ Capture hold, fast / slow corner    +0.099 / +0.337 ns   +0.063 / +0.224 ns
 Flat capture hold, fast / slow      flat                 +0.040 / +0.212 ns
 ==================================  ===================  ===================
 
-4 Targets and results
-=====================
+5 Targets and results, 136 MHz grade
+====================================
 
 The main figures of release 1.1 (run 22) are listed below against the
 specification's limits, with release 1.0's (run 18) where they differ.
@@ -187,7 +263,7 @@ change of the taps the same runs gave 726 errors in 235 events, with 2
 bursts and a cycle slip, where a few wrong slicer decisions near half a
 sample pushed the timing loop off its alignment.
 
-5 Known limitations
+6 Known limitations
 ===================
 
 * Capture hold holds with 0.20 ns between any two clock ports at either
@@ -216,7 +292,7 @@ sample pushed the timing loop off its alignment.
 * The testbench's COMMIT run needs sample periods above 5.33 ns at a
   40 ns ring clock (run 25).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit a5ea828 (tag ``v1.0``). Both levels gave SIGNOFF PASS

@@ -1105,12 +1105,13 @@ Reset-domain report        ``make check-resets``           each flop reset by on
 Flat timing                ``make check-flat-timing``      both levels timed together, in all three modes; in shift mode
                                                            the data pins of scan flops are reported apart and judged in
                                                            capture mode; ``make check-flat-capture-bad`` must fail it on
-                                                           the layouts of release 1.0
+                                                           the layouts of release 1.0; ``FLAT_LIBRARY=signoff`` reads the
+                                                           cell library that the sign-off command reads
 Shift between ports        ``make check-shift-ports``      no shift path between two clock ports' trees, flat, one test
                                                            clock per port
 Flat clocks                ``make check-clocks-flat``      skew and insertion of every domain over both levels
 Hierarchy hold             ``make check-hierarchy-hold``   flat hold met at every partition pin, and no more than 0.15 ns
-                                                           below the partition views
+                                                           below the partition views, port references taken out
 Floorplan check            ``make check-floorplan``        pin sides, keep-outs, channels of at most 40 um, west band,
                                                            utilization, scan chains
 Strict antenna deck        ``make antenna``                no marker over the kit's limits, a diode counted only where it
@@ -1118,6 +1119,10 @@ Strict antenna deck        ``make antenna``                no marker over the ki
 Hand-off views             ``make check-views``            the top's LEF against its DEF, its Liberty against flat timing
 Channel figures            ``make channel-figures``        errors, events, bursts, slips, lock and slicer deviation by
                                                            interpolator phase over channel seeds 121 to 240
+Written constraints        ``make check-sdc-136``          the 136 MHz grade's SDC, written back by the timer, equal to
+                                                           release 1.2's in all modes at both levels
+Repair stage pass-through  ``make eco-pass-through``       the last repair stage, run on its own output, repairs nothing
+                                                           and writes its DEF and netlists unchanged
 =========================  ==============================  ==================================================================
 
 -------------
@@ -1150,3 +1155,203 @@ configuration, ``signoff/rdc_pair_eco.toml`` and
 ``signoff/holbeach_rdc_eco.toml``, with the same locked limits, the three
 modes, a frozen table whose start is the released layout, and targets for
 capture hold at both corners and for the cells added.
+
+13.3  Release 1.3
+-----------------
+
+Release 1.3 adds the 160 MHz grade of section 14 and changes no RTL. The
+functional constraints take the sample period and its setup uncertainty
+from ``GRADE``, and every bound that followed 7.35 ns from them; the
+136 MHz grade's constraints, as the timer writes them back, are those of
+release 1.2. The 136 MHz grade's layouts are release 1.1's.
+
+------------------------
+14  Speed grade s160
+------------------------
+
+14.1  Clocks
+------------
+
+The 160 MHz grade, ``s160``, runs the four sample clocks at 6.25 ns and
+keeps everything else of the 136 MHz grade: the RTL of release 1.1
+(``FIR_TAPS`` at 6), the reference model, the testbench, the outline, the
+partition's size and its four placements, the SRAM column and its
+orientation, and the pin sides and pin order. Both levels are
+synthesized, placed, clock-tree synthesized and routed again for the
+faster clock. ``GRADE=s160`` on make's command line chooses it, with its
+files under ``build/s160``; without it make builds the 136 MHz grade as
+released.
+
+=====================  =========  ===============  ==============  ================
+Clock                  Period     Setup uncert.    Hold uncert.    Insertion limit
+=====================  =========  ===============  ==============  ================
+``clk_smp0``..``3``    6.25 ns    0.188 ns (3%)    0.05 ns         4.6 ns
+``clk_fmt``            7.518 ns   0.226 ns         0.05 ns         2.7 ns
+``clk_ring``           40.0 ns    1.2 ns           0.05 ns         4.6 ns
+=====================  =========  ===============  ==============  ================
+
+The setup uncertainty is 3% of the period rounded up to the picosecond,
+as at 7.35 ns (0.221 ns). Skew stays within 0.7 ns in each domain, and the
+static IR drop within 1.5% at each level. ``shift`` and ``capture`` are
+those of section 3, with the 40 ns test clock on every clock port and the
+0.20 ns allowance between the ports of section 3.2. At 6.25 ns the eight
+write sides fill the buffers at 80 M words/s against the formatter port's
+133 M words/s (run 25), so the port still drains them.
+
+The functional constraints of each level set the sample period and its
+setup uncertainty in one place, at their head, from ``GRADE`` (a
+variable of the timer's session or of its environment), and take every
+bound below from them. The shift and capture constraints do not depend
+on the sample period. The 136 MHz grade's constraints, as the timer
+writes them back with ``write_sdc``, are those of release 1.2 in all
+three modes at both levels (``make check-sdc-136``; the same comparison
+fails when the constraints are read in the 160 MHz grade,
+``make check-sdc-136-bad``).
+
+14.2  AFE budget
+----------------
+
+The AFE's own output delay is 3.3 ns at the top's pins, as in the
+136 MHz grade. Inside the block a sample crosses the west band and, for
+partitions 1 to 3, runs on Metal5 over the partitions to its partition's
+pins; ``u_pair3``'s pins lie 1.31 mm from the west edge. The split is
+derived again for 6.25 ns:
+
+=============================================================  ==========
+Item                                                           ns
+=============================================================  ==========
+Period less setup uncertainty                                  6.062
+Converter output delay, at the top's pins                      3.3
+Left for the top's wire and the partition, together            2.762
+Top's wire to the farthest partition                           1.5
+Partition, from its pin to the sample registers                1.262
+=============================================================  ==========
+
+The partition's input budget therefore stays 4.8 ns (3.3 ns and 1.5 ns)
+and keeps 1.262 ns inside, against 2.329 ns at 7.35 ns. The partition's
+path from ``afe_sample`` to ``sample_q`` is an input buffer and a delay
+cell that holds the capture-mode hold at the pin, about 0.35 ns at the
+slow corner, and the sample registers sit behind the track's clock gate,
+later than the mean arrival that the budget counts from. The partition
+meets it with +0.006 ns in the flow's timing and the top carries the
+farthest samples, to ``u_pair3``, within its share (runs 31 and 32).
+
+14.3  Bounds taken from the sample period
+-----------------------------------------
+
+Each bound below was set from one sample period and follows it. Each is a
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``,
+and none is a multicycle or false path inside one clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Bound
+     - 7.35 ns
+     - 6.25 ns
+     - Why it holds, and what tests it
+   * - Gray write pointer, ``clk_smp`` k to ``clk_fmt``
+     - 7.35
+     - 6.25
+     - The pointer moves at most once a sample period and one bit at a time, so with every bit within one sample period of the others the synchronizer sees the old or the new value. The bench compares every word with the model in ``workload``, ``overflow`` and the stop runs.
+   * - Gray read pointer, ``clk_fmt`` to ``clk_smp`` k
+     - 7.35
+     - 6.25
+     - It moves at most once in 7.518 ns; one sample period, the shorter of the two, bounds it.
+   * - Pair reset, closed and overflow levels, discard toggle, ``clk_smp`` k to ``clk_fmt`` or ``clk_ring``
+     - 7.35
+     - 6.25
+     - Levels held for many cycles; the bound keeps each synchronizer's first stage within one cycle of the launch.
+   * - ``quiesce``, top
+     - 4.35
+     - 3.25
+     - One sample period from the stop controller's register to the partition's first synchronizer stage, less the partition's 3.0 ns. ``quiesce`` is a level held from QUIESCE to PARKED; the bench's stop-latency assertion (3 ``clk_fmt`` and 4 ``clk_smp`` cycles at least) and the ``stop_restart`` runs judge it.
+   * - ``quiesce``, partition
+     - 3.0
+     - 3.0
+     - From the pin to the first stage of ``u_quiesce_sync``, which sits at the pin.
+   * - ``rst_n``
+     - 7.35
+     - 6.25
+     - It asserts all six synchronizers within one sample period, and each releases in its own domain. The ``reset`` run checks an access in the first cycle after each domain's reset ends.
+   * - ``clk_ring`` and ``clk_smp``, partition
+     - 7.35
+     - 6.25
+     - Station handshake levels and values held under a synchronized qualifier; one sample period bounds the skew between the bits of a word.
+
+Two bounds do not follow the sample clock and are the same in both
+grades: ``clk_ring`` to and from ``clk_fmt`` (7.35 ns, a little under one
+``clk_fmt`` period) and ``afe_clk_stop`` (7.518 ns, one ``clk_fmt``
+period). The reset fan-out inside a partition is timed as recovery and
+removal against ``clk_smp``: ``rst_smp_n`` keeps its 3.5 ns input budget,
+which leaves 2.562 ns inside the partition at 6.25 ns (3.629 ns at
+7.35 ns). A ``clk_smp`` synchronizer releases 16 running cycles, 100 ns,
+after its raw reset ends.
+
+14.4  Layout and closure
+------------------------
+
+The grade keeps the released floorplan: outline, partition size and
+placements, the SRAM column, keep-outs, channels and every pin where it
+was. No pin moved, since no path of the grade asked for it (run 31).
+Synthesis targets 6.25 ns. Placement, the clock tree and routing are
+timing-driven with the grade's constraints. The partition's clock tree is
+built from the inverters and buffers that the 136 MHz grade's tree used:
+left to itself, the tree builder kept to one buffer family with capture
+mode loaded, which added 0.5 ns of latency and with it the hold that the
+partition's sample pins ask of the top (run 31). No skew was built on
+purpose: the paths that bound the grade, the sample inputs at both
+levels, are held between a setup and a hold check, and skew would move
+both together.
+
+Hold is repaired in the flow, at the clock tree, after global routing and
+in the last repair stage, for ``func``, ``shift`` and ``capture``
+together at the slow and the fast corner, with the 0.20 ns allowance of
+section 3.2 in capture. The last repair stage, ``7_eco``, times all three
+modes at both corners, repairs only what misses, and passes the database
+through unchanged where nothing does (design review S160-1). The grade's
+views, hand-off and sign-off configurations (``signoff/rdc_pair_s160.toml``,
+``signoff/holbeach_rdc_s160.toml``) read its outputs; the capture ECO
+stage of release 1.1 is not run for the grade.
+
+The partition is closed when its setup slack in the flow, with the kit's
+cell library from which its views are written, is at least zero, so that
+its view's minimum period on ``clk_smp`` is at most 6.25 ns; the top is
+then timed against that view (design review S160-2). Both cell library
+revisions are timed flat on the final layouts: the kit's and the one that
+the sign-off command reads.
+
+14.5  Targets and results
+-------------------------
+
+The grade's targets are those of the 136 MHz grade at its clocks. The
+figures below come from the whole sign-off runs of
+``signoff/rdc_pair_s160.toml`` and ``signoff/holbeach_rdc_s160.toml``
+(run 32) and the own checks on the same layouts (run 32), unless another
+run is named.
+
+=====================================  =================  ==========================  ==========================
+Target                                 Limit              ``rdc_pair``                ``holbeach_rdc``
+=====================================  =================  ==========================  ==========================
+Setup, slow corner, 5% OCV             slack >= 0         +0.158 ns                   +0.051 ns
+Hold, fast / slow, func                slack >= 0         +0.097 / +0.327 ns          +0.119 / +0.280 ns
+Hold, fast / slow, shift               slack >= 0         +0.121 / +0.350 ns          +0.119 / +0.280 ns
+Hold, fast / slow, capture             slack >= 0         +0.097 / +0.327 ns          +0.119 / +0.280 ns
+Flat setup / hold, kit's library       slack >= 0         flat                        +0.247 / +0.097 ns
+Flat setup / hold, sign-off library    slack >= 0         flat                        +0.500 / +0.119 ns
+Recovery / removal, flat               slack >= 0         flat                        +0.434 / +0.261 ns
+Skew, worst domain                     0.7 ns             flat                        0.455 ns
+Insertion, sample / ring / fmt         4.6 / 4.6 / 2.7    flat                        2.352 / 2.148 / 1.353 ns
+Static IR drop                         1.5% per level     0.115%                      0.61%
+Utilization, partition (start 58%)     band 55 to 61%     60.1% placed, 62.3% final   n/a
+Plain top channels                     40 um              n/a                         39.84 um
+DRC, LVS, antennas                     clean              clean                       clean
+Cells after synthesis                  33,000 / 20,000    17,422                      7,576
+Throughput                             1,000 words        n/a                         1,000 per 1,000 cycles
+Listed runs, RTL / netlists            every run          16 of 16 / 24 of 24         20 of 20 / 24 of 24
+Coverage, lines / branches             90%                96.1% / 95.2%               97.2% / 95.9%
+Mutants, all / control                 85% / 70%          30 of 30 / 20 of 20         28 of 30 / 19 of 20
+Deliberate faults                      every fault        4 of 4                      9 of 9
+Power at 160 MHz, workload             figure             40.6 mW                     189.0 mW
+=====================================  =================  ==========================  ==========================

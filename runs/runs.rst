@@ -63,6 +63,12 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 29     e2f3c7e   rdc_pair      sign-off PASS   +1.332     0      +0.099    0         0     0.586
 29     eab18c7   holbeach_rdc  sign-off PASS   +1.044     0      +0.034    0         0     4.129
 30     896d872   both          release PASS    as run 29  0      as 29     0         0     as 29
+31     a15aad3   s160 pair     routed, 2 runs  +0.006 e   0      +0.063 e  0         0     0.586
+31     a15aad3   s160 top      routed, 3 runs  +0.001 e   0      +0.015 e  0         0     4.129
+32     3fc4b11   s160 pair     sign-off PASS   +0.158     0      +0.097    0         0     0.586
+32     27c605a   s160 top      sign-off PASS   +0.051     0      +0.119    0         0     4.129
+32     382c20a   s160 flat     flat timing     +0.247     0      +0.097    n/a       n/a   n/a
+33     929d26d   136 both      fresh rebuild   as run 29  0      as 29     0         0     as 29
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
@@ -90,4 +96,10 @@ slow corner, with the kit's cell library (the sign-off command's library
 reads +0.265, +0.138 and +0.450 ns). Run 28 proved the top's three
 surviving mutants equivalent. Run 29 signed off both ECO configurations
 with the new testbench, with every figure equal to run 22's, and run 30
-passed the release bars with them.
+passed the release bars with them. Run 31 laid out the 160 MHz grade (``s160``) at both levels, in two
+tries at the partition and three at the top (flow figures with the kit's
+library, after the last repair stage), and run 32 signed it off whole at
+both levels and ran the own checks on it with both cell library
+revisions; its flat row gives functional setup and capture hold. Run 33
+ran ``make signoff`` for the 136 MHz grade from a fresh clone with the
+scripts of release 1.3.
