@@ -1044,7 +1044,7 @@ library, gave setup +0.158 ns at the partition and +0.051 ns at the top,
 and hold at least +0.097 ns in every mode at both corners (run 32). Timed
 flat with the kit's library, setup is +0.247 ns and hold +0.097 ns
 (capture, fast corner); with the sign-off command's library +0.500 ns
-and +0.119 ns (run 32). The chip should time the grade with the kit's
+and +0.100 ns (shift paths, fast corner) (run 32). The chip should time the grade with the kit's
 library, as its views were made.
 Section 9 holds for the grade: the views model functional mode, shift and
 capture are timed flat, and ``quiesce`` has no hold arc in the views.

@@ -113,8 +113,9 @@ Static IR drop, pair / top          0.075% / 0.63%             0.115% / 0.61%
 Power, pair / top, workload         34.4 / 161.8 mW            40.6 / 189.0 mW
 Cells after synthesis, pair / top   17,427 / 7,552             17,422 / 7,576
 Partition utilization, final        62.3%                      62.3%
-Coverage, mutants, faults           as 160 MHz                 96.1/95.2%, 97.2/95.9%;
-                                                               30/30, 28/30; 4/4, 9/9
+Coverage, pair / top                96.1/95.2%, 97.2/95.9%     96.1/95.2%, 97.2/95.9%
+Mutants, pair / top, all            30 of 30, 28 of 30         30 of 30, 28 of 30
+Deliberate faults, pair / top       4 of 4, 9 of 9             4 of 4, 9 of 9
 ==================================  =========================  =========================
 
 3 Release 1.2

@@ -1339,7 +1339,7 @@ Hold, fast / slow, func                slack >= 0         +0.097 / +0.327 ns    
 Hold, fast / slow, shift               slack >= 0         +0.121 / +0.350 ns          +0.119 / +0.280 ns
 Hold, fast / slow, capture             slack >= 0         +0.097 / +0.327 ns          +0.119 / +0.280 ns
 Flat setup / hold, kit's library       slack >= 0         flat                        +0.247 / +0.097 ns
-Flat setup / hold, sign-off library    slack >= 0         flat                        +0.500 / +0.119 ns
+Flat setup / hold, sign-off library    slack >= 0         flat                        +0.500 / +0.100 ns
 Recovery / removal, flat               slack >= 0         flat                        +0.434 / +0.261 ns
 Skew, worst domain                     0.7 ns             flat                        0.455 ns
 Insertion, sample / ring / fmt         4.6 / 4.6 / 2.7    flat                        2.352 / 2.148 / 1.353 ns

@@ -110,8 +110,9 @@ Utilization of the final layouts, from the flat check: partition 62.3%
 that the partitions and SRAMs leave free.
 
 Both cell library revisions meet at every flat figure. With the sign-off
-command's library (revision 0.1.3) setup reads 0.253 ns better and hold
-0.019 to 0.022 ns better than with the kit's (0.1.4).
+command's library (revision 0.1.3) setup reads 0.253 ns better, and hold
+0.012 to 0.022 ns better in func and capture and the same on the shift
+paths (+0.100 ns), than with the kit's (0.1.4).
 
 On release 1.1's layouts (the 136 MHz grade), ``make check-flat-timing
 FLAT_LIBRARY=signoff`` gave func setup +1.044 ns and hold +0.111 ns,
