@@ -83,6 +83,10 @@ section 14.
   its constraints after its scenes. The default grade's stages run as
   released, and ``make signoff`` rebuilt its six final DEFs byte for byte
   from a fresh clone (run 33).
+- Sign-off. Both configurations of the grade gave SIGNOFF PASS (run 32)
+  and passed the release bars (run 34). From a fresh clone, ``make
+  signoff GRADE=s160`` rebuilt both levels byte for byte, but the sign-off
+  command's ``rtl`` check failed the partition there twice (run 34).
 - Checks. The flat check reads either cell library revision, and the
   grade's own checks run it with both. The hierarchy hold check now takes
   the port references out of its comparison, which showed that the views'
@@ -286,8 +290,11 @@ sample pushed the timing loop off its alignment.
   standard-cell library, which differ by up to 0.24 ns in setup (run 27).
 * The converter must hold its offset within plus or minus 3 codes, since
   the block has no offset loop (run 26).
-* Timing at 160 MHz sample clocks is a study of setup at the slow corner
-  (run 27), not a sign-off at that clock.
+* From a fresh clone, the sign-off command's ``rtl`` check failed the
+  160 MHz grade's partition twice, on the netlist that it passed in the
+  working checkout (run 34); the cause was not found.
+* The 160 MHz grade's setup margins are thin: +0.051 ns at the top and
+  +0.158 ns at the partition by the sign-off command (run 32).
 * DRC density was not checked.
 * The test channel's figures hold for the track's default settings only.
 * The testbench's COMMIT run needs sample periods above 5.33 ns at a

@@ -69,6 +69,8 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 32     27c605a   s160 top      sign-off PASS   +0.051     0      +0.119    0         0     4.129
 32     382c20a   s160 flat     flat timing     +0.247     0      +0.097    n/a       n/a   n/a
 33     929d26d   136 both      fresh rebuild   as run 29  0      as 29     0         0     as 29
+34     7d47ab5   s160 clone    pair rtl FAIL   +0.158     0      +0.097    0         0     0.586
+34     0384d5f   s160 both     release PASS    as run 32  0      as 32     0         0     as 32
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
@@ -102,4 +104,7 @@ library, after the last repair stage), and run 32 signed it off whole at
 both levels and ran the own checks on it with both cell library
 revisions; its flat row gives functional setup and capture hold. Run 33
 ran ``make signoff`` for the 136 MHz grade from a fresh clone with the
-scripts of release 1.3.
+scripts of release 1.3. Run 34 ran it for the 160 MHz grade from a fresh
+clone, where the partition's sign-off failed only its ``rtl`` check, and
+passed the release bars on both levels of the grade in the working
+checkout.
