@@ -56,6 +56,10 @@ second reading pairs fewer registers, was not found; the check's own
 code was not read. This stays open: a fresh clone of the release did not
 give SIGNOFF PASS for the grade's partition, and no project file works
 round it. The 136 MHz grade's fresh clone passed the same check (run 33).
+After the release commit, the check alone (``--only rtl``) was run once
+more in the working checkout with a longer output folder, and passed in
+483 s without the second reading, so the output folder's path is not the
+cause.
 
 2 Release bars
 ==============
