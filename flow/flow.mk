@@ -31,6 +31,9 @@ TOP_GRADE_SDC  := $(if $(GRADE),constraints/holbeach_rdc.capture.sdc)
 PAIR_GRADE_ENV  = $(if $(GRADE),CAPTURE_SDC=$(PAIR_GRADE_SDC))
 TOP_GRADE_ENV   = $(if $(GRADE),CAPTURE_SDC=$(TOP_GRADE_SDC))
 
+SCAN_START    := $(if $(GRADE),1_spares,1_floorplan)
+SPARES_TCL     = $(FLOW_DIR)/common/spares.tcl $(FLOW_DIR)/common/scan.tcl
+
 COMMON_TCL     = $(addprefix $(FLOW_DIR)/common/,setup.tcl tracks.tcl scan.tcl checks.tcl reports.tcl)
 PARASITICS_TCL = $(addprefix $(FLOW_DIR)/common/,parasitics.tcl corners.tcl)
 ECO_TCL        = $(addprefix $(FLOW_DIR)/common/,eco.tcl corners.tcl)
@@ -62,8 +65,13 @@ endef
 $(PAIR_DIR)/1_floorplan.odb: $(PAIR_NETLIST) $(PAIR_SDC) $(PAIR_SCRIPTS)/floorplan.tcl $(COMMON_TCL)
 	$(call run_stage,$(PAIR_ENV),$(PAIR_SCRIPTS)/floorplan.tcl,$(PAIR_DIR)/logs/1_floorplan.log)
 
-$(PAIR_DIR)/2_scan_swap.odb: $(PAIR_DIR)/1_floorplan.odb $(PAIR_SCRIPTS)/scan.tcl
-	$(call run_stage,$(PAIR_ENV) SCAN_STEP=swap,$(PAIR_SCRIPTS)/scan.tcl,$(PAIR_DIR)/logs/2_scan_swap.log)
+# The 160 MHz grade's base layers carry spare cells, added after
+# synthesis and before scan insertion.
+$(PAIR_DIR)/1_spares.odb: $(PAIR_DIR)/1_floorplan.odb $(PAIR_SCRIPTS)/spares.tcl $(SPARES_TCL)
+	$(call run_stage,$(PAIR_ENV),$(PAIR_SCRIPTS)/spares.tcl,$(PAIR_DIR)/logs/1_spares.log)
+
+$(PAIR_DIR)/2_scan_swap.odb: $(PAIR_DIR)/$(SCAN_START).odb $(PAIR_SCRIPTS)/scan.tcl
+	$(call run_stage,$(PAIR_ENV) SCAN_STEP=swap SCAN_START=$(SCAN_START),$(PAIR_SCRIPTS)/scan.tcl,$(PAIR_DIR)/logs/2_scan_swap.log)
 
 $(PAIR_DIR)/2_pdn.odb: $(PAIR_DIR)/2_scan_swap.odb $(PAIR_SCRIPTS)/pdn.tcl
 	$(call run_stage,$(PAIR_ENV),$(PAIR_SCRIPTS)/pdn.tcl,$(PAIR_DIR)/logs/2_pdn.log)
@@ -93,8 +101,11 @@ TOP_BLOCK_VIEWS = $(PAIR_VIEWS)/rdc_pair.lef $(PAIR_VIEWS)/rdc_pair_slow.lib
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_SCRIPTS)/floorplan.tcl $(COMMON_TCL)
 	$(call run_stage,$(TOP_ENV),$(TOP_SCRIPTS)/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log)
 
-$(TOP_DIR)/2_scan_swap.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_SCRIPTS)/scan.tcl
-	$(call run_stage,$(TOP_ENV) SCAN_STEP=swap,$(TOP_SCRIPTS)/scan.tcl,$(TOP_DIR)/logs/2_scan_swap.log)
+$(TOP_DIR)/1_spares.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_SCRIPTS)/spares.tcl $(SPARES_TCL)
+	$(call run_stage,$(TOP_ENV),$(TOP_SCRIPTS)/spares.tcl,$(TOP_DIR)/logs/1_spares.log)
+
+$(TOP_DIR)/2_scan_swap.odb: $(TOP_DIR)/$(SCAN_START).odb $(TOP_SCRIPTS)/scan.tcl
+	$(call run_stage,$(TOP_ENV) SCAN_STEP=swap SCAN_START=$(SCAN_START),$(TOP_SCRIPTS)/scan.tcl,$(TOP_DIR)/logs/2_scan_swap.log)
 
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_scan_swap.odb $(TOP_SCRIPTS)/pdn.tcl
 	$(call run_stage,$(TOP_ENV),$(TOP_SCRIPTS)/pdn.tcl,$(TOP_DIR)/logs/2_pdn.log)
@@ -158,6 +169,32 @@ check-floorplan-pair: $(PAIR_DIR)/$(CHECK_STAGE).odb
 
 check-floorplan-top: $(TOP_DIR)/$(CHECK_STAGE).odb
 	$(call floorplan_check,$(TOP_ENV),$(TOP_DIR))
+
+# The bad input of the spare groups' items: a copy of the partition's
+# placement with tests/cases/spares_pair_broken.tcl applied, on which
+# each of the four items must fail.
+SPARES_BAD_DIR = $(GRADE_DIR)/checks_bad/spares/rdc_pair
+SPARES_BAD_TCL = tests/cases/spares_pair_broken.tcl
+
+.PHONY: check-floorplan-spares-bad
+
+check-floorplan-spares-bad: $(PAIR_DIR)/$(CHECK_STAGE).odb $(SPARES_BAD_TCL)
+	@[ "$(GRADE)" = s160 ] || { echo "check-floorplan-spares-bad: FAIL  only the 160 MHz grade has spare groups (GRADE=s160)"; exit 1; }
+	@rm -rf $(SPARES_BAD_DIR) && mkdir -p $(SPARES_BAD_DIR)/logs
+	@echo 'read_db $(PAIR_DIR)/$(CHECK_STAGE).odb; source $(SPARES_BAD_TCL); write_db $(SPARES_BAD_DIR)/$(CHECK_STAGE).odb' \
+	  > $(SPARES_BAD_DIR)/break.tcl
+	@$(PNR_RUN) $(SPARES_BAD_DIR)/break.tcl > $(SPARES_BAD_DIR)/logs/break.log 2>&1 || \
+	  { tail -5 $(SPARES_BAD_DIR)/logs/break.log; echo "check-floorplan-spares-bad: FAIL  the bad input could not be made"; exit 1; }
+	@if $(PAIR_ENV) LAYOUT_DIR=$(SPARES_BAD_DIR) STAGE=$(CHECK_STAGE) $(PNR_RUN) $(FLOORPLAN_CHECK) \
+	    > $(SPARES_BAD_DIR)/check.log 2>&1; then \
+	  cat $(SPARES_BAD_DIR)/check.log; echo "check-floorplan-spares-bad: FAIL  the check passed broken spare groups"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(SPARES_BAD_DIR)/check.log
+	@for item in "spare groups" "spare group contents" "spare cells fixed" "spare inputs on tie cells" "spare reach"; do \
+	  grep -q "^FAIL  $$item " $(SPARES_BAD_DIR)/check.log || \
+	    { echo "check-floorplan-spares-bad: FAIL  '$$item' did not fail"; exit 1; }; \
+	done
+	@echo "check-floorplan-spares-bad: PASS  each spare item fails on the broken groups"
 
 # Synthesis, floorplan and the first global placement with the design
 # checks, then the chains and the floorplan check of the partition.

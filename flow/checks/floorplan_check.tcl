@@ -333,6 +333,126 @@ if {$design eq "holbeach_rdc"} {
 }
 
 # ------------------------------------------------------------
+# spare cell groups
+# ------------------------------------------------------------
+# The 160 MHz grade carries spare groups (spare_GG_KIND), the 136 MHz
+# grade none. Each group must be whole and fixed, hold its inputs on its
+# own tie cells, and the groups must reach every point of the level's
+# logic area: the partition's core, or the top's east strip and pair
+# block channels, which hold all of its own logic but port buffers.
+array set spare_count_of {rdc_pair 16 holbeach_rdc 8}
+array set spare_reach_of {rdc_pair 190.0 holbeach_rdc 360.0}
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set wanted_groups [expr {$grade eq "s160" ? $spare_count_of($design) : 0}]
+set kinds {a21oi and2 flop inv_0 inv_1 mux2 nand2_0 nand2_1 nor2_0 nor2_1 o21ai or2 tie0 tie1 tie2 tie3 xor2}
+
+array set group_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d\d)_(.+)$} [$inst getName] -> group kind]} {
+    lappend group_cells($group) [list $kind $inst]
+  }
+}
+set groups [lsort [array names group_cells]]
+verdict "spare groups" [expr {[llength $groups] == $wanted_groups}] \
+  "[llength $groups] groups, $wanted_groups wanted[expr {$grade eq "s160" ? "" : " (136 MHz grade)"}]"
+
+if {[llength $groups] > 0} {
+  set broken {}
+  set loose {}
+  set untied {}
+  set centers {}
+  foreach group $groups {
+    set names [lsort [lmap item $group_cells($group) {lindex $item 0}]]
+    if {$names ne $kinds} {
+      lappend broken $group
+    }
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach item $group_cells($group) {
+      lassign $item kind inst
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend loose [$inst getName]
+      }
+      lassign [inst_center $inst] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      if {[string match tie* $kind]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND} ||
+            [$mterm getName] in {CLK RESET_B SCE SCD}} {
+          continue
+        }
+        set driver ""
+        if {[$iterm getNet] ne "NULL"} {
+          foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [[$other getInst] getName]
+            }
+          }
+        }
+        if {![string match "spare_${group}_tie*" $driver]} {
+          lappend untied "[$inst getName]/[$mterm getName]"
+        }
+      }
+    }
+    set count [llength $group_cells($group)]
+    lappend centers [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+  }
+  verdict "spare group contents" [expr {[llength $broken] == 0}] \
+    "[llength $kinds] cells each ($kinds)[expr {[llength $broken] ? ", groups $broken differ" : ""}]"
+  verdict "spare cells fixed" [expr {[llength $loose] == 0}] \
+    "[llength $loose] not fixed[expr {[llength $loose] ? ": [lrange $loose 0 3]" : ""}]"
+  verdict "spare inputs on tie cells" [expr {[llength $untied] == 0}] \
+    "[llength $untied] inputs elsewhere[expr {[llength $untied] ? ": [lrange $untied 0 3]" : ""}]"
+
+  # logic area, on a 5 um grid
+  set areas {}
+  if {$design eq "rdc_pair"} {
+    lappend areas [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  } else {
+    lappend areas [list [expr {[$die xMax] - int(100.0 * $dbu)}] [$core yMin] [$core xMax] [$core yMax]]
+    set spare_srams {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $sram_name} {
+        lappend spare_srams $inst
+      }
+    }
+    set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $spare_srams]
+    for {set i 0} {$i + 1 < [llength $sorted]} {incr i 2} {
+      set below [[lindex $sorted $i] getBBox]
+      set above [[lindex $sorted [expr {$i + 1}]] getBBox]
+      lappend areas [list [$below xMin] [$below yMax] [$below xMax] [$above yMin]]
+    }
+  }
+  set reach [expr {$spare_reach_of($design) * $dbu}]
+  set step [expr {int(5.0 * $dbu)}]
+  set farthest 0.0
+  set far_point {}
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    for {set x $x0} {$x <= $x1} {incr x $step} {
+      for {set y $y0} {$y <= $y1} {incr y $step} {
+        set nearest 1e12
+        foreach center $centers {
+          lassign $center cx cy
+          set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+        }
+        if {$nearest > $farthest} {
+          set farthest $nearest
+          set far_point [list [um $x] [um $y]]
+        }
+      }
+    }
+  }
+  verdict "spare reach" [expr {$farthest <= $reach}] \
+    [format "every point of %d areas within %.1f um of a group (limit %.0f um), farthest at %.1f, %.1f um" \
+      [llength $areas] [um $farthest] $spare_reach_of($design) {*}$far_point]
+}
+
+# ------------------------------------------------------------
 # scan chains
 # ------------------------------------------------------------
 # Each chain is traced from its scan_in port through buffers, scan

@@ -9,9 +9,10 @@ source $::env(FLOW_DIR)/common/scan.tcl
 # swap
 # ------------------------------------------------------------
 # Flops are swapped before the grid is built, since the swap fails on
-# a database that holds it.
+# a database that holds it. The 160 MHz grade starts from the stage
+# that adds the spare cells.
 if {$::env(SCAN_STEP) eq "swap"} {
-  load_stage 1_floorplan
+  load_stage [expr {[info exists ::env(SCAN_START)] ? $::env(SCAN_START) : "1_floorplan"}]
   swap_scan_flops scan_en
   save_stage 2_scan_swap
   exit
