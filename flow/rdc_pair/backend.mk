@@ -42,9 +42,15 @@ $(PAIR_SPEF)/%_slow.spef $(PAIR_SPEF)/%_typ.spef $(PAIR_SPEF)/%_fast.spef: $(PAI
 # Where there are none, the stage writes the final layout unchanged.
 PAIR_ECO_FILES = $(addprefix $(PAIR_ECO)/rdc_pair,.def .v .pg.v .func.sdc .shift.sdc $(if $(GRADE),.capture.sdc))
 
+# The 160 MHz grade's partition repairs setup to a margin: the stage's
+# closing figure read 0.043 ns kinder than its database read afresh,
+# from which the views are written (run 35), and the views' minimum
+# period must stay within 6.25 ns.
+PAIR_ECO_MARGIN = $(if $(GRADE),ECO_SETUP_MARGIN=0.06)
+
 $(PAIR_DIR)/7_eco.odb $(PAIR_ECO_FILES) &: $(PAIR_DIR)/6_final.odb $(PAIR_FINAL)/rdc_pair.def \
     $(PAIR_SPEF)/6_final_slow.spef $(PAIR_SPEF)/6_final_fast.spef $(PAIR_SCRIPTS)/eco.tcl $(ECO_TCL) $(PAIR_GRADE_SDC)
-	$(call run_stage,$(PAIR_MODES_ENV) ECO_DIR=$(PAIR_ECO),$(PAIR_SCRIPTS)/eco.tcl,$(PAIR_DIR)/logs/7_eco.log)
+	$(call run_stage,$(PAIR_MODES_ENV) $(PAIR_ECO_MARGIN) ECO_DIR=$(PAIR_ECO),$(PAIR_SCRIPTS)/eco.tcl,$(PAIR_DIR)/logs/7_eco.log)
 	@grep '^eco:' $(PAIR_DIR)/logs/7_eco.log
 
 # ------------------------------------------------------------
@@ -72,6 +78,61 @@ $(PAIR_VIEWS)/routed_lef.done: $(PAIR_DIR)/7_eco.odb $(PAIR_SCRIPTS)/views.tcl $
 $(PAIR_VIEWS)/routed_%.done: $(PAIR_DIR)/7_eco.odb $(PAIR_SPEF)/7_eco_%.spef $(PAIR_SCRIPTS)/views.tcl
 	$(call run_stage,$(PAIR_ENV) VIEW=lib CORNER=$*,$(PAIR_SCRIPTS)/views.tcl,$(PAIR_DIR)/logs/8_views_$*.log)
 	@touch $@
+
+# ------------------------------------------------------------
+# STATUS[3], a metal-only change of the 160 MHz grade
+# ------------------------------------------------------------
+# The change connects spare cells on the last repair stage's database
+# and is the grade's last stage: nothing repairs after it. Its views are
+# written like the base's, from its own database and parasitics.
+PAIR_STATUS       = $(PAIR_DIR)/status
+PAIR_STATUS_VIEWS = $(PAIR_DIR)/views_status
+PAIR_STATUS_FILES = $(addprefix $(PAIR_STATUS)/rdc_pair,.def .v .pg.v)
+STATUS_REACH     ?= 200
+PAIR_STATUS_ENV   = $(PAIR_MODES_ENV) CAPTURE_SDC=constraints/rdc_pair.capture.sdc STATUS_REACH=$(STATUS_REACH)
+
+$(PAIR_DIR)/9_status.odb $(PAIR_STATUS_FILES) $(addprefix $(PAIR_SPEF)/9_status_,slow.spef typ.spef fast.spef) &: \
+    $(PAIR_DIR)/7_eco.odb $(PAIR_SPEF)/7_eco_slow.spef $(PAIR_SPEF)/7_eco_fast.spef \
+    $(PAIR_SCRIPTS)/status_eco.tcl $(FLOW_DIR)/common/corners.tcl
+	@[ "$(GRADE)" = s160 ] || { echo "status eco: the change is made in the 160 MHz grade alone (GRADE=s160)"; exit 1; }
+	$(call run_stage,$(PAIR_STATUS_ENV) STATUS_DIR=$(PAIR_STATUS),$(PAIR_SCRIPTS)/status_eco.tcl,$(PAIR_DIR)/logs/9_status.log)
+	@grep -E '^status eco: [0-9]|^status eco: (before|after)' $(PAIR_DIR)/logs/9_status.log
+
+$(PAIR_STATUS)/rdc_pair.gds: $(PAIR_STATUS)/rdc_pair.def $(PAIR_SCRIPTS)/gds.py
+	@echo "layout: status/$(notdir $@)"
+	@$(KLAYOUT_PYTHON) $(PAIR_SCRIPTS)/gds.py $< $@ \
+	  > $(PAIR_DIR)/logs/9_status_gds.log 2>&1 || { tail -20 $(PAIR_DIR)/logs/9_status_gds.log; exit 1; }
+
+PAIR_STATUS_VIEW_FILES = $(addprefix $(PAIR_STATUS_VIEWS)/routed_,lef.done slow.done typ.done fast.done)
+PAIR_STATUS_VIEW_ENV   = $(PAIR_ENV) VIEW_STAGE=9_status VIEW_DIR=views_status
+
+$(PAIR_STATUS_VIEWS)/routed_lef.done: $(PAIR_DIR)/9_status.odb $(PAIR_SCRIPTS)/views.tcl $(FLOW_DIR)/common/antenna.tcl
+	$(call run_stage,$(PAIR_STATUS_VIEW_ENV) VIEW=lef,$(PAIR_SCRIPTS)/views.tcl,$(PAIR_DIR)/logs/9_views_lef.log)
+	@touch $@
+
+$(PAIR_STATUS_VIEWS)/routed_%.done: $(PAIR_DIR)/9_status.odb $(PAIR_SPEF)/9_status_%.spef $(PAIR_SCRIPTS)/views.tcl
+	$(call run_stage,$(PAIR_STATUS_VIEW_ENV) VIEW=lib CORNER=$*,$(PAIR_SCRIPTS)/views.tcl,$(PAIR_DIR)/logs/9_views_$*.log)
+	@touch $@
+
+.PHONY: status-pair status-views-pair status-eco-bad
+
+status-pair: $(PAIR_DIR)/9_status.odb $(PAIR_STATUS)/rdc_pair.gds
+
+status-views-pair: $(PAIR_STATUS_VIEW_FILES)
+
+# The bad input: the same stage, in a copy of the folder, with no spare
+# cell within 10 um of the reply register. It must stop and say so.
+status-eco-bad: $(PAIR_DIR)/7_eco.odb
+	@rm -rf $(PAIR_DIR)_status_bad && mkdir -p $(PAIR_DIR)_status_bad/parasitics $(PAIR_DIR)_status_bad/logs
+	@cp $(PAIR_DIR)/7_eco.odb $(PAIR_DIR)_status_bad/
+	@cp $(PAIR_SPEF)/7_eco_slow.spef $(PAIR_SPEF)/7_eco_fast.spef $(PAIR_DIR)_status_bad/parasitics/
+	@if $(PAIR_STATUS_ENV) STATUS_REACH=10 LAYOUT_DIR=$(PAIR_DIR)_status_bad STATUS_DIR=$(PAIR_DIR)_status_bad/status \
+	    $(PNR_RUN) $(PAIR_SCRIPTS)/status_eco.tcl > $(PAIR_DIR)_status_bad/logs/9_status.log 2>&1; then \
+	  echo "status-eco-bad: FAIL  the change was made without spare cells in reach"; exit 1; \
+	fi
+	@grep -m1 'status eco: no spare' $(PAIR_DIR)_status_bad/logs/9_status.log || \
+	  { tail -5 $(PAIR_DIR)_status_bad/logs/9_status.log; echo "status-eco-bad: FAIL  the stage stopped for another reason"; exit 1; }
+	@echo "status-eco-bad: PASS  the change stops where no spare cell is in reach"
 
 # ------------------------------------------------------------
 # picture
