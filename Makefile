@@ -101,6 +101,18 @@ early-top: $(TOP_SYNTH)/holbeach_rdc.v
 # SIGNOFF_SUFFIX= names release 1.0's instead. The 160 MHz grade has no
 # capture ECO: its last repair stage, 7_eco, times every mode at both
 # corners, and its configurations are NAME_s160.
+# CHANGE=status names the grade's STATUS[3] change, which lies inside
+# the partition: the partition's layout and views are the change's, the
+# top's layout stays the base's, and its GDS is merged again.
+CHANGE ?=
+ifeq ($(GRADE)$(CHANGE),s160status)
+PAIR_FINAL_STAGE  ?= 9_status
+PAIR_FINAL_FOLDER ?= status
+TOP_GDS_FOLDER    ?= status
+FINAL_VIEWS       ?= views_status
+SIGNOFF_SUFFIX    ?= _s160_status
+CHECKS_DIR        ?= $(GRADE_DIR)/checks_status
+endif
 ifeq ($(GRADE),s160)
 FINAL_STAGE    ?= 7_eco
 FINAL_FOLDER   ?= eco
@@ -118,6 +130,7 @@ SIGNOFF_SUFFIX ?= _eco
 -include flow/handoff.mk
 -include flow/checks/checks.mk
 -include tests/tests.mk
+-include eco/status.mk
 
 # ------------------------------------------------------------
 # Documents and landing checks

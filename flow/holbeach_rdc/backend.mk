@@ -58,6 +58,21 @@ $(TOP_ECO)/holbeach_rdc.gds: $(TOP_ECO)/holbeach_rdc.def $(TOP_SCRIPTS)/gds.py
 	  --lef $(PAIR_VIEWS)/rdc_pair.lef $(addprefix --gds ,$(PAIR_GDS)) \
 	  > $(TOP_DIR)/logs/8_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/8_gds.log; exit 1; }
 
+# The 160 MHz grade's STATUS[3] change lies inside the partition: the
+# top's base DEF is merged again with the changed partition's GDS.
+TOP_STATUS = $(TOP_DIR)/status
+
+$(TOP_STATUS)/holbeach_rdc.gds: $(TOP_ECO)/holbeach_rdc.def $(PAIR_DIR)/status/rdc_pair.gds \
+    $(PAIR_DIR)/views_status/routed_lef.done $(TOP_SCRIPTS)/gds.py
+	@echo "layout: status/$(notdir $@)"
+	@mkdir -p $(TOP_STATUS)
+	@$(PYTHON_EXE) $(TOP_SCRIPTS)/gds.py --def $< --out $@ \
+	  --lef $(PAIR_DIR)/views_status/rdc_pair.lef --gds $(PAIR_DIR)/status/rdc_pair.gds \
+	  > $(TOP_DIR)/logs/9_status_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/9_status_gds.log; exit 1; }
+
+.PHONY: status-gds-top
+status-gds-top: $(TOP_STATUS)/holbeach_rdc.gds
+
 $(TOP_DIR)/6_final.png: $(TOP_FINAL)/holbeach_rdc.def $(TOP_SCRIPTS)/picture.tcl $(FLOW_DIR)/common/picture.tcl
 	@echo "layout: $(notdir $@)"
 	@FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \

@@ -87,7 +87,7 @@ $(PAIR_VIEWS)/routed_%.done: $(PAIR_DIR)/7_eco.odb $(PAIR_SPEF)/7_eco_%.spef $(P
 # written like the base's, from its own database and parasitics.
 PAIR_STATUS       = $(PAIR_DIR)/status
 PAIR_STATUS_VIEWS = $(PAIR_DIR)/views_status
-PAIR_STATUS_FILES = $(addprefix $(PAIR_STATUS)/rdc_pair,.def .v .pg.v)
+PAIR_STATUS_FILES = $(addprefix $(PAIR_STATUS)/rdc_pair,.def .v .pg.v .func.sdc .shift.sdc .capture.sdc)
 STATUS_REACH     ?= 200
 PAIR_STATUS_ENV   = $(PAIR_MODES_ENV) CAPTURE_SDC=constraints/rdc_pair.capture.sdc STATUS_REACH=$(STATUS_REACH)
 

@@ -5,12 +5,15 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/antenna.tcl
 
-set view_dir  $layout_dir/views
-set final_dir $layout_dir/final
+# VIEW_STAGE and VIEW_DIR name another stage's database and views, such
+# as the 160 MHz grade's metal-only change.
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "7_eco"}]
+set view_dir   $layout_dir/[expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "views"}]
+set final_dir  $layout_dir/final
 file mkdir $view_dir
 
 read_views
-read_db $layout_dir/7_eco.odb
+read_db $layout_dir/$view_stage.odb
 
 # ------------------------------------------------------------
 # LEF
@@ -46,6 +49,6 @@ close $view_sdc
 set ::clock_tree_built 1
 read_sdc $view_sdc_file
 set_propagated_clock [all_clocks]
-read_spef $layout_dir/parasitics/7_eco_$corner.spef
+read_spef $layout_dir/parasitics/${view_stage}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
