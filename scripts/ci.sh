@@ -92,6 +92,13 @@ step grade-bench-holbeach_rdc signoff_step $LOGS/grade-bench-holbeach_rdc \
 step grade-place-rdc_pair     make ci-place GRADE=s160
 step grade-early-rdc_pair     signoff_step $LOGS/grade-early-rdc_pair \
      signoff/rdc_pair_s160.toml --early $BUILD/s160/rdc_pair/3_2_scan_stitch.def --out $BUILD/ci/signoff_grade_early_rdc_pair
+step grade-spares-bad         make check-floorplan-spares-bad GRADE=s160 CHECK_STAGE=3_2_scan_stitch
+
+# STATUS[3]: the change's patches applied to a copy, and its bench on
+# the patched RTL at 6.25 ns
+step status-source            make status-source GRADE=s160
+step status-bench-rdc_pair    signoff_step $LOGS/status-bench-rdc_pair \
+     signoff/rdc_pair_s160_status.toml --only lock,design,bench -j 4 --out $BUILD/ci/signoff_status_rdc_pair
 
 # The 136 MHz grade's constraints, as the timer writes them back, equal
 # release 1.2's, and the 160 MHz grade's reading of them differs.

@@ -8,6 +8,12 @@ cd "$(dirname "$0")/.."
 # GRADE chooses the speed grade: empty for the 136 MHz grade, s160 for
 # the 160 MHz grade. SIGNOFF_FLAGS is handed to each sign-off run, such
 # as --release or --record.
+# The sign-off command's equivalence proofs stall where TERM is unset or
+# dumb and TMPDIR is unset or long, and the partition's rtl check then
+# fails (run 35), so both are set here as in CI.
+export TERM=xterm
+export TMPDIR=/tmp
+
 BUILD=build
 GRADE=${GRADE:-}
 export GRADE
@@ -38,8 +44,9 @@ step() {
 # Partition, then top
 # ------------------------------------------------------------
 if [ "$GRADE" = s160 ]; then
-  # The 160 MHz grade: each level's last repair stage times every mode
-  # at both corners, and its output is signed off; no capture ECO.
+  # The 160 MHz grade: the base layers with spare cells, each level's
+  # last repair stage timing every mode at both corners, then STATUS[3]
+  # as a metal-only change of the partition on the base's spare cells.
   step build-rdc_pair            make synth-pair route-pair picture-pair-final
   step eco-rdc_pair              make eco-pair gds-pair views-pair
   step signoff-rdc_pair_s160     signoff run signoff/rdc_pair_s160.toml -j "$JOBS" $FLAGS
@@ -47,11 +54,20 @@ if [ "$GRADE" = s160 ]; then
   step eco-holbeach_rdc          make eco-top gds-top views-top
   step signoff-holbeach_rdc_s160 signoff run signoff/holbeach_rdc_s160.toml -j "$JOBS" $FLAGS
 
+  step status-rdc_pair           make status-source status-synth-pair status-pair status-views-pair
+  step signoff-rdc_pair_s160_status signoff run signoff/rdc_pair_s160_status.toml -j "$JOBS" $FLAGS
+  step status-holbeach_rdc       make status-gds-top
+  step signoff-holbeach_rdc_s160_status signoff run signoff/holbeach_rdc_s160_status.toml -j "$JOBS" $FLAGS
+
+  # The project's own checks on the base, then on the change
   step scan-shift           make scan-shift-pair scan-shift-top
   step xreset               make xreset
-  step floorplan            make check-floorplan
+  step floorplan            make check-floorplan check-floorplan-spares-bad
   step own-checks           make own-checks
   step antenna              make -j 2 antenna ANTENNA_THREADS=2
+  step status-bad           make status-eco-bad
+  step status-scan-shift    make scan-shift-pair scan-shift-top CHANGE=status
+  step status-own-checks    make own-checks CHANGE=status
 else
   # Release 1.0 is rebuilt as it was, with its ECO stage on each routed
   # level. Release 1.1's capture ECO then runs on each level's released

@@ -8,7 +8,7 @@ SCAN_SCRIPT       := tests/scan/scan_chains.py
 SCAN_TB           := tests/scan/scan_shift_tb.sv
 XRESET_TB         := tests/xreset/xreset_tb.sv
 
-SCAN_PAIR_NETLIST ?= $(GRADE_DIR)/rdc_pair/$(or $(FINAL_STAGE),8_capture).v
+SCAN_PAIR_NETLIST ?= $(GRADE_DIR)/rdc_pair/$(or $(PAIR_FINAL_STAGE),$(FINAL_STAGE),8_capture).v
 SCAN_TOP_NETLIST  ?= $(GRADE_DIR)/holbeach_rdc/$(or $(FINAL_STAGE),8_capture).v
 SCAN_PAIR_LOG     ?= $(GRADE_DIR)/rdc_pair/logs/3_2_scan_stitch.log
 SCAN_TOP_LOG      ?= $(GRADE_DIR)/holbeach_rdc/logs/3_2_scan_stitch.log

@@ -21,6 +21,12 @@ FINAL_STAGE   ?= 8_capture
 FINAL_FOLDER  ?= capture
 FINAL_VIEWS   ?= views_capture
 SIGNOFF_SUFFIX ?= _eco
+
+# The partition's stage and folder, and the top's GDS, may differ from
+# the top's own, as in a change that lies inside the partition.
+PAIR_FINAL_STAGE  ?= $(FINAL_STAGE)
+PAIR_FINAL_FOLDER ?= $(FINAL_FOLDER)
+TOP_GDS_FOLDER    ?= $(FINAL_FOLDER)
 PAIR_SIGNOFF  ?= $(BUILD)/signoff/rdc_pair$(SIGNOFF_SUFFIX)
 TOP_SIGNOFF   ?= $(BUILD)/signoff/holbeach_rdc$(SIGNOFF_SUFFIX)
 FUNC_SDC      ?= constraints/holbeach_rdc.func.sdc
@@ -47,8 +53,8 @@ FLAT_CELL_LIB_DIR = $(if $(filter signoff,$(FLAT_LIBRARY)),$(FLOW_HOME)/platform
 FLAT_EXTRACT  ?=
 
 CHECK_ENV = PDK_ROOT=$(PDK_ROOT) THREADS=$(CHECK_THREADS) STA=$(STA) OPENROAD=$(OPENROAD) \
-            TOP_FINAL_NETLIST=$(TOP_DIR)/$(FINAL_STAGE).v PAIR_FINAL_NETLIST=$(PAIR_DIR)/$(FINAL_STAGE).v \
-            TOP_FINAL_DEF=$(TOP_DIR)/$(FINAL_FOLDER)/holbeach_rdc.def PAIR_FINAL_DEF=$(PAIR_DIR)/$(FINAL_FOLDER)/rdc_pair.def \
+            TOP_FINAL_NETLIST=$(TOP_DIR)/$(FINAL_STAGE).v PAIR_FINAL_NETLIST=$(PAIR_DIR)/$(PAIR_FINAL_STAGE).v \
+            TOP_FINAL_DEF=$(TOP_DIR)/$(FINAL_FOLDER)/holbeach_rdc.def PAIR_FINAL_DEF=$(PAIR_DIR)/$(PAIR_FINAL_FOLDER)/rdc_pair.def \
             PAIR_LEF=$(PAIR_DIR)/$(FINAL_VIEWS)/rdc_pair.lef \
             TOP_SPEF_DIR=$(TOP_SIGNOFF)/parasitics PAIR_SPEF_DIR=$(PAIR_SIGNOFF)/parasitics \
             FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) FLAT_EXTRACT=$(FLAT_EXTRACT) FLOW_HOME=$(FLOW_HOME) \
@@ -137,8 +143,8 @@ ANTENNA_DIR       ?= $(CHECKS_DIR)/antenna
 ANTENNA_THREADS   ?= 2
 KIT_ANTENNA_DECK  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 KIT_REF           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-ANTENNA_PAIR_GDS  ?= $(PAIR_DIR)/$(FINAL_FOLDER)/rdc_pair.gds
-ANTENNA_TOP_GDS   ?= $(TOP_DIR)/$(FINAL_FOLDER)/holbeach_rdc.gds
+ANTENNA_PAIR_GDS  ?= $(PAIR_DIR)/$(PAIR_FINAL_FOLDER)/rdc_pair.gds
+ANTENNA_TOP_GDS   ?= $(TOP_DIR)/$(TOP_GDS_FOLDER)/holbeach_rdc.gds
 
 # The kit's limits stand: a cumulative ratio of 200 on metal and 20 on
 # vias, and no marker of any other rule.
@@ -195,11 +201,11 @@ endef
 antenna: antenna-pair antenna-top
 
 antenna-pair:
-	$(call antenna_check,rdc_pair,$(ANTENNA_PAIR_GDS),$(ANTENNA_DIR),--def $(PAIR_DIR)/$(FINAL_FOLDER)/rdc_pair.def)
+	$(call antenna_check,rdc_pair,$(ANTENNA_PAIR_GDS),$(ANTENNA_DIR),--def $(PAIR_DIR)/$(PAIR_FINAL_FOLDER)/rdc_pair.def)
 
 antenna-top:
 	$(call antenna_check,holbeach_rdc,$(ANTENNA_TOP_GDS),$(ANTENNA_DIR),--def $(TOP_DIR)/$(FINAL_FOLDER)/holbeach_rdc.def \
-	  --lef $(PAIR_DIR)/$(FINAL_VIEWS)/rdc_pair.lef --block rdc_pair=$(PAIR_DIR)/$(FINAL_FOLDER)/rdc_pair.def)
+	  --lef $(PAIR_DIR)/$(FINAL_VIEWS)/rdc_pair.lef --block rdc_pair=$(PAIR_DIR)/$(PAIR_FINAL_FOLDER)/rdc_pair.def)
 
 # ------------------------------------------------------------
 # hand-off views of the top
@@ -255,7 +261,7 @@ STUDY_TOP_SPEF   ?= $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 STUDY_KIT_LIB    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 STUDY_ENV = STA=$(STA) THREADS=$(CHECK_THREADS) STUDY_DIR=$(STUDY_DIR) \
-            PAIR_FINAL_NETLIST=$(PAIR_DIR)/$(FINAL_STAGE).v TOP_FINAL_NETLIST=$(TOP_DIR)/$(FINAL_STAGE).v \
+            PAIR_FINAL_NETLIST=$(PAIR_DIR)/$(PAIR_FINAL_STAGE).v TOP_FINAL_NETLIST=$(TOP_DIR)/$(FINAL_STAGE).v \
             PAIR_SPEF=$(STUDY_PAIR_SPEF) TOP_SPEF=$(STUDY_TOP_SPEF) \
             PAIR_VIEW_SLOW=$(PAIR_DIR)/$(FINAL_VIEWS)/rdc_pair_slow.lib \
             SRAM_LIB_SLOW=$(STUDY_KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
