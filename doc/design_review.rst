@@ -9,8 +9,10 @@ Holbeach-RDC Design Review
 The plan was reviewed against the requirements before design work, in two
 rounds. Three later findings, R3-1 to R3-3, came from failing runs after RTL
 freeze, R4-1 to R4-3 from the testbench and channel work of release
-1.2, and S160-1 and S160-2 from the review of the plan for the 160 MHz
-grade of release 1.3; all are given in the same form. Each finding below was shown with a failing case. The fixes are part
+1.2, S160-1 and S160-2 from the review of the plan for the 160 MHz
+grade of release 1.3, and SP-1 to SP-5 from the review of the plan for
+the grade's spare cells and its metal-only change of release 1.4; all
+are given in the same form. Each finding below was shown with a failing case. The fixes are part
 of the Read Channel Specification (RCS) and the Interface Specification (IS),
 whose sections are given. The last column names the testbench run or the
 project check that covers each finding. For each major finding in the RTL it
@@ -351,6 +353,83 @@ project, and the run named above it must fail.
        both libraries (run 32)
 
        No fault, a closing rule of the flow
+   * - SP-1
+     - With a four-phase handshake, a second COMMIT written while the
+       first one's acknowledge returns low could not raise the request,
+       so STATUS[3] would read 0 while a load is owed. Refuted in its main
+       case from the RTL: the request register is set by an accepted
+       COMMIT and cleared on the freeze edge, and the clock side asks for
+       a load only while no request is open. The merged, refused and
+       stopped cases were undefined.
+     - minor
+     - STATUS[3] is an accepted COMMIT with no load started since; the
+       merged, refused and stopped cases, reset and the first read after
+       each reset are defined (IS 9.1).
+     - Run ``status_commit`` of the patched bench (``eco/status_tb.patch``)
+       on the patched RTL and the change's netlists at 6.25 ns: the bit
+       against STATUS[1] around every load, a second COMMIT, a refused
+       COMMIT, COMMITs during a stop and before the first load, a pair
+       reset with the bit set, the first read after each reset (run 37)
+
+       Bad inputs: the unpatched RTL and five changed stations fail it
+   * - SP-2
+     - A spare flop with D tied low is a constant output whose register
+       has no partner in the RTL, and the used spares' tie cells drive
+       nothing after the change, so the logic and equivalence checks
+       could fail on the spare cells.
+     - major
+     - The configurations list the spare cells by name pattern for each
+       logic item that flags them, with the reason; the spare flops are
+       the only registers that the RTL lacks, and tie cells freed by the
+       change stay (RCS 15.1). In the base's and the change's sign-off no
+       item flagged them, so no entry is listed.
+     - Sign-off of ``rdc_pair_s160`` and ``holbeach_rdc_s160`` on the base
+       (run 36) and of the change's configurations on the changed
+       netlist (run 37)
+
+       No fault, a rule of the configurations
+   * - SP-3
+     - Started from the routed stage, the change would leave out the last
+       repair stage's hold cells, fail the frozen comparison and bring
+       back the capture hold misses; passed through the repair stage
+       again, any miss would add cells and the change would no longer be
+       metal-only.
+     - major
+     - The change reads the last repair stage's database, is the grade's
+       last stage, and nothing repairs after it. The frozen start is the
+       base's signed-off final layout, and the views and both change
+       configurations read the change's output (RCS 15.3).
+     - Sign-off of ``rdc_pair_s160_status`` with frozen ports, pins, pin
+       order, outline, placement, base layers and clock tree, and no cell
+       added, removed, moved or resized (run 37)
+
+       Bad input: ``make status-eco-bad``, no spare cell in reach; the
+       stage stops
+   * - SP-4
+     - Metal fill kept on Metal1 to Metal4 would short new wires or break
+       spacing in a metal change.
+     - minor, not applicable
+     - The block carries no metal fill, which is left to the chip; filler
+       cells are base layers (RCS 15.3).
+     - DRC of the change's GDS in the sign-off of
+       ``rdc_pair_s160_status`` (run 37)
+
+       No fault
+   * - SP-5
+     - A group of twelve gates, two flops and tie cells is about 250 um2,
+       and some 20 groups on a 150 um grid take 1.6% to 1.9% of the
+       partition's cells, about 1.1 points of utilization, which would put
+       the placed partition (60.1% in release 1.3) over its band's 61%.
+     - minor
+     - One flop a group, domains in turn, and 16 groups on a grid of about
+       190 um: 3,222 um2, 0.57% of the core; the top's 8 groups 1,611 um2.
+       The start utilization of 58% stays that of the synthesized logic,
+       with the spare area reported beside it (RCS 15.2).
+     - The floorplan check on the base's placement: utilization 60.7% in
+       the band, 16 and 8 groups, contents, fixing, ties and reach
+       (run 36)
+
+       Bad input: ``make check-floorplan-spares-bad`` fails each spare item
 
 ---------------------
 2  Mutant survivors

@@ -243,7 +243,7 @@ Offset         Name               Access  Reset            Bits
 0x12           LOAD_BIT           RO      0x00             [3:0] position of the marked bit in that word
 0x13           LOAD_SAMPLE_L      RO      0x00             [7:0] index of the marked sample, low byte
 0x14           LOAD_SAMPLE_H      RO      0x00             [7:0] index of the marked sample, high byte
-0x15           STATUS             RO      0x00             [0] configured, [1] load pending, [2] mark in flight
+0x15           STATUS             RO      0x00             [0] configured, [1] load pending, [2] mark in flight, [3] commit pending (9.1)
 0x16           COMMIT             W       none             [0] 1 requests a load of the track's held values, reads 0
 =============  =================  ======  ===============  ==================================================================
 
@@ -252,7 +252,8 @@ track. They become active in the datapath only through a load (section 9).
 STATUS[0] is 1 once a load has completed since the last pair reset. STATUS[1]
 is 1 while the station has frozen the held values for a load. STATUS[2] is 1
 from the load that makes a mark until the marked bit has reached the packer. STATUS[0] and STATUS[2] are
-synchronized levels from ``clk_smp``. STATUS has no commit-pending bit. The
+synchronized levels from ``clk_smp``. STATUS[3] exists in the 160 MHz grade
+from release 1.4 (section 9.1) and reads 0 in the 136 MHz grade. The
 word and sample indexes are 16-bit counts from the start of the track, modulo
 65,536. The LOAD registers change only when a mark completes and only while
 STATUS[0] is 1, so a pair restart never changes them.
@@ -279,8 +280,8 @@ STATUS[2] stays 1 for at least 45 valid outputs, until the marked bit reaches
 the packer. LOAD_WORD, LOAD_BIT and LOAD_SAMPLE are then updated and STATUS[2]
 falls.
 
-Because STATUS has no commit-pending bit, it reads as before the COMMIT until
-the load starts, and STATUS alone cannot show that a load has finished. The
+In the 136 MHz grade STATUS reads as before the COMMIT until the load
+starts, and in neither grade can STATUS alone show that a load has finished. The
 host therefore keeps the last LOAD_SAMPLE it has read and, after the COMMIT,
 polls LOAD_SAMPLE until it differs. Each poll reads both bytes twice and is
 taken only when the two reads agree, because the register may change between
@@ -289,6 +290,56 @@ to the same mark, and STATUS then reads 0x01. A mark whose sample index equals
 the previous one modulo 65,536 does not end the poll, so the host bounds the
 number of polls. A COMMIT written during a stop or before the first load
 makes no mark (section 11).
+
+9.1  Commit pending, 160 MHz grade
+----------------------------------
+
+From release 1.4, STATUS[3] of the 160 MHz grade is 1 while a COMMIT with
+bit 0 = 1 has been accepted and no load has started since. It reads the
+station's request register of the track, on ``clk_ring``, which an
+accepted COMMIT sets and which clears on the ``clk_ring`` edge at which the
+station freezes the held values. That is the edge at which STATUS[1]
+rises, so STATUS[3] falls as STATUS[1] rises and a read never sees a gap
+between them. The bit adds no register. In the 136 MHz grade STATUS[3]
+reads 0.
+
+The value read in each case is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - STATUS[3]
+   * - COMMIT accepted, its load not started
+     - 1
+   * - The load starts (the station freezes the held values)
+     - 0 from that edge, with STATUS[1] = 1
+   * - A second COMMIT before that load starts
+     - Stays 1. Both are served by one load and one mark.
+   * - A COMMIT whose data lands on the edge at which a load freezes
+     - 1 together with STATUS[1] = 1. The COMMIT stays pending, and a second
+       load with its own mark follows.
+   * - A COMMIT refused while a load is open (err = 1)
+     - Unchanged
+   * - A COMMIT during a stop, in RESET or PARKED, or before the first load
+       after a reset release
+     - 1 until the first load after the restart takes it. That load makes no
+       mark and leaves the LOAD registers unchanged.
+   * - Pair reset (stop and restart) with the bit at 1
+     - Stays 1. The request register is on the ring reset, and the first
+       load after the restart clears it.
+   * - ``rst_n``
+     - 0 during the reset and in the first read after its release
+
+With STATUS[3] the host can see that a COMMIT was taken without polling
+LOAD_SAMPLE. A COMMIT that came back with err = 1 was refused and is
+repeated once STATUS[1] of both tracks reads 0. After an accepted COMMIT,
+STATUS[3] = 1 shows that the COMMIT waits for its load, for example during
+a stop. When STATUS[3] reads 0 again, its load has started. The poll of
+LOAD_SAMPLE described above still holds and is still the way to learn that
+the mark has completed, since a load after a restart makes no mark and no
+STATUS bit shows the end of a mark on its own.
 
 -----------
 10  Resets

@@ -1355,3 +1355,132 @@ Mutants, all / control                 85% / 70%          30 of 30 / 20 of 20   
 Deliberate faults                      every fault        4 of 4                      9 of 9
 Power at 160 MHz, workload             figure             40.6 mW                     189.0 mW
 =====================================  =================  ==========================  ==========================
+
+---------------------------------------------------
+15  Spare cells and STATUS[3], grade s160
+---------------------------------------------------
+
+15.1  Spare groups
+------------------
+
+From release 1.4 the 160 MHz grade's base layers carry spare cells, so
+that a function change after tape-out can be made in metal alone. The
+136 MHz grade's layouts are release 1.1's and carry none. The groups are
+added by the layout flow, not by the RTL, in a stage of their own after
+the floorplan and before scan insertion (``flow/rdc_pair/spares.tcl``,
+``flow/holbeach_rdc/spares.tcl``). Each group holds the cells below, in
+two rows about its grid point, placed and fixed before global placement.
+
+==============================  =====  ======================  =============
+Cell                            Count  Kit cell                Inputs tied
+==============================  =====  ======================  =============
+NAND2                           2      ``sg13g2_nand2_1``      4
+NOR2                            2      ``sg13g2_nor2_1``       4
+Inverter                        2      ``sg13g2_inv_1``        2
+AND2                            1      ``sg13g2_and2_1``       2
+OR2                             1      ``sg13g2_or2_1``        2
+MUX2                            1      ``sg13g2_mux2_1``       3
+XOR2                            1      ``sg13g2_xor2_1``       2
+A21OI                           1      ``sg13g2_a21oi_1``      3
+O21AI                           1      ``sg13g2_o21ai_1``      3
+Reset scan flop                 1      ``sg13g2_sdfrbpq_1``    1 (D)
+Tie-low cell                    4      ``sg13g2_tielo``        none
+==============================  =====  ======================  =============
+
+A group is 53.28 um of row, 201.4 um2. Its cells are named
+``spare_GG_KIND`` (``spare_07_nand2_1``). Every gate input and the flop's
+D are held low by the group's own tie cells, eight inputs a tie cell at
+most (the kit's fanout limit), and never straight from a rail. The spare
+gates are marked don't-touch, so that no repair resizes or removes them.
+The flop belongs to a real domain of its region: its clock is that
+domain's clock net, which the tree builder then buffers with the rest,
+its reset the net that the domain's flops take, and the scan stitching
+puts it on that domain's chain. The reset-domain report, scan shift and
+the constraint checks therefore see no exception. The spare flops are the
+only registers that the RTL lacks. No logic or equivalence item of the
+sign-off flagged a spare cell in the base's or the change's runs (36 and
+37), so the configurations list none (design review SP-2).
+
+=================  ======  ====================================  ==================================
+Level              Groups  Placement                             Flop domains
+=================  ======  ====================================  ==================================
+``rdc_pair``       16      2 columns by 8 rows over the core,    ``clk_smp`` and ``clk_ring`` in
+                           187.44 um by 188.53 um apart          turn, as on a chessboard
+``holbeach_rdc``   8       one in the middle of each pair        the pair's ``clk_smp`` k in a
+                           block's logic channel, four down      channel, ``clk_fmt`` and
+                           the east strip                        ``clk_ring`` in turn in the strip
+=================  ======  ====================================  ==================================
+
+Every point of the partition's core lies within 135 um of a group, and
+every point of the top's logic area (the east strip and the four logic
+channels, which hold all of its own logic but port buffers) within
+360 um, the half length of a logic channel. The floorplan check holds
+the placed design to the count of groups per level, their contents, the
+fixed placement, every spare input on a tie cell of its group, and that
+reach (190 um in the partition, 360 um at the top), and fails on a
+placement with a group missing, a cell taken out, a cell loose and an
+input off its tie cell (``make check-floorplan-spares-bad``).
+
+15.2  Area
+----------
+
+The partition's start utilization of 58% is that of the synthesized logic
+(58.7% with every flop at its scan twin's size, run 36). The spare area is
+reported beside it by the floorplan check:
+
+==============================  ==============  ================
+Item                            ``rdc_pair``    ``holbeach_rdc``
+==============================  ==============  ================
+Groups                          16              8
+Spare area                      3,222 um2       1,611 um2
+Share                           0.57% of core   0.6% of its cells
+Placed utilization (55 to 61%)  60.7%           n/a
+Widest plain channel (40 um)    n/a             39.84 um
+==============================  ==============  ================
+
+The placed partition is 0.6 points above release 1.3's 60.1%, within its
+band. The top's groups lie in its logic channels and strip, so the plain
+channels keep their width.
+
+15.3  STATUS[3] as a metal-only change
+--------------------------------------
+
+The first function change after the base is STATUS[3] of each track,
+commit pending (Interface Specification, section 9.1). In the RTL it is
+one line of the station's read mux, which gives the track's existing
+request register as bit 3 of STATUS; no register is added. The RTL and
+testbench changes are patches, ``eco/status_rtl.patch`` and
+``eco/status_tb.patch``, which make applies to a copy
+(``make status-source GRADE=s160``); the checkout's RTL, testbench and
+the scripts that build the base stay as released.
+
+The change is a stage of its own, ``flow/rdc_pair/status_eco.tcl``, on the
+partition's last repair stage's database, and is the grade's last stage:
+nothing repairs after it (design review SP-3). It finds the reply
+register ``u_station.ring_out[3]``, the two request registers, the address,
+slot and read registers and the header bit of ``ring_in`` by query, and
+builds
+
+  ring_out[3] <= old | no header & slot 2 & own read & addr = 0x15 or 0x35 & commit[addr[5]]
+
+from 14 spare cells of the two groups nearest the reply register, at most
+200 um away, in two levels: a MUX2 for the track's request, NOR2, NAND2,
+OR2, AND2 and an inverter for the address and slot decode, and an OR2 into
+the register's D. The tie cells that the used inputs leave stay in place.
+Only the changed nets are routed again, on Metal2 to Metal4 (Metal1 holds
+the cells' pins), with the router's rule and antenna checks clean; a
+metal-only change cannot add a diode or a buffer, so an antenna or timing
+miss stops the stage. Cells, their places, filler cells and the clock tree
+are kept, and the stage stops if any cell changed. Where no spare cell of
+a kind lies within reach it stops with that message
+(``make status-eco-bad``). The block carries no metal fill, which is left
+to the chip, and the filler cells are base layers (SP-4).
+
+The top is not changed. Its base layout is signed off again with the
+changed partition's views, and its GDS is merged again with the changed
+partition's. The change has its own sign-off configurations,
+``signoff/rdc_pair_s160_status.toml`` and
+``signoff/holbeach_rdc_s160_status.toml``, with the grade's locked limits,
+the patched RTL and its synthesis for ``rtl`` and ``equiv``, the patched
+bench, and a frozen table whose start is the base's signed-off final
+layout. The grade's hand-off views are written from the change's layouts.

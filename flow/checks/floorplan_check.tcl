@@ -401,6 +401,15 @@ if {[llength $groups] > 0} {
     set count [llength $group_cells($group)]
     lappend centers [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
   }
+  set spare_area 0.0
+  foreach group $groups {
+    foreach item $group_cells($group) {
+      set master [[lindex $item 1] getMaster]
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  puts [format "INFO  %-28s %.0f um2 in %d groups, %.2f%% of the core, within the utilization above" "spare area" \
+    $spare_area [llength $groups] [expr {100.0 * $spare_area / $core_area}]]
   verdict "spare group contents" [expr {[llength $broken] == 0}] \
     "[llength $kinds] cells each ($kinds)[expr {[llength $broken] ? ", groups $broken differ" : ""}]"
   verdict "spare cells fixed" [expr {[llength $loose] == 0}] \
