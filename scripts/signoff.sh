@@ -56,7 +56,7 @@ if [ "$GRADE" = s160 ]; then
 
   step status-rdc_pair           make status-source status-synth-pair status-pair status-views-pair
   step signoff-rdc_pair_s160_status signoff run signoff/rdc_pair_s160_status.toml -j "$JOBS" $FLAGS
-  step status-holbeach_rdc       make status-gds-top
+  step status-holbeach_rdc       make status-gds-top status-views-top
   step signoff-holbeach_rdc_s160_status signoff run signoff/holbeach_rdc_s160_status.toml -j "$JOBS" $FLAGS
 
   # The project's own checks on the base, then on the change

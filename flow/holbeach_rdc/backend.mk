@@ -70,8 +70,27 @@ $(TOP_STATUS)/holbeach_rdc.gds: $(TOP_ECO)/holbeach_rdc.def $(PAIR_DIR)/status/r
 	  --lef $(PAIR_DIR)/views_status/rdc_pair.lef --gds $(PAIR_DIR)/status/rdc_pair.gds \
 	  > $(TOP_DIR)/logs/9_status_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/9_status_gds.log; exit 1; }
 
-.PHONY: status-gds-top
+# The top's views over the changed partition's views, from the same
+# database and parasitics
+TOP_STATUS_VIEWS = $(TOP_DIR)/views_status
+PAIR_STATUS_VIEW = $(PAIR_DIR)/views_status
+TOP_STATUS_ENV   = $(TOP_ENV) VIEW_DIR=views_status BLOCK_LEFS=$(PAIR_STATUS_VIEW)/rdc_pair.lef \
+                   BLOCK_LIBS_SLOW=$(PAIR_STATUS_VIEW)/rdc_pair_slow.lib BLOCK_LIBS_TYP=$(PAIR_STATUS_VIEW)/rdc_pair_typ.lib \
+                   BLOCK_LIBS_FAST=$(PAIR_STATUS_VIEW)/rdc_pair_fast.lib
+
+$(TOP_STATUS_VIEWS)/holbeach_rdc.lef: $(TOP_DIR)/7_eco.odb $(PAIR_STATUS_VIEW)/routed_lef.done $(TOP_SCRIPTS)/views.tcl
+	$(call run_stage,$(TOP_STATUS_ENV) VIEW=lef,$(TOP_SCRIPTS)/views.tcl,$(TOP_DIR)/logs/9_status_views_lef.log)
+
+$(TOP_STATUS_VIEWS)/holbeach_rdc_%.lib: $(TOP_DIR)/7_eco.odb $(TOP_SPEF)/7_eco_%.spef $(PAIR_STATUS_VIEW)/routed_%.done \
+    $(TOP_SCRIPTS)/views.tcl
+	$(call run_stage,$(TOP_STATUS_ENV) VIEW=lib CORNER=$*,$(TOP_SCRIPTS)/views.tcl,$(TOP_DIR)/logs/9_status_views_$*.log)
+
+TOP_STATUS_VIEW_FILES = $(addprefix $(TOP_STATUS_VIEWS)/holbeach_rdc,.lef _slow.lib _typ.lib _fast.lib)
+
+.PHONY: status-gds-top status-views-top
 status-gds-top: $(TOP_STATUS)/holbeach_rdc.gds
+
+status-views-top: $(TOP_STATUS_VIEW_FILES)
 
 $(TOP_DIR)/6_final.png: $(TOP_FINAL)/holbeach_rdc.def $(TOP_SCRIPTS)/picture.tcl $(FLOW_DIR)/common/picture.tcl
 	@echo "layout: $(notdir $@)"

@@ -5,7 +5,9 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/antenna.tcl
 
-set view_dir $layout_dir/views
+# VIEW_DIR names another folder, as for the views over a changed
+# partition's views.
+set view_dir $layout_dir/[expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "views"}]
 file mkdir $view_dir
 
 read_views
