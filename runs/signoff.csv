@@ -70,16 +70,16 @@ rdc_pair_eco,synth_cells,17427
 rdc_pair_eco,timed_endpoints,22366
 rdc_pair_eco,wire_length_um,597725
 rdc_pair_s160,bench_fmt_words_per_kcycle,1000
-rdc_pair_s160,cell_area_um2,351986
+rdc_pair_s160,cell_area_um2,355982
 rdc_pair_s160,core_area_um2,565402
 rdc_pair_s160,die_area_um2,585694
 rdc_pair_s160,excepted_endpoints,442
 rdc_pair_s160,exceptions,16
-rdc_pair_s160,hold_slack_ns,0.096939
+rdc_pair_s160,hold_slack_ns,0.099351
 rdc_pair_s160,max_delays_ns,9.25
 rdc_pair_s160,period_ns,6.25
-rdc_pair_s160,power_mw,40.6211
-rdc_pair_s160,setup_slack_ns,0.158149
+rdc_pair_s160,power_mw,40.3361
+rdc_pair_s160,setup_slack_ns,0.233393
 rdc_pair_s160,synth_cells,17422
 rdc_pair_s160,timed_endpoints,22366
-rdc_pair_s160,wire_length_um,584395
+rdc_pair_s160,wire_length_um,612441
