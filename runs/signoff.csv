@@ -28,19 +28,19 @@ holbeach_rdc_eco,synth_cells,7552
 holbeach_rdc_eco,timed_endpoints,19916
 holbeach_rdc_eco,wire_length_um,1.61337e+06
 holbeach_rdc_s160,bench_fmt_words_per_kcycle,1000
-holbeach_rdc_s160,cell_area_um2,281285
+holbeach_rdc_s160,cell_area_um2,289498
 holbeach_rdc_s160,core_area_um2,4.10685e+06
 holbeach_rdc_s160,die_area_um2,4.12935e+06
 holbeach_rdc_s160,excepted_endpoints,704
 holbeach_rdc_s160,exceptions,24
-holbeach_rdc_s160,hold_slack_ns,0.119079
+holbeach_rdc_s160,hold_slack_ns,0.013869
 holbeach_rdc_s160,max_delays_ns,24.368
 holbeach_rdc_s160,period_ns,6.25
 holbeach_rdc_s160,power_mw,189.019
-holbeach_rdc_s160,setup_slack_ns,0.051113
+holbeach_rdc_s160,setup_slack_ns,0.086346
 holbeach_rdc_s160,synth_cells,7576
 holbeach_rdc_s160,timed_endpoints,19916
-holbeach_rdc_s160,wire_length_um,1.62806e+06
+holbeach_rdc_s160,wire_length_um,1.65072e+06
 rdc_pair,bench_fmt_words_per_kcycle,1000
 rdc_pair,cell_area_um2,348131
 rdc_pair,core_area_um2,565402
@@ -83,3 +83,16 @@ rdc_pair_s160,setup_slack_ns,0.233393
 rdc_pair_s160,synth_cells,17422
 rdc_pair_s160,timed_endpoints,22366
 rdc_pair_s160,wire_length_um,612441
+rdc_pair_s160_status,bench_fmt_words_per_kcycle,1000
+rdc_pair_s160_status,cell_area_um2,355982
+rdc_pair_s160_status,core_area_um2,565402
+rdc_pair_s160_status,die_area_um2,585694
+rdc_pair_s160_status,excepted_endpoints,442
+rdc_pair_s160_status,exceptions,16
+rdc_pair_s160_status,hold_slack_ns,0.09945
+rdc_pair_s160_status,max_delays_ns,9.25
+rdc_pair_s160_status,period_ns,6.25
+rdc_pair_s160_status,power_mw,40.3386
+rdc_pair_s160_status,setup_slack_ns,0.232957
+rdc_pair_s160_status,synth_cells,17456
+rdc_pair_s160_status,wire_length_um,615606
