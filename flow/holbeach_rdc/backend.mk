@@ -59,10 +59,15 @@ $(TOP_ECO)/holbeach_rdc.gds: $(TOP_ECO)/holbeach_rdc.def $(TOP_SCRIPTS)/gds.py
 	  > $(TOP_DIR)/logs/8_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/8_gds.log; exit 1; }
 
 # The 160 MHz grade's STATUS[3] change lies inside the partition: the
-# top's base DEF is merged again with the changed partition's GDS.
+# top's layout after it is its base DEF, copied, merged again with the
+# changed partition's GDS.
 TOP_STATUS = $(TOP_DIR)/status
 
-$(TOP_STATUS)/holbeach_rdc.gds: $(TOP_ECO)/holbeach_rdc.def $(PAIR_DIR)/status/rdc_pair.gds \
+$(TOP_STATUS)/holbeach_rdc.def: $(TOP_ECO)/holbeach_rdc.def
+	@mkdir -p $(TOP_STATUS)
+	@cp $< $@ && cmp -s $< $@
+
+$(TOP_STATUS)/holbeach_rdc.gds: $(TOP_STATUS)/holbeach_rdc.def $(PAIR_DIR)/status/rdc_pair.gds \
     $(PAIR_DIR)/views_status/routed_lef.done $(TOP_SCRIPTS)/gds.py
 	@echo "layout: status/$(notdir $@)"
 	@mkdir -p $(TOP_STATUS)
