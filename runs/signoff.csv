@@ -36,7 +36,7 @@ holbeach_rdc_s160,exceptions,24
 holbeach_rdc_s160,hold_slack_ns,0.013869
 holbeach_rdc_s160,max_delays_ns,24.368
 holbeach_rdc_s160,period_ns,6.25
-holbeach_rdc_s160,power_mw,189.019
+holbeach_rdc_s160,power_mw,188.373
 holbeach_rdc_s160,setup_slack_ns,0.086346
 holbeach_rdc_s160,synth_cells,7576
 holbeach_rdc_s160,timed_endpoints,19916
