@@ -79,9 +79,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=reset +seed=2",
-      "+test=stop_restart +seed=3",
-      "+test=stop_restart +seed=34",
-      "+test=stop_restart +seed=32",
+      "+test=stop_restart +seed=3,34,32",
       "+test=overflow +seed=4",
       "+test=registers +seed=5",
       "+test=dr1_offsets +seed=6",
