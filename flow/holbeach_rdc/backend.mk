@@ -92,6 +92,12 @@ $(TOP_STATUS_VIEWS)/holbeach_rdc_%.lib: $(TOP_DIR)/7_eco.odb $(TOP_SPEF)/7_eco_%
 
 TOP_STATUS_VIEW_FILES = $(addprefix $(TOP_STATUS_VIEWS)/holbeach_rdc,.lef _slow.lib _typ.lib _fast.lib)
 
+runs/holbeach_rdc_s160_spares.png: $(TOP_STATUS)/holbeach_rdc.def $(PAIR_DIR)/views_status/routed_lef.done \
+    $(FLOW_DIR)/common/spare_map.py
+	@python3 $(FLOW_DIR)/common/spare_map.py --def $< --width 640 --out $@ \
+	  $(addprefix --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/lef/sg13g2_stdcell.lef sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef) \
+	  --lef $(PAIR_DIR)/views_status/rdc_pair.lef
+
 .PHONY: status-gds-top status-views-top
 status-gds-top: $(TOP_STATUS)/holbeach_rdc.gds
 

@@ -171,6 +171,14 @@ runs/rdc_pair$(if $(GRADE),_$(GRADE))_routed.png: $(PAIR_ECO)/rdc_pair.def $(PAI
 	  $(VIEWER) -no_splash -exit $(PAIR_SCRIPTS)/picture.tcl > $(PAIR_DIR)/logs/picture_runs.log 2>&1 || \
 	  { tail -20 $(PAIR_DIR)/logs/picture_runs.log; exit 1; }
 
+# The spare groups marked red and the cells that STATUS[3] uses blue,
+# on the change's layout (made by flow/common/spare_map.py)
+KIT_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+runs/rdc_pair_s160_spares.png: $(PAIR_STATUS)/rdc_pair.def $(FLOW_DIR)/common/spare_map.py
+	@python3 $(FLOW_DIR)/common/spare_map.py --def $< --lef $(KIT_LEF_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  --width 240 --out $@
+
 .PHONY: picture-pair-runs
 picture-pair-runs: runs/rdc_pair$(if $(GRADE),_$(GRADE))_routed.png
 
