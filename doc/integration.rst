@@ -965,14 +965,19 @@ The 160 MHz grade (``s160``, release 1.3) runs the four sample clocks at
 6.25 ns. Its outline, pins, pin order, supplies, partition placements and
 SRAM column are those of the 136 MHz grade, so sections 1 to 3, 5, 7, 8
 and 10 hold for it unchanged. Both levels are laid out again, so its
-netlists, parasitics and views are its own: ``make handoff GRADE=s160``
-writes ``build/s160/handoff/rdc_pair/`` and
-``build/s160/handoff/holbeach_rdc/`` with the files and manifest of
-section 11, taken from the last repair stage, ``7_eco``, which times all
-three modes at both corners (the stage column of the manifest reads
-``7_eco``, ``8_gds`` and ``8_views_*``). The grade has no capture ECO
+netlists, parasitics and views are its own. From release 1.4 its base
+layers carry spare cells and its partition carries STATUS[3] as a
+metal-only change (section 14.6): ``make handoff GRADE=s160`` writes
+``build/s160/handoff/rdc_pair/`` and ``build/s160/handoff/holbeach_rdc/``
+with the files and manifest of section 11, the partition's taken from
+the change's stage, ``9_status``, and the top's from its last repair
+stage, ``7_eco``, with the changed partition merged into its GDS and its
+views written over the changed partition's. The grade has no capture ECO
 stage. Its sign-off configurations are ``signoff/rdc_pair_s160.toml`` and
-``signoff/holbeach_rdc_s160.toml``; both gave SIGNOFF PASS (run 32).
+``signoff/holbeach_rdc_s160.toml`` for the base and
+``signoff/rdc_pair_s160_status.toml`` and
+``signoff/holbeach_rdc_s160_status.toml`` for the change; all four gave
+SIGNOFF PASS with the release bars (runs 36 and 38).
 
 The constraints of both grades are the same files. The functional SDC of
 each level sets the sample period and its setup uncertainty at its head
@@ -988,17 +993,18 @@ they are.
 Port            Period    Setup        Load slow   Insertion   Insertion   Skew        Limit     Limit
                           uncert.      (fF)        slow        fast        slow        skew      insertion
 ==============  ========  ===========  ==========  ==========  ==========  ==========  ========  ==========
-``clk_smp0``    6.25 ns   0.188 ns     64.7        1.941 ns    0.851 ns    0.167 ns    0.7 ns    4.6 ns
-``clk_smp1``    6.25 ns   0.188 ns     91.2        1.997 ns    0.867 ns    0.194 ns    0.7 ns    4.6 ns
-``clk_smp2``    6.25 ns   0.188 ns     35.9        2.337 ns    0.963 ns    0.455 ns    0.7 ns    4.6 ns
-``clk_smp3``    6.25 ns   0.188 ns     18.6        2.352 ns    0.992 ns    0.440 ns    0.7 ns    4.6 ns
-``clk_fmt``     7.518 ns  0.226 ns     23.7        1.353 ns    0.643 ns    0.316 ns    0.7 ns    2.7 ns
-``clk_ring``    40 ns     1.2 ns       19.0        2.148 ns    0.880 ns    0.232 ns    0.7 ns    4.6 ns
+``clk_smp0``    6.25 ns   0.188 ns     72.5        2.254 ns    0.940 ns    0.344 ns    0.7 ns    4.6 ns
+``clk_smp1``    6.25 ns   0.188 ns     102.9       2.218 ns    0.925 ns    0.261 ns    0.7 ns    4.6 ns
+``clk_smp2``    6.25 ns   0.188 ns     18.7        2.454 ns    1.054 ns    0.311 ns    0.7 ns    4.6 ns
+``clk_smp3``    6.25 ns   0.188 ns     18.5        2.574 ns    1.082 ns    0.441 ns    0.7 ns    4.6 ns
+``clk_fmt``     7.518 ns  0.226 ns     22.9        1.406 ns    0.660 ns    0.342 ns    0.7 ns    2.7 ns
+``clk_ring``    40 ns     1.2 ns       19.0        2.497 ns    1.021 ns    0.340 ns    0.7 ns    4.6 ns
 ==============  ========  ===========  ==========  ==========  ==========  ==========  ========  ==========
 
 The load is the clock pin's capacitance in the grade's slow view;
-insertion and skew come from the flat clock report of both levels with
-the sign-off parasitics (run 32). Hold uncertainty is 0.05 ns on every
+insertion and skew come from the flat clock report of both levels of the
+base with the sign-off parasitics (run 36). The change keeps every clock
+tree. Hold uncertainty is 0.05 ns on every
 clock. Shift and capture are as in sections 4.2 and 4.3, with the same
 0.20 ns allowance between the clock ports.
 
@@ -1021,16 +1027,16 @@ sample still has 1.5 ns of top wire and 1.262 ns in the partition
 ----------
 
 The sign-off command's power check, with the activity of the workload
-run of the testbench at the grade's clocks, gives the figures below
-(run 32), beside the 136 MHz grade's (run 22).
+run of the testbench at the grade's clocks, gives the figures below for
+the base (run 36), beside the 136 MHz grade's (run 22).
 
 =================================  ==============  ==============
 Figure                             136 MHz grade   160 MHz grade
 =================================  ==============  ==============
-One partition, workload            34.4 mW         40.6 mW
-Top, workload, partitions in       161.8 mW        189.0 mW
-Static IR drop, partition          0.075%          0.115%
-Static IR drop, top                0.63%           0.61%
+One partition, workload            34.4 mW         40.3 mW
+Top, workload, partitions in       161.8 mW        188.4 mW
+Static IR drop, partition          0.075%          0.133%
+Static IR drop, top                0.63%           0.56%
 =================================  ==============  ==============
 
 14.5 Timing and views
@@ -1039,12 +1045,34 @@ Static IR drop, top                0.63%           0.61%
 The partition of the grade was closed with setup slack of at least zero
 in the flow with the kit's cell library, from which its views are
 written, and its slow view carries a ``clk_smp`` minimum period of
-6.097 ns (run 31). The sign-off command, which reads the platform's cell
-library, gave setup +0.158 ns at the partition and +0.051 ns at the top,
-and hold at least +0.097 ns in every mode at both corners (run 32). Timed
-flat with the kit's library, setup is +0.247 ns and hold +0.097 ns
-(capture, fast corner); with the sign-off command's library +0.500 ns
-and +0.100 ns (shift paths, fast corner) (run 32). The chip should time the grade with the kit's
-library, as its views were made.
+6.162 ns (run 36). The sign-off command, which reads the platform's cell
+library, gave setup +0.233 ns at the partition and +0.086 ns at the top
+(run 36). Hold is at least +0.099 ns in the partition and +0.119 ns at
+the top in ``func`` and ``capture``; in ``shift`` the top's sample inputs
+to ``u_pair2`` hold by +0.014 ns at the fast corner. Timed flat with the
+kit's library, setup is +0.162 ns and hold +0.074 ns (fast corner); with
+the sign-off command's library +0.414 ns and +0.108 ns (run 36). The chip
+should time the grade with the kit's library, as its views were made.
 Section 9 holds for the grade: the views model functional mode, shift and
 capture are timed flat, and ``quiesce`` has no hold arc in the views.
+
+14.6 Spare cells and STATUS[3]
+------------------------------
+
+From release 1.4 the grade's base layers hold 16 spare groups in each
+partition placement and 8 at the top (specification section 15): NAND2,
+NOR2, inverters, AND2, OR2, MUX2, XOR2, A21OI, O21AI and a reset scan
+flop in each, with every input on the group's tie cells. The spare flops
+sit on their domains' clock trees, resets and scan chains, so the chains
+of section 4 are 72 flops longer (15,259 scan flops in all) and the
+reset-domain report has no exception. They are named ``spare_GG_KIND``
+inside each level. The chip needs nothing for them.
+
+STATUS[3] of each track, commit pending (Interface Specification, section
+9.1), is a metal-only change of the partition: 14 spare cells of two
+groups connected and 36 nets rerouted on Metal2 to Metal4, with every
+cell, its place, the filler cells and the clock tree of the base kept.
+The partition's ports, pins and outline are unchanged, so the top's
+layout is the base's and only the partition's GDS, netlist, parasitics
+and views differ. The block carries no metal fill; fill is left to the
+chip. The 136 MHz grade reads STATUS[3] as 0.

@@ -8,13 +8,15 @@ Holbeach-RDC release note
 
 Holbeach-RDC is handed to chip integration as the hard macro
 ``holbeach_rdc``, which holds four placements of the hardened partition
-``rdc_pair`` and eight SRAMs. The current release is 1.3, the commit
-tagged ``v1.3``. It comes in two speed grades built from one checkout:
+``rdc_pair`` and eight SRAMs. The current release is 1.4, the commit
+tagged ``v1.4``. It comes in two speed grades built from one checkout:
 the 136 MHz grade, whose RTL and layouts are those of release 1.1, commit
-343cc9a (tag ``v1.1``), and the 160 MHz grade (``s160``), laid out again
-from the same RTL with its sample clocks at 6.25 ns. Release 1.2 is
-commit ee10662 (tag ``v1.2``), release 1.0 commit a5ea828 (tag ``v1.0``).
-Sections 3, 4 and 7 keep the notes of the earlier releases.
+343cc9a (tag ``v1.1``), and the 160 MHz grade (``s160``), laid out from
+the same RTL with its sample clocks at 6.25 ns, whose base layers carry
+spare cells and whose partition carries STATUS[3] as a metal-only
+change. Release 1.3 is commit 32b7e71 (tag ``v1.3``), release 1.2 commit
+ee10662 (tag ``v1.2``), release 1.0 commit a5ea828 (tag ``v1.0``).
+Sections 3, 4, 5 and 8 keep the notes of the earlier releases.
 
 1 Contents
 ==========
@@ -35,8 +37,9 @@ SPEF                        slow with maximum RC, fast with minimum RC
 SDC                         func (six clocks), shift, capture (one test clock a port)
 ==========================  =================================================
 
-The 160 MHz grade's files come from its last repair stage, which times
-all three modes at both corners (section 2). The 136 MHz grade's files
+The 160 MHz grade's files come from the STATUS[3] change of its
+partition and from its top's last repair stage, which times all three
+modes at both corners (section 2). The 136 MHz grade's files
 are those of release 1.1, which releases 1.2 and 1.3 keep: the layouts of release 1.0 after the
 capture ECO of each level, their views, netlists and parasitics, and the
 constraints of the three modes. Release 1.0's layouts are those of run 18,
@@ -45,10 +48,57 @@ by 1,606.50 um. The RTL was frozen at commit 5a74903, and the one later
 change is the interpolator's tap table (design review R3-1).
 doc/integration.rst gives the pins, supplies, clocks, resets and budgets.
 
-2 Release 1.3
+2 Release 1.4
 =============
 
 2.1 What changed and why
+------------------------
+
+Release 1.4 gives the 160 MHz grade base layers with spare cells, so that
+a function change after the next tape-out can be made in metal alone, and
+makes the first such change, STATUS[3] commit pending, on them. It also
+finds the cause of release 1.3's fresh-clone ``rtl`` failure. The 136 MHz
+grade is unchanged: it gets neither spares nor the new bit.
+
+- Sign-off environment. The sign-off command's solver stalls where
+  ``TERM`` is unset and ``TMPDIR`` is unset or long, and the partition's
+  ``rtl`` check then fails on a good netlist; in fresh clones at two paths
+  it passed wherever ``TERM`` was set (run 35). ``make signoff`` sets both.
+- Spare cells. A stage after the floorplan adds 16 groups in the
+  partition and 8 at the top, fixed, with every input on the group's tie
+  cells and each flop on a real domain's clock, reset and chain
+  (specification section 15). The partition's placed utilization is 60.7%
+  with 3,222 um2 of spares (0.57% of its core), within its band. Both
+  levels were closed and signed off again (run 36). The partition's last
+  repair stage now repairs setup to a 0.06 ns margin, which keeps its
+  view's minimum period at 6.162 ns.
+- STATUS[3]. The RTL change, one line of the station's read mux, and the
+  testbench change are patches in ``eco/`` that make applies to a copy.
+  A stage on the partition's last repair stage's database connects 14
+  spare cells of the two nearest groups and reroutes 36 nets, with no cell
+  added, removed, resized or moved (run 37). The top keeps its layout and
+  is signed off again with the changed partition's views (run 38).
+
+2.2 Figures
+-----------
+
+The grade's figures after the change, with the sign-off command's
+library, beside the base's (runs 36 and 38):
+
+=====================================  ====================  ====================
+Figure                                 Base                  With STATUS[3]
+=====================================  ====================  ====================
+Setup, pair / top                      +0.233 / +0.086 ns    +0.233 / +0.086 ns
+Hold, fast, pair / top                 +0.099 / +0.014 ns    +0.099 / +0.014 ns
+Cells added, removed, resized, moved   n/a                   0, 0, 0, 0
+Nets rerouted                          n/a                   36
+Power at 160 MHz, pair / top           40.3 / 188.4 mW       CHANGE_POWER_NOTE
+=====================================  ====================  ====================
+
+3 Release 1.3
+=============
+
+3.1 What changed and why
 ------------------------
 
 Release 1.3 adds the 160 MHz grade, ``s160``, a block of its own with the
@@ -96,7 +146,7 @@ section 14.
   places the grade's partition through its first global placement with
   its early check.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The table compares the grades. The 160 MHz grade's figures come from its
@@ -122,10 +172,10 @@ Mutants, pair / top, all            30 of 30, 28 of 30         30 of 30, 28 of 3
 Deliberate faults, pair / top       4 of 4, 9 of 9             4 of 4, 9 of 9
 ==================================  =========================  =========================
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 Release 1.2 changes no RTL, constraint or layout. It prepares a faster
@@ -161,7 +211,7 @@ integration notes section 9.5). The top's three surviving mutants are
 proved equivalent on their units by the equivalence checker (run 28,
 design review section 2).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 Both ECO configurations were signed off whole with the new testbench
@@ -180,10 +230,10 @@ Setup at 6.25 ns (run 27)           +0.150 ns                  +0.104 ns, flat +
 Converter offset (run 26)           n/a                        plus or minus 3 codes
 ==================================  =========================  =========================
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 Release 1.0 timed two modes, ``func`` and ``shift``. Scan test also
@@ -214,7 +264,7 @@ The chains do not: timed flat with one test clock per port, no shift path
 runs between two ports' trees (run 21), and the paths behind that statement
 were capture paths. The notes are corrected (sections 4.2, 4.3 and 9.4).
 
-4.2 Frozen figures
+5.2 Frozen figures
 ------------------
 
 Each changed level has its own sign-off configuration with the locked
@@ -234,7 +284,7 @@ Capture hold, fast / slow corner    +0.099 / +0.337 ns   +0.063 / +0.224 ns
 Flat capture hold, fast / slow      flat                 +0.040 / +0.212 ns
 ==================================  ===================  ===================
 
-5 Targets and results, 136 MHz grade
+6 Targets and results, 136 MHz grade
 ====================================
 
 The main figures of release 1.1 (run 22) are listed below against the
@@ -268,7 +318,7 @@ change of the taps the same runs gave 726 errors in 235 events, with 2
 bursts and a cycle slip, where a few wrong slicer decisions near half a
 sample pushed the timing loop off its alignment.
 
-6 Known limitations
+7 Known limitations
 ===================
 
 * Capture hold holds with 0.20 ns between any two clock ports at either
@@ -290,17 +340,22 @@ sample pushed the timing loop off its alignment.
   standard-cell library, which differ by up to 0.24 ns in setup (run 27).
 * The converter must hold its offset within plus or minus 3 codes, since
   the block has no offset loop (run 26).
-* From a fresh clone, the sign-off command's ``rtl`` check failed the
-  160 MHz grade's partition twice, on the netlist that it passed in the
-  working checkout (run 34); the cause was not found.
-* The 160 MHz grade's setup margins are thin: +0.051 ns at the top and
-  +0.158 ns at the partition by the sign-off command (run 32).
+* The sign-off command's ``rtl`` check fails a good netlist where
+  ``TERM`` is unset and ``TMPDIR`` is unset or long (run 35); ``make
+  signoff`` and CI set both.
+* The 160 MHz grade's margins are thin: setup +0.086 ns at the top and
+  +0.233 ns at the partition by the sign-off command, the top's hold in
+  shift mode +0.014 ns at ``u_pair2``'s sample input, and the strict
+  antenna deck's worst ratio 199.6 at the top (run 36).
+* The STATUS[3] bench catches a chip reset that leaves the bit set in
+  about half of its tries at 6.25 ns, and a refused COMMIT while the bit
+  is already 1 was not tried (run 37).
 * DRC density was not checked.
 * The test channel's figures hold for the track's default settings only.
 * The testbench's COMMIT run needs sample periods above 5.33 ns at a
   40 ns ring clock (run 25).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit a5ea828 (tag ``v1.0``). Both levels gave SIGNOFF PASS

@@ -1165,6 +1165,14 @@ from ``GRADE``, and every bound that followed 7.35 ns from them; the
 136 MHz grade's constraints, as the timer writes them back, are those of
 release 1.2. The 136 MHz grade's layouts are release 1.1's.
 
+13.4  Release 1.4
+-----------------
+
+Release 1.4 gives the 160 MHz grade base layers with spare cells and
+makes STATUS[3] as a metal-only change on them (section 15). The RTL of
+the checkout is unchanged; the change's RTL is a patch applied to a copy.
+The 136 MHz grade's layouts are release 1.1's.
+
 ------------------------
 14  Speed grade s160
 ------------------------
