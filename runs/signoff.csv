@@ -52,6 +52,7 @@ holbeach_rdc_s160_status,max_delays_ns,24.368
 holbeach_rdc_s160_status,period_ns,6.25
 holbeach_rdc_s160_status,setup_slack_ns,0.086479
 holbeach_rdc_s160_status,synth_cells,7576
+holbeach_rdc_s160_status,timed_endpoints,19948
 holbeach_rdc_s160_status,wire_length_um,1.65072e+06
 rdc_pair,bench_fmt_words_per_kcycle,1000
 rdc_pair,cell_area_um2,348131
@@ -107,4 +108,5 @@ rdc_pair_s160_status,period_ns,6.25
 rdc_pair_s160_status,power_mw,40.3386
 rdc_pair_s160_status,setup_slack_ns,0.232957
 rdc_pair_s160_status,synth_cells,17456
+rdc_pair_s160_status,timed_endpoints,22430
 rdc_pair_s160_status,wire_length_um,615606

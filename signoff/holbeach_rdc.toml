@@ -2,7 +2,7 @@
 # holbeach_rdc.toml   sign-off configuration of holbeach_rdc
 # ------------------------------------------------------------
 
-include = ["signoff/holbeach_rdc.limits.toml", "signoff/holbeach_rdc.common.toml"]
+include = ["signoff/holbeach_rdc.limits.toml", "signoff/holbeach_rdc.common.toml", "signoff/holbeach_rdc.faults.toml"]
 design  = "designs/holbeach_rdc.json"
 
 [[macro]]

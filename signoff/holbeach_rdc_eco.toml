@@ -6,7 +6,7 @@
 # scan capture mode added, the ECO's layout as the final one, the
 # partition of its own ECO, and the released layout as the frozen start.
 
-include = ["signoff/holbeach_rdc.limits.toml", "signoff/holbeach_rdc.common.toml"]
+include = ["signoff/holbeach_rdc.limits.toml", "signoff/holbeach_rdc.common.toml", "signoff/holbeach_rdc.faults.toml"]
 design  = "designs/holbeach_rdc.json"
 
 [[macro]]

@@ -7,7 +7,7 @@
 # the partition are the grade's own base, with spare cells; the
 # partition is signed off first by rdc_pair_s160.toml.
 
-include = ["signoff/holbeach_rdc_s160.limits.toml", "signoff/holbeach_rdc.common.toml",
+include = ["signoff/holbeach_rdc_s160.limits.toml", "signoff/holbeach_rdc.common.toml", "signoff/holbeach_rdc.faults.toml",
            "signoff/holbeach_rdc_s160.common.toml"]
 design  = "designs/holbeach_rdc_s160.json"
 

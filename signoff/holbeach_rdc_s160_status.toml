@@ -46,3 +46,56 @@ max    = 0
 [[goal]]
 figure = "cells_removed"
 max    = 0
+
+# ------------------------------------------------------------
+# Deliberate faults, on the patched copy
+# ------------------------------------------------------------
+# The faults of the design review, each planted in the checkout's RTL
+# and carried into the patched copy by making the copy again; the three
+# stop_restart seeds run as one.
+
+[[fault]]
+patch = "tests/faults/dr1_phase_five_bits.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=dr1_offsets,seed=6"
+
+[[fault]]
+patch = "tests/faults/dr2_two_credits.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+patch = "tests/faults/dr3_residual_at_equalizer.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=dr3_asperity,seed=7"
+
+[[fault]]
+patch = "tests/faults/dr5_drain_read_in_flight.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=stop_restart,seed=3,34,32"
+
+[[fault]]
+patch = "tests/faults/dr6_restart_on_defaults.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=dr6_restart_config,seed=11"
+
+[[fault]]
+patch = "tests/faults/dr7_sync_input_free.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=reset,seed=2"
+
+[[fault]]
+patch = "tests/faults/r21_backward_wrap.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=r21_phase_steps,seed=12"
+
+[[fault]]
+patch = "tests/faults/r22_parked_with_words.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=overflow,seed=4"
+
+[[fault]]
+patch = "tests/faults/r24_short_stop.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=stop_restart,seed=3,34,32"
+

@@ -86,25 +86,3 @@ reason = "mark record, unchanged until the next mark, captured on the synchroniz
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the partition's resets come from the top's synchronizers, where test_mode acts; the port keeps the partition's test interface whole"
-
-# ------------------------------------------------------------
-# Deliberate faults of the design review
-# ------------------------------------------------------------
-# The faults whose patch touches the partition's own RTL; the others
-# stand in the top's configuration.
-
-[[fault]]
-patch = "tests/faults/dr1_phase_five_bits.patch"
-fails = "bench:run/test=dr1_offsets,seed=6"
-
-[[fault]]
-patch = "tests/faults/dr3_residual_at_equalizer.patch"
-fails = "bench:run/test=dr3_asperity,seed=7"
-
-[[fault]]
-patch = "tests/faults/dr6_restart_on_defaults.patch"
-fails = "bench:run/test=dr6_restart_config,seed=11"
-
-[[fault]]
-patch = "tests/faults/r21_backward_wrap.patch"
-fails = "bench:run/test=r21_phase_steps,seed=12"

@@ -2,7 +2,7 @@
 # rdc_pair.toml   sign-off configuration of rdc_pair
 # ------------------------------------------------------------
 
-include = ["signoff/rdc_pair.limits.toml", "signoff/rdc_pair.common.toml"]
+include = ["signoff/rdc_pair.limits.toml", "signoff/rdc_pair.common.toml", "signoff/rdc_pair.faults.toml"]
 design  = "designs/rdc_pair.json"
 
 [[macro]]

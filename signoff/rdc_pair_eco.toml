@@ -6,7 +6,7 @@
 # scan capture mode added, the ECO's layout as the final one, and the
 # released layout as the frozen start.
 
-include = ["signoff/rdc_pair.limits.toml", "signoff/rdc_pair.common.toml"]
+include = ["signoff/rdc_pair.limits.toml", "signoff/rdc_pair.common.toml", "signoff/rdc_pair.faults.toml"]
 design  = "designs/rdc_pair.json"
 
 [[macro]]

@@ -8,7 +8,7 @@
 # cells; its last repair stage (7_eco) times every mode at both
 # corners, so no capture ECO follows it.
 
-include = ["signoff/rdc_pair_s160.limits.toml", "signoff/rdc_pair.common.toml", "signoff/rdc_pair_s160.common.toml"]
+include = ["signoff/rdc_pair_s160.limits.toml", "signoff/rdc_pair.common.toml", "signoff/rdc_pair.faults.toml", "signoff/rdc_pair_s160.common.toml"]
 design  = "designs/rdc_pair_s160.json"
 
 [[macro]]

@@ -29,6 +29,33 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "
 reason = "STATUS[3] is made in metal alone, on spare cells that the base layers carry"
 
 # ------------------------------------------------------------
+# Deliberate faults, on the patched copy
+# ------------------------------------------------------------
+# The faults of the design review, each planted in the checkout's RTL
+# and carried into the patched copy by making the copy again; the three
+# stop_restart seeds run as one.
+
+[[fault]]
+patch = "tests/faults/dr1_phase_five_bits.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=dr1_offsets,seed=6"
+
+[[fault]]
+patch = "tests/faults/dr3_residual_at_equalizer.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=dr3_asperity,seed=7"
+
+[[fault]]
+patch = "tests/faults/dr6_restart_on_defaults.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=dr6_restart_config,seed=11"
+
+[[fault]]
+patch = "tests/faults/r21_backward_wrap.patch"
+build = "make status-source GRADE=s160"
+fails = "bench:run/test=r21_phase_steps,seed=12"
+
+# ------------------------------------------------------------
 # Targets of the change
 # ------------------------------------------------------------
 
