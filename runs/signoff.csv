@@ -50,6 +50,7 @@ holbeach_rdc_s160_status,exceptions,24
 holbeach_rdc_s160_status,hold_slack_ns,0.013827
 holbeach_rdc_s160_status,max_delays_ns,24.368
 holbeach_rdc_s160_status,period_ns,6.25
+holbeach_rdc_s160_status,power_mw,188.383
 holbeach_rdc_s160_status,setup_slack_ns,0.086479
 holbeach_rdc_s160_status,synth_cells,7576
 holbeach_rdc_s160_status,timed_endpoints,19948
