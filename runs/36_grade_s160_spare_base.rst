@@ -94,3 +94,70 @@ run with the release bars, one at a time:
     PASS  rtl          6 of 6 items passed, 1075 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS rdc_pair_s160: 30 passed; not applicable: frozen, macros, rebuilt, levels
+
+``signoff run signoff/holbeach_rdc_s160.toml -j 8 --release`` (39 minutes)::
+
+    PASS  faults       9 of 9 items passed, 1319 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS holbeach_rdc_s160: 32 passed; not applicable: frozen, rebuilt
+
+The partition's rtl check passed in 1,075 s with ``TERM`` set (run 35).
+No logic or equivalence item flagged a spare cell: ``structure`` passed
+with no entry for them (a first entry that listed their constant outputs
+failed as matching no finding), ``equiv`` and ``rtl`` paired every
+register of the RTL, and the 16 spare flops stayed unpaired without a
+failure. The figures against release 1.3 (run 32):
+
+==========================================  =====================  =====================
+Figure                                      Release 1.3            Base with spares
+==========================================  =====================  =====================
+Setup, slow corner, pair / top              +0.158 / +0.051 ns     +0.233 / +0.086 ns
+Hold, fast corner, pair / top               +0.097 / +0.119 ns     +0.100 / +0.014 ns
+Top's worst hold                            func, an SRAM input    shift, ``afe_sample2[2]``
+                                                                   to ``u_pair2``'s pin
+View minimum period, ``clk_smp``            6.097 ns               6.162 ns
+Static IR drop, pair / top                  0.115% / 0.61%         0.133% / 0.56%
+Power at 160 MHz, pair / top                40.6 / 189.0 mW        40.3 / 188.4 mW
+Cell area, pair / top                       351,986 / 281,285 um2  355,982 / 289,498 um2
+Wire length, pair / top                     584,395 / 1,628,060    612,440 / 1,650,720
+==========================================  =====================  =====================
+
+The top's hold of +0.014 ns at the fast corner lies in shift mode on a
+sample input of ``u_pair2`` (+0.082 ns at the slow corner); in ``func``
+and ``capture`` the top's worst hold is +0.119 ns. It passes, and is
+listed as a thin margin.
+
+4 Own checks
+============
+
+``make own-checks GRADE=s160``, scan shift, the four-state reset run, the
+floorplan check and its bad input, and the strict antenna deck, all on
+the base's final layouts, passed::
+
+    reset domains: PASS  15259 registers, each on one synchronizer of its own clock (6 synchronizers, 8 SRAMs left out)
+    scan shift rdc_pair: PASS  5 chains  3179 flops  1572 shift cycles  0 reset sources toggled
+    scan shift holbeach_rdc: PASS  6 chains  15259 flops  6336 shift cycles  10 reset sources toggled
+    xreset: PASS  control outputs known for 200 clk_ring cycles after reset, fmt_valid in 504 clk_fmt cycles with known data
+    hierarchy hold: PASS  flat hold met, and no more than 0.15 ns below the views at any partition pin
+    shift ports: PASS  no shift path runs between two clock ports' trees
+    check-floorplan-spares-bad: PASS  each spare item fails on the broken groups
+    antenna rdc_pair: PASS  no net over the limits, 7 listed, worst metal ratio 174.5 (u_trk0.u_interp.coef_c[0])
+    antenna holbeach_rdc: PASS  no net over the limits, 207 listed, worst metal ratio 199.6 (_0916_)
+
+The 72 spare flops (16 in each partition placement, 8 at the top) are on
+their domains' chains and synchronizers; 15,259 registers against
+15,187 in release 1.3.
+
+==========================================  =====================  =====================
+Flat figure (ns)                            Kit's library          Sign-off's library
+==========================================  =====================  =====================
+Setup, func, slow                           +0.162                 +0.414
+Hold, func and capture, fast / slow         +0.074 / +0.274        +0.108 / +0.288
+Hold on shift paths, fast                   +0.113                 +0.142
+Recovery / removal                          +0.407 / +0.231        +0.504 / +0.252
+Skew, worst domain                          0.441 (clk_smp3 slow)
+Insertion, sample / ring / fmt              2.574 / 2.497 / 1.406
+Utilization, final pair                     63.0%
+==========================================  =====================  =====================
+
+The strict deck's worst ratio at the top, 199.6 against 200, is thin.
