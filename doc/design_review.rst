@@ -369,7 +369,8 @@ project, and the run named above it must fail.
        on the patched RTL and the change's netlists at 6.25 ns: the bit
        against STATUS[1] around every load, a second COMMIT, a refused
        COMMIT, COMMITs during a stop and before the first load, a pair
-       reset with the bit set, the first read after each reset (run 37)
+       reset with the bit set, the first read after each reset (runs 37
+       and 38)
 
        Bad inputs: the unpatched RTL and five changed stations fail it
    * - SP-2
@@ -385,7 +386,7 @@ project, and the run named above it must fail.
        item flagged them, so no entry is listed.
      - Sign-off of ``rdc_pair_s160`` and ``holbeach_rdc_s160`` on the base
        (run 36) and of the change's configurations on the changed
-       netlist (run 37)
+       netlist (run 38)
 
        No fault, a rule of the configurations
    * - SP-3
@@ -401,7 +402,7 @@ project, and the run named above it must fail.
        configurations read the change's output (RCS 15.3).
      - Sign-off of ``rdc_pair_s160_status`` with frozen ports, pins, pin
        order, outline, placement, base layers and clock tree, and no cell
-       added, removed, moved or resized (run 37)
+       added, removed, moved or resized (runs 37 and 38)
 
        Bad input: ``make status-eco-bad``, no spare cell in reach; the
        stage stops
@@ -412,7 +413,7 @@ project, and the run named above it must fail.
      - The block carries no metal fill, which is left to the chip; filler
        cells are base layers (RCS 15.3).
      - DRC of the change's GDS in the sign-off of
-       ``rdc_pair_s160_status`` (run 37)
+       ``rdc_pair_s160_status`` (run 38)
 
        No fault
    * - SP-5

@@ -92,7 +92,7 @@ Setup, pair / top                      +0.233 / +0.086 ns    +0.233 / +0.086 ns
 Hold, fast, pair / top                 +0.099 / +0.014 ns    +0.099 / +0.014 ns
 Cells added, removed, resized, moved   n/a                   0, 0, 0, 0
 Nets rerouted                          n/a                   36
-Power at 160 MHz, pair / top           40.3 / 188.4 mW       CHANGE_POWER_NOTE
+Power at 160 MHz, pair / top           40.3 / 188.4 mW       40.3 / 188.4 mW
 =====================================  ====================  ====================
 
 3 Release 1.3

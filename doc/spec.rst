@@ -1407,7 +1407,7 @@ puts it on that domain's chain. The reset-domain report, scan shift and
 the constraint checks therefore see no exception. The spare flops are the
 only registers that the RTL lacks. No logic or equivalence item of the
 sign-off flagged a spare cell in the base's or the change's runs (36 and
-37), so the configurations list none (design review SP-2).
+38), so the configurations list none (design review SP-2).
 
 =================  ======  ====================================  ==================================
 Level              Groups  Placement                             Flop domains

@@ -71,6 +71,13 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 33     929d26d   136 both      fresh rebuild   as run 29  0      as 29     0         0     as 29
 34     7d47ab5   s160 clone    pair rtl FAIL   +0.158     0      +0.097    0         0     0.586
 34     0384d5f   s160 both     release PASS    as run 32  0      as 32     0         0     as 32
+35     e7b2e75   s160 clones   pair rtl PASS   n/a        n/a    n/a       n/a       n/a   n/a
+36     4ff2772   s160 pair     release PASS    +0.233     0      +0.100    1         0     0.586
+36     046edde   s160 top      release PASS    +0.086     0      +0.014    49        0     4.129
+36     046edde   s160 flat     flat timing     +0.162     0      +0.074    n/a       n/a   n/a
+37     ab4f95d   s160 pair     STATUS[3]       +0.052 e   0      +0.039 e  n/a       0     0.586
+38     c012b13   s160 pair     release PASS    +0.233     0      +0.099    n/a       0     0.586
+38     RUN38T    s160 top      release PASS    +0.086     0      +0.014    n/a       0     4.129
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
@@ -107,4 +114,10 @@ ran ``make signoff`` for the 136 MHz grade from a fresh clone with the
 scripts of release 1.3. Run 34 ran it for the 160 MHz grade from a fresh
 clone, where the partition's sign-off failed only its ``rtl`` check, and
 passed the release bars on both levels of the grade in the working
-checkout.
+checkout. Run 35 found the cause of that failure in the environment (``TERM``
+unset) with the check alone in fresh clones at two paths. Run 36 laid out
+the grade's base again with spare groups and passed the release bars at
+both levels (its flat row with the kit's library), run 37 made STATUS[3]
+as a metal-only change of the partition on them (flow figures with the
+kit's library, no cell changed), and run 38 signed the change off with
+the release bars at both levels and rebuilt the 136 MHz grade.
