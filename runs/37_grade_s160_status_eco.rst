@@ -88,3 +88,42 @@ The bad input, ``make status-eco-bad``, runs the stage with a reach of
 10 um and stops::
 
     status eco: no spare sg13g2_mux2_1 within 10 um of u_station.ring_out\[3\]$_DFF_PN0_, so the change cannot be made in metal
+
+3 Own checks on the change
+==========================
+
+``make own-checks GRADE=s160 CHANGE=status`` reads the change's partition
+netlist (``9_status``), its views and the sign-off parasitics of both
+change configurations (run 38); the top's layout is the base's. Scan
+shift and the strict antenna deck ran on the change's netlists and GDS::
+
+    reset domains: PASS  15259 registers, each on one synchronizer of its own clock (6 synchronizers, 8 SRAMs left out)
+    hierarchy hold: PASS  flat hold met, and no more than 0.15 ns below the views at any partition pin
+    shift ports: PASS  no shift path runs between two clock ports' trees
+    scan shift rdc_pair: PASS  5 chains  3179 flops  1572 shift cycles  0 reset sources toggled
+    scan shift holbeach_rdc: PASS  6 chains  15259 flops  6336 shift cycles  10 reset sources toggled
+    antenna rdc_pair: PASS  no net over the limits, 8 listed, worst metal ratio 174.5 (u_trk0.u_interp.coef_c[0])
+    antenna holbeach_rdc: PASS  no net over the limits, 208 listed, worst metal ratio 199.6 (_0916_)
+
+=====================================  =====================  =====================
+Flat figure across the changed         Kit's library          Sign-off's library
+partition (ns)
+=====================================  =====================  =====================
+Setup, func, slow                      +0.162 (base +0.162)   +0.414 (base +0.414)
+Hold, func and capture, fast           +0.075 (base +0.074)   +0.109 (base +0.108)
+Hold on shift paths, fast              +0.117 (base +0.113)   +0.142 (base +0.142)
+Recovery / removal                     +0.416 / +0.231        +0.513 / +0.252
+Skew, worst domain                     0.441 (clk_smp3 slow)
+Insertion, sample / ring / fmt         2.574 / 2.497 / 1.406
+=====================================  =====================  =====================
+
+The change moved no flat figure by more than 0.01 ns. The four-state
+reset run reads the checkout's RTL and was not repeated on the patched
+copy; the patched RTL's bench runs include a read in the first frame
+after each reset.
+
+The hand-off (``make handoff GRADE=s160``) is written from the change, and
+``make check-views GRADE=s160`` passed: 426 pins in the LEF and the DEF,
+411 ports within tolerance against flat timing (ideal inputs, the
+largest differences 0.017 ns in setup at ``ring_out[5]`` and 0.014 ns in
+hold at ``afe_sample0[8]``, both slow).

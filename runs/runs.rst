@@ -77,7 +77,7 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 36     046edde   s160 flat     flat timing     +0.162     0      +0.074    n/a       n/a   n/a
 37     ab4f95d   s160 pair     STATUS[3]       +0.052 e   0      +0.039 e  n/a       0     0.586
 38     c012b13   s160 pair     release PASS    +0.233     0      +0.099    n/a       0     0.586
-38     RUN38T    s160 top      release PASS    +0.086     0      +0.014    n/a       0     4.129
+38     32ec373   s160 top      release PASS    +0.086     0      +0.014    n/a       0     4.129
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
