@@ -34,13 +34,28 @@ bench runs, over the command's 12: the change's lists run the three
 ``stop_restart`` seeds as one run (the bench takes a seed list), which
 keeps the same seeds and adds ``status_commit``.
 
-``signoff run signoff/rdc_pair_s160_status.toml -j 8 --release``::
+``signoff run signoff/rdc_pair_s160_status.toml -j 8 --release`` at commit
+c012b13 (31 minutes)::
 
-    RESULT_PAIR
+    PASS  frozen       7 of 7 items passed, 66 s
+    PASS  faults       4 of 4 items passed, 684 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rdc_pair_s160_status: 31 passed; not applicable: macros, rebuilt, levels
 
-``signoff run signoff/holbeach_rdc_s160_status.toml -j 8 --release``::
+``signoff run signoff/holbeach_rdc_s160_status.toml -j 8 --release`` at
+commit 32ec373 (41 minutes)::
 
-    RESULT_TOP
+    PASS  faults       9 of 9 items passed
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS holbeach_rdc_s160_status: 33 passed; not applicable: rebuilt
+
+The top's figures are the base's: setup +0.086 ns, hold +0.014 ns (shift,
+fast, at ``u_pair2``'s sample input), IR drop 0.56%, power 188.4 mW, the
+partition pins' minimum period unchanged at 6.162 ns; its frozen table
+(start: the base's final netlist) kept ports, netlist, clock tree and
+logic, and its ``levels`` check read the changed partition's PASS.
+Coverage of the patched RTL is 96.1% and 95.2% in the partition and
+97.2% and 95.9% at the top.
 
 The change's frozen table kept ports, pins, pin order, outline,
 placement, base layers and clock tree, with no cell added, removed,
@@ -58,14 +73,14 @@ in the working checkout (``make synth-pair route-pair eco-pair gds-pair
 views-pair capture-pair synth-top route-top eco-top gds-top views-top
 capture-top``). Its six final DEFs are byte for byte those of run 33:
 
-==========================================  ==============
-DEF                                         MD5, first 12
-==========================================  ==============
-``rdc_pair/final``, ``rdc_pair/eco``        320fff15155e
-``rdc_pair/capture``                        bd0618970750
-``holbeach_rdc/final``, ``holbeach_rdc/eco`` 83300a0f67fb
-``holbeach_rdc/capture``                    4d0d90344fba
-==========================================  ==============
+==============================================  ==============
+DEF                                             MD5, first 12
+==============================================  ==============
+``rdc_pair/final``, ``rdc_pair/eco``            320fff15155e
+``rdc_pair/capture``                            bd0618970750
+``holbeach_rdc/final``, ``holbeach_rdc/eco``    83300a0f67fb
+``holbeach_rdc/capture``                        4d0d90344fba
+==============================================  ==============
 
 RESULT_136
 
