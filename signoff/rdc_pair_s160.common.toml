@@ -32,3 +32,11 @@ name      = ["*"]
 modes     = ["capture"]
 input_ns  = [0.0, 24.0]
 output_ns = [0.0, 24.0]
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+# The base layers carry spare groups (spare_GG_KIND) whose inputs are held
+# by tie cells; their flops are the only registers that the RTL lacks. No
+# logic or equivalence item flagged them in the base's or the change's
+# sign-off (runs 36 and 38), so none is listed here.
