@@ -82,10 +82,21 @@ DEF                                             MD5, first 12
 ``holbeach_rdc/capture``                        4d0d90344fba
 ==============================================  ==============
 
-RESULT_136
+Both of its ECO configurations, unchanged but for the faults' new
+include file, then passed the release bars on these layouts, with every
+figure within the record of run 29::
+
+    signoff run signoff/rdc_pair_eco.toml -j 8 --release       (commit 6e79af4, 26 minutes)
+    SIGNOFF PASS rdc_pair_eco: 31 passed; not applicable: macros, rebuilt, levels
+    signoff run signoff/holbeach_rdc_eco.toml -j 8 --release   (commit af1f3c0, 41 minutes)
+    SIGNOFF PASS holbeach_rdc_eco: 33 passed; not applicable: rebuilt
 
 3 Not run
 =========
 
 ``make signoff`` and ``make signoff GRADE=s160`` were not run whole from a
-fresh clone of release 1.4 in this session; each takes about two hours.
+fresh clone of release 1.4; each takes about two hours. Their steps were
+run one by one in the working checkout as listed above, and the grade's
+``rtl`` check in fresh clones (run 35). CI (``.ci/run`` on a clean clone
+of commit c012b13 with an empty HOME) passed 17 of 17 steps in about 14
+minutes.

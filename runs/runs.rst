@@ -78,6 +78,8 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 37     ab4f95d   s160 pair     STATUS[3]       +0.052 e   0      +0.039 e  n/a       0     0.586
 38     c012b13   s160 pair     release PASS    +0.233     0      +0.099    n/a       0     0.586
 38     32ec373   s160 top      release PASS    +0.086     0      +0.014    n/a       0     4.129
+38     6e79af4   136 pair      release PASS    as run 29  0      as 29     0         0     as 29
+38     af1f3c0   136 top       release PASS    as run 29  0      as 29     0         0     as 29
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
