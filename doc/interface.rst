@@ -332,6 +332,18 @@ The value read in each case is given in the following table.
    * - ``rst_n``
      - 0 during the reset and in the first read after its release
 
+A chip reset clears the request register of every track, and so does the first
+load after the release when it freezes the held values. Only the first frame
+after the release, whose S0 is taken on the third ``clk_ring`` edge (section
+10.1), can reach a station ahead of that load, and only the station of
+``u_pair0``, so one track can be read there per reset. It does so when the
+first load of ``u_pair0`` is requested after that third edge, at the end of
+the 16 ``clk_smp`` cycles of its release. At the grade's 6.25 ns sample period
+and a 40 ns ``clk_ring`` period, this holds whenever ``rst_n`` rises less than
+20 ns before a rising ``clk_ring`` edge. The stations of ``u_pair1`` to
+``u_pair3`` receive their first frame after their first load has started, so a
+read there finds STATUS[3] = 0 whether or not the reset cleared the register.
+
 With STATUS[3] the host can see that a COMMIT was taken without polling
 LOAD_SAMPLE. A COMMIT that came back with err = 1 was refused and is
 repeated once STATUS[1] of both tracks reads 0. After an accepted COMMIT,

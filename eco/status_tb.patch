@@ -84,7 +84,7 @@
        fail($sformatf("track %0d STATUS %02h after its mark was dropped at the stop", t, status));
      stop_pair(k, 4, rng.range(0, 50));
      read_load_registers(t, load_after);
-@@ -2063,12 +2072,355 @@
+@@ -2063,12 +2072,415 @@
        if (load_after != load_before[t])
          fail($sformatf("track %0d LOAD registers %010h after a COMMIT under quiesce, %010h before",
                         t, load_after, load_before[t]));
@@ -236,8 +236,9 @@
 +  // holds off the next load until X + 12.6 at a 6.25 ns sample period.
 +  // A COMMIT in the frame right after the first lands on the freeze edge
 +  // itself and stays pending for a load of its own. That is the only way to
-+  // read STATUS[3] and STATUS[1] set together. COMMITs in the fourth and
-+  // fifth frames land at X + 9 and X + 12 behind the mark, three edges
++  // read STATUS[3] and STATUS[1] set together, and a COMMIT in the third
++  // frame is then refused with the bit already set. COMMITs in the fourth
++  // and fifth frames land at X + 9 and X + 12 behind the mark, three edges
 +  // ahead of their load, and are served by that one load.
 +  task automatic running_commits(int t, bit other_refused);
 +    bit [8:0] reply [$];
@@ -264,6 +265,11 @@
 +    plan = {frames("C", t, 2), frames("S", t, 20)};
 +    status_burst(plan, 0, reply);
 +    expect_status(plan, reply, t, "B+P+F+I+", 8'h01, 1, "after a COMMIT on the freeze edge");
++
++    // refused while the second COMMIT waits behind the mark
++    plan = {frames("C", t, 2), frames("R", t, 1), frames("S", t, 20)};
++    status_burst(plan, 0, reply);
++    expect_status(plan, reply, t, "P+F+I+", 8'h01, 1, "after a COMMIT refused with one pending");
 +
 +    // two COMMITs merged while a mark is in flight
 +    plan = {frames("C", t, 1), frames("S", t, 2), frames("C", t, 2), frames("S", t, 20)};
@@ -375,6 +381,65 @@
 +    quiet_ring = 0;
 +  endtask
 +
++  // Every pair is parked with a COMMIT pending on both tracks before a chip
++  // reset, and rst_n rises an eighth of a clk_ring period ahead of a
++  // clk_ring edge. Pair 0 then requests its first load 16 clk_smp cycles
++  // after the release, later than the third clk_ring edge, and the station
++  // freezes on the second edge after the one that takes the request. The
++  // read of pair 0 in the first frame therefore comes ahead of that load
++  // and finds what the reset left. Each other pair is read in the first
++  // frame that reaches it, after its first load.
++  task automatic commit_through_reset(int first);
++    bit [8:0] reply [$];
++    string    plan;
++    real      lead;
++    bit       read_done [8];
++
++    for (int k = 0; k < 4; k++)
++      raise_fmt_stop(k);
++    wait (fmt_pair_parked == 4'hF);
++    plan = "";
++    for (int t = 0; t < 8; t++)
++      plan = {plan, frames("C", t, 1), frames("S", t, 1)};
++    status_burst(plan, 0, reply);
++    for (int t = 0; t < 8; t++)
++      expect_status(plan, reply, t, "P", 8'h08, 0, "after a COMMIT while parked");
++
++    // stop requests withdrawn while rst_n is low
++    lead = ring_period / 8.0;
++    @(posedge clk_ring);
++    fork
++      apply_reset(real'(rng.range(3, 6)) * ring_period - lead);
++      begin
++        #(1.0);
++        fmt_stop_req = '0;
++      end
++    join
++
++    // first frame, then the first read of each other pair, then the rest
++    plan = frames("S", first, 1);
++    read_done[first] = 1;
++    for (int k = 0; k < 4; k++)
++      if (k != first / 2) begin
++        plan = {plan, frames("S", 2 * k + first % 2, 1)};
++        read_done[2 * k + first % 2] = 1;
++      end
++    for (int t = 0; t < 8; t++)
++      if (!read_done[t])
++        plan = {plan, frames("S", t, 1)};
++
++    quiet_ring = 1;
++    repeat (2) @(posedge clk_ring);
++    status_burst(plan, 0, reply);
++    for (int t = 0; t < 8; t++)
++      if (t == first && t < 2)
++        expect_status(plan, reply, t, "I", 8'h00, 0, "in the first frame after a reset with every COMMIT pending");
++      else
++        expect_status(plan, reply, t, "I|F", -1, 0, "in its first frame after a reset with every COMMIT pending");
++    repeat (8) @(negedge clk_ring);
++    quiet_ring = 0;
++  endtask
++
 +  // commit pending in STATUS[3] around every kind of load and reset
 +  task automatic test_status_commit();
 +    int       order [8];
@@ -383,6 +448,9 @@
 +
 +    if (3.0 * smp_period >= ring_period)
 +      fail($sformatf("three clk_smp cycles of %0.2f ns do not fit in one clk_ring cycle of %0.1f ns",
++                     smp_period, ring_period));
++    if (16.0 * smp_period <= 2.0 * ring_period + ring_period / 8.0 + 1.0)
++      fail($sformatf("the first frame after a reset reaches pair 0 after its first load at %0.2f ns and %0.1f ns",
 +                     smp_period, ring_period));
 +    status_after_reset(rng.range(0, 7), "from the first frame after reset");
 +    set_ready(1);
@@ -409,18 +477,10 @@
 +    commit_at_restart(rng.range(0, 1));
 +    wait_words(4, 20000);
 +
-+    // A chip reset clears the request. The first load after the reset
-+    // would clear it as well, and only a read at pair 0 can come ahead of
-+    // that load, so both of its tracks are tried.
-+    for (int t = 0; t < 2; t++) begin
-+      raise_fmt_stop(0);
-+      wait (fmt_pair_parked[0]);
-+      plan = {frames("C", t, 1), frames("S", t, 1)};
-+      status_burst(plan, 0, reply);
-+      expect_status(plan, reply, t, "P", 8'h08, 0, "after a COMMIT while parked");
-+      fmt_stop_req[0] = 0;
-+      apply_reset(real'(rng.range(30, 200)));
-+      status_after_reset(t, "from the first frame after a reset with a COMMIT pending");
++    // chip reset with every request set, the first frame at both tracks of
++    // pair 0 and then at one track of each other pair
++    for (int i = 0; i < 5; i++) begin
++      commit_through_reset((i < 2) ? i : 2 * i - 2 + seed % 2);
 +      set_ready(1);
 +      wait_words(6, 30000);
 +    end
@@ -440,7 +500,7 @@
    // Main sequence
    // ------------------------------------------------------------
  
-@@ -2226,9 +2578,12 @@
+@@ -2226,9 +2638,12 @@
    endtask
  
    // Between seeds every bench process ends, the clocks stop at 0 and the
@@ -454,7 +514,7 @@
      rst_n = 0;
      for (int k = 0; k < 4; k++)
        clk_smp[k] = 1'b0;
-@@ -2271,6 +2626,7 @@
+@@ -2271,6 +2686,7 @@
          "dr3_asperity": test_asperity();
          "dr4_live_config": test_commit();
          "dr6_restart_config": test_restart();
@@ -462,11 +522,11 @@
          default:    fail($sformatf("unknown test %s", test_name));
        endcase
  
-@@ -2310,6 +2666,7 @@
+@@ -2310,6 +2726,7 @@
        "dr3_asperity": limit_us = 120.0;
        "dr4_live_config": limit_us = 300.0;
        "dr6_restart_config": limit_us = 200.0;
-+      "status_commit": limit_us = 320.0;
++      "status_commit": limit_us = 380.0;
        default:     limit_us = 100.0;
      endcase
      read_periods();

@@ -13,7 +13,7 @@ SCAN_TOP_NETLIST  ?= $(GRADE_DIR)/holbeach_rdc/$(or $(FINAL_STAGE),8_capture).v
 SCAN_PAIR_LOG     ?= $(GRADE_DIR)/rdc_pair/logs/3_2_scan_stitch.log
 SCAN_TOP_LOG      ?= $(GRADE_DIR)/holbeach_rdc/logs/3_2_scan_stitch.log
 
-.PHONY: tests scan-shift-pair scan-shift-top xreset channel-figures
+.PHONY: tests scan-shift-pair scan-shift-top xreset xreset-status channel-figures
 .PHONY: scan-shift-pair-bad scan-shift-top-bad xreset-bad antenna-bad bound-bad
 
 tests: scan-shift-pair scan-shift-top xreset
@@ -75,6 +75,10 @@ endef
 
 xreset:
 	$(call xreset_run,$(TEST_BUILD)/xreset,$(RTL_FILES))
+
+# The 160 MHz grade's STATUS[3] change, on its patched copy
+xreset-status: status-source
+	$(call xreset_run,$(TEST_BUILD)/xreset_status,$(addprefix $(STATUS_SRC)/,$(RTL_FILES)))
 
 # ------------------------------------------------------------
 # Bad inputs
