@@ -301,9 +301,21 @@ save_eco
 # ------------------------------------------------------------
 # timing after the repair
 # ------------------------------------------------------------
+# A second read_spef under a name that the scenes already take leaves
+# them with the start's extraction, and the nets that the repair made
+# with no wire at all. ECO_RETIME_EXTRACTED=1 reads the new extraction
+# into each scene, as the database will be timed when read afresh.
 write_corner_spefs $spef_dir/7_eco_check
-foreach corner {slow fast} {
-  read_spef -name $corner $spef_dir/7_eco_check_$corner.spef
+if {[env_list ECO_RETIME_EXTRACTED] eq "1"} {
+  foreach mode $eco_modes {
+    foreach corner {slow fast} {
+      read_spef -corner ${mode}_$corner $spef_dir/7_eco_check_$corner.spef
+    }
+  }
+} else {
+  foreach corner {slow fast} {
+    read_spef -name $corner $spef_dir/7_eco_check_$corner.spef
+  }
 }
 lassign [report_slack after] setup_after hold_after
 foreach corner {slow typ fast} {

@@ -40,10 +40,14 @@ $(TOP_SPEF)/%_slow.spef $(TOP_SPEF)/%_typ.spef $(TOP_SPEF)/%_fast.spef: $(TOP_DI
 # Where there are none, the stage writes the final layout unchanged.
 TOP_ECO_FILES = $(addprefix $(TOP_ECO)/holbeach_rdc,.def .v .pg.v .func.sdc .shift.sdc $(if $(GRADE),.capture.sdc))
 
+# The low-power grade's stage judges its closing figure on its own
+# extraction, as the partition's does.
+TOP_ECO_RETIME = $(if $(filter lp,$(GRADE)),ECO_RETIME_EXTRACTED=1)
+
 $(TOP_DIR)/7_eco.odb $(TOP_ECO_FILES) &: $(TOP_DIR)/6_final.odb $(TOP_FINAL)/holbeach_rdc.def \
     $(TOP_SPEF)/6_final_slow.spef $(TOP_SPEF)/6_final_fast.spef $(TOP_SCRIPTS)/eco.tcl $(ECO_TCL) \
     constraints/holbeach_rdc.shift.sdc $(TOP_GRADE_SDC)
-	$(call run_stage,$(TOP_ENV) SHIFT_SDC=constraints/holbeach_rdc.shift.sdc $(TOP_GRADE_ENV) ECO_DIR=$(TOP_ECO),$(TOP_SCRIPTS)/eco.tcl,$(TOP_DIR)/logs/7_eco.log)
+	$(call run_stage,$(TOP_ENV) SHIFT_SDC=constraints/holbeach_rdc.shift.sdc $(TOP_GRADE_ENV) $(TOP_ECO_RETIME) ECO_DIR=$(TOP_ECO),$(TOP_SCRIPTS)/eco.tcl,$(TOP_DIR)/logs/7_eco.log)
 	@grep '^eco:' $(TOP_DIR)/logs/7_eco.log
 
 # ------------------------------------------------------------

@@ -48,9 +48,14 @@ PAIR_ECO_FILES = $(addprefix $(PAIR_ECO)/rdc_pair,.def .v .pg.v .func.sdc .shift
 # period must stay within 6.25 ns.
 PAIR_ECO_MARGIN = $(if $(GRADE),ECO_SETUP_MARGIN=0.06)
 
+# The low-power grade's stage judges its closing figure on its own
+# extraction. The older grades keep the figure of their release, so that
+# their layouts are rebuilt byte for byte.
+PAIR_ECO_RETIME = $(if $(filter lp,$(GRADE)),ECO_RETIME_EXTRACTED=1)
+
 $(PAIR_DIR)/7_eco.odb $(PAIR_ECO_FILES) &: $(PAIR_DIR)/6_final.odb $(PAIR_FINAL)/rdc_pair.def \
     $(PAIR_SPEF)/6_final_slow.spef $(PAIR_SPEF)/6_final_fast.spef $(PAIR_SCRIPTS)/eco.tcl $(ECO_TCL) $(PAIR_GRADE_SDC)
-	$(call run_stage,$(PAIR_MODES_ENV) $(PAIR_ECO_MARGIN) ECO_DIR=$(PAIR_ECO),$(PAIR_SCRIPTS)/eco.tcl,$(PAIR_DIR)/logs/7_eco.log)
+	$(call run_stage,$(PAIR_MODES_ENV) $(PAIR_ECO_MARGIN) $(PAIR_ECO_RETIME) ECO_DIR=$(PAIR_ECO),$(PAIR_SCRIPTS)/eco.tcl,$(PAIR_DIR)/logs/7_eco.log)
 	@grep '^eco:' $(PAIR_DIR)/logs/7_eco.log
 
 # ------------------------------------------------------------
