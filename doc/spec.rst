@@ -1492,3 +1492,368 @@ partition's. The change has its own sign-off configurations,
 the patched RTL and its synthesis for ``rtl`` and ``equiv``, the patched
 bench, and a frozen table whose start is the base's signed-off final
 layout. The grade's hand-off views are written from the change's layouts.
+
+------------------------------------
+16  Power of the 136 MHz grade
+------------------------------------
+
+16.1  Run and method
+--------------------
+
+The figures of this section come from the power check of the release
+sign-off runs of ``signoff/rdc_pair_eco.toml`` (commit 6e79af4) and
+``signoff/holbeach_rdc_eco.toml`` (commit af1f3c0) in run 38, on the
+capture ECO's final layouts ``build/rdc_pair/capture/rdc_pair.def`` and
+``build/holbeach_rdc/capture/holbeach_rdc.def``. The sign-off command
+takes the activity of the workload run (``test=workload,seed=1``,
+77.0 us) on the final netlist with extracted parasitics, in ``func`` mode
+at the typical corner (1.20 V, 25 C). The activity comes from a run
+without cell delays, so glitch power is left out. At the top each
+partition counts with the 34.37 mW of its own run.
+
+``flow/common/power_units.py`` reads the check's power per instance
+(``instances.tsv``), its ``report.json`` and the final DEF, and writes the
+tables of this section, also as ``runs/power/136_rdc_pair.csv`` and
+``runs/power/136_holbeach_rdc.csv`` (``make power-units`` with
+``flow/common/power.mk``). Every instance is given to one unit by these
+rules:
+
+* Registers and macros go by their instance name, so
+  ``u_trk0.u_asperity.y_line[3][5]$_DFF_PN0_`` belongs to the asperity
+  detector.
+* The clock network is traced from each clock port through buffers,
+  inverters, delay cells and the clock pins of clock gates, and every cell
+  reached belongs to the clock tree.
+* Every other cell goes to the unit that owns most of the registers in its
+  fan-out cone, which ends at the first registers, macros, clock cells and
+  ports. Ties go to the unit listed first. Where the fan-out cone holds no
+  register, the fan-in cone decides in the same way, and a cell whose
+  cones reach only ports and macro pins is a feed-through.
+
+A register's clock-pin power is taken as the internal power that the run
+gives a register of the same cell and clock root whose output never
+toggled (the median of those registers). Each clock buffer's power is
+shared equally among the clock sinks below it, which gives a unit's share
+of the clock tree.
+
+The units add up to the total of ``instances.tsv``, and that total to the
+report's internal, switching and leakage power, within 0.0005 mW, or the
+script stops with an error (``make power-units-bad`` cuts
+``instances.tsv`` short and passes only when the script fails). The traced
+clock tree draws the report's clock-network power at both levels (5.450
+and 6.566 mW) and the registers its sequential power (23.777 and
+13.628 mW), each to 0.001 mW. In the partition, 13,068 of the 13,136 logic
+cells whose names hold a unit's path fall to that unit by connectivity,
+and the other 68 draw 0.056 mW.
+
+16.2  Power by class
+--------------------
+
+The power of each level by class, as the sign-off report gives it, is
+listed below. At the top the internal, switching and leakage figures hold
+the top's own cells and the SRAMs, and the macro figure holds the four
+partitions (137.47 mW) and the SRAMs (0.36 mW).
+
+=============  ===============  ======  ===================  ======
+Class          ``rdc_pair`` mW   Share  ``holbeach_rdc`` mW   Share
+=============  ===============  ======  ===================  ======
+Total                   34.367  100.0%              161.797  100.0%
+Internal                25.621   74.6%               17.383   10.7%
+Switching                8.742   25.4%                6.942    4.3%
+Leakage                  0.004    0.0%                0.005    0.0%
+Clock network            5.450   15.9%                6.566    4.1%
+Sequential              23.777   69.2%               13.628    8.4%
+Combinational            5.139   15.0%                3.773    2.3%
+Macros                   0.000    0.0%              137.830   85.2%
+=============  ===============  ======  ===================  ======
+
+The workload's energy is 2,646 nJ in the partition and 12,459 nJ at the
+top, that is 252.6 pJ and 1,189 pJ per 7.35 ns sample cycle. The top's own
+logic, its total less the partitions and the SRAMs, draws 23.97 mW.
+
+16.3  Partition by unit
+-----------------------
+
+The partition's power by unit is listed below. Clock pins is the estimated
+clock-pin power of the unit's registers, a part of the unit's power, and
+the next column gives its share of it. Clock tree is the unit's share of
+the clock tree, which the clock tree row holds. Sample and mark is each
+track's sample register and sample counter, and word outputs holds the
+partition's word registers and its quiesce synchronizer. The filler cells
+make up the other row.
+
+=================  ======  =========  =====  ======  =============  =======  =============
+Unit                Cells  Registers     mW   Share  Clock pins mW  Of unit  Clock tree mW
+=================  ======  =========  =====  ======  =============  =======  =============
+FIR                 3,416        280   3.44   10.0%           1.63      47%           0.51
+Interpolator        2,934        328   4.10   11.9%           1.88      46%           0.59
+Timing loop         2,147        296   2.55    7.4%           1.70      67%           0.55
+Gain loop           1,500        114   1.45    4.2%           0.66      46%           0.21
+Viterbi             1,081        184   1.96    5.7%           1.07      55%           0.32
+Asperity detector   4,520      1,140  11.61   33.8%           6.62      57%           1.93
+Packer                640        180   1.22    3.5%           1.02      84%           0.32
+Sample and mark       258         80   0.54    1.6%           0.44      81%           0.14
+Ring station        1,369        254   0.27    0.8%           0.27     100%           0.11
+Loaders               862        236   1.38    4.0%           1.38     100%           0.58
+Word outputs          323         71   0.39    1.1%           0.38      97%           0.19
+Clock tree            882          0   5.45   15.9%            n/a      n/a            n/a
+Other              24,642          0   0.00    0.0%            n/a      n/a            n/a
+Total              44,574      3,163  34.37  100.0%          17.03      50%           5.45
+=================  ======  =========  =====  ======  =============  =======  =============
+
+16.4  Top by unit
+-----------------
+
+The top's power by unit is listed below in the columns of section 16.3,
+with each unit's share of the own logic (23.97 mW) added. The feed-through
+cells are the buffers and delay cells that carry the samples from the west
+edge to the partitions and the ring between the partitions, the SRAMs' tie
+cells and the diodes at the partition pins.
+
+==================  ======  =========  ======  ======  =========  =============  =======  =============
+Unit                 Cells  Registers      mW   Share  Own logic  Clock pins mW  Of unit  Clock tree mW
+==================  ======  =========  ======  ======  =========  =============  =======  =============
+Buffer write sides   3,957        712    3.68    2.3%      15.4%           3.44      93%           1.96
+Buffer read sides    2,363        808    3.95    2.4%      16.5%           3.85      97%           2.67
+Formatter port       2,229        406    2.61    1.6%      10.9%           2.11      81%           0.64
+Bus ranks            1,328        288    5.57    3.4%      23.2%           1.64      29%           0.70
+Ring controller        905        125    0.13    0.1%       0.6%           0.13     100%           0.08
+Stop controller      1,001        128    0.76    0.5%       3.2%           0.70      92%           0.22
+Reset controller       147         68    0.39    0.2%       1.6%           0.38      97%           0.18
+Clock tree             481          0    6.57    4.1%      27.4%            n/a      n/a            n/a
+Feed-through         2,626          0    0.30    0.2%       1.3%            n/a      n/a            n/a
+Other               40,285          0    0.00    0.0%       0.0%            n/a      n/a            n/a
+SRAMs                    8          0    0.36    0.2%        n/a            n/a      n/a           0.05
+Partitions               4          0  137.47   85.0%        n/a            n/a      n/a           0.08
+Total               55,334      2,535  161.80  100.0%        n/a          12.25      n/a           6.57
+==================  ======  =========  ======  ======  =========  =============  =======  =============
+
+16.5  Cell types
+----------------
+
+The power by cell type is listed below. Clock buffers and inverters are
+the cells that the clock trace reached, port buffers are buffers on a
+port's net, and buffers are the other non-inverting buffers.
+
+===========================  ==================  =====  ======================  ======
+Cell type                    ``rdc_pair`` cells     mW  ``holbeach_rdc`` cells      mW
+===========================  ==================  =====  ======================  ======
+Scan flip-flops                           3,163  23.78                   2,535   13.63
+Clock gates                                   2   0.01                       0    0.00
+Clock buffers and inverters                 880   5.44                     481    6.57
+Logic                                    14,017   4.84                   4,777    0.32
+Buffers                                   1,500   0.28                   3,449    2.68
+Delay cells                                 267   0.02                   1,160    0.63
+Port buffers                                101   0.01                     148    0.14
+Ties, diodes and fillers                 24,644   0.00                  42,772    0.00
+SRAMs                                         0   0.00                       8    0.36
+Partitions                                    0   0.00                       4  137.47
+===========================  ==================  =====  ======================  ======
+
+The fifteen cell masters that draw the most power at each level, without
+their ``sg13g2_`` prefix, are these:
+
+====  =============  =====  =====  ===================================  =====  =====
+Rank  ``rdc_pair``   Cells     mW  ``holbeach_rdc``                     Cells     mW
+====  =============  =====  =====  ===================================  =====  =====
+   1  ``sdfrbpq_1``  3,145  23.63  ``sdfrbpq_1``                        2,426  13.04
+   2  ``inv_2``        597   2.24  ``buf_2``                              602   2.63
+   3  ``inv_4``        147   1.55  ``buf_4``                              505   2.15
+   4  ``a22oi_1``    2,930   1.09  ``buf_16``                              71   2.04
+   5  ``inv_1``      3,287   0.85  ``buf_1``                            2,841   1.32
+   6  ``o21ai_1``    1,626   0.62  ``buf_8``                               59   1.24
+   7  ``buf_4``         75   0.55  ``sdfrbpq_2``                          109   0.59
+   8  ``xnor2_1``      730   0.44  ``dlygate4sd3_1``                      902   0.52
+   9  ``inv_8``         34   0.42  ``RM_IHPSG13_2P_256x32_c2_bm_bist``      8   0.36
+  10  ``buf_16``        12   0.32  ``inv_1``                            1,343   0.12
+  11  ``buf_1``      1,312   0.31  ``dlygate4sd2_1``                      140   0.07
+  12  ``a21oi_1``      892   0.29  ``dlygate4sd1_1``                      118   0.05
+  13  ``nor2_1``       965   0.25  ``a22oi_1``                          1,087   0.03
+  14  ``nand2_1``    1,161   0.25  ``inv_2``                               32   0.02
+  15  ``nand2b_1``     431   0.25  ``nor2b_1``                            116   0.02
+====  =============  =====  =====  ===================================  =====  =====
+
+The cells that the layout flow adds are known by the names it gives them.
+Their power, beside that of the registers and the synthesized logic, is
+listed below.
+
+========================  ==================  =====  ======================  =====
+Origin                    ``rdc_pair`` cells     mW  ``holbeach_rdc`` cells     mW
+========================  ==================  =====  ======================  =====
+Registers                              3,163  23.78                   2,535  13.63
+Synthesized logic                     13,313   4.67                   6,264   0.23
+Clock tree                               880   5.44                     481   6.57
+Port buffers                             107   0.02                     400   0.45
+Planned repeaters                          0   0.00                     342   1.26
+Repair buffers and gates               2,199   0.46                   3,138   1.45
+Hold and capture delay                   270   0.00                   1,423   0.39
+Diodes, fillers and taps              24,642   0.00                  40,739   0.00
+SRAMs and partitions                       0   0.00                      12   0.36
+========================  ==================  =====  ======================  =====
+
+16.6  Clock network
+-------------------
+
+The clock tree of each clock port is listed below. Sink pins is the
+switching power of the sinks' clock-pin capacitance from the Liberty at
+the port's full rate, a part of the switching column.
+
+================  ============  =====  =========  ======  ===========  ============  ============  ========
+Level             Clock         Cells  Registers  Leaves  Internal mW  Switching mW  Sink pins mW  Total mW
+================  ============  =====  =========  ======  ===========  ============  ============  ========
+``rdc_pair``      ``clk_ring``     48        254      33         0.05          0.06          0.03      0.11
+``rdc_pair``      ``clk_smp``     834      2,909     662         1.30          4.04          1.67      5.34
+``holbeach_rdc``  ``clk_fmt``     268      1,632     232         1.83          2.41          0.92      4.25
+``holbeach_rdc``  ``clk_ring``     31        127      19         0.04          0.05          0.01      0.09
+``holbeach_rdc``  ``clk_smp0``     46        194      30         0.24          0.33          0.12      0.57
+``holbeach_rdc``  ``clk_smp1``     48        194      30         0.26          0.31          0.12      0.57
+``holbeach_rdc``  ``clk_smp2``     43        194      28         0.20          0.31          0.12      0.51
+``holbeach_rdc``  ``clk_smp3``     45        194      30         0.23          0.34          0.12      0.58
+================  ============  =====  =========  ======  ===========  ============  ============  ========
+
+A leaf of the partition's sample tree drives 4.4 sinks on average, against
+the 8 that the kit allows. A leaf of the top's ``clk_fmt`` tree drives 7.1
+(the SRAMs' ``B_CLK`` pins included), and 48 of those leaves, in the SRAM
+read subtrees, are ``sg13g2_buf_16`` cells driving five or six capture
+registers each.
+
+16.7  Reading of the tables
+---------------------------
+
+Registers dominate both levels. In the partition they draw 23.78 mW
+(69%), of which 17.03 mW (50%) is their clock pins. A ``sg13g2_sdfrbpq_1``
+on a sample clock whose output never toggled draws 5.82 uW (median of 706
+registers), 42.8 fJ a cycle, which is twice the 21 fJ of the rise and fall
+clock energy in the cell's Liberty tables. Registers that hold their
+value, such as the ring station's, the loaders' and the settings copies in
+the units, draw almost nothing but that. The clock tree adds 5.45 mW
+(16%), and the logic of all units 5.1 mW (15%). The asperity detector is a
+third of the partition (11.61 mW). Its residual line alone draws 9.43 mW
+(27%), because each of its 992 registers is clocked and takes a new value
+on every sample. Repair cells draw 0.46 mW and the hold and capture delay
+cells 0.002 mW, and leakage is 4 uW.
+
+At the top the partitions are 85% of the power. Of the own logic's
+23.97 mW, the registers' clock pins take 12.25 mW (51%) and the clock tree
+6.57 mW (27%), 4.25 mW of it on ``clk_fmt``. The 256 capture registers
+take 1.59 mW of the tree, as each SRAM's read subtree carries them on
+size-16 leaves. The write-data bus ranks with their repeaters and port
+buffers draw 5.57 mW (23%), because the workload drives new random data
+onto the bus on every cycle and both ranks take it. Each buffer's write
+and capture registers and the formatter's skid entries are clocked on
+every cycle but hold a new word only about one cycle in 16.
+
+16.8  Measures of the low-power grade
+-------------------------------------
+
+The register groups that the measures act on are listed below. Own logic
+is the logic whose fan-out cone holds registers of the group alone, in the
+partition mainly hold multiplexers and at the top mainly repair buffers,
+and clock tree is the group's share of the tree as in section 16.3.
+
+===========================  ================  =========  ====  =============  ============  =============
+Register group               Level             Registers    mW  Clock pins mW  Own logic mW  Clock tree mW
+===========================  ================  =========  ====  =============  ============  =============
+Asperity residual line       ``rdc_pair``            992  9.43           5.76          0.76           1.66
+Asperity decision line       ``rdc_pair``             66  0.62           0.38          0.05           0.12
+Held settings, station       ``rdc_pair``            136  0.15           0.15          0.00           0.05
+Active settings, loaders     ``rdc_pair``            136  0.79           0.79          0.00           0.32
+Active settings, units       ``rdc_pair``            136  0.80           0.79          0.00           0.25
+Status and mark words        ``rdc_pair``            250  1.12           1.11          0.00           0.41
+Word and mark counters       ``rdc_pair``             52  0.29           0.28          0.00           0.09
+Stop timers                  ``holbeach_rdc``         48  0.26           0.25          0.01           0.08
+Discard counts               ``holbeach_rdc``         68  0.24           0.24          0.01           0.08
+Skid buffer                  ``holbeach_rdc``        280  1.44           1.43          0.26           0.44
+SRAM write data and address  ``holbeach_rdc``        320  1.64           1.62          0.11           0.96
+SRAM read capture            ``holbeach_rdc``        256  1.35           1.33          0.00           1.59
+Bus ranks                    ``holbeach_rdc``        288  2.83           1.64          2.31           0.70
+Pointer synchronizers        ``holbeach_rdc``        288  1.29           1.28          0.00           0.64
+===========================  ================  =========  ====  =============  ============  =============
+
+Each measure's share and expected saving are given below. A clock gate
+(``sg13g2_slgcp_1``) that drives eight registers and is open one cycle in
+62 draws 2.5 uW at 7.35 ns and 0.5 uW at 40 ns, and one open a cycle in 16
+draws 3.3 uW, from the kit's typical Liberty as the timer's power report
+gives it for one such gate. A gated group is taken to keep one gate per 8
+registers, and its clock tree share is taken to fall with its sink count.
+The data power of a gated register is counted as kept, since its D pin
+still sees every new input. The savings are estimates from the tables, to
+be judged on the grade's placed and clock-tree databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 10 46
+
+   * - Measure
+     - Level
+     - Share, mW
+     - Saving, mW
+     - Reasoning
+   * - 1, residual line as a gated circular buffer
+     - ``rdc_pair``
+     - 11.85
+     - 6.9
+     - Each entry is clocked one sample in 62, which saves 61/62 of the line's 5.76 mW of clock pins, its 0.76 mW of hold multiplexers and 7/8 of its 1.66 mW of tree, as 124 gates take the place of 992 sinks. Less 124 gates (0.31 mW) and two 8-bit 62-to-1 read multiplexers per track, about 2,000 gates counted at the partition's mean of 0.35 uW a logic cell (0.7 mW).
+   * - 1, decision line
+     - ``rdc_pair``
+     - 0.78
+     - 0 to 0.2
+     - A gate for one bit costs 2.5 uW against the 5.8 uW clock pin that it saves, so gating its 66 bits one by one gains at most 0.2 mW before the read multiplexers of its four taps.
+   * - 1b, registers that hold their value
+     - ``rdc_pair``
+     - 4.27
+     - 3.9
+     - Settings, status and mark words change only at a load or a mark, and the counters once a word. Gated, they save their 3.10 mW of clock pins and 7/8 of their 1.12 mW of tree, less 90 gates (0.17 mW, 26 of them on ``clk_ring``).
+   * - 2, clock network
+     - ``rdc_pair``
+     - 5.45
+     - 0.3
+     - Leaves of 8 sinks in place of 4.4 remove about 300 of the 662 leaf inverters, each with 0.75 uW of internal power and 1.1 uW of input load (0.56 mW). About half of that is left once measures 1 and 1b have taken some 1,400 sinks from the tree.
+   * - 3, cell sizes
+     - ``rdc_pair``
+     - 5.13
+     - 0.15
+     - The synthesized logic draws 4.67 mW and the repair cells 0.46 mW. 1,881 of the 2,199 repair cells are of size 1 already, so recovery can only remove some, worth at most their 0.08 mW of internal power. The 160 MHz grade, sized for 6.25 ns, draws 253.8 pJ per sample cycle (section 14.5) against 252.6 pJ here, so area mapping is counted at 0.1 mW.
+   * - 1b, stop timers and discard counts
+     - ``holbeach_rdc``
+     - 0.68
+     - 0.6
+     - They change only during a stop. Gated, they save their clock pins and 7/8 of their tree, less 20 gates.
+   * - 1b, SRAM write registers and skid entries
+     - ``holbeach_rdc``
+     - 4.84
+     - 3.8
+     - Eight tracks give a word every 16 samples, 0.51 words per ``clk_fmt`` cycle, so each buffer's write registers and each of the eight skid entries take a word one cycle in 16. Gated, they save 15/16 of their 3.05 mW of clock pins and 7/8 of their 1.40 mW of tree, less 80 gates (0.26 mW). Their own logic, mostly repair buffers on the data path, is counted as kept.
+   * - 1b, SRAM read capture
+     - ``holbeach_rdc``
+     - 2.94
+     - 2.5
+     - The capture registers load the SRAM output on every cycle but hold a read only one cycle in 16. Gated in fours per SRAM, they save 15/16 of their 1.33 mW of clock pins and 7/8 of their 1.59 mW read subtrees, less 32 gates (0.11 mW). The gate sits in the read subtree, whose skew to ``B_CLK`` must stay within 0.3 ns (section 10.1).
+   * - 2, clock network
+     - ``holbeach_rdc``
+     - 6.57
+     - 0.2
+     - The 71 ``sg13g2_buf_16`` cells draw 2.04 mW. As ``sg13g2_buf_8`` cells they would draw 8 uW less internal power each and present half the input load (0.7 mW), but 48 of them are the read subtrees' leaves that the capture gating reshapes, which leaves 0.2 mW.
+   * - 3, cell sizes
+     - ``holbeach_rdc``
+     - 1.68
+     - 0.1
+     - The repair cells draw 1.45 mW and the synthesized logic 0.23 mW. 2,733 of the 3,138 repair cells are of size 1, and their internal power is 0.21 mW, of which recovery can remove a part.
+
+In the partition the measures act on 23.8 mW of the 34.37 mW (the
+partition's register groups above, the clock tree, the synthesized logic
+and the repair cells, each cell counted once). They are expected to save
+about 11 mW, which would bring the partition to about 23 mW against its
+goal of 30.9 mW. Measure 1 alone is expected to save 6.9 mW, twice the
+goal's 3.47 mW.
+
+At the top the measures act on 13.2 mW of the 23.97 mW of own logic,
+each cell counted once. These are the gated groups' registers (4.93 mW)
+and their own logic (0.39 mW), the clock tree (6.57 mW), and the other
+repair cells and synthesized logic (1.32 mW). The goal of at most 22.8 mW
+asks for 1.17 mW. The expected saving is about 7.2 mW, 6.9 mW of it from
+measure 1b, which would bring the own logic to about 16.7 mW. Without the
+read capture gating, whose gate changes the read subtree, measure 2 keeps
+its 0.7 mW and the expectation is 5.2 mW. No measure acts on the bus ranks (5.57 mW, 23% of the own
+logic), since both ranks must take the bus on every cycle, nor on the
+pointer synchronizers, which run on every cycle as well.
