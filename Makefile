@@ -9,14 +9,15 @@ BUILD := build
 # Speed grade
 # ------------------------------------------------------------
 # GRADE chooses the grade: empty for the 136 MHz grade, as released,
-# or s160 for the 160 MHz grade, whose files lie in a build folder of
-# their own. The constraints read it from the environment.
+# s160 for the 160 MHz grade or lp for the low-power grade at 136 MHz.
+# The two later grades' files lie in build folders of their own. The
+# constraints read it from the environment.
 GRADE ?=
 export GRADE
-ifeq ($(filter-out s160,$(GRADE)),)
+ifeq ($(filter-out s160 lp,$(GRADE)),)
 GRADE_DIR := $(if $(GRADE),$(BUILD)/$(GRADE),$(BUILD))
 else
-$(error GRADE is '$(GRADE)'; it is empty or s160)
+$(error GRADE is '$(GRADE)'; it is empty, s160 or lp)
 endif
 
 
@@ -31,6 +32,17 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 PAIR_RTL   := $(sort $(wildcard rtl/pair/*.sv))
 TOP_RTL    := $(sort $(wildcard rtl/top/*.sv))
 RTL_FILES  := $(COMMON_RTL) $(PAIR_RTL) $(TOP_RTL)
+PAIR_TOP_RTL := rtl/pair/rdc_pair.sv
+
+# The low-power grade's own files in rtl/lp take the place of the
+# released files of the same name.
+ifeq ($(GRADE),lp)
+lp_files      = $(foreach file,$(1),$(or $(wildcard rtl/lp/$(notdir $(file))),$(file)))
+PAIR_RTL     := $(call lp_files,$(PAIR_RTL))
+TOP_RTL      := $(call lp_files,$(TOP_RTL))
+PAIR_TOP_RTL := $(call lp_files,$(PAIR_TOP_RTL))
+RTL_FILES    := $(COMMON_RTL) $(PAIR_RTL) $(TOP_RTL)
+endif
 
 PAIR_SDC   := constraints/rdc_pair.func.sdc
 TOP_SDC    := constraints/holbeach_rdc.func.sdc
@@ -52,8 +64,8 @@ synth-top:  $(TOP_SYNTH)/holbeach_rdc.v
 $(PAIR_SYNTH)/rdc_pair.v: $(COMMON_RTL) $(PAIR_RTL) $(PAIR_SDC) tools/synth.tcl
 	$(call synthesize,rdc_pair,$(PAIR_SYNTH),$(PAIR_SDC),$(COMMON_RTL) $(PAIR_RTL))
 
-$(TOP_SYNTH)/holbeach_rdc.v: $(COMMON_RTL) rtl/pair/rdc_pair.sv $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PAIR_LIB)
-	$(call synthesize,holbeach_rdc,$(TOP_SYNTH),$(TOP_SDC),$(COMMON_RTL) rtl/pair/rdc_pair.sv $(TOP_RTL))
+$(TOP_SYNTH)/holbeach_rdc.v: $(COMMON_RTL) $(PAIR_TOP_RTL) $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PAIR_LIB)
+	$(call synthesize,holbeach_rdc,$(TOP_SYNTH),$(TOP_SDC),$(COMMON_RTL) $(PAIR_TOP_RTL) $(TOP_RTL))
 
 # ------------------------------------------------------------
 # Lint and simulation
@@ -77,7 +89,7 @@ equiv-pair: $(PAIR_SYNTH)/rdc_pair.v
 	$(call equivalence,rdc_pair,$(PAIR_SYNTH),$(GRADE_DIR)/rdc_pair/equiv,$(COMMON_RTL) $(PAIR_RTL),clk_smp clk_ring,)
 
 equiv-top: $(TOP_SYNTH)/holbeach_rdc.v
-	$(call equivalence,holbeach_rdc,$(TOP_SYNTH),$(GRADE_DIR)/holbeach_rdc/equiv,$(COMMON_RTL) rtl/pair/rdc_pair.sv $(TOP_RTL),clk_smp0 clk_smp1 clk_smp2 clk_smp3 clk_fmt clk_ring,rdc_pair)
+	$(call equivalence,holbeach_rdc,$(TOP_SYNTH),$(GRADE_DIR)/holbeach_rdc/equiv,$(COMMON_RTL) $(PAIR_TOP_RTL) $(TOP_RTL),clk_smp0 clk_smp1 clk_smp2 clk_smp3 clk_fmt clk_ring,rdc_pair)
 
 # The placed partition, chains stitched, against the RTL
 equiv-pair-placed: $(GRADE_DIR)/rdc_pair/3_2_scan_stitch.odb
@@ -113,11 +125,11 @@ FINAL_VIEWS       ?= views_status
 SIGNOFF_SUFFIX    ?= _s160_status
 CHECKS_DIR        ?= $(GRADE_DIR)/checks_status
 endif
-ifeq ($(GRADE),s160)
+ifneq ($(GRADE),)
 FINAL_STAGE    ?= 7_eco
 FINAL_FOLDER   ?= eco
 FINAL_VIEWS    ?= views
-SIGNOFF_SUFFIX ?= _s160
+SIGNOFF_SUFFIX ?= _$(GRADE)
 CHECKS_DIR     ?= $(GRADE_DIR)/checks
 endif
 FINAL_STAGE    ?= 8_capture
@@ -131,6 +143,9 @@ SIGNOFF_SUFFIX ?= _eco
 -include flow/checks/checks.mk
 -include tests/tests.mk
 -include eco/status.mk
+-include tests/lp/lp.mk
+-include tests/lp/capture.mk
+-include flow/common/power.mk
 
 # ------------------------------------------------------------
 # Documents and landing checks

@@ -10,7 +10,8 @@
 # every bound below that follows the sample clocks is taken from them.
 # GRADE, a variable of the timer's session or of its environment,
 # chooses the grade: s160 runs the four sample clocks at 6.25 ns, and an
-# empty or missing GRADE gives the 136 MHz grade at 7.35 ns.
+# empty or missing GRADE, or lp (the low-power grade), gives the 136 MHz
+# clocks at 7.35 ns.
 if {[info exists ::GRADE]} {
     set grade $::GRADE
 } elseif {[info exists ::env(GRADE)]} {
@@ -19,7 +20,7 @@ if {[info exists ::GRADE]} {
     set grade ""
 }
 switch -- $grade {
-    ""      { set sample_period 7.350; set sample_setup_uncertainty 0.221 }
+    "" - lp { set sample_period 7.350; set sample_setup_uncertainty 0.221 }
     s160    { set sample_period 6.250; set sample_setup_uncertainty 0.188 }
     default { error "holbeach_rdc.func.sdc: unknown speed grade '$grade'" }
 }

@@ -24,8 +24,9 @@ TOP_NETLIST  ?= $(GRADE_DIR)/holbeach_rdc/synth/holbeach_rdc.v
 TOP_SDC      ?= constraints/holbeach_rdc.func.sdc
 TOP_LAYERS   ?= Metal2-Metal5
 
-# The 160 MHz grade repairs scan capture hold in the flow: its clock
-# tree, routing and last repair stages time the capture mode too.
+# The 160 MHz and low-power grades repair scan capture hold in the flow:
+# their clock tree, routing and last repair stages time the capture mode
+# too.
 PAIR_GRADE_SDC := $(if $(GRADE),constraints/rdc_pair.capture.sdc)
 TOP_GRADE_SDC  := $(if $(GRADE),constraints/holbeach_rdc.capture.sdc)
 PAIR_GRADE_ENV  = $(if $(GRADE),CAPTURE_SDC=$(PAIR_GRADE_SDC))
@@ -65,8 +66,8 @@ endef
 $(PAIR_DIR)/1_floorplan.odb: $(PAIR_NETLIST) $(PAIR_SDC) $(PAIR_SCRIPTS)/floorplan.tcl $(COMMON_TCL)
 	$(call run_stage,$(PAIR_ENV),$(PAIR_SCRIPTS)/floorplan.tcl,$(PAIR_DIR)/logs/1_floorplan.log)
 
-# The 160 MHz grade's base layers carry spare cells, added after
-# synthesis and before scan insertion.
+# The base layers of the 160 MHz and low-power grades carry spare cells,
+# added after synthesis and before scan insertion.
 $(PAIR_DIR)/1_spares.odb: $(PAIR_DIR)/1_floorplan.odb $(PAIR_SCRIPTS)/spares.tcl $(SPARES_TCL)
 	$(call run_stage,$(PAIR_ENV),$(PAIR_SCRIPTS)/spares.tcl,$(PAIR_DIR)/logs/1_spares.log)
 
@@ -179,7 +180,7 @@ SPARES_BAD_TCL = tests/cases/spares_pair_broken.tcl
 .PHONY: check-floorplan-spares-bad
 
 check-floorplan-spares-bad: $(PAIR_DIR)/$(CHECK_STAGE).odb $(SPARES_BAD_TCL)
-	@[ "$(GRADE)" = s160 ] || { echo "check-floorplan-spares-bad: FAIL  only the 160 MHz grade has spare groups (GRADE=s160)"; exit 1; }
+	@[ -n "$(GRADE)" ] || { echo "check-floorplan-spares-bad: FAIL  the 136 MHz grade has no spare groups (GRADE=s160 or lp)"; exit 1; }
 	@rm -rf $(SPARES_BAD_DIR) && mkdir -p $(SPARES_BAD_DIR)/logs
 	@echo 'read_db $(PAIR_DIR)/$(CHECK_STAGE).odb; source $(SPARES_BAD_TCL); write_db $(SPARES_BAD_DIR)/$(CHECK_STAGE).odb' \
 	  > $(SPARES_BAD_DIR)/break.tcl

@@ -61,7 +61,31 @@ $(2)/eco/$(1).shift.sdc:$(1).shift.sdc:shift:7_eco \
 $(2)/eco/$(1).capture.sdc:$(1).capture.sdc:capture:7_eco
 endef
 
-ifeq ($(GRADE),s160)
+# The low-power grade's files are those of each level's last repair
+# stage (7_eco) with its GDS and the views written from it.
+define grade_base_entries
+$(2)/eco/$(1).gds:$(1).gds:-:8_gds \
+$(2)/views/$(1).lef:$(1).lef:-:8_views_lef \
+$(2)/views/$(1)_slow.lib:$(1)_slow.lib:slow:8_views_slow \
+$(2)/views/$(1)_typ.lib:$(1)_typ.lib:typ:8_views_typ \
+$(2)/views/$(1)_fast.lib:$(1)_fast.lib:fast:8_views_fast \
+$(2)/eco/$(1).v:$(1).v:-:7_eco \
+$(2)/eco/$(1).pg.v:$(1).pg.v:-:7_eco \
+$(2)/parasitics/7_eco_slow.spef:$(1)_slow_rcmax.spef:slow/rcmax:7_eco_parasitics \
+$(2)/parasitics/7_eco_fast.spef:$(1)_fast_rcmin.spef:fast/rcmin:7_eco_parasitics \
+$(2)/eco/$(1).func.sdc:$(1).func.sdc:func:7_eco \
+$(2)/eco/$(1).shift.sdc:$(1).shift.sdc:shift:7_eco \
+$(2)/eco/$(1).capture.sdc:$(1).capture.sdc:capture:7_eco
+endef
+
+ifeq ($(GRADE),lp)
+PAIR_HANDOFF = $(call grade_base_entries,rdc_pair,$(PAIR_DIR))
+TOP_HANDOFF  = $(call grade_base_entries,holbeach_rdc,$(TOP_DIR))
+PAIR_HANDOFF_FILES = $(PAIR_ECO)/rdc_pair.gds $(PAIR_ECO_FILES) $(PAIR_ROUTED_VIEWS) \
+                     $(PAIR_DIR)/parasitics/7_eco_slow.spef $(PAIR_DIR)/parasitics/7_eco_fast.spef
+TOP_HANDOFF_FILES  = $(TOP_ECO)/holbeach_rdc.gds $(TOP_ECO_FILES) $(TOP_ROUTED_VIEWS) \
+                     $(TOP_DIR)/parasitics/7_eco_slow.spef $(TOP_DIR)/parasitics/7_eco_fast.spef
+else ifeq ($(GRADE),s160)
 PAIR_HANDOFF = $(call grade_status_pair_entries,rdc_pair,$(PAIR_DIR))
 TOP_HANDOFF  = $(call grade_status_top_entries,holbeach_rdc,$(TOP_DIR))
 PAIR_HANDOFF_FILES = $(PAIR_DIR)/status/rdc_pair.gds $(PAIR_STATUS_FILES) $(PAIR_STATUS_VIEW_FILES) \

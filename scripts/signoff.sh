@@ -5,9 +5,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# GRADE chooses the speed grade: empty for the 136 MHz grade, s160 for
-# the 160 MHz grade. SIGNOFF_FLAGS is handed to each sign-off run, such
-# as --release or --record.
+# GRADE chooses the grade: empty for the 136 MHz grade, s160 for the
+# 160 MHz grade, lp for the low-power grade. SIGNOFF_FLAGS is handed to
+# each sign-off run, such as --release or --record.
 # The sign-off command's equivalence proofs stall where TERM is unset or
 # dumb and TMPDIR is unset or long, and the partition's rtl check then
 # fails (run 35), so both are set here as in CI.
@@ -43,7 +43,23 @@ step() {
 # ------------------------------------------------------------
 # Partition, then top
 # ------------------------------------------------------------
-if [ "$GRADE" = s160 ]; then
+if [ "$GRADE" = lp ]; then
+  # The low-power grade: its own RTL, the base layers with spare cells,
+  # and each level's last repair stage timing every mode at both corners.
+  step build-rdc_pair            make synth-pair route-pair picture-pair-final
+  step eco-rdc_pair              make eco-pair gds-pair views-pair
+  step signoff-rdc_pair_lp       signoff run signoff/rdc_pair_lp.toml -j "$JOBS" $FLAGS
+  step build-holbeach_rdc        make synth-top route-top picture-top-final
+  step eco-holbeach_rdc          make eco-top gds-top views-top
+  step signoff-holbeach_rdc_lp   signoff run signoff/holbeach_rdc_lp.toml -j "$JOBS" $FLAGS
+
+  # The project's own checks
+  step scan-shift           make scan-shift-pair scan-shift-top
+  step xreset               make xreset
+  step floorplan            make check-floorplan check-floorplan-spares-bad
+  step own-checks           make own-checks
+  step antenna              make -j 2 antenna ANTENNA_THREADS=2
+elif [ "$GRADE" = s160 ]; then
   # The 160 MHz grade: the base layers with spare cells, each level's
   # last repair stage timing every mode at both corners, then STATUS[3]
   # as a metal-only change of the partition on the base's spare cells.

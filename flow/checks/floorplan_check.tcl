@@ -343,7 +343,8 @@ if {$design eq "holbeach_rdc"} {
 array set spare_count_of {rdc_pair 16 holbeach_rdc 8}
 array set spare_reach_of {rdc_pair 190.0 holbeach_rdc 360.0}
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
-set wanted_groups [expr {$grade eq "s160" ? $spare_count_of($design) : 0}]
+set spared [expr {$grade in {s160 lp}}]
+set wanted_groups [expr {$spared ? $spare_count_of($design) : 0}]
 set kinds {a21oi and2 flop inv_0 inv_1 mux2 nand2_0 nand2_1 nor2_0 nor2_1 o21ai or2 tie0 tie1 tie2 tie3 xor2}
 
 array set group_cells {}
@@ -354,7 +355,7 @@ foreach inst [$block getInsts] {
 }
 set groups [lsort [array names group_cells]]
 verdict "spare groups" [expr {[llength $groups] == $wanted_groups}] \
-  "[llength $groups] groups, $wanted_groups wanted[expr {$grade eq "s160" ? "" : " (136 MHz grade)"}]"
+  "[llength $groups] groups, $wanted_groups wanted[expr {$spared ? "" : " (136 MHz grade)"}]"
 
 if {[llength $groups] > 0} {
   set broken {}

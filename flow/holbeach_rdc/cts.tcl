@@ -27,6 +27,25 @@ proc pin_center {iterm} {
                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# In the low-power grade the capture registers sit behind a clock gate
+# of their own, whose clock pin then joins the subtree in their place.
+# The gated net gets a tree of its own, since the builder leaves a net
+# behind a gate alone unless it is named.
+set gated_nets {}
+proc capture_clock_pin {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$gate getMaster] getName] eq "sg13g2_slgcp_1"} {
+      if {[$net getName] ni $::gated_nets} {
+        lappend ::gated_nets [$net getName]
+      }
+      return [get_pins [$gate getName]/CLK]
+    }
+  }
+  return [get_pins [$flop getName]/CLK]
+}
+
 set read_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_name} {
@@ -39,7 +58,10 @@ foreach inst [$block getInsts] {
     foreach iterm [[[$inst findITerm "B_DOUT\[$bit\]"] getNet] getITerms] {
       set flop [$iterm getInst]
       if {[$flop findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
-        lappend loads [get_pins [$flop getName]/CLK]
+        set pin [capture_clock_pin $flop]
+        if {$pin ni $loads} {
+          lappend loads $pin
+        }
       }
     }
   }
@@ -50,7 +72,7 @@ foreach inst [$block getInsts] {
     -location [list $x [expr {$y + $side * 12.0}]] \
     -buffer_name ${unit}_read_clock -net_name ${unit}_read_clock]
   lappend read_nets [[[$block findInst [get_name $root]] findITerm X] getNet]
-  puts "cts: $sram read subtree, [expr {[llength $loads] - 1}] capture registers"
+  puts "cts: $sram read subtree, [expr {[llength $loads] - 1}] capture registers or gates"
 }
 detailed_placement
 
@@ -60,7 +82,16 @@ detailed_placement
 # The read subtrees are built first, so that the trees from the ports
 # see their delay and balance it against the other registers.
 set tree_options {-sink_clustering_size 8 -max_skew 0.3 -max_slew 0.15}
-clock_tree_synthesis -clk_nets [lmap net $read_nets {$net getName}] {*}$tree_options
+
+# The low-power grade leaves out the size-16 cells, which drew twice the
+# internal power of size 8 in the 136 MHz grade's sign-off run, and
+# holds clock-pin slew to the flow's 130 ps margin below the 150 ps
+# limit.
+if {[env_list GRADE] eq "lp"} {
+  set tree_options {-sink_clustering_size 8 -max_skew 0.3 -max_slew 0.13
+    -buf_list {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}}
+}
+clock_tree_synthesis -clk_nets [concat [lmap net $read_nets {$net getName}] $gated_nets] {*}$tree_options
 
 set port_nets {}
 foreach clock {clk_smp0 clk_smp1 clk_smp2 clk_smp3 clk_fmt clk_ring} {

@@ -107,6 +107,15 @@ if {"capture" in $flow_modes} {
   set tree_cells [list -buf_list {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
                                   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
 }
+
+# The low-power grade leaves out the size-16 cells, which drew twice the
+# internal power of size 8 in the 136 MHz grade's sign-off run, and
+# holds clock-pin slew to the flow's 130 ps margin below the 150 ps
+# limit.
+if {[env_list GRADE] eq "lp"} {
+  set tree_cells [list -buf_list {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+                                  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -max_slew 0.13]
+}
 clock_tree_synthesis \
   -sink_clustering_size      8 \
   -distance_between_buffers  160 \
