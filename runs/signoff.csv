@@ -83,6 +83,20 @@ rdc_pair_eco,setup_slack_ns,1.33185
 rdc_pair_eco,synth_cells,17427
 rdc_pair_eco,timed_endpoints,22366
 rdc_pair_eco,wire_length_um,597725
+rdc_pair_lp,bench_fmt_words_per_kcycle,1000
+rdc_pair_lp,cell_area_um2,353262
+rdc_pair_lp,core_area_um2,565402
+rdc_pair_lp,die_area_um2,585694
+rdc_pair_lp,excepted_endpoints,442
+rdc_pair_lp,exceptions,16
+rdc_pair_lp,hold_slack_ns,0.079881
+rdc_pair_lp,max_delays_ns,10.35
+rdc_pair_lp,period_ns,7.35
+rdc_pair_lp,power_mw,26.7351
+rdc_pair_lp,setup_slack_ns,1.09613
+rdc_pair_lp,synth_cells,16504
+rdc_pair_lp,timed_endpoints,22956
+rdc_pair_lp,wire_length_um,659804
 rdc_pair_s160,bench_fmt_words_per_kcycle,1000
 rdc_pair_s160,cell_area_um2,355982
 rdc_pair_s160,core_area_um2,565402
