@@ -100,6 +100,21 @@ step status-source            make status-source GRADE=s160
 step status-bench-rdc_pair    signoff_step $LOGS/status-bench-rdc_pair \
      signoff/rdc_pair_s160_status.toml --only lock,design,bench -j 4 --out $BUILD/ci/signoff_status_rdc_pair
 
+# ------------------------------------------------------------
+# The low-power grade
+# ------------------------------------------------------------
+# The partition's bench on the grade's own RTL, its asperity lines and
+# the top's gated capture registers proved equal to the released ones
+# (and each proof seen to fail on a mutant), and its layout through the
+# first global placement with the design checks and the spare groups.
+step lp-bench-rdc_pair        signoff_step $LOGS/lp-bench-rdc_pair \
+     signoff/rdc_pair_lp.toml --only lock,design,bench -j 4 --out $BUILD/ci/signoff_lp_rdc_pair
+step lp-proofs                make lp-asperity-proof lp-asperity-proof-bad lp-capture-proof lp-capture-proof-bad
+step lp-place-rdc_pair        make ci-place GRADE=lp
+step lp-early-rdc_pair        signoff_step $LOGS/lp-early-rdc_pair \
+     signoff/rdc_pair_lp.toml --early $BUILD/lp/rdc_pair/3_2_scan_stitch.def --out $BUILD/ci/signoff_lp_early_rdc_pair
+step lp-spares-bad            make check-floorplan-spares-bad GRADE=lp CHECK_STAGE=3_2_scan_stitch
+
 # The 136 MHz grade's constraints, as the timer writes them back, equal
 # release 1.2's, and the 160 MHz grade's reading of them differs.
 step sdc-136               make check-sdc-136 check-sdc-136-bad

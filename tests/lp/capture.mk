@@ -16,8 +16,10 @@ CAPTURE_MUTANTS := capture_enable_early capture_clear_drops
 # ------------------------------------------------------------
 # $(call capture_proof,RUN_DIR,PATCH)
 # The released read side is renamed beside the low-power one, and PATCH,
-# where given, is applied to the low-power copy. The proof's status is
-# left in $status and its log in RUN_DIR/sby.log.
+# where given, is applied to the low-power copy; the patched file goes to
+# standard output, since patch writes no file through the build folder's
+# link. The proof's status is left in $status and its log in
+# RUN_DIR/sby.log.
 define capture_proof
 	rm -rf $(1) && mkdir -p $(1); \
 	cp $(CAPTURE_SOURCES) $(1)/ && \
@@ -25,7 +27,7 @@ define capture_proof
 	  > $(1)/rdc_buffer_rd_released.sv && \
 	grep -q '^module rdc_buffer_rd_released (' $(1)/rdc_buffer_rd_released.sv || \
 	  { echo "$(1): FAIL  the released read side could not be renamed"; exit 1; }; \
-	$(if $(2),patch -s -o $(1)/rdc_buffer_rd.sv rtl/lp/rdc_buffer_rd.sv < $(2) && \
+	$(if $(2),patch -s -o - rtl/lp/rdc_buffer_rd.sv < $(2) > $(1)/rdc_buffer_rd.sv && \
 	  ! cmp -s rtl/lp/rdc_buffer_rd.sv $(1)/rdc_buffer_rd.sv || \
 	  { echo "$(1): FAIL  $(2) did not apply"; exit 1; };,cp rtl/lp/rdc_buffer_rd.sv $(1)/;) \
 	( cd $(1) && timeout $(CAPTURE_WALL) $(SBY) -f capture_proof.sby ) > $(1)/sby.log 2>&1; \
