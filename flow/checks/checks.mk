@@ -342,3 +342,15 @@ check-sdc-136-bad:
 	else \
 	  echo "check-sdc-136-bad: PASS  the comparison fails on the 160 MHz grade's constraints"; \
 	fi
+
+# ------------------------------------------------------------
+# worst clock-pin slew, a report
+# ------------------------------------------------------------
+# The slow corner's extraction of SLEW_STAGE at each level; no verdict.
+SLEW_STAGE ?= 7_eco
+
+.PHONY: report-clock-slew
+
+report-clock-slew:
+	@$(PAIR_ENV) SLEW_STAGE=$(SLEW_STAGE) $(PNR_RUN) $(FLOW_DIR)/checks/clock_slew.tcl 2>&1 | grep '^clock slew' | sed 's/^/rdc_pair     /'
+	@$(TOP_ENV) SLEW_STAGE=$(SLEW_STAGE) $(PNR_RUN) $(FLOW_DIR)/checks/clock_slew.tcl 2>&1 | grep '^clock slew' | sed 's/^/holbeach_rdc /'
