@@ -7,7 +7,7 @@
 # shares with the 136 MHz grade. The partitions' power is that of their
 # own sign-off run (rdc_pair_lp.toml), as in the 136 MHz grade.
 
-include = ["signoff/holbeach_rdc_lp.limits.toml", "signoff/holbeach_rdc.common.toml", "signoff/holbeach_rdc.faults.toml"]
+include = ["signoff/holbeach_rdc_lp.limits.toml", "signoff/holbeach_rdc.common.toml", "signoff/holbeach_rdc_lp.faults.toml"]
 design  = "designs/holbeach_rdc_lp.json"
 
 [[macro]]
