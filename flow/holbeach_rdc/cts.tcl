@@ -47,6 +47,7 @@ proc capture_clock_pin {flop} {
 }
 
 set read_nets {}
+array set capture_flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_name} {
     continue
@@ -58,6 +59,7 @@ foreach inst [$block getInsts] {
     foreach iterm [[[$inst findITerm "B_DOUT\[$bit\]"] getNet] getITerms] {
       set flop [$iterm getInst]
       if {[$flop findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+        lappend capture_flops($sram) [$flop getName]
         set pin [capture_clock_pin $flop]
         if {$pin ni $loads} {
           lappend loads $pin
@@ -194,6 +196,48 @@ foreach pair {0 1 2 3} {
     incr stages
   }
   puts [format "cts: u_pair%d clock pins aligned with %d stages, ring minus sample %.3f ns" $pair $stages $gap]
+}
+
+# ------------------------------------------------------------
+# SRAM read clocks aligned with gated capture registers
+# ------------------------------------------------------------
+# Where the capture registers sit behind a clock gate (the low-power
+# grade), the gate and its tree put them about 0.6 ns after their SRAM's
+# B_CLK, which widens the clk_fmt skew over 0.7 ns and hands the read path
+# time that it does not need. B_CLK is delayed by stages until it arrives
+# within half a stage of the mean of its capture registers at the slow
+# corner, so that the read path again sees the skew of one small tree.
+proc mean_arrival {pins clock scene} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin $clock $scene]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+if {[llength $gated_nets] > 0} {
+  foreach sram [lsort [array names capture_flops]] {
+    set clock_pin $sram/B_CLK
+    set capture_pins [lmap flop $capture_flops($sram) {string cat $flop /CLK}]
+    set unit [lindex [split $sram .] 0]
+    set stages 0
+    set stage_delay 0.1
+    set gap [expr {[mean_arrival $capture_pins clk_fmt slow] - [pin_arrival $clock_pin clk_fmt slow]}]
+    while {$stages < 24 && $gap > $stage_delay / 2} {
+      set macro [$block findInst $sram]
+      lassign [pin_center [$macro findITerm B_CLK]] x y
+      set side [expr {[$macro getOrient] eq "MX" ? 1 : -1}]
+      insert_buffer -buffer_cell $align_cell -load_pins [get_pins $clock_pin] \
+        -location [list [expr {$x + 8.0}] [expr {$y + $side * 12.0}]] \
+        -buffer_name ${unit}_read_align_$stages -net_name ${unit}_read_align_$stages
+      estimate_parasitics -placement
+      set next [expr {[mean_arrival $capture_pins clk_fmt slow] - [pin_arrival $clock_pin clk_fmt slow]}]
+      set stage_delay [expr {$gap - $next}]
+      set gap $next
+      incr stages
+    }
+    puts [format "cts: %s B_CLK aligned with %d stages, capture minus B_CLK %.3f ns" $sram $stages $gap]
+  }
 }
 detailed_placement
 
