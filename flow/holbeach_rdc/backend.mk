@@ -41,8 +41,13 @@ $(TOP_SPEF)/%_slow.spef $(TOP_SPEF)/%_typ.spef $(TOP_SPEF)/%_fast.spef: $(TOP_DI
 TOP_ECO_FILES = $(addprefix $(TOP_ECO)/holbeach_rdc,.def .v .pg.v .func.sdc .shift.sdc $(if $(GRADE),.capture.sdc))
 
 # The low-power grade's stage judges its closing figure on its own
-# extraction, as the partition's does.
-TOP_ECO_RETIME = $(if $(filter lp,$(GRADE)),ECO_RETIME_EXTRACTED=1)
+# extraction, as the partition's does. It also repairs hold to 0.12 ns:
+# its partitions' deeper trees put the flat port reference, the mean
+# arrival over all registers, up to 0.24 ns after the top's own at the
+# fast corner, so that the write-data bus outputs, whose registers are
+# the top's earliest, held 0.078 ns less in flat shift timing than the
+# stage's reference showed (run 43).
+TOP_ECO_RETIME = $(if $(filter lp,$(GRADE)),ECO_RETIME_EXTRACTED=1 ECO_HOLD_MARGIN=0.12)
 
 $(TOP_DIR)/7_eco.odb $(TOP_ECO_FILES) &: $(TOP_DIR)/6_final.odb $(TOP_FINAL)/holbeach_rdc.def \
     $(TOP_SPEF)/6_final_slow.spef $(TOP_SPEF)/6_final_fast.spef $(TOP_SCRIPTS)/eco.tcl $(ECO_TCL) \
