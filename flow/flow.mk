@@ -234,10 +234,11 @@ classes-top: $(TOP_DIR)/$(CLASS_STAGE).odb $(CLASS_TCL)
 # hold at both corners. It must repair nothing and write its DEF and
 # netlists unchanged, and its constraints unchanged but for the register
 # that each port delay takes as reference, which the mean clock arrival
-# picks from the parasitics read (those of 6_final the first time). PASS_HOLD_MARGIN makes the
-# bad input: a hold margin that the database does not meet, so that the
-# stage repairs and the comparison fails.
-PASS_HOLD_MARGIN ?= 0.0
+# picks from the parasitics read (those of 6_final the first time). The
+# stage runs with its level's own margins and settings. PASS_HOLD_MARGIN
+# makes the bad input: a hold margin that the database does not meet, so
+# that the stage repairs and the comparison fails.
+PASS_HOLD_MARGIN ?=
 PASS_FILES        = .def .v .pg.v .func.sdc .shift.sdc .capture.sdc
 
 # $(call eco_pass_through,LEVEL,LEVEL_DIR,ENV,SCRIPTS)
@@ -246,7 +247,7 @@ define eco_pass_through
 	@cp $(2)/7_eco.odb $(2)_pass/7_eco.odb
 	@for corner in slow fast; do cp $(2)/parasitics/7_eco_$$corner.spef $(2)_pass/parasitics/; done
 	@$(3) LAYOUT_DIR=$(2)_pass ECO_DIR=$(2)_pass/eco ECO_START=7_eco ECO_START_DEF=$(2)/eco/$(1).def \
-	  ECO_START_SPEF=$(2)_pass/parasitics/7_eco ECO_HOLD_MARGIN=$(PASS_HOLD_MARGIN) \
+	  ECO_START_SPEF=$(2)_pass/parasitics/7_eco $(if $(PASS_HOLD_MARGIN),ECO_HOLD_MARGIN=$(PASS_HOLD_MARGIN)) \
 	  $(PNR_RUN) $(4)/eco.tcl > $(2)_pass/logs/7_eco.log 2>&1 || \
 	  { tail -5 $(2)_pass/logs/7_eco.log; echo "eco pass-through $(1): FAIL  the stage stopped"; exit 1; }
 	@grep '^eco:' $(2)_pass/logs/7_eco.log
@@ -264,8 +265,8 @@ endef
 .PHONY: eco-pass-through eco-pass-through-bad
 
 eco-pass-through: $(PAIR_DIR)/7_eco.odb $(TOP_DIR)/7_eco.odb
-	$(call eco_pass_through,rdc_pair,$(PAIR_DIR),$(PAIR_ENV) SHIFT_SDC=$(PAIR_SHIFT_SDC) $(PAIR_GRADE_ENV),$(PAIR_SCRIPTS))
-	$(call eco_pass_through,holbeach_rdc,$(TOP_DIR),$(TOP_ENV) SHIFT_SDC=constraints/holbeach_rdc.shift.sdc $(TOP_GRADE_ENV),$(TOP_SCRIPTS))
+	$(call eco_pass_through,rdc_pair,$(PAIR_DIR),$(PAIR_ENV) SHIFT_SDC=$(PAIR_SHIFT_SDC) $(PAIR_GRADE_ENV) $(PAIR_ECO_MARGIN) $(PAIR_ECO_RETIME),$(PAIR_SCRIPTS))
+	$(call eco_pass_through,holbeach_rdc,$(TOP_DIR),$(TOP_ENV) SHIFT_SDC=constraints/holbeach_rdc.shift.sdc $(TOP_GRADE_ENV) $(TOP_ECO_RETIME),$(TOP_SCRIPTS))
 
 eco-pass-through-bad: $(PAIR_DIR)/7_eco.odb
 	@if $(MAKE) --no-print-directory eco-pass-through PASS_HOLD_MARGIN=0.3 > $(PAIR_DIR)_pass_bad.log 2>&1; then \
