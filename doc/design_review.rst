@@ -10,9 +10,10 @@ The plan was reviewed against the requirements before design work, in two
 rounds. Three later findings, R3-1 to R3-3, came from failing runs after RTL
 freeze, R4-1 to R4-3 from the testbench and channel work of release
 1.2, S160-1 and S160-2 from the review of the plan for the 160 MHz
-grade of release 1.3, and SP-1 to SP-5 from the review of the plan for
-the grade's spare cells and its metal-only change of release 1.4; all
-are given in the same form. Each finding below was shown with a failing case. The fixes are part
+grade of release 1.3, SP-1 to SP-5 from the review of the plan for
+the grade's spare cells and its metal-only change of release 1.4, and
+LP-1 to LP-5 from the review of the plan for the low-power grade of
+release 1.5; all are given in the same form. Each finding below was shown with a failing case. The fixes are part
 of the Read Channel Specification (RCS) and the Interface Specification (IS),
 whose sections are given. The last column names the testbench run or the
 project check that covers each finding. For each major finding in the RTL it
@@ -431,6 +432,69 @@ project, and the run named above it must fail.
        (run 36)
 
        Bad input: ``make check-floorplan-spares-bad`` fails each spare item
+   * - LP-1
+     - A partition tree built to the 0.7 ns skew limit on its own exceeds it
+       flat once the top's branch is added, puts port registers up to
+       0.35 ns off the mean arrival against the integration notes' 0.3 ns,
+       and turns the top's shift hold at the sample inputs negative.
+       ``clk_fmt`` has a 2.7 ns insertion limit, not 4.6 ns.
+     - major
+     - Each level keeps its own budgets: 0.3 ns of skew per level, port
+       registers within 0.3 ns of the mean, the read subtrees and the
+       partition's clock-pin alignment, ``clk_fmt`` within 2.7 ns. The
+       tree saves only buffer sizes inside them (RCS 17.4).
+     - Skew, insertion and flat hold in every mode on the grade's layouts
+       (flat skew at most 0.577 ns at ``clk_smp2`` against 0.466 ns in the 136 MHz grade, the partition's own tree 0.097 ns, ``clk_fmt`` 0.394 ns and 2.076 ns of insertion, flat hold +0.051 ns in every mode once the top repairs hold to 0.12 ns, run 43)
+
+       No fault
+   * - LP-2
+     - Both levels already cluster 8 sinks on a leaf, the kit's fan-out
+       limit; halving a top leaf's drive takes its clock-pin slew from
+       110 ps to about 220 ps against the 150 ps limit.
+     - major
+     - Leaves stay at 8 sinks, and the trees are built without size-16
+       cells with a clock slew bound of 130 ps in the flow (RCS 17.4).
+     - The sign-off electrical check at both levels and the flow's clock
+       report (electrical 28 of 28 at each level; the partition's tree estimate 131.6 ps, 1.6 ps over the flow's bound, and 159.9 ps routed at the asperity entries, which stays open, run 43)
+
+       No fault
+   * - LP-3
+     - Downsizing after routing halves a gate's area and doubles the
+       strict deck's ratio on its net (worst 198.6 at the top, 190.0 in
+       the partition), which the flow's own repair does not see.
+     - major
+     - No cell is downsized after routing in this grade: the recovery
+       stage was not built, since measures 1 and 2 met the goals (RCS
+       17.6). The strict deck ran on each closing layout of the grade.
+     - Strict antenna deck on the grade's GDS at both levels
+       (worst ratio 180.5 in the partition and 198.9 at the top, run 43)
+
+       No fault
+   * - LP-4
+     - With every partition at 30.9 mW, a top goal of 145.6 mW holds only
+       if the top's own logic falls from 23.96 to 21.64 mW, and 3 to 4 mW
+       of it is the pass-through bus, which no measure reaches.
+     - major
+     - The top's goal is 146.7 mW: four partitions at 30.9 mW, the SRAMs'
+       0.36 mW and at most 22.8 mW of own logic (RCS 17.1).
+     - Sign-off power of ``holbeach_rdc_lp`` with the partitions at their
+       own run, and the own logic from its per-instance power
+       (129.95 mW at commit 9f42100, own logic 22.65 mW, run 43)
+
+       No fault
+   * - LP-5
+     - Power recovery judged on functional setup would remove the SRAM
+       inputs' hold cells, the top's capture delay cells, the ``clk_ring``
+       delay stages and the alignment buffers, and the last repair stage
+       would no longer pass its own output through unchanged.
+     - minor
+     - Recovery is a stage of its own before the last repair stage, on
+       repair cells only; in this grade it was not built (RCS 17.6), and
+       the last repair stage is unchanged.
+     - The last repair stage run again on its own output at both levels
+       (nothing repaired at either level, the top at its 0.12 ns hold margin, run 43)
+
+       No fault
 
 ---------------------
 2  Mutant survivors

@@ -1076,3 +1076,72 @@ The partition's ports, pins and outline are unchanged, so the top's
 layout is the base's and only the partition's GDS, netlist, parasitics
 and views differ. The block carries no metal fill; fill is left to the
 chip. The 136 MHz grade reads STATUS[3] as 0.
+
+15 The low-power grade
+======================
+
+15.1 What differs
+-----------------
+
+The low-power grade (``lp``, release 1.5) is the block for new designs at
+the 136 MHz clocks. Its clocks, outline, pins, pin order, supplies,
+partition placements, SRAM column, modes and budgets are the 136 MHz
+grade's, so sections 1 to 10 hold for it as written for that grade, and
+its base layers carry the spare groups of section 14.6. STATUS[3] reads 0.
+Its RTL differs inside the block only (specification section 17): the
+asperity detector and the SRAM read capture registers sit behind clock
+gates, so the chains of section 4 hold 15,355 scan flops, and the clock
+gates open in shift mode. ``make handoff GRADE=lp`` writes
+``build/lp/handoff/rdc_pair/`` and ``build/lp/handoff/holbeach_rdc/``
+from each level's last repair stage, ``7_eco``, with the files and
+manifest of section 11. The grade has no capture ECO stage: its last
+repair stage times all three modes at both corners. Its sign-off
+configurations are ``signoff/rdc_pair_lp.toml`` and
+``signoff/holbeach_rdc_lp.toml``; both gave SIGNOFF PASS with the release
+bars (run 43). The functional SDC take ``GRADE=lp`` and give the 136 MHz
+clocks.
+
+15.2 Power
+----------
+
+The sign-off command's power check, with the activity of the workload
+run of the testbench, gives the figures below, beside the 136 MHz
+grade's (run 38). At the top each partition counts with its own run.
+
+=================================  ==============  ==============  ==========
+Figure                             136 MHz grade   Low-power       Goal
+=================================  ==============  ==============  ==========
+One partition, workload            34.4 mW         26.7 mW         30.9 mW
+Top, workload, partitions in       161.8 mW        130.0 mW        146.7 mW
+Top's own logic                    23.97 mW        22.65 mW        22.8 mW
+SRAMs                              0.36 mW         0.36 mW
+Static IR drop, partition          0.075%          0.070%
+Static IR drop, top                0.63%           0.53%
+=================================  ==============  ==============  ==========
+
+15.3 Clocks and timing
+----------------------
+
+The clocks are those of the 136 MHz grade (section 3). Insertion and
+skew from the flat clock report of both levels with the sign-off
+parasitics (run 43) are listed below.
+
+==============  ===========  ===========  ==========  ========  ==========
+Port            Insertion    Insertion    Skew        Limit     Limit
+                slow         fast         slow        skew      insertion
+==============  ===========  ===========  ==========  ========  ==========
+``clk_smp0``    2.507 ns     1.045 ns     0.192 ns    0.7 ns    4.6 ns
+``clk_smp1``    2.569 ns     1.103 ns     0.164 ns    0.7 ns    4.6 ns
+``clk_smp2``    2.939 ns     1.213 ns     0.577 ns    0.7 ns    4.6 ns
+``clk_smp3``    2.968 ns     1.302 ns     0.415 ns    0.7 ns    4.6 ns
+``clk_fmt``     2.076 ns     0.843 ns     0.394 ns    0.7 ns    2.7 ns
+``clk_ring``    2.858 ns     1.176 ns     0.262 ns    0.7 ns    4.6 ns
+==============  ===========  ===========  ==========  ========  ==========
+
+The partition's trees are deeper than the 136 MHz grade's, by the
+asperity detector's entry gates, so the sample clocks arrive about
+0.4 ns later. Each SRAM's ``B_CLK`` is delayed to arrive with its gated
+capture registers (specification section 17.3). Timed flat with the kit's
+library, setup is +0.365 ns and hold +0.051 ns in every mode at the fast
+corner, and recovery and removal +1.275 and +0.222 ns (run 43). The views
+model functional mode as in section 9.

@@ -8,23 +8,26 @@ Holbeach-RDC release note
 
 Holbeach-RDC is handed to chip integration as the hard macro
 ``holbeach_rdc``, which holds four placements of the hardened partition
-``rdc_pair`` and eight SRAMs. The current release is 1.4, the commit
-tagged ``v1.4``. It comes in two speed grades built from one checkout:
-the 136 MHz grade, whose RTL and layouts are those of release 1.1, commit
-343cc9a (tag ``v1.1``), and the 160 MHz grade (``s160``), laid out from
-the same RTL with its sample clocks at 6.25 ns, whose base layers carry
-spare cells and whose partition carries STATUS[3] as a metal-only
-change. Release 1.3 is commit 32b7e71 (tag ``v1.3``), release 1.2 commit
-ee10662 (tag ``v1.2``), release 1.0 commit a5ea828 (tag ``v1.0``).
-Sections 3, 4, 5 and 8 keep the notes of the earlier releases.
+``rdc_pair`` and eight SRAMs. The current release is 1.5, the commit
+tagged ``v1.5``. It comes in three grades built from one checkout: the
+136 MHz grade, whose RTL and layouts are those of release 1.1, commit
+343cc9a (tag ``v1.1``); the 160 MHz grade (``s160``), whose base layers
+carry spare cells and whose partition carries STATUS[3] as a metal-only
+change, as in release 1.4; and the low-power grade (``lp``) at the 136 MHz
+clocks, with its own RTL and spare cells, which new 136 MHz designs take.
+Release 1.4 is commit 890b4fd (tag ``v1.4``), release 1.3 commit 32b7e71
+(tag ``v1.3``), release 1.2 commit ee10662 (tag ``v1.2``), release 1.0
+commit a5ea828 (tag ``v1.0``). Sections 3 to 6 and 9 keep the notes of
+the earlier releases.
 
 1 Contents
 ==========
 
 ``make handoff`` builds one folder for each level of the 136 MHz grade
-under ``build/handoff/``, and ``make handoff GRADE=s160`` one for each
-level of the 160 MHz grade under ``build/s160/handoff/``, each with a
-generated manifest. The table lists what each folder holds.
+under ``build/handoff/``, ``make handoff GRADE=s160`` one for each level
+of the 160 MHz grade under ``build/s160/handoff/``, and ``make handoff
+GRADE=lp`` one for each level of the low-power grade under
+``build/lp/handoff/``, each with a generated manifest. The table lists what each folder holds.
 
 ==========================  =================================================
 View                        Corners or modes
@@ -39,7 +42,8 @@ SDC                         func (six clocks), shift, capture (one test clock a 
 
 The 160 MHz grade's files come from the STATUS[3] change of its
 partition and from its top's last repair stage, which times all three
-modes at both corners (section 2). The 136 MHz grade's files
+modes at both corners (section 3). The low-power grade's come from each
+level's last repair stage, which does the same (section 2). The 136 MHz grade's files
 are those of release 1.1, which releases 1.2 and 1.3 keep: the layouts of release 1.0 after the
 capture ECO of each level, their views, netlists and parasitics, and the
 constraints of the three modes. Release 1.0's layouts are those of run 18,
@@ -48,10 +52,61 @@ by 1,606.50 um. The RTL was frozen at commit 5a74903, and the one later
 change is the interpolator's tap table (design review R3-1).
 doc/integration.rst gives the pins, supplies, clocks, resets and budgets.
 
-2 Release 1.4
+2 Release 1.5
 =============
 
 2.1 What changed and why
+------------------------
+
+Release 1.5 adds the low-power grade, for a sign-off power about 10%
+below the 136 MHz grade's at the same clocks, and closes three points of
+release 1.4. The 136 MHz and 160 MHz grades rebuild byte for byte.
+
+- Low-power grade. The power of the 136 MHz grade by class, unit and cell
+  type (specification section 16) showed register clock pins at half of
+  each level's power and the asperity detector at a third of the
+  partition's. The grade's asperity detector writes its residual and
+  decision lines as circular buffers, one entry per sample behind a clock
+  gate of its own, and each buffer's SRAM read capture register loads
+  behind a gate that opens when read data arrives; both are proved equal
+  to the released modules from reset (``make lp-asperity-proof``,
+  ``make lp-capture-proof``). Both levels build their clock trees without
+  size-16 cells. The partition draws 26.7 mW (34.4 mW before, goal
+  30.9 mW) and the top 130.0 mW with its partitions (161.8 mW,
+  goal 146.7 mW), its own logic 22.65 mW against 22.8 mW (runs 42 and 43).
+- STATUS[3] bench. A chip reset with every COMMIT pending is read in the
+  first frame after its release on every try, and a COMMIT refused while
+  the bit is set is tried; both STATUS[3] configurations passed the
+  release bars again (run 40).
+- Last repair stage. Its closing figure was judged on the start's
+  parasitics, since its own extraction was read back under names that the
+  scenes already held. The low-power grade reads it into each scene; the
+  older grades' stages are unchanged (run 41).
+- Release 1.4 from fresh clones. Every final DEF of both grades rebuilt
+  byte for byte, and every sign-off check passed but ``lock``, which the
+  low-power grade's new limits changed after the tag (run 39).
+
+2.2 Figures
+-----------
+
+The low-power grade's figures with the sign-off command's library,
+beside the 136 MHz grade's (runs 38 and 43):
+
+=====================================  ====================  ====================
+Figure                                 136 MHz grade         Low-power grade
+=====================================  ====================  ====================
+Setup, pair / top                      +1.332 / +1.044 ns    +1.096 / +0.402 ns
+Hold, fast, pair / top                 +0.099 / +0.034 ns    +0.080 / +0.131 ns
+Power, pair / top                      34.4 / 161.8 mW       26.7 / 130.0 mW
+Top's own logic                        23.97 mW              22.65 mW
+Cells after synthesis, pair / top      17,427 / 7,552        16,504 / 7,570
+Spare groups, pair / top               none                  16 / 8
+=====================================  ====================  ====================
+
+3 Release 1.4
+=============
+
+3.1 What changed and why
 ------------------------
 
 Release 1.4 gives the 160 MHz grade base layers with spare cells, so that
@@ -79,7 +134,7 @@ grade is unchanged: it gets neither spares nor the new bit.
   added, removed, resized or moved (run 37). The top keeps its layout and
   is signed off again with the changed partition's views (run 38).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The grade's figures after the change, with the sign-off command's
@@ -95,10 +150,10 @@ Nets rerouted                          n/a                   36
 Power at 160 MHz, pair / top           40.3 / 188.4 mW       40.3 / 188.4 mW
 =====================================  ====================  ====================
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 Release 1.3 adds the 160 MHz grade, ``s160``, a block of its own with the
@@ -146,7 +201,7 @@ section 14.
   places the grade's partition through its first global placement with
   its early check.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The table compares the grades. The 160 MHz grade's figures come from its
@@ -172,10 +227,10 @@ Mutants, pair / top, all            30 of 30, 28 of 30         30 of 30, 28 of 3
 Deliberate faults, pair / top       4 of 4, 9 of 9             4 of 4, 9 of 9
 ==================================  =========================  =========================
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 Release 1.2 changes no RTL, constraint or layout. It prepares a faster
@@ -211,7 +266,7 @@ integration notes section 9.5). The top's three surviving mutants are
 proved equivalent on their units by the equivalence checker (run 28,
 design review section 2).
 
-4.2 Figures
+5.2 Figures
 -----------
 
 Both ECO configurations were signed off whole with the new testbench
@@ -230,10 +285,10 @@ Setup at 6.25 ns (run 27)           +0.150 ns                  +0.104 ns, flat +
 Converter offset (run 26)           n/a                        plus or minus 3 codes
 ==================================  =========================  =========================
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 What changed and why
+6.1 What changed and why
 ------------------------
 
 Release 1.0 timed two modes, ``func`` and ``shift``. Scan test also
@@ -264,7 +319,7 @@ The chains do not: timed flat with one test clock per port, no shift path
 runs between two ports' trees (run 21), and the paths behind that statement
 were capture paths. The notes are corrected (sections 4.2, 4.3 and 9.4).
 
-5.2 Frozen figures
+6.2 Frozen figures
 ------------------
 
 Each changed level has its own sign-off configuration with the locked
@@ -284,7 +339,7 @@ Capture hold, fast / slow corner    +0.099 / +0.337 ns   +0.063 / +0.224 ns
 Flat capture hold, fast / slow      flat                 +0.040 / +0.212 ns
 ==================================  ===================  ===================
 
-6 Targets and results, 136 MHz grade
+7 Targets and results, 136 MHz grade
 ====================================
 
 The main figures of release 1.1 (run 22) are listed below against the
@@ -318,7 +373,7 @@ change of the taps the same runs gave 726 errors in 235 events, with 2
 bursts and a cycle slip, where a few wrong slicer decisions near half a
 sample pushed the timing loop off its alignment.
 
-7 Known limitations
+8 Known limitations
 ===================
 
 * Capture hold holds with 0.20 ns between any two clock ports at either
@@ -355,7 +410,7 @@ sample pushed the timing loop off its alignment.
 * The testbench's COMMIT run needs sample periods above 5.33 ns at a
   40 ns ring clock (run 25).
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit a5ea828 (tag ``v1.0``). Both levels gave SIGNOFF PASS

@@ -1857,3 +1857,140 @@ read capture gating, whose gate changes the read subtree, measure 2 keeps
 its 0.7 mW and the expectation is 5.2 mW. No measure acts on the bus ranks (5.57 mW, 23% of the own
 logic), since both ranks must take the bus on every cycle, nor on the
 pointer synchronizers, which run on every cycle as well.
+
+------------------------------------------
+17  Low-power grade lp
+------------------------------------------
+
+17.1  Purpose and what is kept
+------------------------------
+
+The low-power grade ``lp`` is the 136 MHz block re-implemented for a lower
+sign-off power, as the base for new 136 MHz designs. Its clocks, ports,
+registers' behaviour at every port, outline, partition size and
+placements, macro places, pin sides and order, modes, corners, margins and
+the closure rules of section 14.4 are those of the 136 MHz grade, and it
+carries the spare groups of section 15. STATUS[3] reads 0, as in the
+136 MHz grade. ``GRADE=lp`` builds it in ``build/lp``, and
+``signoff/rdc_pair_lp.toml`` and ``signoff/holbeach_rdc_lp.toml`` sign it
+off against the locked limits ``rdc_pair_lp.limits.toml`` and
+``holbeach_rdc_lp.limits.toml``, whose power goals are 30.9 mW for the
+partition and 146.7 mW for the top. The top's goal is four partitions at
+30.9 mW, the SRAMs' 0.36 mW and at most 22.8 mW of the top's own logic
+(design review LP-4).
+
+The grade's RTL is its own. A file in ``rtl/lp`` takes the place of the
+released file of the same name, and the grade's design files
+(``designs/rdc_pair_lp.json``, ``designs/holbeach_rdc_lp.json``) and its
+synthesis name them. The released grades' RTL, netlists and layouts are
+unchanged, and the locked testbench runs unchanged on the grade.
+
+===============================  ============================================
+Grade file                       Change from the released file
+===============================  ============================================
+``rtl/lp/rdc_asperity.sv``       residual and decision lines as gated
+                                 circular buffers, ``scan_en`` input
+``rtl/lp/rdc_track.sv``          ``scan_en`` passed to the asperity detector
+``rtl/lp/rdc_pair.sv``           ``scan_en`` passed to both tracks
+``rtl/lp/rdc_buffer_rd.sv``      capture register behind a clock gate,
+                                 ``scan_en`` input
+``rtl/lp/rdc_buffer.sv``         ``scan_en`` passed to the read side
+``rtl/lp/holbeach_rdc.sv``       ``scan_en`` passed to the eight buffers
+===============================  ============================================
+
+17.2  Asperity lines
+--------------------
+
+In the released detector the residual line (62 entries of 8 bits) and the
+decision line (33 bits) shift on every valid sample, and each of their
+registers is clocked and takes a new value on every sample (section 16.7).
+In the grade the residual line is split into a head line of 30 entries and
+a tail line of 32 entries, each written at its own pointer. The entry at
+a pointer holds that line's oldest value and is read in the cycle that
+overwrites it. The head line's oldest gain output is the one 30 samples
+back, which the window sum adds and the tail line takes in, and the tail
+line's oldest is the one 62 samples back, which the sum drops. Each head
+entry also holds the decision of its sample, so the decision 15 samples
+back is read 15 entries after the head pointer. The newest decision and
+the three that left the head line are kept in plain registers, since a
+gate of one bit costs more than the clock pin it saves.
+
+Each of the 62 entries has a clock gate of its own (``rdc_clock_gate``,
+``sg13g2_slgcp_1``) that opens when the entry is written, so one entry of
+each line is clocked per valid sample, and the entries have no hold
+multiplexer. The gates' test enable is ``scan_en``, so scan shift clocks
+every entry. The window sum, the flags and every output equal the
+released detector's on every cycle from reset: ``make lp-asperity-proof``
+proves it on the two modules, and the locked testbench runs on the grade.
+
+17.3  SRAM read capture
+-----------------------
+
+Each buffer's 32-bit capture register takes the SRAM's read data with no
+logic in front of it. In the released read side it is clocked on every
+``clk_fmt`` cycle, although the SRAM's output changes only after a read.
+In the grade it sits behind a clock gate that opens in the cycle in which
+read data arrives, one cycle after ``ram_read``, so that it loads the same
+words at the same edges. It differs from the released register only from
+a reset until the first read after it, when it holds 0 and the released
+register copies the SRAM's output; the formatter port takes the capture
+output only two edges after a grant, which always starts a read, so no
+port sees that difference. ``make lp-capture-proof`` proves the read side
+equal to the released one for an SRAM whose output changes only after a
+read, which the kit's model and datasheet give. In the layout, each SRAM
+read subtree (section 10.1) takes the gate's clock pin in place of the 32
+registers, and the gated net gets a tree of its own. The gate and that
+tree put the registers about 0.6 ns after their SRAM's ``B_CLK``, so
+``B_CLK`` is delayed by five to seven buffer stages until it arrives with
+them, which keeps the read path's skew that of one small tree and the
+``clk_fmt`` domain's flat skew within its limit.
+
+17.4  Clock trees
+-----------------
+
+Both levels build their trees without the size-16 buffers and inverters,
+which drew twice the internal power of size 8 in the 136 MHz grade, and
+hold the clock-pin slew to 130 ps in the flow. Leaves keep at most 8
+sinks, the kit's fan-out limit, and the skew bound of 0.3 ns per level,
+the port-register bound, the read subtrees and the partition's clock-pin
+alignment are those of the 136 MHz grade (design review LP-1, LP-2).
+
+17.5  Results
+-------------
+
+The grade's sign-off figures, with the release bars, beside the 136 MHz
+grade's, are listed below (runs 42 and 43).
+
+==================================  ===================  ===================
+Figure                              136 MHz grade        Low-power grade
+==================================  ===================  ===================
+Power, partition                    34.37 mW             26.74 mW
+Power, top with its partitions      161.80 mW            129.95 mW
+Top's own logic                     23.97 mW             22.65 mW
+Partition energy per sample cycle   252.6 pJ             196.5 pJ
+Setup, slow corner, pair / top      +1.332 / +1.044 ns   +1.096 / +0.402 ns
+Hold, fast corner, pair / top       +0.099 / +0.034 ns   +0.080 / +0.131 ns
+View minimum period, ``clk_smp``    6.167 ns             6.597 ns
+Cells after synthesis, pair / top   17,427 / 7,552       16,504 / 7,570
+Placed utilization, partition       60.0%                60.5%
+==================================  ===================  ===================
+
+The asperity detector fell from 11.61 to 4.88 mW and the partition's
+clock tree from 5.45 to 4.62 mW; the other units are within 0.05 mW of
+the 136 MHz grade's. The partition's view is slower than the 136 MHz
+grade's by the read multiplexers of the asperity lines, which still
+leave 0.75 ns of the 7.35 ns period.
+
+17.6  What was not built
+------------------------
+
+
+Section 16.8 names further measures whose expected savings the goals did
+not need: gating of the partition's held settings, status words and
+counters (3.9 mW), of the top's SRAM write registers, skid entries, stop
+timers and discard counts (4.4 mW), larger clock leaves, and the cell
+size measures, that is synthesis for area and a power-recovery stage after
+routing (0.25 mW at both levels together). They are not part of this
+grade. Synthesis for area gave the same partition netlist as the default
+mapping in a trial, and the recovery stage, with the rules of design
+review LP-3 and LP-5, was not written.

@@ -80,6 +80,20 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 38     32ec373   s160 top      release PASS    +0.086     0      +0.014    n/a       0     4.129
 38     6e79af4   136 pair      release PASS    as run 29  0      as 29     0         0     as 29
 38     af1f3c0   136 top       release PASS    as run 29  0      as 29     0         0     as 29
+39     890b4fd   136 clones    lock FAIL only  +1.332     0      +0.099    0         0     0.586
+39     890b4fd   s160 clones   lock FAIL only  +0.233     0      +0.099    1         0     0.586
+40     53d229e   s160 pair     release PASS    +0.233     0      +0.099    n/a       0     0.586
+40     804242e   s160 top      release PASS    +0.086     0      +0.014    n/a       0     4.129
+41     53d229e   s160 pair     7_eco retimed   +0.052 e   0      +0.039 e  n/a       n/a   0.586
+42     0ebdba3   lp pair       routed          +0.753 e   0      +0.046 e  2         0     0.586
+42     0ebdba3   lp top        routed          +0.255 e   0      +0.098 e  11        0     4.129
+43     a1c8310   lp pair       release PASS    +1.096     0      +0.080    2         0     0.586
+43     d7b1eed   lp top        release PASS    +0.310     0      +0.113    11        0     4.129
+43     d7b1eed   lp flat       clocks FAIL     n/a        n/a    n/a       n/a       n/a   n/a
+43     0c4c0cb   lp top        release PASS    +0.405     0      +0.098    11        0     4.129
+43     0c4c0cb   lp flat       flat FAIL       +0.379     0      -0.009    n/a       n/a   n/a
+43     9f42100   lp top        release PASS    +0.402     0      +0.131    11        0     4.129
+43     9f42100   lp flat       flat timing     +0.365     0      +0.051    n/a       n/a   n/a
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
@@ -123,3 +137,15 @@ both levels (its flat row with the kit's library), run 37 made STATUS[3]
 as a metal-only change of the partition on them (flow figures with the
 kit's library, no cell changed), and run 38 signed the change off with
 the release bars at both levels and rebuilt the 136 MHz grade.
+Run 39 ran ``make signoff`` for both grades from fresh clones of release
+1.4, whose sign-off runs failed only the ``lock`` item (and the tops'
+``levels``, which reads it) because the lock gained the low-power grade's
+limits after the tag; every final DEF was byte for byte the working
+checkout's. Run 40 mended the STATUS[3] bench and passed the release bars
+with both of the change's configurations again, and run 41 found why the
+last repair stage's closing figure was kinder than its database read
+afresh (the stage's figure with the fix, flow estimate). Run 42 laid out
+the low-power grade (``lp``) at both levels (flow figures after the last
+repair stage), and run 43 signed it off with the release bars at both
+levels, ran its own checks (the flat row with the kit's library) and
+rebuilt it from a fresh clone.
