@@ -103,6 +103,10 @@ Cells after synthesis, pair / top      17,427 / 7,552        16,504 / 7,570
 Spare groups, pair / top               none                  16 / 8
 =====================================  ====================  ====================
 
+The grade's clock-pin slew at the asperity entries (159.9 ps, slow
+corner), two unanalysed mutant survivors at its top, and the measures that
+were not built stay open; the README lists them with the other open points.
+
 3 Release 1.4
 =============
 

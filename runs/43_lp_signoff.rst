@@ -133,8 +133,21 @@ Clock-pin slew report                   159.9 ps in the partition, 165.4 ps
                                         at the top's flops
 ======================================  =======================================
 
-4 What stays open
-=================
+4 Fresh clone
+=============
+
+``make signoff GRADE=lp`` (``SIGNOFF_JOBS=6``) from a fresh clone of
+commit 9f42100 at ``/work/fresh-lp-release-1-5``, with an empty build
+folder: the partition's sign-off gave SIGNOFF PASS (30 passed, 1,491 s)
+with the figures above, and both levels' final DEFs are byte for byte the
+signed-off ones (partition 426b49811b38, top 034943caa080). The top's
+sign-off, the own checks and the hand-off of that run had not ended when
+this record was written. Two earlier fresh clones of the grade (commits
+51a293f and 0c4c0cb) were stopped when the top's configuration and
+layout changed; the first had passed the partition's sign-off too.
+
+5 What stays open
+==================
 
 The partition's clock-pin slew at the asperity entries, the two new
 mutant survivors, the measures that were not built and the judging of
