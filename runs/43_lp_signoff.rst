@@ -138,11 +138,14 @@ Clock-pin slew report                   159.9 ps in the partition, 165.4 ps
 
 ``make signoff GRADE=lp`` (``SIGNOFF_JOBS=6``) from a fresh clone of
 commit 9f42100 at ``/work/fresh-lp-release-1-5``, with an empty build
-folder: the partition's sign-off gave SIGNOFF PASS (30 passed, 1,491 s)
-with the figures above, and both levels' final DEFs are byte for byte the
-signed-off ones (partition 426b49811b38, top 034943caa080). The top's
-sign-off, the own checks and the hand-off of that run had not ended when
-this record was written. Two earlier fresh clones of the grade (commits
+folder, passed all 13 steps: the partition's sign-off gave SIGNOFF PASS
+(30 passed, 1,491 s) and the top's SIGNOFF PASS (32 passed, 1,931 s),
+both with the figures above; both levels' final DEFs are byte for byte
+the signed-off ones (partition 426b49811b38, top 034943caa080); the own
+checks gave the same flat figures (setup +0.365 ns, hold +0.051 ns), and
+scan shift, the four-state reset run, the floorplan checks, the strict
+antenna deck and the hand-off views' check passed. Two earlier fresh
+clones of the grade (commits
 51a293f and 0c4c0cb) were stopped when the top's configuration and
 layout changed; the first had passed the partition's sign-off too.
 
