@@ -287,10 +287,11 @@ project, and the run named above it must fail.
        in 1,000 bits, one never locked, and 25 slips occurred at +4
        (run 26).
      - minor
-     - The converter must hold its offset within plus or minus 3 codes,
-       where no error, slip or lock loss was seen (RCS 12.2, integration
-       notes 6.3). An offset loop or new taps would be a functional
-       change of a later release.
+     - The converter must hold its offset within plus or minus 2 codes,
+       where every start acquires before decided bit 2,000 (RCS 12.2,
+       integration notes 6.3). At 3 codes a start near a 1% bit-rate
+       offset can lock later or slip. An offset loop or new taps would be
+       a functional change of a later release.
      - ``make channel-figures CHANNEL_OFFSET=N`` at 0, 1, 2, 3 and 4
        codes of either sign (run 26)
 

@@ -422,15 +422,21 @@ the block.
 6.3 Converter offset
 --------------------
 
+The loops acquire with the default equalizer for PR4 levels of 12 codes
+or more at ``afe_sample`` (18 codes nominal). The gain loop starts at 1.0
+and moves only while the gain output exceeds the slicer dead zone of 16,
+so smaller levels can leave it at rest.
+
 The block has no offset loop, so the DC offset of each track's converter,
-in codes at ``afe_sample``, must stay within plus or minus 3 codes.
-Within that range every track of the channel runs kept the bound of 1 bit
-error in 1,000 decided bits, with no slip (run 26). At 4 codes tracks at
-bit-rate offsets near 1% took more than 2,000 bits to lock after a start,
-and 44 of 1,920 tracks failed the bound, one of which never locked
-(run 26). The figure holds for the default equalizer, whose taps sum to
-64. Taps with another sum scale the offset that reaches the slicer in the
-same proportion.
+in codes at ``afe_sample``, must stay within plus or minus 2 codes, at
+which every start acquires before decided bit 2,000 (run 26: longest
+acquisition 1,265 outputs). At plus or minus 3 codes a start at a
+bit-rate offset near 1% can still be acquiring at decided bit 2,000 or
+slip by one bit, although none of the 1,920 starts of run 26 did. At 4
+codes 44 of 1,920 tracks failed the bound of 1 bit error in 1,000
+decided bits, one of which never locked (run 26). The figures hold for
+the default equalizer, whose taps sum to 64. Taps with another sum scale
+the offset that reaches the slicer in the same proportion.
 
 7 Write-data bus
 ================

@@ -58,9 +58,10 @@ The ports of ``rdc_pair`` (instances ``u_pair0`` to ``u_pair3``) are listed
 below. Partition budgets share each boundary path between the partition and
 the top. An AFE sample reaches the partition pin after 3.3 ns outside the chip
 and up to 1.5 ns in the west band and on Metal5, so the partition input budget
-is 4.8 ns. Outputs on ``clk_smp`` leave the top 4.4 ns for up to about 2,000 um
-of Metal5 to the buffer column, and the partition keeps 2.7 ns. Ring paths get
-half of the 40 ns period on each side.
+is 4.8 ns. Outputs on ``clk_smp`` also have 4.8 ns outside the partition, for
+up to about 2,000 um of Metal5 to the buffer column. Ring inputs and outputs
+have 24 ns of the 40 ns period outside the partition, for the neighbouring
+stations and the wire between them, so the partition keeps 16 ns.
 
 =====================================  =====  ======  ==========  =============  ============================================================
 Name                                   Dir    Width   Clock       Budget (ns)    Description
@@ -68,15 +69,15 @@ Name                                   Dir    Width   Clock       Budget (ns)   
 ``clk_smp``                            in     1       clock       timing model   sample clock of the pair
 ``clk_ring``                           in     1       clock       timing model   ring clock
 ``rst_smp_n``                          in     1       clk_smp     in 3.5         from the top's ``clk_smp`` k synchronizer
-``rst_ring_n``                         in     1       clk_ring    in 20          from the top's ``clk_ring`` synchronizer
+``rst_ring_n``                         in     1       clk_ring    in 24          from the top's ``clk_ring`` synchronizer
 ``afe_sample``                         in     12      clk_smp     in 4.8         registered on entry, [5:0] track 0, [11:6] track 1
 ``quiesce``                            in     1       none        max delay      level from the stop controller, synchronized inside (2 stages)
-``quiesce_done``                       out    1       clk_smp     out 4.4        registered, both tracks stopped at a word boundary
-``trk0_word``, ``trk1_word``           out    32      clk_smp     out 4.4        registered, [15:0] bits with bit 0 earliest, [31:16] flags
-``trk0_word_valid``                    out    1       clk_smp     out 4.4        registered one-cycle strobe of ``trk0_word``
-``trk1_word_valid``                    out    1       clk_smp     out 4.4        registered one-cycle strobe of ``trk1_word``
-``ring_in``                            in     9       clk_ring    in 20          ring symbols from the previous element
-``ring_out``                           out    9       clk_ring    out 20         registered, ``ring_in`` one cycle later
+``quiesce_done``                       out    1       clk_smp     out 4.8        registered, both tracks stopped at a word boundary
+``trk0_word``, ``trk1_word``           out    32      clk_smp     out 4.8        registered, [15:0] bits with bit 0 earliest, [31:16] flags
+``trk0_word_valid``                    out    1       clk_smp     out 4.8        registered one-cycle strobe of ``trk0_word``
+``trk1_word_valid``                    out    1       clk_smp     out 4.8        registered one-cycle strobe of ``trk1_word``
+``ring_in``                            in     9       clk_ring    in 24          ring symbols from the previous element
+``ring_out``                           out    9       clk_ring    out 24         registered, ``ring_in`` one cycle later
 ``scan_en``                            in     1       test        shift SDC      shift enable, test enable of both clock gates
 ``test_mode``                          in     1       test        shift SDC      test mode
 ``scan_in``                            in     5       test        shift SDC      chains 0 to 3 on ``clk_smp``, 4 on ``clk_ring``
@@ -236,7 +237,7 @@ Offset         Name               Access  Reset            Bits
 0x06..0x09     COEF6..COEF9       RO      0x00             none, no tap behind them
 0x0A           LOOP_KP            RW      0x07             [3:0] proportional shift kp, at most 8 in operation
 0x0B           LOOP_KI            RW      0x05             [3:0] integral shift ki
-0x0C           GAIN_STEP          RW      0x05             [3:0] gain loop shift
+0x0C           GAIN_STEP          RW      0x05             [3:0] gain loop shift, at most 10 in operation
 0x0D           TA_THRESH          RW      0x08             [7:0] asperity threshold, unsigned
 0x10           LOAD_WORD_L        RO      0x00             [7:0] word index of the marked bit, low byte
 0x11           LOAD_WORD_H        RO      0x00             [7:0] word index of the marked bit, high byte

@@ -257,7 +257,7 @@ check passes on them and fails with release 1.1's testbench.
 
 The testbench also takes a converter offset (``+afe_offset=N``) and
 reports errors by interpolator phase. The channel keeps the bound of 1 bit
-error in 1,000 per track at offsets up to plus or minus 3 codes (run 26,
+error in 1,000 per track at offsets up to plus or minus 2 codes (run 26,
 design review R4-2), which the specification's datasheet (section 12.2)
 and the integration notes (section 6.3) now give.
 
@@ -286,7 +286,7 @@ Setup, hold func, hold shift        as run 22                  as run 22
 Listed runs, RTL and gates          16 of 16, 24 of 24         20 of 20, 24 of 24
 Listed runs at 6.25 ns (run 25)     12 of 12, 4 starts each    12 of 12, 4 starts each
 Setup at 6.25 ns (run 27)           +0.150 ns                  +0.104 ns, flat +0.207 ns
-Converter offset (run 26)           n/a                        plus or minus 3 codes
+Converter offset (run 26)           n/a                        plus or minus 2 codes
 ==================================  =========================  =========================
 
 6 Release 1.1
@@ -397,8 +397,9 @@ sample pushed the timing loop off its alignment.
   not read the proofs, still counts them as survivors.
 * The sign-off command and the flow read two revisions of the
   standard-cell library, which differ by up to 0.24 ns in setup (run 27).
-* The converter must hold its offset within plus or minus 3 codes, since
-  the block has no offset loop (run 26).
+* The converter must hold its offset within plus or minus 2 codes, since
+  the block has no offset loop (run 26). At 3 codes a start near a 1%
+  bit-rate offset can lock after decided bit 2,000 or slip by one bit.
 * The sign-off command's ``rtl`` check fails a good netlist where
   ``TERM`` is unset and ``TMPDIR`` is unset or long (run 35); ``make
   signoff`` and CI set both.

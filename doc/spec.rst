@@ -270,7 +270,9 @@ produce, so a bit would be lost and the even and odd detectors would swap.
 The defaults are kp = 7, ki = 5 and gain_step = 5. LOOP_KP must not exceed 8.
 Above 8 a single step can move the phase by a whole sample (section 10.6),
 which the wrap rule does not cover. The modulo in the wrap rule acts only for
-acc above 196,607, which cannot occur with LOOP_KP at most 8.
+acc above 196,607, which cannot occur with LOOP_KP at most 8. GAIN_STEP must
+not exceed 10. Larger steps leave decision errors after acquisition, and a
+step can take G below 256, where y, d and e_g are 0 and G never moves again.
 
 2.7  Viterbi detectors
 ----------------------
@@ -372,6 +374,10 @@ sample. These appear in LOAD_WORD, LOAD_BIT and LOAD_SAMPLE. The reference
 model applies a load at the sample given by LOAD_SAMPLE, and LOAD_WORD and
 LOAD_BIT confirm the alignment. A fixed handshake latency could not serve,
 because the crossing takes a varying number of cycles.
+
+A load changes the settings and not the state of the loops (G, F and tau),
+so a track whose gain has left its operating range (integration notes,
+section 6.3) recovers only through a pair stop and restart.
 
 A COMMIT load is not started while the track sees ``quiesce`` or is stopped.
 The commit then stays pending in the station, and the first load after the
@@ -1074,7 +1080,7 @@ Lock                                at most 967 outputs, median 207
 Slicer deviation at p = 0           1.47 rms, peak 11
 Slicer deviation at p = 16          3.60 rms, peak 14
 Largest deviation, any phase        3.63 rms (p = 15, 17), peak 15
-Converter offset tolerated          plus or minus 3 ADC codes (run 26)
+Converter offset tolerated          plus or minus 2 ADC codes (run 26)
 ==================================  ==============================================
 
 The slicer deviation is y - 32 d, with d the ideal PR4 symbol from the
@@ -1086,9 +1092,12 @@ few wrong slicer decisions pushed the timing loop off its alignment
 (design review R3-1).
 
 The converter offset is the largest DC offset of the samples at which every
-track of the same runs kept the bound, with no slip and no track left
-without lock (run 26). At 4 codes some tracks at bit-rate offsets near 1%
-were still acquiring at decided bit 2,000 and failed the bound.
+start acquires before decided bit 2,000 and keeps the bound (run 26,
+longest acquisition 1,265 outputs). At 3 codes the longest acquisition of
+the same runs kept only 55 outputs in hand, and a start at a bit-rate
+offset near 1% can lock after decided bit 2,000 or slip by one bit. At 4
+codes some tracks at bit-rate offsets near 1% were still acquiring at
+decided bit 2,000 and failed the bound.
 
 12.3  Own checks
 ----------------
