@@ -87,7 +87,8 @@
       "+test=dr4_live_config +seed=8,9,10",
       "+test=dr6_restart_config +seed=11",
       "+test=r21_phase_steps +seed=12",
-      "+test=status_commit +seed=13,14"
+      "+test=status_commit +seed=13,14",
+      "+test=load_stop +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -49,16 +49,15 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=reset +seed=2",
-      "+test=stop_restart +seed=3",
-      "+test=stop_restart +seed=34",
-      "+test=stop_restart +seed=32",
+      "+test=stop_restart +seed=3,34,32",
       "+test=overflow +seed=4",
       "+test=registers +seed=5",
       "+test=dr1_offsets +seed=6",
       "+test=dr3_asperity +seed=7",
       "+test=dr4_live_config +seed=8,9,10",
       "+test=dr6_restart_config +seed=11",
-      "+test=r21_phase_steps +seed=12"
+      "+test=r21_phase_steps +seed=12",
+      "+test=load_stop +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1004,8 +1004,8 @@ track after a reset, and a marked sample lost in a stop, are found by matching.
 The testbench runs are listed below. Each is selected by its name and a
 seed or a list of seeds. The seeds of a list run one after another, each
 from a fresh reset of the bench and the design, and each draws the same
-stimulus as it does alone. ``stop_restart`` is listed three times, with
-seeds 3, 34 and 32, and ``dr4_live_config`` once, with seeds 8, 9 and 10.
+stimulus as it does alone. ``stop_restart`` runs seeds 3, 34 and 32 and
+``dr4_live_config`` seeds 8, 9 and 10, each list in one run.
 
 ======================  =============================================================  ====================================================================
 Run                     Stimulus                                                       Checks
@@ -1039,6 +1039,10 @@ Run                     Stimulus                                                
                         boundary
 ``r21_phase_steps``     eight steps of 0.3 bit each way in the AFE signal, at equal    phase held at 0 and wrapped forward, every bit against the model
                         sample and bit rates
+``load_stop``           a mark on every track, then 56 COMMITs of new settings, each   LOAD registers while parked and after the restart equal to the
+                        followed by a stop of its pair 200 to 900 ns after the         values before the COMMIT or to the mark of that COMMIT (both seen),
+                        COMMIT lands, delays spread over the range and drawn from      the other track's LOAD registers unchanged, the words against the
+                        the seed                                                       model with or without the mark
 ======================  =============================================================  ====================================================================
 
 12.2  Decided bits against written bits

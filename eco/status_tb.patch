@@ -497,10 +497,10 @@
 +  endtask
 +
 +  // ------------------------------------------------------------
-   // Main sequence
+   // Stops behind a COMMIT
    // ------------------------------------------------------------
  
-@@ -2226,9 +2638,12 @@
+@@ -2496,9 +2908,12 @@
    endtask
  
    // Between seeds every bench process ends, the clocks stop at 0 and the
@@ -514,18 +514,18 @@
      rst_n = 0;
      for (int k = 0; k < 4; k++)
        clk_smp[k] = 1'b0;
-@@ -2271,6 +2686,7 @@
-         "dr3_asperity": test_asperity();
+@@ -2542,6 +2957,7 @@
          "dr4_live_config": test_commit();
          "dr6_restart_config": test_restart();
+         "load_stop": test_load_stop();
 +        "status_commit": test_status_commit();
          default:    fail($sformatf("unknown test %s", test_name));
        endcase
  
-@@ -2310,6 +2726,7 @@
-       "dr3_asperity": limit_us = 120.0;
+@@ -2582,6 +2998,7 @@
        "dr4_live_config": limit_us = 300.0;
        "dr6_restart_config": limit_us = 200.0;
+       "load_stop": limit_us = 500.0;
 +      "status_commit": limit_us = 380.0;
        default:     limit_us = 100.0;
      endcase

@@ -19,7 +19,7 @@ fails = "bench:run/test=dr3_asperity,seed=7"
 
 [[fault]]
 patch = "tests/faults/dr5_drain_read_in_flight.patch"
-fails = "bench:run/test=stop_restart,seed=3"
+fails = "bench:run/test=stop_restart,seed=3,34,32"
 
 [[fault]]
 patch = "tests/faults/dr6_restart_on_defaults.patch"
@@ -39,4 +39,4 @@ fails = "bench:run/test=overflow,seed=4"
 
 [[fault]]
 patch = "tests/faults/r24_short_stop.patch"
-fails = "bench:run/test=stop_restart,seed=3"
+fails = "bench:run/test=stop_restart,seed=3,34,32"

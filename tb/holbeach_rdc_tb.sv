@@ -2069,6 +2069,276 @@ module holbeach_rdc_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Stops behind a COMMIT
+  // ------------------------------------------------------------
+
+  real       load_stop_delays [$];
+  int        load_stops_kept;
+  int        load_stops_marked;
+  bit [39:0] load_seen [8];
+
+  // A stop can lose a mark that the track has already taken, and the words
+  // up to the stop then follow the new settings from a sample that no
+  // register reports. The aligned model is therefore joined by a copy for
+  // each sample the mark may fall on, and the formatter words keep those
+  // that agree with them. A further copy of each is returned for the LOAD
+  // registers its mark would leave.
+  function automatic void add_marked_candidates(int t, int samples [$], rdc_settings_t loaded,
+                                                output rdc_track_model copies [$], output int next);
+    rdc_candidate   aligned;
+    rdc_candidate   marked;
+    rdc_track_model copy;
+    copies.delete();
+    next = 0;
+    if (track_check[t].candidates.size() != 1 || track_check[t].broken
+        || track_check[t].candidates[0].next > samples[0]) begin
+      fail($sformatf("track %0d: model not aligned ahead of the marked sample %0d", t, samples[0]));
+      return;
+    end
+    aligned = track_check[t].candidates[0];
+    next = aligned.next;
+    foreach (samples[i]) begin
+      marked = new();
+      marked.model = new aligned.model;
+      marked.start = aligned.start;
+      marked.next  = aligned.next;
+      marked.model.add_mark(longint'(samples[i] - aligned.start), loaded);
+      track_check[t].candidates.push_back(marked);
+      copy = new marked.model;
+      copy.mark_records.delete();
+      copies.push_back(copy);
+    end
+  endfunction
+
+  // LOAD registers that the first mark packed by a model copy leaves, from
+  // the samples recorded so far; 0 while its marked bit is not yet packed
+  function automatic bit expected_load(int t, rdc_track_model copy, int next, output bit [39:0] value);
+    rdc_mark_record_t record;
+    for (int n = next; n < track_check[t].history.size() && copy.mark_records.size() == 0; n++)
+      copy.step(track_check[t].history[n]);
+    value = '0;
+    if (copy.mark_records.size() == 0)
+      return 0;
+    record = copy.mark_records[0];
+    value = {16'(record.sample), 4'h0, 4'(record.bit_index), 16'(record.word)};
+    return 1;
+  endfunction
+
+  // new held values of COEF0 and the loop, gain and threshold registers
+  task automatic write_new_settings(int t);
+    bit [7:0] offsets [$];
+    bit [7:0] values [$];
+    bit [8:0] burst [$];
+    bit [8:0] reply [$];
+    offsets = '{REG_COEF, REG_LOOP_KP, REG_LOOP_KI, REG_GAIN_STEP, REG_TA_THRESH};
+    foreach (offsets[i]) begin
+      values.push_back(fresh_value(t, offsets[i]));
+      burst.push_back({1'b1, 2'b10, 2'b00, 4'(t/2 + 1)});
+      burst.push_back({1'b0, 8'((t % 2) * 32) + offsets[i]});
+      burst.push_back({1'b0, values[i]});
+    end
+    ring_burst(burst, reply);
+    foreach (offsets[i])
+      if (reply[3*i][5:4] === 2'b10)
+        note_held(t, offsets[i], values[i]);
+      else
+        fail($sformatf("track %0d: write of %02h to register %02h with no load pending came back %03h", t,
+                       values[i], offsets[i], reply[3*i]));
+  endtask
+
+  function automatic void check_load(int t, real delay, string when, bit [39:0] value, bit [39:0] earlier,
+                                     bit [39:0] marks [$]);
+    string expected;
+    if (value == earlier)
+      return;
+    foreach (marks[i])
+      if (value == marks[i])
+        return;
+    expected = $sformatf("%010h from before the COMMIT", earlier);
+    foreach (marks[i])
+      expected = {expected, $sformatf(" or %010h of its mark", marks[i])};
+    if (marks.size() == 0)
+      expected = {expected, ", its mark was not packed"};
+    fail($sformatf("track %0d: LOAD registers %010h %s, stop %0.1f ns after the COMMIT landed; expected %s",
+                   t, value, when, delay, expected));
+  endfunction
+
+  // LOAD registers of both tracks of pair k in one burst, into load_seen
+  task automatic read_pair_load(int k);
+    bit [8:0] burst [$];
+    bit [8:0] reply [$];
+    for (int t = 2*k; t < 2*k + 2; t++)
+      for (int a = 0; a < 5; a++) begin
+        burst.push_back({1'b1, 2'b01, 2'b00, 4'(k + 1)});
+        burst.push_back({1'b0, 8'((t % 2) * 32) + REG_LOAD_WORD + 8'(a)});
+        burst.push_back(9'h000);
+      end
+    ring_burst(burst, reply);
+    for (int i = 0; i < 2; i++)
+      for (int a = 0; a < 5; a++)
+        load_seen[2*k + i][8*a +: 8] = reply[3*(5*i + a) + 2][7:0];
+  endtask
+
+  // New held values and a COMMIT of track t, then a stop of its pair delay
+  // ns after the COMMIT lands at the station. While the pair is parked and
+  // again after the restart the LOAD registers must hold the values from
+  // before the COMMIT or the sample, word and bit of this COMMIT's mark.
+  // The other track of the pair has no mark, so its LOAD registers must
+  // not change.
+  task automatic commit_then_stop(int t, real delay);
+    int             k;
+    int             hop;
+    int             samples [$];
+    int             next;
+    int             waited;
+    real            freeze;
+    real            land_time;
+    real            stop_delay;
+    bit [8:0]       header;
+    bit [39:0]      load_before;
+    bit [39:0]      load_other;
+    bit [39:0]      load_mark;
+    bit [39:0]      load_parked;
+    bit [39:0]      load_restarted;
+    bit [39:0]      marks [$];
+    string          outcome;
+    rdc_settings_t  loaded;
+    rdc_track_model copies [$];
+
+    k           = t / 2;
+    hop         = k + 1;
+    header      = {1'b1, 2'b10, 2'b00, 4'(hop)};
+    load_before = load_seen[t];
+    load_other  = load_seen[t ^ 1];
+    wait_aligned(t);
+    write_new_settings(t);
+    loaded = held[t];
+
+    // Marked sample from the header edge, stop timed from the landing. A
+    // freeze edge that falls together with a clk_smp edge may be taken
+    // by either of the two, so both samples are allowed then.
+    fork
+      commit_frame(t);
+      begin
+        do
+          @(burst_started);
+        while (ring_in !== header);
+        freeze    = freeze_edge($realtime, hop);
+        land_time = $realtime + (2.5 + real'(hop)) * ring_period;
+        samples.push_back(edge_after(k, freeze - 0.01, 4));
+        if (edge_after(k, freeze + 0.01, 4) != samples[0])
+          samples.push_back(samples[0] + 1);
+        add_marked_candidates(t, samples, loaded, copies, next);
+        #(land_time + delay - $realtime);
+        raise_fmt_stop(k);
+        stop_delay = stop_request_time[k] - land_time;
+      end
+    join
+
+    // read while parked, with the stop request still high
+    waited = 0;
+    while (!fmt_pair_parked[k] && waited < stretch(12000, smp_per_fmt())) begin
+      @(posedge clk_fmt);
+      waited++;
+    end
+    foreach (copies[i])
+      if (expected_load(t, copies[i], next, load_mark))
+        marks.push_back(load_mark);
+    load_parked = load_before;
+    if (fmt_pair_parked[k]) begin
+      read_load_registers(t, load_parked);
+      if (!fmt_pair_parked[k])
+        fail($sformatf("pair %0d left PARKED with fmt_stop_req high", k));
+      check_load(t, stop_delay, "while parked", load_parked, load_before, marks);
+    end
+    stop_pair(k, 4, rng.range(0, 50));
+
+    // both tracks again after the restart
+    #(real'(rng.range(4500, 5500)));
+    read_pair_load(k);
+    load_restarted = load_seen[t];
+    check_load(t, stop_delay, "after the restart", load_restarted, load_before, marks);
+    if (load_restarted != load_parked)
+      fail($sformatf("track %0d: LOAD registers %010h after the restart, %010h while parked, stop %0.1f ns after the COMMIT landed",
+                     t, load_restarted, load_parked, stop_delay));
+    if (load_seen[t ^ 1] != load_other)
+      fail($sformatf("track %0d: LOAD registers %010h after a stop of its pair with no mark, %010h before",
+                     t ^ 1, load_seen[t ^ 1], load_other));
+
+    outcome = "neither";
+    if (load_restarted == load_before) begin
+      load_stops_kept++;
+      outcome = "as before the COMMIT";
+    end
+    else
+      foreach (marks[i])
+        if (load_restarted == marks[i]) begin
+          load_stops_marked++;
+          outcome = "the COMMIT's mark";
+        end
+    $display("track %0d: stop %0.1f ns after the COMMIT landed, LOAD registers %010h, %s", t, stop_delay,
+             load_restarted, outcome);
+  endtask
+
+  // stops of one pair, alternating between its tracks, until no delay is left
+  task automatic load_stop_pair(int k);
+    int t;
+    read_pair_load(k);
+    t = 2*k + rng.range(0, 1);
+    while (load_stop_delays.size() > 0) begin
+      commit_then_stop(t, load_stop_delays.pop_front());
+      t ^= 1;
+    end
+  endtask
+
+  // COMMITs of new held values on tracks of every pair, each followed by a
+  // stop of the pair 200 to 900 ns after the COMMIT lands at the station
+  task automatic test_load_stop();
+    int  stops;
+    real step;
+
+    if (!$value$plusargs("stops=%d", stops))
+      stops = 56;
+    set_ready(1);
+    wait_words(6, 20000);
+
+    // a mark on every track, so that its LOAD registers differ from reset
+    for (int t = 0; t < 8; t++)
+      measure_mark_lead(t);
+
+    // Delays in equal steps over the range, each moved by up to one step so
+    // that the stop meets clk_ring and clk_smp at varied phases, and taken
+    // in random order.
+    load_stop_delays.delete();
+    load_stops_kept = 0;
+    load_stops_marked = 0;
+    step = 700.0 / real'(stops);
+    for (int i = 0; i < stops; i++)
+      load_stop_delays.push_back(200.0 + step * (real'(i) + rng.uniform()));
+    for (int i = stops - 1; i > 0; i--) begin
+      int  j;
+      real swap;
+      j = rng.range(0, i);
+      swap = load_stop_delays[i];
+      load_stop_delays[i] = load_stop_delays[j];
+      load_stop_delays[j] = swap;
+    end
+
+    fork
+      load_stop_pair(0);
+      load_stop_pair(1);
+      load_stop_pair(2);
+      load_stop_pair(3);
+    join
+    wait_words(4, 20000);
+
+    $display("%0d stops kept the LOAD registers from before the COMMIT, %0d took the COMMIT's mark",
+             load_stops_kept, load_stops_marked);
+    if (load_stops_kept == 0 || load_stops_marked == 0)
+      fail("the stops did not meet both a lost mark and a completed one");
+  endtask
+
+  // ------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------
 
@@ -2271,6 +2541,7 @@ module holbeach_rdc_tb;
         "dr3_asperity": test_asperity();
         "dr4_live_config": test_commit();
         "dr6_restart_config": test_restart();
+        "load_stop": test_load_stop();
         default:    fail($sformatf("unknown test %s", test_name));
       endcase
 
@@ -2310,6 +2581,7 @@ module holbeach_rdc_tb;
       "dr3_asperity": limit_us = 120.0;
       "dr4_live_config": limit_us = 300.0;
       "dr6_restart_config": limit_us = 200.0;
+      "load_stop": limit_us = 500.0;
       default:     limit_us = 100.0;
     endcase
     read_periods();
