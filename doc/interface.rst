@@ -488,8 +488,11 @@ below. Where no outcome is listed the order is free.
        The LOAD registers keep their values.
    * - Pair reset and the LOAD registers
      - The pair reset clears the track's mark record together with STATUS[0].
-       The station captures the LOAD registers only while STATUS[0] is 1, so
-       a pair restart never changes them.
+       The station takes a record into the LOAD registers only if STATUS[0]
+       has stayed 1 from before the record was taken until one ``clk_ring``
+       edge after it, so a pair restart never changes them. A mark whose
+       record the reset clears first is lost, and the LOAD registers keep
+       the previous mark.
    * - COMMIT while the track sees ``quiesce`` or is stopped, while the pair
        is in RESET or PARKED, or before the first load after ``rst_n``
      - No load is started for it and no mark is made. The commit stays

@@ -682,8 +682,18 @@ A pair reset clears the overflow toggles of its write sides. The ring
 controller synchronizes the pair reset to ``clk_ring`` and ignores toggle
 changes of that pair's tracks while it is high. The toggles are compared one
 cycle late, so that the mask always arrives ahead of the change. A pair stop
-therefore never sets OVERFLOW. The station likewise captures the LOAD
-registers only while STATUS[0] is 1, so a pair restart never changes them.
+therefore never sets OVERFLOW.
+
+The loader of each track keeps the sample, word and bit of its last mark
+and flips a toggle when they change. The station takes them into a stage
+on the change of the synchronized toggle, while the synchronized
+``configured`` (STATUS[0]) is 1, and moves the stage into the LOAD
+registers three ``clk_ring`` cycles later, only if ``configured`` has read
+1 throughout. The pair reset clears the mark record, its toggle and
+``configured`` at once, at any point of the ``clk_ring`` cycle. The last of
+these reads samples ``configured`` one edge after the stage was loaded,
+so a record taken during or after the reset is dropped, and a pair
+restart never changes the LOAD registers.
 
 ----------------------
 7  Write-data bus

@@ -1,6 +1,6 @@
 --- a/rtl/pair/rdc_ring_station.sv
 +++ b/rtl/pair/rdc_ring_station.sv
-@@ -302,7 +302,8 @@
+@@ -328,7 +328,8 @@
            5'h12:   read_value = {4'h0, load_bit_track[read_track]};
            5'h13:   read_value = load_sample_track[read_track][7:0];
            5'h14:   read_value = load_sample_track[read_track][15:8];

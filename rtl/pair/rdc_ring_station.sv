@@ -232,26 +232,52 @@ module rdc_ring_station #(
       end
     end
 
-    // Mark status, captured once the toggle has crossed. A pair reset clears
-    // the toggle together with configured, so the toggle is compared one
-    // cycle late and a change is taken only while the track is configured.
-    logic toggle_late;
+    // Mark status. A pair reset clears the mark record, its toggle and
+    // configured at once, at any point of the clk_ring cycle. The record is
+    // therefore taken into a stage once the toggle has crossed, and moved to
+    // the LOAD registers only if configured, sampled one edge after the
+    // stage was loaded, still reads 1. A record taken during or after the
+    // reset is dropped.
+    logic        toggle_late;
+    logic        stage_load;
+    logic [2:0]  confirm_q;
+    logic [15:0] stage_word_q;
+    logic [3:0]  stage_bit_q;
+    logic [15:0] stage_sample_q;
+
+    assign stage_load = (toggle_late ^ toggle_seen) & configured_sync[t];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        toggle_late   <= 1'b0;
-        toggle_seen   <= 1'b0;
-        load_word_q   <= '0;
-        load_bit_q    <= '0;
-        load_sample_q <= '0;
+        toggle_late    <= 1'b0;
+        toggle_seen    <= 1'b0;
+        confirm_q      <= '0;
+        stage_word_q   <= '0;
+        stage_bit_q    <= '0;
+        stage_sample_q <= '0;
       end else begin
         toggle_late <= toggle_sync[t];
         toggle_seen <= toggle_late;
-        if ((toggle_late ^ toggle_seen) & configured_sync[t]) begin
-          load_word_q   <= status_word[t];
-          load_bit_q    <= status_bit[t];
-          load_sample_q <= status_sample[t];
+        if (stage_load) begin
+          confirm_q      <= 3'b001;
+          stage_word_q   <= status_word[t];
+          stage_bit_q    <= status_bit[t];
+          stage_sample_q <= status_sample[t];
+        end else begin
+          confirm_q <= {confirm_q[1:0], 1'b0} & {3{configured_sync[t]}};
         end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load_word_q   <= '0;
+        load_bit_q    <= '0;
+        load_sample_q <= '0;
+      end else if (confirm_q[2] & configured_sync[t]) begin
+        load_word_q   <= stage_word_q;
+        load_bit_q    <= stage_bit_q;
+        load_sample_q <= stage_sample_q;
       end
     end
 
