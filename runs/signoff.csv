@@ -84,47 +84,47 @@ rdc_pair,synth_cells,17427
 rdc_pair,timed_endpoints,15965
 rdc_pair,wire_length_um,595264
 rdc_pair_eco,bench_fmt_words_per_kcycle,1000
-rdc_pair_eco,cell_area_um2,352211
+rdc_pair_eco,cell_area_um2,359756
 rdc_pair_eco,core_area_um2,565402
 rdc_pair_eco,die_area_um2,585694
 rdc_pair_eco,excepted_endpoints,442
 rdc_pair_eco,exceptions,16
-rdc_pair_eco,hold_slack_ns,0.098779
+rdc_pair_eco,hold_slack_ns,0.070163
 rdc_pair_eco,max_delays_ns,10.35
 rdc_pair_eco,period_ns,7.35
-rdc_pair_eco,power_mw,34.3669
-rdc_pair_eco,setup_slack_ns,1.33185
-rdc_pair_eco,synth_cells,17427
-rdc_pair_eco,timed_endpoints,22366
-rdc_pair_eco,wire_length_um,597725
+rdc_pair_eco,power_mw,35.6435
+rdc_pair_eco,setup_slack_ns,1.20499
+rdc_pair_eco,synth_cells,17698
+rdc_pair_eco,timed_endpoints,22912
+rdc_pair_eco,wire_length_um,596085
 rdc_pair_lp,bench_fmt_words_per_kcycle,1000
-rdc_pair_lp,cell_area_um2,353262
+rdc_pair_lp,cell_area_um2,360218
 rdc_pair_lp,core_area_um2,565402
 rdc_pair_lp,die_area_um2,585694
 rdc_pair_lp,excepted_endpoints,442
 rdc_pair_lp,exceptions,16
-rdc_pair_lp,hold_slack_ns,0.079881
+rdc_pair_lp,hold_slack_ns,0.0813
 rdc_pair_lp,max_delays_ns,10.35
 rdc_pair_lp,period_ns,7.35
-rdc_pair_lp,power_mw,26.7351
-rdc_pair_lp,setup_slack_ns,1.09613
-rdc_pair_lp,synth_cells,16504
-rdc_pair_lp,timed_endpoints,22956
-rdc_pair_lp,wire_length_um,659804
+rdc_pair_lp,power_mw,27.0082
+rdc_pair_lp,setup_slack_ns,1.10188
+rdc_pair_lp,synth_cells,16799
+rdc_pair_lp,timed_endpoints,23502
+rdc_pair_lp,wire_length_um,673894
 rdc_pair_s160,bench_fmt_words_per_kcycle,1000
-rdc_pair_s160,cell_area_um2,355982
+rdc_pair_s160,cell_area_um2,361205
 rdc_pair_s160,core_area_um2,565402
 rdc_pair_s160,die_area_um2,585694
 rdc_pair_s160,excepted_endpoints,442
 rdc_pair_s160,exceptions,16
-rdc_pair_s160,hold_slack_ns,0.099351
+rdc_pair_s160,hold_slack_ns,0.079513
 rdc_pair_s160,max_delays_ns,9.25
 rdc_pair_s160,period_ns,6.25
-rdc_pair_s160,power_mw,40.3361
-rdc_pair_s160,setup_slack_ns,0.233393
-rdc_pair_s160,synth_cells,17422
-rdc_pair_s160,timed_endpoints,22366
-rdc_pair_s160,wire_length_um,612441
+rdc_pair_s160,power_mw,40.841
+rdc_pair_s160,setup_slack_ns,0.328507
+rdc_pair_s160,synth_cells,17689
+rdc_pair_s160,timed_endpoints,22976
+rdc_pair_s160,wire_length_um,616951
 rdc_pair_s160_status,bench_fmt_words_per_kcycle,1000
 rdc_pair_s160_status,cell_area_um2,355982
 rdc_pair_s160_status,core_area_um2,565402
