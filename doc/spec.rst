@@ -685,11 +685,12 @@ cycle late, so that the mask always arrives ahead of the change. A pair stop
 therefore never sets OVERFLOW.
 
 The loader of each track keeps the sample, word and bit of its last mark
-and flips a toggle when they change. The station takes them into a stage
-on the change of the synchronized toggle, while the synchronized
-``configured`` (STATUS[0]) is 1, and moves the stage into the LOAD
-registers three ``clk_ring`` cycles later, only if ``configured`` has read
-1 throughout. The pair reset clears the mark record, its toggle and
+and flips a toggle when they change. On the change of the synchronized
+toggle, while the synchronized ``configured`` (STATUS[0]) is 1, the
+station takes them into a stage that its two tracks share, and moves the
+stage into the track's LOAD registers three ``clk_ring`` cycles later,
+only if ``configured`` has read 1 throughout. A change of the other track
+waits until the stage is free. The pair reset clears the mark record, its toggle and
 ``configured`` at once, at any point of the ``clk_ring`` cycle. The last of
 these reads samples ``configured`` one edge after the stage was loaded,
 so a record taken during or after the reset is dropped, and a pair

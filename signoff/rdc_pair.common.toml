@@ -75,7 +75,7 @@ reason = "held values, frozen by the station while the synchronized load acknowl
 scheme = "qualified"
 from   = ["u_trk0_loader.status_word", "u_trk0_loader.status_sample", "u_trk0_loader.status_bit",
           "u_trk1_loader.status_word", "u_trk1_loader.status_sample", "u_trk1_loader.status_bit"]
-to     = ["u_station.gen_track[*].stage_word_q", "u_station.gen_track[*].stage_sample_q", "u_station.gen_track[*].stage_bit_q"]
+to     = ["u_station.stage_word_q", "u_station.stage_sample_q", "u_station.stage_bit_q"]
 reason = "mark record, unchanged from its toggle until the next mark or a pair reset, staged on the synchronized toggle; a pair reset clears it at any time, so the stage reaches the LOAD registers only if configured, synchronized from a sample one clk_ring edge after the staging, still reads 1"
 
 # ------------------------------------------------------------

@@ -64,6 +64,7 @@ module rdc_pair #(
   rdc_ring_station #(.FIR_TAPS(FIR_TAPS)) u_station (
     .clk            (clk_ring),
     .rst_n          (rst_ring_n),
+    .scan_en        (scan_en),
     .ring_in        (ring_in),
     .ring_out       (ring_out),
     .load_req       (load_req),

@@ -7,6 +7,7 @@ module rdc_ring_station #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [8:0]       ring_in,
   output logic [8:0]       ring_out,
@@ -149,6 +150,12 @@ module rdc_ring_station #(
   logic [15:0] load_word_track [2];
   logic [3:0]  load_bit_track  [2];
   logic [15:0] load_sample_track [2];
+  logic [1:0]  toggle_changed;
+  logic [1:0]  stage_take;
+  logic [1:0]  load_take;
+  logic [15:0] stage_word_q;
+  logic [3:0]  stage_bit_q;
+  logic [15:0] stage_sample_q;
 
   for (genvar t = 0; t < 2; t++) begin : gen_track
     logic        write_here;
@@ -169,11 +176,19 @@ module rdc_ring_station #(
     for (genvar i = 0; i < 10; i++) begin : gen_coef
       if (i < FIR_TAPS) begin : gen_used
         logic [7:0] coef_q;
+        logic       coef_clk;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        rdc_clock_gate u_coef_gate (
+          .clk_in      (clk),
+          .enable      (write_here & (write_offset == i[4:0])),
+          .test_enable (scan_en),
+          .clk_out     (coef_clk)
+        );
+
+        always_ff @(posedge coef_clk or negedge rst_n) begin
           if (!rst_n) begin
             coef_q <= (i == 0) ? 8'h40 : 8'h00;
-          end else if (write_here & (write_offset == i[4:0])) begin
+          end else begin
             coef_q <= write_data;
           end
         end
@@ -184,13 +199,12 @@ module rdc_ring_station #(
       end
     end
 
-    // Loop and threshold settings
+    // Loop settings
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         kp_q        <= 4'd7;
         ki_q        <= 4'd5;
         gain_step_q <= 4'd5;
-        ta_thresh_q <= 8'd8;
       end else if (write_here) begin
         if (write_offset == 5'h0A) begin
           kp_q <= write_data[3:0];
@@ -201,9 +215,24 @@ module rdc_ring_station #(
         if (write_offset == 5'h0C) begin
           gain_step_q <= write_data[3:0];
         end
-        if (write_offset == 5'h0D) begin
-          ta_thresh_q <= write_data;
-        end
+      end
+    end
+
+    // Asperity threshold
+    logic ta_thresh_clk;
+
+    rdc_clock_gate u_ta_thresh_gate (
+      .clk_in      (clk),
+      .enable      (write_here & (write_offset == 5'h0D)),
+      .test_enable (scan_en),
+      .clk_out     (ta_thresh_clk)
+    );
+
+    always_ff @(posedge ta_thresh_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ta_thresh_q <= 8'd8;
+      end else begin
+        ta_thresh_q <= write_data;
       end
     end
 
@@ -232,49 +261,40 @@ module rdc_ring_station #(
       end
     end
 
-    // Mark status. A pair reset clears the mark record, its toggle and
-    // configured at once, at any point of the clk_ring cycle. The record is
-    // therefore taken into a stage once the toggle has crossed, and moved to
-    // the LOAD registers only if configured, sampled one edge after the
-    // stage was loaded, still reads 1. A record taken during or after the
-    // reset is dropped.
-    logic        toggle_late;
-    logic        stage_load;
-    logic [2:0]  confirm_q;
-    logic [15:0] stage_word_q;
-    logic [3:0]  stage_bit_q;
-    logic [15:0] stage_sample_q;
+    // Mark status: the toggle is compared one cycle late, so that a pair
+    // reset, which clears it together with configured, is seen as not
+    // configured first. A change waits while the stage holds the other
+    // track's record.
+    logic toggle_late;
+    logic load_clk;
 
-    assign stage_load = (toggle_late ^ toggle_seen) & configured_sync[t];
+    assign toggle_changed[t] = toggle_late ^ toggle_seen;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        toggle_late    <= 1'b0;
-        toggle_seen    <= 1'b0;
-        confirm_q      <= '0;
-        stage_word_q   <= '0;
-        stage_bit_q    <= '0;
-        stage_sample_q <= '0;
+        toggle_late <= 1'b0;
+        toggle_seen <= 1'b0;
       end else begin
         toggle_late <= toggle_sync[t];
-        toggle_seen <= toggle_late;
-        if (stage_load) begin
-          confirm_q      <= 3'b001;
-          stage_word_q   <= status_word[t];
-          stage_bit_q    <= status_bit[t];
-          stage_sample_q <= status_sample[t];
-        end else begin
-          confirm_q <= {confirm_q[1:0], 1'b0} & {3{configured_sync[t]}};
+        if (stage_take[t] | ~configured_sync[t]) begin
+          toggle_seen <= toggle_late;
         end
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    rdc_clock_gate u_load_gate (
+      .clk_in      (clk),
+      .enable      (load_take[t]),
+      .test_enable (scan_en),
+      .clk_out     (load_clk)
+    );
+
+    always_ff @(posedge load_clk or negedge rst_n) begin
       if (!rst_n) begin
         load_word_q   <= '0;
         load_bit_q    <= '0;
         load_sample_q <= '0;
-      end else if (confirm_q[2] & configured_sync[t]) begin
+      end else begin
         load_word_q   <= stage_word_q;
         load_bit_q    <= stage_bit_q;
         load_sample_q <= stage_sample_q;
@@ -301,6 +321,57 @@ module rdc_ring_station #(
   end
 
   assign load_ack = frozen_q;
+
+  // ------------------------------------------------------------
+  // Mark record stage
+  // ------------------------------------------------------------
+
+  // A pair reset clears the loader's mark record, its toggle and configured
+  // at once, at any point of the clk_ring cycle. The record is therefore
+  // taken into the stage first, and moved to the LOAD registers only if
+  // configured, sampled one edge after the stage was loaded, still reads 1.
+  // A record taken during or after the reset is dropped.
+  logic [2:0] confirm_q;
+  logic       stage_track;
+  logic       stage_kept;
+  logic       stage_clk;
+
+  assign stage_take[0] = toggle_changed[0] & configured_sync[0] & ~|confirm_q;
+  assign stage_take[1] = toggle_changed[1] & configured_sync[1] & ~|confirm_q & ~stage_take[0];
+  assign stage_kept    = configured_sync[stage_track];
+  assign load_take[0]  = confirm_q[2] & stage_kept & ~stage_track;
+  assign load_take[1]  = confirm_q[2] & stage_kept & stage_track;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      confirm_q   <= '0;
+      stage_track <= 1'b0;
+    end else if (|stage_take) begin
+      confirm_q   <= 3'b001;
+      stage_track <= stage_take[1];
+    end else begin
+      confirm_q <= {confirm_q[1:0], 1'b0} & {3{stage_kept}};
+    end
+  end
+
+  rdc_clock_gate u_stage_gate (
+    .clk_in      (clk),
+    .enable      (|stage_take),
+    .test_enable (scan_en),
+    .clk_out     (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_word_q   <= '0;
+      stage_bit_q    <= '0;
+      stage_sample_q <= '0;
+    end else begin
+      stage_word_q   <= status_word[stage_take[1]];
+      stage_bit_q    <= status_bit[stage_take[1]];
+      stage_sample_q <= status_sample[stage_take[1]];
+    end
+  end
 
   // ------------------------------------------------------------
   // Read mux
