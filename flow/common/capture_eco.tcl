@@ -195,8 +195,8 @@ foreach inst [$block getInsts] {
     lappend resized $name
     continue
   }
-  $inst setLocation {*}$location
   $inst setOrient $orient
+  $inst setLocation {*}$location
   if {$status ni {FIRM LOCKED COVER}} {
     $inst setPlacementStatus LOCKED
   }

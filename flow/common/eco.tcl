@@ -199,8 +199,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $master} {
     continue
   }
-  $inst setLocation {*}$location
   $inst setOrient $orient
+  $inst setLocation {*}$location
   if {$status ni {FIRM LOCKED COVER}} {
     $inst setPlacementStatus LOCKED
   }
