@@ -84,19 +84,19 @@ rdc_pair,synth_cells,17427
 rdc_pair,timed_endpoints,15965
 rdc_pair,wire_length_um,595264
 rdc_pair_eco,bench_fmt_words_per_kcycle,1000
-rdc_pair_eco,cell_area_um2,359756
+rdc_pair_eco,cell_area_um2,353422
 rdc_pair_eco,core_area_um2,565402
 rdc_pair_eco,die_area_um2,585694
-rdc_pair_eco,excepted_endpoints,442
+rdc_pair_eco,excepted_endpoints,370
 rdc_pair_eco,exceptions,16
-rdc_pair_eco,hold_slack_ns,0.070163
+rdc_pair_eco,hold_slack_ns,0.074712
 rdc_pair_eco,max_delays_ns,10.35
 rdc_pair_eco,period_ns,7.35
-rdc_pair_eco,power_mw,35.6435
-rdc_pair_eco,setup_slack_ns,1.20499
-rdc_pair_eco,synth_cells,17698
-rdc_pair_eco,timed_endpoints,22912
-rdc_pair_eco,wire_length_um,596085
+rdc_pair_eco,power_mw,35.3717
+rdc_pair_eco,setup_slack_ns,1.16213
+rdc_pair_eco,synth_cells,17173
+rdc_pair_eco,timed_endpoints,22697
+rdc_pair_eco,wire_length_um,596513
 rdc_pair_lp,bench_fmt_words_per_kcycle,1000
 rdc_pair_lp,cell_area_um2,360218
 rdc_pair_lp,core_area_um2,565402
