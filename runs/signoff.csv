@@ -98,33 +98,33 @@ rdc_pair_eco,synth_cells,17173
 rdc_pair_eco,timed_endpoints,22697
 rdc_pair_eco,wire_length_um,596513
 rdc_pair_lp,bench_fmt_words_per_kcycle,1000
-rdc_pair_lp,cell_area_um2,360218
+rdc_pair_lp,cell_area_um2,355771
 rdc_pair_lp,core_area_um2,565402
 rdc_pair_lp,die_area_um2,585694
-rdc_pair_lp,excepted_endpoints,442
+rdc_pair_lp,excepted_endpoints,370
 rdc_pair_lp,exceptions,16
-rdc_pair_lp,hold_slack_ns,0.0813
+rdc_pair_lp,hold_slack_ns,0.085889
 rdc_pair_lp,max_delays_ns,10.35
 rdc_pair_lp,period_ns,7.35
-rdc_pair_lp,power_mw,27.0082
-rdc_pair_lp,setup_slack_ns,1.10188
-rdc_pair_lp,synth_cells,16799
-rdc_pair_lp,timed_endpoints,23502
-rdc_pair_lp,wire_length_um,673894
+rdc_pair_lp,power_mw,26.6555
+rdc_pair_lp,setup_slack_ns,1.1464
+rdc_pair_lp,synth_cells,16209
+rdc_pair_lp,timed_endpoints,23287
+rdc_pair_lp,wire_length_um,683046
 rdc_pair_s160,bench_fmt_words_per_kcycle,1000
-rdc_pair_s160,cell_area_um2,361205
+rdc_pair_s160,cell_area_um2,356658
 rdc_pair_s160,core_area_um2,565402
 rdc_pair_s160,die_area_um2,585694
-rdc_pair_s160,excepted_endpoints,442
+rdc_pair_s160,excepted_endpoints,370
 rdc_pair_s160,exceptions,16
-rdc_pair_s160,hold_slack_ns,0.079513
+rdc_pair_s160,hold_slack_ns,0.09731
 rdc_pair_s160,max_delays_ns,9.25
 rdc_pair_s160,period_ns,6.25
-rdc_pair_s160,power_mw,40.841
-rdc_pair_s160,setup_slack_ns,0.328507
-rdc_pair_s160,synth_cells,17689
-rdc_pair_s160,timed_endpoints,22976
-rdc_pair_s160,wire_length_um,616951
+rdc_pair_s160,power_mw,40.1877
+rdc_pair_s160,setup_slack_ns,0.160132
+rdc_pair_s160,synth_cells,17200
+rdc_pair_s160,timed_endpoints,22761
+rdc_pair_s160,wire_length_um,620984
 rdc_pair_s160_status,bench_fmt_words_per_kcycle,1000
 rdc_pair_s160_status,cell_area_um2,355982
 rdc_pair_s160_status,core_area_um2,565402
