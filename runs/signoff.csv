@@ -14,19 +14,19 @@ holbeach_rdc,synth_cells,7552
 holbeach_rdc,timed_endpoints,14125
 holbeach_rdc,wire_length_um,1.6124e+06
 holbeach_rdc_eco,bench_fmt_words_per_kcycle,1000
-holbeach_rdc_eco,cell_area_um2,278639
+holbeach_rdc_eco,cell_area_um2,287537
 holbeach_rdc_eco,core_area_um2,4.10685e+06
 holbeach_rdc_eco,die_area_um2,4.12935e+06
 holbeach_rdc_eco,excepted_endpoints,704
 holbeach_rdc_eco,exceptions,24
-holbeach_rdc_eco,hold_slack_ns,0.033537
+holbeach_rdc_eco,hold_slack_ns,0.070879
 holbeach_rdc_eco,max_delays_ns,19.218
 holbeach_rdc_eco,period_ns,7.35
-holbeach_rdc_eco,power_mw,161.797
-holbeach_rdc_eco,setup_slack_ns,1.04407
+holbeach_rdc_eco,power_mw,166.664
+holbeach_rdc_eco,setup_slack_ns,0.17554
 holbeach_rdc_eco,synth_cells,7552
 holbeach_rdc_eco,timed_endpoints,19916
-holbeach_rdc_eco,wire_length_um,1.61337e+06
+holbeach_rdc_eco,wire_length_um,1.64854e+06
 holbeach_rdc_lp,bench_fmt_words_per_kcycle,1000
 holbeach_rdc_lp,cell_area_um2,294541
 holbeach_rdc_lp,core_area_um2,4.10685e+06
