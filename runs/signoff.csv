@@ -28,19 +28,19 @@ holbeach_rdc_eco,synth_cells,7552
 holbeach_rdc_eco,timed_endpoints,19916
 holbeach_rdc_eco,wire_length_um,1.64854e+06
 holbeach_rdc_lp,bench_fmt_words_per_kcycle,1000
-holbeach_rdc_lp,cell_area_um2,294541
+holbeach_rdc_lp,cell_area_um2,300693
 holbeach_rdc_lp,core_area_um2,4.10685e+06
 holbeach_rdc_lp,die_area_um2,4.12935e+06
 holbeach_rdc_lp,excepted_endpoints,704
 holbeach_rdc_lp,exceptions,24
-holbeach_rdc_lp,hold_slack_ns,0.130676
+holbeach_rdc_lp,hold_slack_ns,0.145625
 holbeach_rdc_lp,max_delays_ns,19.218
 holbeach_rdc_lp,period_ns,7.35
-holbeach_rdc_lp,power_mw,129.954
-holbeach_rdc_lp,setup_slack_ns,0.401685
+holbeach_rdc_lp,power_mw,129.994
+holbeach_rdc_lp,setup_slack_ns,0.604319
 holbeach_rdc_lp,synth_cells,7570
 holbeach_rdc_lp,timed_endpoints,20028
-holbeach_rdc_lp,wire_length_um,1.69178e+06
+holbeach_rdc_lp,wire_length_um,1.72912e+06
 holbeach_rdc_s160,bench_fmt_words_per_kcycle,1000
 holbeach_rdc_s160,cell_area_um2,289498
 holbeach_rdc_s160,core_area_um2,4.10685e+06
