@@ -187,6 +187,13 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
 
+# A hold buffer of the smallest size can drive a long wire past a pin's
+# slew limit, which the repair above does not check. ECO_REPAIR_SLEW=1
+# mends slew and capacitance after it.
+if {[env_list ECO_REPAIR_SLEW] eq "1"} {
+  repair_design -slew_margin 0 -cap_margin 0
+}
+
 # Cells that kept their master go back where they stood and are locked
 # while the new and resized ones are legalized around them.
 set kept 0
