@@ -48,6 +48,11 @@ TOP_ECO_FILES = $(addprefix $(TOP_ECO)/holbeach_rdc,.def .v .pg.v .func.sdc .shi
 # the top's earliest, held 0.078 ns less in flat shift timing than the
 # stage's reference showed (run 43).
 TOP_ECO_RETIME = $(if $(filter lp,$(GRADE)),ECO_RETIME_EXTRACTED=1 ECO_HOLD_MARGIN=0.12 ECO_REPAIR_SLEW=1)
+# The 160 MHz top repairs hold to 0.12 ns as well: the sign-off command
+# times the typical corner too, where the sample inputs of u_pair0 held
+# -0.035 ns in shift mode on a layout that the stage passed at +0.100 ns
+# (run 44).
+TOP_ECO_RETIME += $(if $(filter s160,$(GRADE)),ECO_HOLD_MARGIN=0.12 ECO_REPAIR_SLEW=1)
 
 $(TOP_DIR)/7_eco.odb $(TOP_ECO_FILES) &: $(TOP_DIR)/6_final.odb $(TOP_FINAL)/holbeach_rdc.def \
     $(TOP_SPEF)/6_final_slow.spef $(TOP_SPEF)/6_final_fast.spef $(TOP_SCRIPTS)/eco.tcl $(ECO_TCL) \
