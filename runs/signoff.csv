@@ -42,19 +42,19 @@ holbeach_rdc_lp,synth_cells,7570
 holbeach_rdc_lp,timed_endpoints,20028
 holbeach_rdc_lp,wire_length_um,1.72937e+06
 holbeach_rdc_s160,bench_fmt_words_per_kcycle,1000
-holbeach_rdc_s160,cell_area_um2,296785
+holbeach_rdc_s160,cell_area_um2,304480
 holbeach_rdc_s160,core_area_um2,4.10685e+06
 holbeach_rdc_s160,die_area_um2,4.12935e+06
 holbeach_rdc_s160,excepted_endpoints,704
 holbeach_rdc_s160,exceptions,24
-holbeach_rdc_s160,hold_slack_ns,-0.034731
+holbeach_rdc_s160,hold_slack_ns,0.02651
 holbeach_rdc_s160,max_delays_ns,24.368
 holbeach_rdc_s160,period_ns,6.25
-holbeach_rdc_s160,power_mw,187.008
-holbeach_rdc_s160,setup_slack_ns,0.422574
+holbeach_rdc_s160,power_mw,187.218
+holbeach_rdc_s160,setup_slack_ns,0.352357
 holbeach_rdc_s160,synth_cells,7576
 holbeach_rdc_s160,timed_endpoints,19948
-holbeach_rdc_s160,wire_length_um,1.63878e+06
+holbeach_rdc_s160,wire_length_um,1.66114e+06
 holbeach_rdc_s160_status,bench_fmt_words_per_kcycle,1000
 holbeach_rdc_s160_status,cell_area_um2,289498
 holbeach_rdc_s160_status,core_area_um2,4.10685e+06
