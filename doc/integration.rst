@@ -1034,15 +1034,15 @@ sample still has 1.5 ns of top wire and 1.262 ns in the partition
 
 The sign-off command's power check, with the activity of the workload
 run of the testbench at the grade's clocks, gives the figures below for
-the base (run 36), beside the 136 MHz grade's (run 22).
+the base, beside the 136 MHz grade's, on release 1.6's layouts (run 44).
 
 =================================  ==============  ==============
 Figure                             136 MHz grade   160 MHz grade
 =================================  ==============  ==============
-One partition, workload            34.4 mW         40.3 mW
-Top, workload, partitions in       161.8 mW        188.4 mW
-Static IR drop, partition          0.075%          0.133%
-Static IR drop, top                0.63%           0.56%
+One partition, workload            35.4 mW         40.2 mW
+Top, workload, partitions in       166.7 mW        187.2 mW
+Static IR drop, partition          0.116%          0.106%
+Static IR drop, top                0.53%           0.54%
 =================================  ==============  ==============
 
 14.5 Timing and views
@@ -1112,17 +1112,19 @@ clocks.
 
 The sign-off command's power check, with the activity of the workload
 run of the testbench, gives the figures below, beside the 136 MHz
-grade's (run 38). At the top each partition counts with its own run.
+grade's, on release 1.6's layouts (run 44), except the top's own logic,
+which was last taken apart on release 1.5's (runs 38 and 43). At the top
+each partition counts with its own run.
 
 =================================  ==============  ==============  ==========
 Figure                             136 MHz grade   Low-power       Goal
 =================================  ==============  ==============  ==========
-One partition, workload            34.4 mW         26.7 mW         30.9 mW
-Top, workload, partitions in       161.8 mW        130.0 mW        146.7 mW
-Top's own logic                    23.97 mW        22.65 mW        22.8 mW
+One partition, workload            35.4 mW         26.7 mW         30.9 mW
+Top, workload, partitions in       166.7 mW        130.0 mW        146.7 mW
+Top's own logic, release 1.5       23.97 mW        22.65 mW        22.8 mW
 SRAMs                              0.36 mW         0.36 mW
-Static IR drop, partition          0.075%          0.070%
-Static IR drop, top                0.63%           0.53%
+Static IR drop, partition          0.116%          0.068%
+Static IR drop, top                0.53%           0.50%
 =================================  ==============  ==============  ==========
 
 15.3 Clocks and timing

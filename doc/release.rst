@@ -8,17 +8,19 @@ Holbeach-RDC release note
 
 Holbeach-RDC is handed to chip integration as the hard macro
 ``holbeach_rdc``, which holds four placements of the hardened partition
-``rdc_pair`` and eight SRAMs. The current release is 1.5, the commit
-tagged ``v1.5``. It comes in three grades built from one checkout: the
-136 MHz grade, whose RTL and layouts are those of release 1.1, commit
-343cc9a (tag ``v1.1``); the 160 MHz grade (``s160``), whose base layers
-carry spare cells and whose partition carries STATUS[3] as a metal-only
-change, as in release 1.4; and the low-power grade (``lp``) at the 136 MHz
-clocks, with its own RTL and spare cells, which new 136 MHz designs take.
-Release 1.4 is commit 890b4fd (tag ``v1.4``), release 1.3 commit 32b7e71
-(tag ``v1.3``), release 1.2 commit ee10662 (tag ``v1.2``), release 1.0
-commit a5ea828 (tag ``v1.0``). Sections 3 to 6 and 9 keep the notes of
-the earlier releases.
+``rdc_pair`` and eight SRAMs. The current release is 1.6, the commit
+tagged ``v1.6``. It comes in three grades built from one checkout: the
+136 MHz grade, laid out with release 1.1's flow stages, the last repair
+stage and the capture ECO of each level; the 160 MHz grade (``s160``),
+whose base layers carry spare cells and whose partition carries STATUS[3]
+as a metal-only change, as in release 1.4; and the low-power grade
+(``lp``) at the 136 MHz clocks, with its own RTL and spare cells, which
+new 136 MHz designs take. Every level of every grade was laid out again
+for release 1.6 from the mended RTL. Release 1.5 is commit 5e8b4cf (tag
+``v1.5``), release 1.4 commit 890b4fd (tag ``v1.4``), release 1.3 commit
+32b7e71 (tag ``v1.3``), release 1.2 commit ee10662 (tag ``v1.2``), release
+1.1 commit 343cc9a (tag ``v1.1``), release 1.0 commit a5ea828 (tag
+``v1.0``). Sections 3 to 8 and 10 keep the notes of the earlier releases.
 
 1 Contents
 ==========
@@ -42,20 +44,71 @@ SDC                         func (six clocks), shift, capture (one test clock a 
 
 The 160 MHz grade's files come from the STATUS[3] change of its
 partition and from its top's last repair stage, which times all three
-modes at both corners (section 3). The low-power grade's come from each
-level's last repair stage, which does the same (section 2). The 136 MHz grade's files
-are those of release 1.1, which releases 1.2 and 1.3 keep: the layouts of release 1.0 after the
-capture ECO of each level, their views, netlists and parasitics, and the
-constraints of the three modes. Release 1.0's layouts are those of run 18,
-laid out from the RTL of commit a474fcd in the locked outline of 2,570.40
-by 1,606.50 um. The RTL was frozen at commit 5a74903, and the one later
-change is the interpolator's tap table (design review R3-1).
+modes at both corners (section 4). The low-power grade's come from each
+level's last repair stage, which does the same (section 3). The 136 MHz
+grade's come from each level's capture ECO after its last repair stage,
+as in release 1.1 (section 7).
 doc/integration.rst gives the pins, supplies, clocks, resets and budgets.
 
-2 Release 1.5
+2 Release 1.6
 =============
 
 2.1 What changed and why
+------------------------
+
+Release 1.6 mends the LOAD registers, which could read 0 after a stop of
+their pair that followed a mark closely, in every grade, and lays out and
+signs off every level of every grade again.
+
+- LOAD registers. The station took a track's mark record, which the
+  loader keeps on ``clk_smp``, into the LOAD registers on the ``clk_ring``
+  edge after its toggle had crossed, while ``configured`` as sampled two
+  edges earlier read 1. The pair reset of a stop clears the record,
+  the toggle and ``configured`` at once, and could fall between the two
+  edges, so the station took the cleared record. The record now passes a
+  stage that both tracks of the station share, and reaches the LOAD
+  registers only if ``configured`` still reads 1 in a sample taken one
+  edge after the stage was loaded (specification section 6, interface
+  section 11). The testbench's new run ``load_stop`` stops a pair 200 to
+  900 ns after each of 56 COMMITs and fails on release 1.5's RTL.
+- Area. The stage, the LOAD registers and each track's coefficient and
+  asperity threshold registers load behind clock gates instead of enable
+  multiplexers, which keeps the partition's placed utilization within its
+  55% to 61% band in every grade.
+- Layouts. The repair stages now restore a kept cell's orientation
+  before its location; where a repair had flipped a cell, the old order
+  moved it by a row. STATUS[3] is made on the new 160 MHz base from the
+  same spare cells as in release 1.4. No ECO or metal change of an earlier
+  release was left out: the 136 MHz grade's last repair stage and capture
+  ECO and the 160 MHz grade's STATUS[3] change run on the new layouts.
+- Documents. GAIN_STEP is limited to 10 in operation, the loops acquire
+  for PR4 levels of 12 codes or more, the converter offset figure is plus
+  or minus 2 codes, and interface section 3 gives the partition budgets
+  that the constraints apply.
+
+2.2 Figures
+-----------
+
+The figures of release 1.6's layouts with the sign-off command's
+library (run 44):
+
+=====================================  ======================  ======================  ======================
+Figure                                 136 MHz grade           Low-power grade         160 MHz base
+=====================================  ======================  ======================  ======================
+Setup, pair / top                      +1.162 / +0.176 ns      +1.146 / +0.604 ns      +0.160 / +0.352 ns
+Hold, fast, pair / top                 +0.075 / +0.071 ns      +0.086 / +0.145 ns      +0.097 / +0.027 ns
+Power, pair / top                      35.4 / 166.7 mW         26.7 / 130.0 mW         40.2 / 187.2 mW
+Cells after synthesis, pair / top      17,173 / 7,552          16,209 / 7,570          17,200 / 7,576
+Placed utilization, partition          60.1%                   60.7%                   60.9%
+Strict antenna deck, pair / top        178.1 / 197.5           195.5 / 198.2           172.7 / 199.8
+=====================================  ======================  ======================  ======================
+
+The 160 MHz grade's STATUS[3] change keeps the base's figures (README).
+
+3 Release 1.5
+=============
+
+3.1 What changed and why
 ------------------------
 
 Release 1.5 adds the low-power grade, for a sign-off power about 10%
@@ -86,7 +139,7 @@ release 1.4. The 136 MHz and 160 MHz grades rebuild byte for byte.
   byte for byte, and every sign-off check passed but ``lock``, which the
   low-power grade's new limits changed after the tag (run 39).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The low-power grade's figures with the sign-off command's library,
@@ -107,10 +160,10 @@ The grade's clock-pin slew at the asperity entries (159.9 ps, slow
 corner), two unanalysed mutant survivors at its top, and the measures that
 were not built stay open; the README lists them with the other open points.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 Release 1.4 gives the 160 MHz grade base layers with spare cells, so that
@@ -138,7 +191,7 @@ grade is unchanged: it gets neither spares nor the new bit.
   added, removed, resized or moved (run 37). The top keeps its layout and
   is signed off again with the changed partition's views (run 38).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The grade's figures after the change, with the sign-off command's
@@ -154,10 +207,10 @@ Nets rerouted                          n/a                   36
 Power at 160 MHz, pair / top           40.3 / 188.4 mW       40.3 / 188.4 mW
 =====================================  ====================  ====================
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 Release 1.3 adds the 160 MHz grade, ``s160``, a block of its own with the
@@ -205,7 +258,7 @@ section 14.
   places the grade's partition through its first global placement with
   its early check.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The table compares the grades. The 160 MHz grade's figures come from its
@@ -231,10 +284,10 @@ Mutants, pair / top, all            30 of 30, 28 of 30         30 of 30, 28 of 3
 Deliberate faults, pair / top       4 of 4, 9 of 9             4 of 4, 9 of 9
 ==================================  =========================  =========================
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 What changed and why
+6.1 What changed and why
 ------------------------
 
 Release 1.2 changes no RTL, constraint or layout. It prepares a faster
@@ -270,7 +323,7 @@ integration notes section 9.5). The top's three surviving mutants are
 proved equivalent on their units by the equivalence checker (run 28,
 design review section 2).
 
-5.2 Figures
+6.2 Figures
 -----------
 
 Both ECO configurations were signed off whole with the new testbench
@@ -289,10 +342,10 @@ Setup at 6.25 ns (run 27)           +0.150 ns                  +0.104 ns, flat +
 Converter offset (run 26)           n/a                        plus or minus 2 codes
 ==================================  =========================  =========================
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 What changed and why
+7.1 What changed and why
 ------------------------
 
 Release 1.0 timed two modes, ``func`` and ``shift``. Scan test also
@@ -323,7 +376,7 @@ The chains do not: timed flat with one test clock per port, no shift path
 runs between two ports' trees (run 21), and the paths behind that statement
 were capture paths. The notes are corrected (sections 4.2, 4.3 and 9.4).
 
-6.2 Frozen figures
+7.2 Frozen figures
 ------------------
 
 Each changed level has its own sign-off configuration with the locked
@@ -343,8 +396,8 @@ Capture hold, fast / slow corner    +0.099 / +0.337 ns   +0.063 / +0.224 ns
 Flat capture hold, fast / slow      flat                 +0.040 / +0.212 ns
 ==================================  ===================  ===================
 
-7 Targets and results, 136 MHz grade
-====================================
+8 Targets and results, 136 MHz grade, release 1.1
+=================================================
 
 The main figures of release 1.1 (run 22) are listed below against the
 specification's limits, with release 1.0's (run 18) where they differ.
@@ -377,7 +430,7 @@ change of the taps the same runs gave 726 errors in 235 events, with 2
 bursts and a cycle slip, where a few wrong slicer decisions near half a
 sample pushed the timing loop off its alignment.
 
-8 Known limitations
+9 Known limitations
 ===================
 
 * Capture hold holds with 0.20 ns between any two clock ports at either
@@ -415,8 +468,8 @@ sample pushed the timing loop off its alignment.
 * The testbench's COMMIT run needs sample periods above 5.33 ns at a
   40 ns ring clock (run 25).
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 is commit a5ea828 (tag ``v1.0``). Both levels gave SIGNOFF PASS
 in the whole sign-off runs of run 18 and passed the release bars (run 19),

@@ -94,6 +94,19 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 43     0c4c0cb   lp flat       flat FAIL       +0.379     0      -0.009    n/a       n/a   n/a
 43     9f42100   lp top        release PASS    +0.402     0      +0.131    11        0     4.129
 43     9f42100   lp flat       flat timing     +0.365     0      +0.051    n/a       n/a   n/a
+44     59da471   rdc_pair      floorplan FAIL  n/a        n/a    n/a       n/a       n/a   0.586
+44     2fb1c57   rdc_pair      release PASS    +1.162     0      +0.075    0         0     0.586
+44     e805068   holbeach_rdc  release PASS    +0.176     0      +0.071    0         0     4.129
+44     e805068   flat          flat timing     +0.084     0      +0.040    n/a       n/a   n/a
+44     ca0f5c7   lp pair       release PASS    +1.146     0      +0.086    0         0     0.586
+44     3a22b2c   lp top        release FAIL    +0.604     0      +0.146    0         0     4.129
+44     5a9e2ea   lp top        release PASS    +0.604     0      +0.145    0         0     4.129
+44     5a9e2ea   lp flat       flat timing     +0.466     0      +0.050    n/a       n/a   n/a
+44     3a22b2c   s160 pair     release PASS    +0.160     0      +0.097    0         0     0.586
+44     596137d   s160 top      record FAIL     +0.423     0      -0.035    0         n/a   4.129
+44     a459006   s160 top      release PASS    +0.352     0      +0.027    0         0     4.129
+44     a459006   s160 flat     flat timing     +0.143     0      +0.091    n/a       n/a   n/a
+44     596137d   status pair   release FAIL    +0.160     0      +0.097    0         0     0.586
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
@@ -149,3 +162,7 @@ the low-power grade (``lp``) at both levels (flow figures after the last
 repair stage), and run 43 signed it off with the release bars at both
 levels, ran its own checks (the flat row with the kit's library) and
 rebuilt it from a fresh clone.
+Run 44 mended the LOAD registers across a pair reset in every grade, laid
+out every level of the three grades again and signed them off with the
+release bars; the STATUS[3] change on the new 160 MHz base failed the
+fanout limit at its partition, and its top was not run.
