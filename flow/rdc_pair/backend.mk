@@ -119,7 +119,7 @@ $(PAIR_STATUS_VIEWS)/routed_%.done: $(PAIR_DIR)/9_status.odb $(PAIR_SPEF)/9_stat
 	$(call run_stage,$(PAIR_STATUS_VIEW_ENV) VIEW=lib CORNER=$*,$(PAIR_SCRIPTS)/views.tcl,$(PAIR_DIR)/logs/9_views_$*.log)
 	@touch $@
 
-.PHONY: status-pair status-views-pair status-eco-bad
+.PHONY: status-pair status-views-pair status-eco-bad status-eco-fanout-bad
 
 status-pair: $(PAIR_DIR)/9_status.odb $(PAIR_STATUS)/rdc_pair.gds
 
@@ -138,6 +138,24 @@ status-eco-bad: $(PAIR_DIR)/7_eco.odb
 	@grep -m1 'status eco: no spare' $(PAIR_DIR)_status_bad/logs/9_status.log || \
 	  { tail -5 $(PAIR_DIR)_status_bad/logs/9_status.log; echo "status-eco-bad: FAIL  the stage stopped for another reason"; exit 1; }
 	@echo "status-eco-bad: PASS  the change stops where no spare cell is in reach"
+
+# Bad inputs of the fanout rule: the same stage with a limit of 1 finds
+# no inverted copy of addr[5] with room, and with a limit of 2 leaves
+# nets over it. Each must stop and say so.
+status-eco-fanout-bad: $(PAIR_DIR)/7_eco.odb
+	@for case in "1 no inverted copy" "2 after the change, over the limit"; do \
+	  limit=$${case%% *}; message=$${case#* }; dir=$(PAIR_DIR)_status_fanout_bad_$$limit; \
+	  rm -rf $$dir && mkdir -p $$dir/parasitics $$dir/logs; \
+	  cp $(PAIR_DIR)/7_eco.odb $$dir/; \
+	  cp $(PAIR_SPEF)/7_eco_slow.spef $(PAIR_SPEF)/7_eco_fast.spef $$dir/parasitics/; \
+	  if $(PAIR_STATUS_ENV) STATUS_FANOUT_LIMIT=$$limit LAYOUT_DIR=$$dir STATUS_DIR=$$dir/status \
+	      $(PNR_RUN) $(PAIR_SCRIPTS)/status_eco.tcl > $$dir/logs/9_status.log 2>&1; then \
+	    echo "status-eco-fanout-bad: FAIL  the change was made with a fanout limit of $$limit"; exit 1; \
+	  fi; \
+	  grep -m1 "status eco: .*$$message" $$dir/logs/9_status.log || \
+	    { tail -5 $$dir/logs/9_status.log; echo "status-eco-fanout-bad: FAIL  the stage stopped for another reason"; exit 1; }; \
+	done
+	@echo "status-eco-fanout-bad: PASS  the change stops where a net it reads has no room under the fanout limit"
 
 # ------------------------------------------------------------
 # picture

@@ -142,6 +142,41 @@ set signal(own_read) [register_q u_station.own_read_q]
 set signal(head)     [port_signal ring_in\[8\]]
 set signal(read_bit) $read_bit
 
+# The liberty's fanout limit holds for each net that the patch reads.
+# Where addr[5] already drives that many loads, the select takes an
+# inverted copy of it that has room, and the mux's inputs swap.
+set fanout_limit [expr {[info exists ::env(STATUS_FANOUT_LIMIT)] ? $::env(STATUS_FANOUT_LIMIT) : 8}]
+proc fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set select_inputs {A0 commit0 A1 commit1 S addr5}
+if {[fanout $signal(addr5)] >= $fanout_limit} {
+  set copies {}
+  foreach iterm [$signal(addr5) getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      set copy [[$inst findITerm Y] getNet]
+      if {[fanout $copy] < $fanout_limit} {
+        lappend copies [list [fanout $copy] $copy [$inst getName]]
+      }
+    }
+  }
+  if {[llength $copies] == 0} {
+    error [format "status eco: %s drives %d loads and no inverted copy of it has fewer than %d, so the select cannot be connected" \
+      [$signal(addr5) getName] [fanout $signal(addr5)] $fanout_limit]
+  }
+  lassign [lindex [lsort -integer -index 0 $copies] 0] copy_fanout signal(addr5_n) copy_inst
+  set select_inputs {A0 commit1 A1 commit0 S addr5_n}
+  puts [format "status eco: %s drives %d loads, so the select takes its inverted copy %s (%s, %d loads) and the mux inputs swap" \
+    [$signal(addr5) getName] [fanout $signal(addr5)] [$signal(addr5_n) getName] $copy_inst $copy_fanout]
+}
+
 # ------------------------------------------------------------
 # the patch
 # ------------------------------------------------------------
@@ -150,8 +185,8 @@ set signal(read_bit) $read_bit
 #   ring_out[3] <= old | slot 2 & own read & no header & addr 0x15 or 0x35 & commit[addr[5]]
 # where old is 0 in that case, written as two levels of spare gates:
 #   role       cell   inputs
-set patch {
-  select     mux2   {A0 commit0 A1 commit1 S addr5}
+set patch [subst -nocommands {
+  select     mux2   {$select_inputs}
   high_zero  nor2   {A addr7 B addr6}
   mid_zero   nor2   {A addr3 B addr1}
   mid_one_n  nand2  {A addr4 B addr2}
@@ -165,7 +200,7 @@ set patch {
   read_hit   nor2   {A read_n B offset_n}
   set_bit    and2   {A head_zero B read_hit}
   reply      or2    {A read_bit B set_bit}
-}
+}]
 array set spare_master {
   mux2 sg13g2_mux2_1 nor2 sg13g2_nor2_1 nand2 sg13g2_nand2_1 or2 sg13g2_or2_1
   and2 sg13g2_and2_1 inv sg13g2_inv_1
@@ -246,6 +281,13 @@ foreach {role kind inputs} $patch {
 # the reply register takes the new bit
 $target_d disconnect
 $target_d connect $signal(reply)
+
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {[fanout $net] > $fanout_limit} {
+    error [format "status eco: net %s drives %d loads after the change, over the limit of %d" $name [fanout $net] $fanout_limit]
+  }
+}
 
 # ------------------------------------------------------------
 # metal only
