@@ -131,11 +131,11 @@ rdc_pair_s160_status,core_area_um2,565402
 rdc_pair_s160_status,die_area_um2,585694
 rdc_pair_s160_status,excepted_endpoints,370
 rdc_pair_s160_status,exceptions,16
-rdc_pair_s160_status,hold_slack_ns,0.097203
+rdc_pair_s160_status,hold_slack_ns,0.097198
 rdc_pair_s160_status,max_delays_ns,9.25
 rdc_pair_s160_status,period_ns,6.25
 rdc_pair_s160_status,power_mw,40.1887
 rdc_pair_s160_status,setup_slack_ns,0.1601
 rdc_pair_s160_status,synth_cells,17137
 rdc_pair_s160_status,timed_endpoints,22761
-rdc_pair_s160_status,wire_length_um,623076
+rdc_pair_s160_status,wire_length_um,623137
