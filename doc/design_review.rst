@@ -11,7 +11,8 @@ rounds. Three later findings, R3-1 to R3-3, came from failing runs after RTL
 freeze, R4-1 to R4-3 from the testbench and channel work of release
 1.2, S160-1 and S160-2 from the review of the plan for the 160 MHz
 grade of release 1.3, SP-1 to SP-5 from the review of the plan for
-the grade's spare cells and its metal-only change of release 1.4, and
+the grade's spare cells and its metal-only change of release 1.4, SP-6
+from the change's failing sign-off on release 1.6's base, and
 LP-1 to LP-5 from the review of the plan for the low-power grade of
 release 1.5; all are given in the same form. Each finding below was shown with a failing case. The fixes are part
 of the Read Channel Specification (RCS) and the Interface Specification (IS),
@@ -433,6 +434,20 @@ project, and the run named above it must fail.
        (run 36)
 
        Bad input: ``make check-floorplan-spares-bad`` fails each spare item
+   * - SP-6
+     - A metal-only change cannot buffer a net, so a change that reads a
+       register already at the kit's fanout limit of 8 breaks the
+       electrical rule. Release 1.6's base synthesis left
+       ``u_station.addr_q[5]`` with 8 loads, and the MUX2's select made 9.
+     - major
+     - The stage counts the loads of each net it reads; at the limit the
+       select takes an existing inverter copy of the address bit with room
+       and the MUX2's inputs swap, and the stage stops if no copy has room
+       or a touched net ends over the limit (RCS 15.3).
+     - Sign-off ``electrical`` of ``rdc_pair_s160_status`` (run 45)
+
+       Bad input: ``make status-eco-fanout-bad``, limits of 1 and 2; the
+       stage stops for each
    * - LP-1
      - A partition tree built to the 0.7 ns skew limit on its own exceeds it
        flat once the top's branch is added, puts port registers up to

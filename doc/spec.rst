@@ -1498,7 +1498,12 @@ builds
 from 14 spare cells of the two groups nearest the reply register, at most
 200 um away, in two levels: a MUX2 for the track's request, NOR2, NAND2,
 OR2, AND2 and an inverter for the address and slot decode, and an OR2 into
-the register's D. The tie cells that the used inputs leave stay in place.
+the register's D. Every net that the cells read stays within the kit's
+fanout limit of 8: where ``addr_q[5]`` already drives 8 loads, as in the
+release 1.6 base, the MUX2's select takes the inverter copy of it with the
+fewest loads and its two inputs swap, and the stage stops if no copy has
+room or any net it touches ends over the limit
+(``make status-eco-fanout-bad``). The tie cells that the used inputs leave stay in place.
 Only the changed nets are routed again, on Metal2 to Metal4 (Metal1 holds
 the cells' pins), with the router's rule and antenna checks clean; a
 metal-only change cannot add a diode or a buffer, so an antenna or timing
