@@ -56,19 +56,19 @@ holbeach_rdc_s160,synth_cells,7576
 holbeach_rdc_s160,timed_endpoints,19948
 holbeach_rdc_s160,wire_length_um,1.66114e+06
 holbeach_rdc_s160_status,bench_fmt_words_per_kcycle,1000
-holbeach_rdc_s160_status,cell_area_um2,289498
+holbeach_rdc_s160_status,cell_area_um2,304480
 holbeach_rdc_s160_status,core_area_um2,4.10685e+06
 holbeach_rdc_s160_status,die_area_um2,4.12935e+06
 holbeach_rdc_s160_status,excepted_endpoints,704
 holbeach_rdc_s160_status,exceptions,24
-holbeach_rdc_s160_status,hold_slack_ns,0.013827
+holbeach_rdc_s160_status,hold_slack_ns,0.026487
 holbeach_rdc_s160_status,max_delays_ns,24.368
 holbeach_rdc_s160_status,period_ns,6.25
-holbeach_rdc_s160_status,power_mw,188.383
-holbeach_rdc_s160_status,setup_slack_ns,0.086479
+holbeach_rdc_s160_status,power_mw,187.222
+holbeach_rdc_s160_status,setup_slack_ns,0.352426
 holbeach_rdc_s160_status,synth_cells,7576
 holbeach_rdc_s160_status,timed_endpoints,19948
-holbeach_rdc_s160_status,wire_length_um,1.65072e+06
+holbeach_rdc_s160_status,wire_length_um,1.66114e+06
 rdc_pair,bench_fmt_words_per_kcycle,1000
 rdc_pair,cell_area_um2,348131
 rdc_pair,core_area_um2,565402
