@@ -107,6 +107,10 @@ Run    Commit    Level         Stage reached   WNS        TNS    Hold      Overf
 44     a459006   s160 top      release PASS    +0.352     0      +0.027    0         0     4.129
 44     a459006   s160 flat     flat timing     +0.143     0      +0.091    n/a       n/a   n/a
 44     596137d   status pair   release FAIL    +0.160     0      +0.097    0         0     0.586
+45     3f4ef8c   status pair   status stage    +0.062 e   0      +0.053 e  n/a       0     0.586
+45     5c7509e   status pair   release PASS    +0.160     0      +0.097    0         0     0.586
+45     5a1ad6b   status top    release PASS    +0.352     0      +0.026    0         0     4.129
+45     5a1ad6b   status flat   flat timing     +0.143     0      +0.091    n/a       n/a   n/a
 =====  ========  ============  ==============  =========  =====  ========  ========  ====  ===========
 
 Run 05 gives flat hold in shift mode after the fix; before it, flat shift
@@ -166,3 +170,8 @@ Run 44 mended the LOAD registers across a pair reset in every grade, laid
 out every level of the three grades again and signed them off with the
 release bars; the STATUS[3] change on the new 160 MHz base failed the
 fanout limit at its partition, and its top was not run.
+Run 45 made the STATUS[3] change on that base again with its select on
+an inverter copy of the address bit, signed both of its levels off with
+the release bars, ran its own checks (the flat row with the kit's
+library), built and checked the grade's hand-off views, and ran the last
+repair stage of the low-power and 160 MHz grades again on its own output.
