@@ -1070,13 +1070,14 @@ partition placement and 8 at the top (specification section 15): NAND2,
 NOR2, inverters, AND2, OR2, MUX2, XOR2, A21OI, O21AI and a reset scan
 flop in each, with every input on the group's tie cells. The spare flops
 sit on their domains' clock trees, resets and scan chains, so the chains
-of section 4 are 72 flops longer (15,259 scan flops in all) and the
+of section 4 are 72 flops longer (15,419 scan flops in all in release 1.6, run 44) and the
 reset-domain report has no exception. They are named ``spare_GG_KIND``
 inside each level. The chip needs nothing for them.
 
 STATUS[3] of each track, commit pending (Interface Specification, section
 9.1), is a metal-only change of the partition: 14 spare cells of two
-groups connected and 36 nets rerouted on Metal2 to Metal4, with every
+groups connected and 35 nets rerouted on Metal2 to Metal4 (release 1.7,
+run 45), with every
 cell, its place, the filler cells and the clock tree of the base kept.
 The partition's ports, pins and outline are unchanged, so the top's
 layout is the base's and only the partition's GDS, netlist, parasitics

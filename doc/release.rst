@@ -8,19 +8,20 @@ Holbeach-RDC release note
 
 Holbeach-RDC is handed to chip integration as the hard macro
 ``holbeach_rdc``, which holds four placements of the hardened partition
-``rdc_pair`` and eight SRAMs. The current release is 1.6, the commit
-tagged ``v1.6``. It comes in three grades built from one checkout: the
+``rdc_pair`` and eight SRAMs. The current release is 1.7, the commit
+tagged ``v1.7``. It comes in three grades built from one checkout: the
 136 MHz grade, laid out with release 1.1's flow stages, the last repair
 stage and the capture ECO of each level; the 160 MHz grade (``s160``),
 whose base layers carry spare cells and whose partition carries STATUS[3]
 as a metal-only change, as in release 1.4; and the low-power grade
 (``lp``) at the 136 MHz clocks, with its own RTL and spare cells, which
 new 136 MHz designs take. Every level of every grade was laid out again
-for release 1.6 from the mended RTL. Release 1.5 is commit 5e8b4cf (tag
-``v1.5``), release 1.4 commit 890b4fd (tag ``v1.4``), release 1.3 commit
+for release 1.6 from the mended RTL; release 1.7 makes the 160 MHz grade's
+STATUS[3] change on that base again. Release 1.6 is commit 8dc58bb (tag
+``v1.6``), release 1.5 commit 5e8b4cf (tag ``v1.5``), release 1.4 commit 890b4fd (tag ``v1.4``), release 1.3 commit
 32b7e71 (tag ``v1.3``), release 1.2 commit ee10662 (tag ``v1.2``), release
 1.1 commit 343cc9a (tag ``v1.1``), release 1.0 commit a5ea828 (tag
-``v1.0``). Sections 3 to 8 and 10 keep the notes of the earlier releases.
+``v1.0``). Sections 3 to 9 and 11 keep the notes of the earlier releases.
 
 1 Contents
 ==========
@@ -44,16 +45,54 @@ SDC                         func (six clocks), shift, capture (one test clock a 
 
 The 160 MHz grade's files come from the STATUS[3] change of its
 partition and from its top's last repair stage, which times all three
-modes at both corners (section 4). The low-power grade's come from each
-level's last repair stage, which does the same (section 3). The 136 MHz
+modes at both corners (section 5). The low-power grade's come from each
+level's last repair stage, which does the same (section 4). The 136 MHz
 grade's come from each level's capture ECO after its last repair stage,
-as in release 1.1 (section 7).
+as in release 1.1 (section 8).
 doc/integration.rst gives the pins, supplies, clocks, resets and budgets.
 
-2 Release 1.6
+2 Release 1.7
 =============
 
 2.1 What changed and why
+------------------------
+
+Release 1.7 signs off the 160 MHz grade's STATUS[3] change on release
+1.6's base. The 136 MHz and low-power grades, the RTL, the testbench and
+the 160 MHz base are those of release 1.6.
+
+- On release 1.6's base the change's partition failed the fanout limit:
+  the change's MUX2 took ``u_station.addr_q[5]`` as its select, and the
+  new base already gave that register 8 loads, the kit's limit. A change
+  in metal cannot add a buffer, so the select now takes an existing
+  inverter copy of the address bit, which has room, and the MUX2's inputs
+  swap. The change uses the same 14 spare cells, reroutes 35 nets and
+  changes no cell; the stage stops if any net it reads has no room
+  (specification section 15.3, design review SP-6, run 45).
+- The grade's hand-off views are written from the change again
+  (``make handoff GRADE=s160``).
+
+2.2 Figures
+-----------
+
+The 160 MHz grade with STATUS[3], with the sign-off command's library,
+beside its base (runs 44 and 45):
+
+=====================================  ====================  ====================
+Figure                                 Base                  With STATUS[3]
+=====================================  ====================  ====================
+Setup, pair / top                      +0.160 / +0.352 ns    +0.160 / +0.352 ns
+Hold, fast, pair / top                 +0.097 / +0.027 ns    +0.097 / +0.026 ns
+Cells added, removed, resized, moved   n/a                   0, 0, 0, 0
+Nets rerouted                          n/a                   35
+Power at 160 MHz, pair / top           40.2 / 187.2 mW       40.2 / 187.2 mW
+Strict antenna deck, pair / top        172.7 / 199.8         172.7 / 199.8
+=====================================  ====================  ====================
+
+3 Release 1.6
+=============
+
+3.1 What changed and why
 ------------------------
 
 Release 1.6 mends the LOAD registers, which could read 0 after a stop of
@@ -86,7 +125,7 @@ signs off every level of every grade again.
   or minus 2 codes, and interface section 3 gives the partition budgets
   that the constraints apply.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of release 1.6's layouts with the sign-off command's
@@ -103,12 +142,13 @@ Placed utilization, partition          60.1%                   60.7%            
 Strict antenna deck, pair / top        178.1 / 197.5           195.5 / 198.2           172.7 / 199.8
 =====================================  ======================  ======================  ======================
 
-The 160 MHz grade's STATUS[3] change keeps the base's figures (README).
+On this base the STATUS[3] change failed the partition's fanout limit;
+release 1.7 mends it (section 2).
 
-3 Release 1.5
+4 Release 1.5
 =============
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 Release 1.5 adds the low-power grade, for a sign-off power about 10%
@@ -139,7 +179,7 @@ release 1.4. The 136 MHz and 160 MHz grades rebuild byte for byte.
   byte for byte, and every sign-off check passed but ``lock``, which the
   low-power grade's new limits changed after the tag (run 39).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The low-power grade's figures with the sign-off command's library,
@@ -160,10 +200,10 @@ The grade's clock-pin slew at the asperity entries (159.9 ps, slow
 corner), two unanalysed mutant survivors at its top, and the measures that
 were not built stay open; the README lists them with the other open points.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 Release 1.4 gives the 160 MHz grade base layers with spare cells, so that
@@ -191,7 +231,7 @@ grade is unchanged: it gets neither spares nor the new bit.
   added, removed, resized or moved (run 37). The top keeps its layout and
   is signed off again with the changed partition's views (run 38).
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The grade's figures after the change, with the sign-off command's
@@ -207,10 +247,10 @@ Nets rerouted                          n/a                   36
 Power at 160 MHz, pair / top           40.3 / 188.4 mW       40.3 / 188.4 mW
 =====================================  ====================  ====================
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 What changed and why
+6.1 What changed and why
 ------------------------
 
 Release 1.3 adds the 160 MHz grade, ``s160``, a block of its own with the
@@ -258,7 +298,7 @@ section 14.
   places the grade's partition through its first global placement with
   its early check.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The table compares the grades. The 160 MHz grade's figures come from its
@@ -284,10 +324,10 @@ Mutants, pair / top, all            30 of 30, 28 of 30         30 of 30, 28 of 3
 Deliberate faults, pair / top       4 of 4, 9 of 9             4 of 4, 9 of 9
 ==================================  =========================  =========================
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 What changed and why
+7.1 What changed and why
 ------------------------
 
 Release 1.2 changes no RTL, constraint or layout. It prepares a faster
@@ -323,7 +363,7 @@ integration notes section 9.5). The top's three surviving mutants are
 proved equivalent on their units by the equivalence checker (run 28,
 design review section 2).
 
-6.2 Figures
+7.2 Figures
 -----------
 
 Both ECO configurations were signed off whole with the new testbench
@@ -342,10 +382,10 @@ Setup at 6.25 ns (run 27)           +0.150 ns                  +0.104 ns, flat +
 Converter offset (run 26)           n/a                        plus or minus 2 codes
 ==================================  =========================  =========================
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 What changed and why
+8.1 What changed and why
 ------------------------
 
 Release 1.0 timed two modes, ``func`` and ``shift``. Scan test also
@@ -376,7 +416,7 @@ The chains do not: timed flat with one test clock per port, no shift path
 runs between two ports' trees (run 21), and the paths behind that statement
 were capture paths. The notes are corrected (sections 4.2, 4.3 and 9.4).
 
-7.2 Frozen figures
+8.2 Frozen figures
 ------------------
 
 Each changed level has its own sign-off configuration with the locked
@@ -396,7 +436,7 @@ Capture hold, fast / slow corner    +0.099 / +0.337 ns   +0.063 / +0.224 ns
 Flat capture hold, fast / slow      flat                 +0.040 / +0.212 ns
 ==================================  ===================  ===================
 
-8 Targets and results, 136 MHz grade, release 1.1
+9 Targets and results, 136 MHz grade, release 1.1
 =================================================
 
 The main figures of release 1.1 (run 22) are listed below against the
@@ -430,8 +470,8 @@ change of the taps the same runs gave 726 errors in 235 events, with 2
 bursts and a cycle slip, where a few wrong slicer decisions near half a
 sample pushed the timing loop off its alignment.
 
-9 Known limitations
-===================
+10 Known limitations
+====================
 
 * Capture hold holds with 0.20 ns between any two clock ports at either
   corner. A chip that leaves more must time the block flat in capture
@@ -456,19 +496,19 @@ sample pushed the timing loop off its alignment.
 * The sign-off command's ``rtl`` check fails a good netlist where
   ``TERM`` is unset and ``TMPDIR`` is unset or long (run 35); ``make
   signoff`` and CI set both.
-* The 160 MHz grade's margins are thin: setup +0.086 ns at the top and
-  +0.233 ns at the partition by the sign-off command, the top's hold in
-  shift mode +0.014 ns at ``u_pair2``'s sample input, and the strict
-  antenna deck's worst ratio 199.6 at the top (run 36).
-* The STATUS[3] bench catches a chip reset that leaves the bit set in
-  about half of its tries at 6.25 ns, and a refused COMMIT while the bit
-  is already 1 was not tried (run 37).
+* The 160 MHz grade's margins are thin: setup +0.160 ns at the partition
+  and +0.352 ns at the top by the sign-off command, the top's hold in
+  shift mode at the fast corner +0.027 ns (+0.026 ns with STATUS[3]), and
+  the strict antenna deck's worst ratio 199.8 at the top (runs 44 and 45).
+* The STATUS[3] bench can read a station before its first load after a
+  chip reset at ``u_pair0`` only; the other pairs read 0 at their first
+  frame in any case (run 40).
 * DRC density was not checked.
 * The test channel's figures hold for the track's default settings only.
 * The testbench's COMMIT run needs sample periods above 5.33 ns at a
   40 ns ring clock (run 25).
 
-10 Release 1.0
+11 Release 1.0
 ==============
 
 Release 1.0 is commit a5ea828 (tag ``v1.0``). Both levels gave SIGNOFF PASS
