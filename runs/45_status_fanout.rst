@@ -46,7 +46,10 @@ fanout limits of 1 and 2 and see it stop::
     Error: status_eco.tcl, 178 status eco: u_station.addr_q\[5\] drives 8 loads and no inverted copy of it has fewer than 1, so the select cannot be connected
     Error: status_eco.tcl, 290 status eco: net _0510_ drives 4 loads after the change, over the limit of 2
 
-``make status-eco-bad`` (no spare cell in reach) was not run again.
+``make status-eco-bad GRADE=s160`` (no spare cell within 10 um) still
+stops as before::
+
+    Error: status_eco.tcl, 279 status eco: no spare sg13g2_mux2_1 within 10 um of u_station.ring_out\[3\]$_DFF_PN0_, so the change cannot be made in metal
 
 3 Sign-off
 ==========
@@ -143,4 +146,3 @@ registers that the port delays take as reference::
   the bench check's 40 s guide.
 - ``make signoff`` was not run whole from a fresh clone for release 1.6
   or 1.7.
-- ``make status-eco-bad`` was not run again after the stage's change.
