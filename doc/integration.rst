@@ -422,10 +422,17 @@ the block.
 6.3 Converter offset
 --------------------
 
-The loops acquire with the default equalizer for PR4 levels of 12 codes
-or more at ``afe_sample`` (18 codes nominal). The gain loop starts at 1.0
-and moves only while the gain output exceeds the slicer dead zone of 16,
-so smaller levels can leave it at rest.
+The loops acquire with the default equalizer from every start, at any
+sample rate from the bit rate to 1% above it, for PR4 levels of 15 codes
+or more at ``afe_sample`` (18 codes nominal). Below 15 codes some starts
+near the bit rate never acquire: with 0.7 code rms noise and rates up to
+0.05% above the bit rate, 41 of 8,000 starts at 14 codes, 144 of 4,000
+at 13 codes and 478 of 4,000 at 12 codes, against none of 23,500 starts
+at 15 codes over the whole range (a study with the arithmetic of
+specification section 2, 16,000 samples from each start). In some such
+starts the gain stays at 1.0 with every gain output inside the slicer
+dead zone of 16, so neither loop moves; in the others the gain settles
+and the decisions stay wrong.
 
 The block has no offset loop, so the DC offset of each track's converter,
 in codes at ``afe_sample``, must stay within plus or minus 2 codes, at

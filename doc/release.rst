@@ -9,7 +9,9 @@ Holbeach-RDC release note
 Holbeach-RDC is handed to chip integration as the hard macro
 ``holbeach_rdc``, which holds four placements of the hardened partition
 ``rdc_pair`` and eight SRAMs. The current release is 1.7, the commit
-tagged ``v1.7``. It comes in three grades built from one checkout: the
+tagged ``v1.7``. The documents were corrected after the tag in one
+figure: the loops acquire from every start for PR4 levels of 15 codes or
+more, not 12 (integration notes section 6.3). It comes in three grades built from one checkout: the
 136 MHz grade, laid out with release 1.1's flow stages, the last repair
 stage and the capture ECO of each level; the 160 MHz grade (``s160``),
 whose base layers carry spare cells and whose partition carries STATUS[3]
@@ -120,10 +122,10 @@ signs off every level of every grade again.
   same spare cells as in release 1.4. No ECO or metal change of an earlier
   release was left out: the 136 MHz grade's last repair stage and capture
   ECO and the 160 MHz grade's STATUS[3] change run on the new layouts.
-- Documents. GAIN_STEP is limited to 10 in operation, the loops acquire
-  for PR4 levels of 12 codes or more, the converter offset figure is plus
-  or minus 2 codes, and interface section 3 gives the partition budgets
-  that the constraints apply.
+- Documents. GAIN_STEP is limited to 10 in operation, the integration
+  notes give the PR4 levels at which the loops acquire (section 6.3), the
+  converter offset figure is plus or minus 2 codes, and interface
+  section 3 gives the partition budgets that the constraints apply.
 
 3.2 Figures
 -----------
